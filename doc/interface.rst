@@ -1,0 +1,505 @@
+Interface of launeddas-xlt
+==========================
+
+launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the plan (doc/plan.rst).
+
+Ports
+-----
+
+All inputs and outputs are 3.3 V pad cells. Every output drives up to 10 pF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``ing_clk``
+     - in
+     -
+     - ingress clock, 77.76 MHz, forwarded by the framer
+   * - ``ing_data[7:0]``
+     - in
+     - ``ing_clk``
+     - ingress byte; in test mode bit i is the scan input of chain i
+   * - ``ing_soc``
+     - in
+     - ``ing_clk``
+     - first byte of a cell
+   * - ``ing_tag[1:0]``
+     - in
+     - ``ing_clk``
+     - ingress tributary, sampled with the first byte of the cell
+   * - ``ing_valid``
+     - in
+     - ``ing_clk``
+     - a byte is present
+   * - ``ing_stall``
+     - out
+     - ``ing_clk``
+     - the framer must stop (see Ingress bus)
+   * - ``ega_clk``, ``egb_clk``
+     - out
+     -
+     - egress clocks, 77.76 MHz, forwarded from ``egr_clk``
+   * - ``ega_data[7:0]``, ``egb_data[7:0]``
+     - out
+     - ``ega_clk``, ``egb_clk``
+     - egress byte; in test mode ``ega_data[i]`` is the scan output of chain i
+   * - ``ega_soc``, ``egb_soc``
+     - out
+     - as data
+     - first byte of a cell
+   * - ``ega_tag[1:0]``, ``egb_tag[1:0]``
+     - out
+     - as data
+     - egress tributary of the cell, constant for all its bytes
+   * - ``ega_valid``, ``egb_valid``
+     - out
+     - as data
+     - a byte is present
+   * - ``ega_stall``, ``egb_stall``
+     - in
+     - asynchronous
+     - the receiver asks the port to stop
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 116.64 MHz; the scan clock (25 MHz) in test mode
+   * - ``egr_clk``
+     - in
+     -
+     - egress reference clock, 77.76 MHz
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - SPI slave, mode 0, up to 10 MHz
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - SPI read data
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - chip reset, active low
+   * - ``test_mode``
+     - in
+     - static
+     - 0 in functional use
+   * - ``scan_en``
+     - in
+     - static
+     - scan shift enable, 0 in functional use
+   * - ``irq``
+     - out
+     - asynchronous
+     - interrupt, active high level
+
+Cell format
+-----------
+
+A cell on every bus is 53 bytes: four header bytes, the HEC byte and 48 payload bytes. Headers are NNI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits 7..4
+     - bits 3..0
+   * - 0
+     - VPI[11:8]
+     - VPI[7:4]
+   * - 1
+     - VPI[3:0]
+     - VCI[15:12]
+   * - 2
+     - VCI[11:8]
+     - VCI[7:4]
+   * - 3
+     - VCI[3:0]
+     - PT[2:0], CLP
+   * - 4
+     - HEC
+     -
+
+The HEC is the CRC-8 with generator x^8 + x^2 + x + 1 over bytes 0 to 3, initial value 0, most significant bit first, XORed with 0x55.
+
+Ingress bus
+-----------
+
+A byte is transferred at each rising edge of ``ing_clk`` with ``ing_valid`` high. ``ing_soc`` is high on byte 0 of a cell, and ``ing_tag`` is taken from byte 0. The framer may leave gaps (``ing_valid`` low) anywhere.
+
+- A cell whose HEC is wrong is dropped whole and counted in ``CNT_HEC``. There is no correction.
+- A cell cut short by the next ``ing_soc`` is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``.
+- Bytes after the 53rd and before the next ``ing_soc``, and bytes with no ``ing_soc`` seen since reset, are ignored.
+- ``ing_stall`` high asks the framer to stop. The framer may send at most 4 more bytes after the first rising edge of ``ing_clk`` at which it samples ``ing_stall`` high, and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
+- ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells. Bytes received while ``ing_stall`` has been high for more than 4 edges are ignored.
+
+The core accepts one cell per 80 core cycles (79.5 ingress cycles), so back-to-back cells at the ingress line rate are taken without a stall as long as each has at most two copies and the egress ports are not stalled.
+
+Egress buses
+------------
+
+Each egress port sends one byte at each rising edge of its forwarded clock with ``valid`` high. Data change on the rising edge of ``egr_clk`` inside the chip, and at the pins they are valid from 1.0 ns after a rising edge of ``ega_clk`` (``egb_clk``) to 5.8 ns before the next one.
+
+- Byte 0 carries ``soc``. The header carries the new VPI and VCI of the copy (the VCI of the cell for a VP-switched connection), the PT and CLP of the cell, and a new HEC.
+- ``tag`` is the egress tributary of the copy, from its queue.
+- The port sends copies back to back when it has them. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
+- ``stall`` is asynchronous. After ``stall`` is high at the pin, the port sends at most 4 more bytes; after it is low again, sending resumes within 6 edges. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
+
+Connection tables
+-----------------
+
+A lookup goes through up to four table reads. Table words are loaded over SPI (see Table access). Additions are mod 512 within a 512-word table, and mod 1024 for the VC context.
+
+VP directory (``VPDIR``, 512 x 64), index ``{tag[1:0], VPI[11:5]}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - VPI bitmap; bit n set when VPI[4:0] = n is provisioned
+   * - 40:32
+     - VP context base
+   * - 63:41
+     - reserved, written 0
+
+If bit ``VPI[4:0]`` is 0 the cell misses. Otherwise the VP context address is the base plus the number of set bitmap bits below bit ``VPI[4:0]``.
+
+VP context (``VPCTX``, 512 x 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - VP-switched
+   * - 30
+     - inline (VP-switched only)
+   * - 29:27
+     - queue (VP-switched inline)
+   * - 11:0
+     - new VPI (VP-switched inline)
+   * - 8:0
+     - leaf head (VP-switched, not inline)
+   * - 8:0
+     - VC directory base (VC-switched)
+   * - 20:9
+     - VC directory size in groups of 32 VCIs, 0 to 2048 (VC-switched)
+
+A VP-switched copy keeps the cell's VCI. For a VC-switched connection, the cell misses when ``VCI[15:5]`` is not below the size. Otherwise the VC directory address is the base plus ``VCI[15:5]``.
+
+VC directory (``VCDIR``, 512 x 64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - VCI bitmap; bit n set when VCI[4:0] = n is provisioned
+   * - 41:32
+     - VC context base (0 to 1023)
+   * - 63:42
+     - reserved, written 0
+
+If bit ``VCI[4:0]`` is 0 the cell misses, else the VC context address is the base plus the count of set bits below it.
+
+VC context (``VCCTX``, 1,024 x 32, in two banks by address bit 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - inline
+   * - 30:28
+     - queue (inline)
+   * - 27:16
+     - new VPI (inline)
+   * - 15:0
+     - new VCI (inline)
+   * - 8:0
+     - leaf head (not inline)
+
+Leaf list (``LEAF``, 512 x 64):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - last leaf of the list
+   * - 62:60
+     - queue
+   * - 59:48
+     - new VPI
+   * - 47:32
+     - new VCI (not used on a VP-switched connection)
+   * - 8:0
+     - next leaf (ignored on the last leaf)
+
+A queue number is ``{port, tag[1:0]}``, with port 0 for egress A and 1 for egress B. An inline context gives one copy. A leaf list gives one copy per leaf, in list order. A walk that reaches 512 leaves without a last flag stops there, keeps the 512 copies and counts ``CNT_WALK``. A cell that misses is dropped and counted in ``CNT_MISS``.
+
+Copies of one cell to one queue leave in list order. Copies in one queue leave in the order their cells arrived. Nothing else about the order between queues is fixed. Each port serves its four queues round robin, one copy at a time.
+
+The reserved words and fields are stored and read back but have no effect. Table contents are not changed by traffic, except that BIST overwrites every table.
+
+Latency
+-------
+
+The latency is counted from the core cycle in which the fourth header byte leaves the ingress FIFO to the core cycle in which the first copy's descriptor is written into its queue. It is at most 12 core cycles for every kind of connection (VP- or VC-switched, inline or leaf list) when nothing else uses the lookup SRAMs in that time.
+
+SPI
+---
+
+The SPI slave uses mode 0. The host changes ``spi_mosi`` and ``spi_cs_n`` after the falling edge of ``spi_sclk``, and we sample ``spi_mosi`` on the rising edge. We change ``spi_miso`` after the falling edge and the host samples it on the rising edge. Bytes go most significant bit first. ``spi_miso`` is 0 outside read data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - bytes
+   * - write
+     - command 0x00, address, data[31:24], data[23:16], data[15:8], data[7:0]
+   * - read
+     - command 0x80, address, turnaround (ignored), then data[31:24] to data[7:0] on ``spi_miso``
+
+- ``spi_cs_n`` must be high for at least 200 ns between frames. A frame shorter than its full length has no effect. A read is carried out once its address byte is complete, and a write once its last bit is in. Bits after the end of a frame are ignored.
+- Each register access is carried out exactly once per frame, in frame order.
+- ``rst_n`` must be released while ``spi_cs_n`` is high. A frame that ``rst_n`` interrupts has no effect.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses 0x00 to 0x3F. Reads of unused addresses return 0, and writes to them are ignored. RO bits ignore writes. W1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x584C5401
+     - device identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``DP_RUN``, bit 1 ``ING_RST``, bit 2 ``EGA_RST``, bit 3 ``EGB_RST``
+   * - 0x02
+     - ``STATUS``
+     - RO
+     -
+     - bit 0 ``DP_READY``, bit 1 ``BIST_BUSY``, bit 2 ``DRAIN_DONE``, bit 3 ``TBL_BUSY``
+   * - 0x03
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit 0 HEC error, bit 1 miss, bit 2 walk error, bit 3 BIST done, bit 4 drain done, bit 5 abort
+   * - 0x04
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - one bit per ``IRQ_STATUS`` bit
+   * - 0x05
+     - ``TBL_ADDR``
+     - RW
+     - 0
+     - bits 9:0 word address, bits 14:12 table; a write with bit 31 set starts a read
+   * - 0x06
+     - ``TBL_DATA_LO``
+     - RW
+     - 0
+     - bits 31:0 of a table word; a write stores the word (see Table access)
+   * - 0x07
+     - ``TBL_DATA_HI``
+     - RW
+     - 0
+     - bits 63:32 of a 64-bit table word
+   * - 0x08
+     - ``TBL_STATUS``
+     - RO
+     - 0
+     - bit 0 busy, bit 1 refused (sticky until the next access)
+   * - 0x09
+     - ``BIST_CTRL``
+     - WO
+     -
+     - writing bit 0 = 1 starts BIST
+   * - 0x0A
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - bit 0 busy, bit 1 done, bit 2 all passed, bits 24:16 fail per macro
+   * - 0x0B
+     - ``DRAIN``
+     - WO
+     -
+     - writing bit 0 = 1 requests a drain
+   * - 0x0C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - no function
+   * - 0x10
+     - ``CNT_CELLS``
+     - RO
+     - 0
+     - cells accepted by the core (HEC good, lookup started)
+   * - 0x11
+     - ``CNT_HEC``
+     - RO
+     - 0
+     - cells dropped for a HEC error
+   * - 0x12
+     - ``CNT_MISS``
+     - RO
+     - 0
+     - cells dropped by a lookup miss
+   * - 0x13
+     - ``CNT_WALK``
+     - RO
+     - 0
+     - walks stopped at 512 leaves
+   * - 0x14
+     - ``CNT_COPY_A``
+     - RO
+     - 0
+     - copies sent whole on egress A
+   * - 0x15
+     - ``CNT_COPY_B``
+     - RO
+     - 0
+     - copies sent whole on egress B
+   * - 0x16
+     - ``CNT_DISCARD``
+     - RO
+     - 0
+     - copies discarded (aborted cell, or port in reset)
+   * - 0x17
+     - ``CNT_ABORT``
+     - RO
+     - 0
+     - cells aborted while being written
+   * - 0x18
+     - ``FREE_SLOTS``
+     - RO
+     - 146 when idle
+     - free cell-buffer slots
+   * - 0x19
+     - ``FREE_DESC``
+     - RO
+     - 504 when idle
+     - free descriptors (512 less one spare tail per queue)
+
+Counters are 32 bits, wrap at 2^32 and are cleared only by ``rst_n``. ``FREE_SLOTS`` and ``FREE_DESC`` read 0 while the datapath is in reset. The ``IRQ_STATUS`` bits are set by the events named, and ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set.
+
+The SPI address byte is the register number (bits 5:0). Bits 7:6 must be 0, and other values read 0 and ignore writes.
+
+Table access
+------------
+
+The table number in ``TBL_ADDR`` bits 14:12 selects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - name
+     - words
+     - width
+   * - 0
+     - ``VPDIR``
+     - 512
+     - 64
+   * - 1
+     - ``VPCTX``
+     - 512
+     - 32
+   * - 2
+     - ``VCDIR``
+     - 512
+     - 64
+   * - 3
+     - ``VCCTX``
+     - 1,024
+     - 32
+   * - 4
+     - ``LEAF``
+     - 512
+     - 64
+   * - 5
+     - ``LINK``
+     - 512
+     - 32
+   * - 6
+     - ``CBUF``
+     - 1,024
+     - 64
+
+- Write: set ``TBL_ADDR``, write ``TBL_DATA_HI`` (64-bit tables), then write ``TBL_DATA_LO``. The write of ``TBL_DATA_LO`` stores ``{TBL_DATA_HI, TBL_DATA_LO}`` (or ``TBL_DATA_LO`` alone) at the address in one SRAM write, and then increments the address. A 64-bit word is never stored half.
+- Read: write ``TBL_ADDR`` with bit 31 set. The word appears in ``TBL_DATA_HI`` and ``TBL_DATA_LO`` and ``TBL_STATUS.busy`` falls within 64 core cycles, which is always before the next frame can read them. The address does not increment.
+- An access takes a cycle in which the datapath does not use that SRAM. The datapath leaves every SRAM idle for at least one cycle in any 16, so an access finishes within 64 core cycles under any traffic.
+- A table write and a lookup read of the same word meet in one order or the other: the lookup sees either the whole old word or the whole new word. Which one is free.
+- While BIST runs, table accesses are refused, set ``TBL_STATUS.refused`` and change nothing.
+- ``LINK`` and ``CBUF`` are the datapath's own state. They can be read for debugging at any time, and written only while the datapath is in reset (writes while it runs are refused).
+
+Changing a connection
+---------------------
+
+A copy in a queue holds only a pointer to the context or leaf that gives its new header, which is read when the copy is sent. A context or leaf that is in use must therefore not be rewritten for another connection until nothing refers to it. To change the tables under traffic the host:
+
+1. unlinks the old entries (clears the bitmap bit or rewrites the directory word) so no new cell finds them,
+2. writes ``DRAIN`` and waits for ``STATUS.DRAIN_DONE`` (or its interrupt),
+3. reuses the old entries.
+
+``DRAIN_DONE`` is set when every cell whose lookup started before the ``DRAIN`` write has had every copy sent or discarded. It is cleared by the next ``DRAIN`` write and by a datapath reset. Traffic is not stopped by a drain.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - shortest
+   * - ``rst_n`` low
+     - everything, registers included; the datapath stays held until ``CTRL.DP_RUN`` is written 1
+     - 100 ns
+   * - ``CTRL.DP_RUN`` = 0
+     - the core datapath (lookup, walk, queues, slots, descriptors) and all three FIFOs; registers, counters and tables are kept
+     - one SPI frame
+   * - ``CTRL.ING_RST`` = 1
+     - the ingress port and the ingress FIFO; a cell being written is aborted
+     - one SPI frame
+   * - ``CTRL.EGA_RST``, ``CTRL.EGB_RST`` = 1
+     - that egress port and its FIFO; its copies are discarded while the bit is 1
+     - one SPI frame
+
+- ``rst_n`` asserts asynchronously, and every domain leaves reset within 4 cycles of its own clock after it rises. ``rst_n`` must be low for at least 100 ns with ``core_clk``, ``ing_clk`` and ``egr_clk`` running, and released while ``spi_cs_n`` is high.
+- After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list (about 520 core cycles), sets ``STATUS.DP_READY`` and opens ingress (``ing_stall`` falls).
+- While a port or the datapath behind it is in reset, the port accepts nothing: ``ing_stall`` is high, and ``ega_valid`` and ``egb_valid`` are low. A copy being sent when its port or the datapath is reset is cut short; the receiver sees the next cell's ``soc`` early.
+- A soft reset bit stays in force until it is written back. The first byte that the framer sends at the first edge at which it samples ``ing_stall`` low is taken.
+
+BIST
+----
+
+Writing ``BIST_CTRL`` bit 0 clears ``CTRL.DP_RUN``, waits until no SRAM is in use, and runs March C- on each of the nine SRAMs in turn (5,120 core cycles each, 46,080 in all). ``BIST_STATUS.busy`` is high meanwhile. At the end ``done`` and ``all passed`` are set, and bits 24:16 show a failing macro in the order ``VPDIR``, ``VPCTX``, ``VCDIR``, ``VCCTX`` bank 0, ``VCCTX`` bank 1, ``LEAF``, ``LINK``, ``CBUF`` bank 0, ``CBUF`` bank 1. ``IRQ_STATUS`` bit 3 is set. The datapath stays in reset until the host writes ``DP_RUN`` = 1 after reloading the tables. A BIST start while BIST is busy is ignored.
+
+Test mode
+---------
+
+With ``test_mode`` = 1 every clock domain runs on ``core_clk``, the soft resets and the SPI chip-select clear are held off, and every internal reset follows ``rst_n``. With ``scan_en`` = 1 the eight scan chains shift one bit per rising edge of ``core_clk``, from ``ing_data[i]`` to ``ega_data[i]``. Chain lengths are in the pad list.
