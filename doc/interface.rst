@@ -1,7 +1,7 @@
 Interface of launeddas-xlt
 ==========================
 
-launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the plan (doc/plan.rst).
+launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
 Ports
 -----
@@ -133,15 +133,15 @@ A byte is transferred at each rising edge of ``ing_clk`` with ``ing_valid`` high
 - A cell whose HEC is wrong is dropped whole and counted in ``CNT_HEC``. There is no correction.
 - A cell cut short by the next ``ing_soc`` is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``.
 - Bytes after the 53rd and before the next ``ing_soc``, and bytes with no ``ing_soc`` seen since reset, are ignored.
-- ``ing_stall`` high asks the framer to stop. The framer may send at most 4 more bytes after the first rising edge of ``ing_clk`` at which it samples ``ing_stall`` high, and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
-- ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells. Bytes received while ``ing_stall`` has been high for more than 4 edges are ignored.
+- ``ing_stall`` high asks the framer to stop. Call e0 the first rising edge of ``ing_clk`` at which the framer samples ``ing_stall`` high. The framer may still transfer bytes at e0 and at the four edges after it (e1 to e4), and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
+- ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells. Bytes transferred at e5 or later, while ``ing_stall`` stays high, are ignored.
 
-The core accepts one cell per 80 core cycles (79.5 ingress cycles), so back-to-back cells at the ingress line rate are taken without a stall as long as each has at most two copies and the egress ports are not stalled.
+The core accepts one cell per 80 core cycles, and a back-to-back cell at the ingress line rate takes 53 ingress cycles (79.5 core cycles). Back-to-back cells are therefore taken without a stall as long as each has at most one copy per egress port, the egress ports are not stalled and ``egr_clk`` is not slower than ``ing_clk``.
 
 Egress buses
 ------------
 
-Each egress port sends one byte at each rising edge of its forwarded clock with ``valid`` high. Data change on the rising edge of ``egr_clk`` inside the chip, and at the pins they are valid from 1.0 ns after a rising edge of ``ega_clk`` (``egb_clk``) to 5.8 ns before the next one.
+Each egress port sends one byte at each rising edge of its forwarded clock with ``valid`` high. Data change on the rising edge of ``egr_clk`` inside the chip. At the pins they are valid from 5.8 ns before each rising edge of ``ega_clk`` (``egb_clk``) until 1.0 ns after it.
 
 - Byte 0 carries ``soc``. The header carries the new VPI and VCI of the copy (the VCI of the cell for a VP-switched connection), the PT and CLP of the cell, and a new HEC.
 - ``tag`` is the egress tributary of the copy, from its queue.
@@ -278,7 +278,7 @@ The SPI slave uses mode 0. The host changes ``spi_mosi`` and ``spi_cs_n`` after 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses 0x00 to 0x3F. Reads of unused addresses return 0, and writes to them are ignored. RO bits ignore writes. W1C bits are cleared by writing 1.
+Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the SPI address byte. Reads of unused addresses return 0, and writes to them are ignored. RO bits ignore writes. W1C bits are cleared by writing 1.
 
 .. list-table::
    :header-rows: 1

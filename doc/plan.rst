@@ -1,7 +1,7 @@
 Plan of launeddas-xlt
 =====================
 
-launeddas-xlt is the ATM VP/VC header translator and multicast replicator of the SDH access cross-connect line card. This plan is its specification: structure, units, memories, clocks, resets, floorplan and the budgets behind them. What is seen at the pins and registers is in doc/interface.rst.
+launeddas-xlt is the ATM VP/VC header translator and multicast replicator of the SDH access cross-connect line card. This plan is its specification: structure, units, memories, clocks, resets, floorplan and the budgets behind them. What is seen at the pins and registers is in the Interface of launeddas-xlt.
 
 Units
 -----
@@ -188,3 +188,702 @@ Pads in the RTL
 ---------------
 
 ``xlt_chip`` instantiates one pad cell per port and the sixteen supply pads. Signal pads are named ``u_pad_<port>``, with a bus bit as a suffix (``u_pad_ing_data_3``). Supply pads are named ``u_pad_<side>_<net>`` with a number where a side has two (``u_pad_west_iovdd``, ``u_pad_south_vss_1``). Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The order of the pads along each side is set by the floorplan.
+
+Clocking
+--------
+
+The four functional clocks come in through pads and are mutually asynchronous. Clock names in the constraints equal their source ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - uncertainty, setup / hold
+     - drives
+   * - ``core_clk``
+     - pad, south
+     - 8.573 ns
+     - 0.26 / 0.05 ns
+     - the core units, the SRAMs, the read side of the ingress FIFO and the write sides of the egress FIFOs
+   * - ``ing_clk``
+     - pad, west, forwarded by the framer
+     - 12.86 ns
+     - 0.39 / 0.05 ns
+     - ``ing_port`` and the write side of the ingress FIFO
+   * - ``egr_clk``
+     - reference pad, south
+     - 12.86 ns
+     - 0.39 / 0.05 ns
+     - both ``eg_port`` and the read sides of the egress FIFOs
+   * - ``ega_clk``, ``egb_clk``
+     - generated on their output ports from ``egr_clk``
+     - 12.86 ns
+     - 0.39 / 0.05 ns
+     - the receivers on the line card
+   * - ``spi_sclk``
+     - pad, south
+     - 100 ns
+     - 0.39 / 0.05 ns
+     - ``spi_slave``
+   * - ``scan_clk``
+     - port ``core_clk`` in test mode
+     - 40 ns
+     - 0.39 / 0.05 ns
+     - every domain
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - timed
+   * - ``func``
+     - 0
+     - 0
+     - every functional clock, BIST idle
+     - each domain on its own clock, the crossings by their bounds, the port budgets
+   * - ``bist``
+     - 0
+     - 0
+     - as ``func``, with the BIST enable register at 1
+     - as ``func``, with the collars driving the SRAM BIST pins
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every domain
+     - the scan paths, the lockup latches and the scan ports
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk`` on every domain
+     - every functional path, those between domains included, for setup and hold at the slow and fast corners
+
+In ``capture`` one pulse on ``core_clk`` clocks every domain at once. A path between two domains, which ``func`` only bounds, is then a single-cycle path of ``scan_clk``. Its setup has the whole 40 ns, but its hold compares two different trees: the ingress tree behind ``u_ing_clk_mux`` at the west pads, the SPI and egress trees behind their muxes at the south pads, and the core tree. A Gray pointer bit goes straight from its register to the first stage of a ``sync_2ff`` and has only a clock-to-output delay (0.15 ns at the fast corner) against that difference. The constraints therefore keep the domains synchronous in ``capture``, and the layout repairs hold there at both corners. Without this mode a capture pulse could load a synchronizer with the next cycle's bit, and the pattern would fail on the tester while every other mode is clean.
+
+Clock muxes
+~~~~~~~~~~~
+
+``u_ing_clk_mux``, ``u_egr_clk_mux`` and ``u_spi_clk_mux`` sit next to the pad of the clock they replace, and each output is the root of that domain's tree. Case analysis on ``test_mode`` leaves one clock on each mux in every mode, so no mux carries two clocks at once. ``core_clk`` has no mux. In test mode it is routed from the south pads to the ingress mux at the west side, which makes the ingress tree the latest one in ``shift`` and ``capture`` (to be measured).
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+``ega_clk`` and ``egb_clk`` are the egress domain clock after ``u_egr_clk_mux``, taken off near the root of its tree and driven to their pads. The constraints define each as a generated clock on its output port, and the egress outputs are timed against it at the pins (see Pad and port budgets). In test mode they carry ``scan_clk``.
+
+SRAM clock skew
+~~~~~~~~~~~~~~~
+
+Each SRAM has ``A_CLK`` and ``A_BIST_CLK`` on one net, which the tree reaches about 0.7 ns before the flops around the macro. The window for that skew follows from the kit's Liberty views of both macros. The table gives ``A_DOUT`` over the whole of its table, and the setup and hold figures at a clock slew of 0.19 ns and an input slew of 0.06 ns, each the worse of the two macros and of rise and fall. The SRAM's fast view is at 1.32 V and -55 C, the cells' at 1.32 V and -40 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow, 1.08 V, 125 C
+     - fast, 1.32 V
+   * - ``A_CLK`` to ``A_DOUT``
+     - 6.27 to 6.73 ns
+     - 2.30 to 2.48 ns
+   * - hold of ``A_DIN`` and ``A_BIST_DIN``
+     - 1.05 ns
+     - 0.40 ns
+   * - hold of ``A_ADDR`` and ``A_BIST_ADDR``
+     - 0.97 ns
+     - 0.45 ns
+   * - hold of ``A_MEN``, ``A_WEN``, ``A_REN``
+     - 0.53 ns
+     - 0.30 ns
+   * - setup of ``A_ADDR``
+     - -0.71 ns
+     - -0.29 ns
+   * - setup of ``A_MEN``, ``A_WEN``
+     - 0.33 ns
+     - 0.10 ns
+   * - ``sg13g2_sdfrbp_1`` clock to Q, setup, hold
+     - 0.31 to 0.34, 0.35, -0.22 ns
+     - 0.15, 0.14, -0.09 ns
+   * - ``sg13g2_mux2_1``, data input to output
+     - 0.16 to 0.18 ns
+     - 0.08 to 0.09 ns
+
+With s the time by which the edge reaches the SRAM clock pin before the flops, and every delay derated by 5% in the direction that hurts:
+
+- Input hold sets the least skew. A datapath pin is driven from a flop through the collar's mux, at least (0.31 + 0.16) x 0.95 = 0.45 ns at the slow corner. ``A_DIN`` then needs s >= 1.05 + 0.05 - 0.45 = 0.65 ns. The collar drives the BIST pins straight from its registers (0.30 ns), so these need s >= 0.80 ns and get a delay cell each, unless their fanout buffers already give it.
+- At the fast corner the skew shrinks with the buffers that make it, to about 0.55 of its slow value (0.38 ns), while ``A_DIN`` needs only 0.40 + 0.05 - 0.21 = 0.24 ns.
+- The ``A_DOUT`` capture gains the skew. Its register sits at the pin edge (10 fF, 6.50 ns at the slow corner), and its setup slack is 8.573 + s - 6.50 x 1.05 - 0.35 - 0.26 = 1.14 + s, so 1.84 ns at s = 0.7 ns.
+- The same register's hold loses it. At the fast corner ``A_DOUT`` takes at least 2.30 x 0.95 = 2.19 ns, so s may reach 2.19 + 0.09 - 0.05 = 2.23 ns there, about 4 ns at the slow corner.
+- Address setup loses it too. The capture register, the popcount and add and the collar mux must reach ``A_ADDR`` in one cycle, which leaves 8.573 - s - 0.26 - 0.36 - 0.19 + 0.71 = 8.47 - s for the logic before derating, 7.77 ns at s = 0.7 ns. The control pins have 1 ns less because of their positive setup.
+
+The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. The skew that the tree achieves is to be measured.
+
+Throughput
+----------
+
+A cell takes 53 ingress cycles on the bus, 681.6 ns or 79.5 core cycles. The core must take one cell in that time on average, and each egress port must send one copy in the same time, since its clock has the same nominal frequency. The sustained workload of the testbench sends back-to-back cells with one leaf on each port and measures two figures against the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at line rate
+     - limit
+     - margin
+   * - core cycles per accepted cell
+     - 79.5
+     - 80
+     - 0.5 cycles (0.6%)
+   * - core cycles per copy sent, both ports
+     - 39.75
+     - 40
+     - 0.25 cycles (0.6%)
+
+An egress byte lasts 1.5 core cycles. One idle byte per copy makes a copy take 54 egress cycles (81 core cycles), which puts the copy figure at 40.5, over the limit. The egress ports must therefore send copies back to back, and the ingress stall must never rise at line rate (see Clock-crossing FIFOs). The ingress and egress clocks are asynchronous. If the egress reference runs slower than the framer's clock, the egress ports set the rate and ingress stalls now and then. The testbench runs at the nominal periods.
+
+SRAM use per cell time, with two leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - accesses per cell time
+     - busy cycles of 79.5
+   * - ``u_cbuf0``, ``u_cbuf1``
+     - 7 writes, 14 reads
+     - 21 (26%) if all of them fall in one bank
+   * - ``u_link``
+     - 2 enqueue writes, 2 free-list reads, 2 dequeue reads, 2 returns
+     - 8 (10%)
+   * - ``u_leaf``
+     - 2 walk reads, 2 header reads
+     - 4 (5%)
+   * - ``u_vpdir``, ``u_vcdir``
+     - 1 lookup read
+     - 1 (1.3%)
+   * - ``u_vpctx``, ``u_vcctx0``, ``u_vcctx1``
+     - 1 lookup read, 1 header read for an inline copy
+     - 2 (2.5%)
+
+Every SRAM is idle for at least 58 cycles of each cell time, far more than the one cycle in 16 that host table access needs.
+
+- The cell writer pops the 52 words of a good cell at one per core cycle, 52 of the 79.5 cycles, so it catches up after a pause.
+- The lookup needs at most 10 cycles for a header (see Lookup latency), and the walk two cycles per leaf, because the next pointer comes from read data. A list of more than about 35 leaves takes longer than a cell time and stalls ingress for the rest.
+- Each egress reader writes the 52 words of a copy into its FIFO at one per core cycle, which leaves 27.5 cycles per copy for the dequeue, the header fetch and any wait for a busy cell-buffer bank.
+
+Lookup latency
+--------------
+
+Cycle 0 is the core cycle in which the fourth header byte leaves the ingress FIFO. The latency ends in the cycle of the first copy's descriptor write into the link table, and the limit is 12 cycles when nothing else uses the lookup SRAMs. A read issued in cycle t has its data in the collar's capture register in cycle t + 2, so every dependent read costs two cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - VP-switched, inline
+     - VP-switched, leaf list
+     - VC-switched, inline
+     - VC-switched, leaf list
+   * - -2
+     - VP directory address
+     - VP directory address
+     - VP directory address
+     - VP directory address
+   * - -1
+     - VP directory read
+     - VP directory read
+     - VP directory read
+     - VP directory read
+   * - 0
+     - popcount and add, VP context address
+     - popcount and add, VP context address
+     - popcount and add, VP context address
+     - popcount and add, VP context address
+   * - 1
+     - VP context read
+     - VP context read
+     - VP context read
+     - VP context read
+   * - 2
+     - descriptor write
+     - leaf address
+     - VC directory address and range check
+     - VC directory address and range check
+   * - 3
+     -
+     - leaf read
+     - VC directory read
+     - VC directory read
+   * - 4
+     -
+     - descriptor write
+     - popcount and add, VC context address
+     - popcount and add, VC context address
+   * - 5
+     -
+     -
+     - VC context read
+     - VC context read
+   * - 6
+     -
+     -
+     - descriptor write
+     - leaf address
+   * - 7
+     -
+     -
+     -
+     - leaf read
+   * - 8
+     -
+     -
+     -
+     - descriptor write
+   * - latency (margin to 12)
+     - 2 (10)
+     - 4 (8)
+     - 6 (6)
+     - 8 (4)
+
+The schedule needs the first header byte by cycle -2 (the VP directory index ``{tag, VPI[11:5]}``), the second by cycle 0 (``VPI[4:0]``), the third by cycle 2 (``VCI[15:5]``) and the fourth by cycle 4 (``VCI[4:0]``). At line rate the header bytes leave the FIFO one or two core cycles apart, so the first has left 4 or 5 cycles before cycle 0 and never delays the directory read. Counted from the first header byte, the VC leaf-list case meets 12 cycles only if the directory read is issued within 2 cycles of that byte, since its five dependent reads and the descriptor write take 10.
+
+Clock-crossing FIFOs
+--------------------
+
+The three FIFOs have one depth, ``FIFO_DEPTH``, planned at 16 words and accepted from 8 to 32. The final value comes from synthesis (see Size). Nothing below needs more than 8.
+
+A word written on one side is seen by the other after the write pointer has passed its register and the two synchronizer stages, 2 to 3 cycles of the reading clock. The read pointer comes back the same way. The cell writer pops at most one word per core cycle, which is 1.5 words per ingress cycle, and it takes every visible word while it holds a slot. At line rate at most 3 words are then in the ingress FIFO, and ``wr_count``, which sees the read pointer late, reads at most 4.
+
+Ingress stall
+~~~~~~~~~~~~~
+
+``ing_port`` drives ``ing_stall`` from a register next to its pad. The register is set while the port or the datapath is in reset, while ``core_open`` (through ``sync_2ff``) is low, and while ``wr_count`` is 5 or more. When it rises at an edge e0, these words can still enter the FIFO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - source
+   * - 1
+     - the byte at e0, launched before the framer could see the stall
+   * - 1
+     - the byte at e1, the first edge at which the framer samples ``ing_stall`` high
+   * - 4
+     - the bytes at e2 to e5, which the interface allows the framer
+   * - up to 5
+     - bytes already received and held in ``ing_port`` for the HEC check
+
+That is up to 11 words after the cycle in which ``wr_count`` reached the threshold.
+
+- The threshold of 5 lies above the 4 words that line rate gives, at every depth, so the FIFO term never stalls the line, and throughput does not depend on the depth.
+- With the cell writer stopped, the FIFO must hold 5 + 11 = 16 words. The planned depth holds the whole skid by itself.
+- At a depth of 8 it does not, so there the cell writer must never stop while bytes can still come. The core keeps ``core_open`` high only while it can take the rest of the cell being received and all of the next one (a free slot besides the one being written, and a lookup able to take one more header). After ``core_open`` falls, ``ing_stall`` rises within 4 ingress edges (two synchronizer stages, one more for a lost first sample, and the stall register), and the skid above follows. That is at most 14 words, far less than the next cell, which has its slot, so the cell writer keeps popping and the FIFO carries only the crossing traffic.
+- The cell writer must take every visible word without a pause while it holds a slot. Each core cycle of pause adds two thirds of a word, and a pause that lifts ``wr_count`` to 5 stalls the framer.
+
+``ing_stall`` falls when all three causes have gone, and the framer resumes at the first edge at which it samples it low.
+
+Egress FIFOs and stall
+~~~~~~~~~~~~~~~~~~~~~~
+
+The egress reader writes at most one word per core cycle, and ``eg_port`` reads 52 words in 53 egress cycles because it inserts the HEC. The reader is 1.5 times as fast, so the FIFO runs close to full. When the reader sees it full, the port still holds at least DEPTH - 2 words, which last 1.5 x (DEPTH - 2) core cycles. Less the 3 cycles of the write pointer's crossing, the reader must write the next copy's first word within 6 core cycles of the last word of a copy at a depth of 8, and within 18 at 16. It therefore dequeues the next descriptor and fetches its header and first cell-buffer word while the current copy drains.
+
+``ega_stall`` and ``egb_stall`` pass the input pad and a ``sync_2ff`` into the egress domain, and the port's output register follows the synchronized level. The port launches at most 4 bytes after a stall rises at the pin: one for each synchronizer stage, one more when the first sample is lost, and one in the output register. The receiver takes each byte at the next edge of the forwarded clock, which reaches the pin one pad delay after the launch. A byte launched just before the stall arrives can therefore be captured just after it, so the receiver must accept 5 bytes after it raises stall. Sending resumes within 6 edges after the stall falls.
+
+Pad and port budgets
+--------------------
+
+The pad delays come from the kit's I/O Liberty views, for the output pads into 10 pF with a 0.15 ns edge from the core, and for the input pads with the 1 ns board edge that the constraints assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - edge
+     - slow, 1.08 V / 3.0 V, 125 C
+     - typical
+     - fast, 1.32 V / 3.6 V, -40 C
+   * - ``sg13g2_IOPadOut16mA``, 10 pF
+     - rise
+     - 4.29 ns
+     - 2.63 ns
+     - 1.86 ns
+   * - ``sg13g2_IOPadOut16mA``, 10 pF
+     - fall
+     - 4.05 ns
+     - 2.27 ns
+     - 1.50 ns
+   * - ``sg13g2_IOPadIn``
+     - rise
+     - 0.13 ns
+     - 0.08 ns
+     - 0.05 ns
+   * - ``sg13g2_IOPadIn``
+     - fall
+     - 1.07 ns
+     - 0.88 ns
+     - 0.75 ns
+
+The input pad's fall delay grows with the board's edge, from 0.68 ns for a sharp edge to 1.82 ns for a 2.4 ns edge at the slow corner. The output pad's Liberty limit on capacitance (2.1 pF at the slow corner) lies below the board load, while its tables reach 15 pF, so the sign-off configuration lists the pad pins and holds them to the tables. The estimates below assume about 0.2 ns for a clock mux and 0.3 to 0.5 ns of tree at the slow corner for registers next to their pads, half that at the fast corner (to be measured).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - setup slack, slow
+     - hold slack, fast
+   * - ingress inputs
+     - 6.4 ns max, 1.0 ns min after ``ing_clk`` at its pin
+     - 5.3 ns
+     - 0.7 ns
+   * - egress outputs
+     - 5.8 ns max, -1.0 ns min against the forwarded clock at its pin
+     - 2.7 ns once hold is repaired
+     - -1.4 ns before repair
+   * - ``ing_stall``
+     - 5.0 ns max, -1.0 ns min against ``ing_clk`` at its pin
+     - 1.9 ns
+     - 0.8 ns
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 40 ns max, 0 ns min after the falling edge of ``spi_sclk``
+     - 8.6 ns
+     - over 40 ns
+   * - ``spi_miso``
+     - 40 ns max, 0 ns min before the rising edge of ``spi_sclk``
+     - 2.7 ns
+     - over 40 ns
+   * - ``rst_n``
+     - one core period from the pin to every clear
+     - about 3 ns
+     - none
+   * - ``irq``
+     - one core period from its register to the pin
+     - about 2.7 ns
+     - none
+   * - ``ega_stall``, ``egb_stall``
+     - one egress period from the pin to the synchronizer
+     - about 11 ns
+     - none
+   * - every port in ``shift`` and ``capture``
+     - 10 ns in, 10 ns out against ``scan_clk``
+     - about 28 ns in, 21 ns out
+     - about -0.4 ns on scan inputs before repair
+
+Ingress
+~~~~~~~
+
+The framer's data reach the input registers through an input pad (1.12 ns at the slow corner with its derate), against a clock that has passed its own pad, the mux and a short tree (0.79 ns early). Setup leaves 12.86 + 0.79 - 0.39 - 0.35 - 6.4 - 1.12 - 0.1 = 5.3 ns with 0.1 ns of wire. At the fast corner the data arrive 1.05 ns after the edge and the clock 0.41 ns, so hold keeps 1.05 - 0.41 - 0.05 + 0.09 = 0.7 ns. That margin shrinks one for one with the ingress tree's insertion delay, so the input registers sit on a short branch next to the west pads.
+
+Egress
+~~~~~~
+
+Data and the forwarded clock both leave through ``sg13g2_IOPadOut16mA`` into 10 pF, so the pad delays cancel except for the difference of rise and fall and the derates. At the fast corner a data bit launched at the forwarded clock's edge changes at the pin 0.14 + 1.50 x 0.95 - 1.86 x 1.05 = -0.38 ns after that edge, while the receiver's 1.0 ns hold needs it 1.05 ns after. Each egress output therefore needs about 1.43 ns more delay at the fast corner between its output register and its pad than the forwarded clock has, and hold repair puts it on the data side. At the slow corner that delay is about 3 ns, so setup keeps 12.86 + 4.29 x 0.95 - 5.8 - 0.39 - 0.36 - 4.29 x 1.05 - 3.2 = 2.7 ns. The output registers and their delay cells sit next to the pads of their own side.
+
+``ing_stall``
+~~~~~~~~~~~~~
+
+The requirements give no budget for ``ing_stall``, so we derive it. It is launched by an ``ing_clk`` register next to its pad and sampled by the framer at its next rising edge. At the slow corner it leaves our pin 0.66 + 0.36 + 0.05 + 4.50 = 5.6 ns after the edge at the ``ing_clk`` pin (clock path, clock to Q, wire and pad, derated). We give the framer an output delay of 5.0 ns at most, which covers its setup and the board's flight both ways, and -1.0 ns at least, which covers a hold of up to 1.0 ns. That leaves 12.86 - 0.39 - 5.0 - 5.6 = 1.9 ns at the slow corner. At the fast corner ``ing_stall`` changes no earlier than 1.85 ns after the edge, 0.8 ns later than the hold budget needs.
+
+SPI
+~~~
+
+In mode 0 each path has half a period, 50 ns, of which the host takes 40 ns. ``spi_mosi`` and ``spi_cs_n`` spend 1.12 ns in the pad, 0.3 ns in wire, 0.35 ns in setup and 0.39 ns in uncertainty against a clock 0.79 ns late, which leaves 8.6 ns. ``spi_miso`` is launched at the falling edge, whose pad delay is the long one. Its clock path takes 1.86 ns, the register 0.36 ns, the wire 0.2 ns and the pad 4.50 ns, 6.9 ns against the 9.61 ns available, so 2.7 ns remain. The MISO register and its part of the SCLK tree therefore sit next to the south pads.
+
+Asynchronous ports
+~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` is released through each domain's ``reset_sync``, so it needs no clocked timing. Its assertion is bounded to one core period from the pin through the synchronizers' clear arcs to every flop's clear, to keep the reset tree far inside the shortest reset of 100 ns. The falling edge through the pad (1.12 ns), the synchronizer and a reset tree of a few levels come to an estimated 5 to 6 ns.
+- ``irq`` is a level for the host with no relation to our clocks, bounded to one core period from its register in ``csr``. About 0.36 ns of clock to Q, 1 ns of wire from the centre of the core and 4.50 ns of pad make 5.9 ns.
+- ``ega_stall`` and ``egb_stall`` are bounded to one egress period into their synchronizers, so that the reaction in bytes holds. The pad and the wire take under 2 ns.
+
+Scan ports
+~~~~~~~~~~
+
+Every port has 10 ns in and 10 ns out of the 40 ns ``scan_clk`` period in ``shift`` and ``capture``. The longest scan-out path runs from a chain's last flop across the core to the north pads through ``u_scan_out_mux_i``, about 8 ns with the pad. The scan inputs arrive with no minimum delay against a core tree of about 0.8 ns at the fast corner (to be measured), so their hold needs about 0.4 ns of delay cells. ``scan_en`` reaches every scan flop and clock gate through a buffer tree of about five levels, because the kit's cells drive a fanout of 8 at most.
+
+Floorplan
+---------
+
+The outline follows from the first full-size synthesis and is then frozen. It never grows afterwards, so the first synthesis must already carry the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells
+     - 0.50 to 0.68 mm2
+     - 31,000 cells of 16 to 22 um2
+   * - macros
+     - 1.069 mm2
+     - five 512x64 of 784.48 x 191.34 um and four 512x32 of 416.64 x 191.34 um
+   * - core area
+     - 2.80 to 3.13 mm2
+     - cells and macros at 56%
+   * - least core width
+     - 1,689 um
+     - two 512x64 side by side with three channels of 40 um
+   * - least core height
+     - 1,500 um
+     - four macro rows of 191.34 um, two edge channels, a lookup band of 250 um, 5 um between the back-to-back halves, a main band of at least 400 um
+   * - core
+     - 1.69 x 1.66 mm to 1.77 x 1.77 mm
+     - square, unless the least width binds (aspect at most 1.02)
+   * - main band
+     - 550 to 670 um
+     - what the core height leaves
+   * - die
+     - 2.47 to 2.55 mm square
+     - core plus 390 um a side: 70 um to the pads, 180 um of pad cells, 70 um bond pads, 70 um to the die edge for the seal ring
+   * - pad pitch
+     - 108 to 112 um
+     - 17 slots between two 180 um corners on each side
+
+At 19 um2 a cell the core is 1.72 mm square and the die 2.50 mm. The macros take about 36% of the core and the cells about 20%. The tree, the timing repair and the scan flops add to the cell area after the outline is frozen, so we expect about 60% at the end.
+
+Macro rows, from south to north:
+
+1. South row, pins up: ``u_vpdir`` at the west edge and ``u_vcdir`` at the east edge. The gap between them (40 to 120 um) takes the south pads' signals and the clock entry.
+2. Lookup band: the lookup pipeline with the five lookup collars and capture registers.
+3. Middle double row, back to back. Lower half, pins down: ``u_vpctx``, ``u_vcctx0``, ``u_vcctx1``. Upper half, pins up: ``u_link``, ``u_leaf``. The space each half leaves links the lookup band with the main band.
+4. Main band: ingress at the west, the cell writer, replicator, queues and egress readers, egress B at the east, ``csr`` and ``mbist_ctrl`` at the centre.
+5. North row, pins down: ``u_cbuf0``, ``u_cbuf1``, with the gap at the centre for the egress A signals.
+
+Every macro is placed unrotated (R0 or MX), so that its pin edge faces the logic, and signals cross a macro only horizontally on Metal5. The SPI logic and the clock muxes sit next to the south pads, the ingress registers next to the west pads, and each egress port's output registers next to its own pads.
+
+Power grid
+----------
+
+The core current is small. The SRAMs draw 3.4 mW in traffic at the typical corner, from their Liberty energies per access (69 pJ to read and 80 pJ to write a 512x64 word, 36 and 42 pJ for a 512x32) and the accesses above. We estimate the clock and logic at 15 to 25 mW, so the core takes about 20 to 30 mW, or up to 25 mA on each core rail. BIST marches one macro at a time, which draws 8.7 mW for a 512x64 and 4.6 mW for a 512x32, against 61.7 mW for all nine at once. The sign-off power run on the sustained workload gives the measured figure.
+
+The static drop is judged at the typical corner, the default of the sign-off drop analysis, so the limit of 3% is 36 mV on ``VDD`` and 36 mV on ``VSS``. The rails are fed only at their supply pads, ``VDD`` at the west, east and south sides and ``VSS`` at the north side and twice at the south side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - estimate at 25 mA
+   * - core ring, 15 um on TopMetal1 and TopMetal2, 3.6 mm at most between feeding pads
+     - 3 mV
+   * - TopMetal1 and TopMetal2 straps at 100 um
+     - 0.6 mV
+   * - via stacks and Metal1 rails, tapped every 100 um
+     - 0.3 mV
+   * - Metal5 straps over a 512x64 in BIST
+     - 0.2 mV
+   * - pad cells and bond pads
+     - to be measured
+
+That is about 4 mV with the pads left out. The drop therefore does not size the grid, and the rules and the routing do:
+
+- TopMetal2 straps are 8 um wide, which puts them under the kit's rule for TopMetal2 lines wider than 5 um: 5 um from any line that runs beside them for over 50 um. ``VDD`` and ``VSS`` straps run side by side across the whole core, so they keep 6 um. The core ring (15 um, 6 um apart) follows the same rule, and the project's own check of that rule is to measure it in the final layout, the pad ring included.
+- TopMetal1 straps are 4 um wide, at the same pitch of 100 um for each net. Every Metal1 rail is then tapped within 50 um, and each 512x32 macro (417 um) has at least four TopMetal1 straps across it for its Metal5 straps. The via stacks from TopMetal1 to the rails block the tracks under each strap on Metal2 to Metal5, about 8% of the vertical tracks, which is the grid's main cost to routing and the reason it is not denser.
+- Metal5 straps of 4 um at a pitch of 40 um cross every SRAM's Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``. A 512x64 in BIST draws 7.2 mA, spread over at least four straps a net, each far inside the 8 mA that a 4 um Metal5 line may carry. The straps take 20% of the Metal5 tracks over the macros, which the signals crossing the macros also use.
+- The largest current in one piece of the grid is a pad's share, about 8 mA, far inside the ring's limit.
+
+Size
+----
+
+The design is estimated at 31,000 cells. The locked ceiling of 62,000 is twice that, because synthesis settings alone can move the count by half. The cell count moves most with ``FIFO_DEPTH``. Each word of depth costs about 24 cells in each FIFO (11 flops, their share of the read multiplexer and the write enable), about 72 for the three. A depth of 8 is therefore about 580 cells below the planned 16, and a depth of 32 about 1,150 above it. We set ``FIFO_DEPTH`` to the depth whose first full synthesis comes nearest 31,000 cells, and the outline is frozen from that netlist. Table sizes are fixed by the macros, and no other parameter changes the size.
+
+Datapath
+--------
+
+The datapath is the core-domain logic between the ingress FIFO and the two egress FIFOs: ``cell_writer``, ``lookup``, ``replicator``, ``queue_mgr`` and the two egress readers. All of it is reset by ``u_dp_rst``. A cell is handled in this order:
+
+1. The cell writer takes a free slot, pops the cell's 52 words and writes them as seven 64-bit words into the cell buffer. It hands each header byte to the lookup as it pops it.
+2. The lookup reads the VP directory, the VP context and, for a VC-switched connection, the VC directory and the VC context.
+3. The replicator turns an inline context into one descriptor, or walks the leaf list and makes one descriptor per leaf. Each descriptor is enqueued in the link table.
+4. Each egress reader dequeues a descriptor, fetches the new header from the context or leaf that it points at, reads the cell's seven words and writes the 52 bytes of the copy into its FIFO.
+
+Interfaces
+~~~~~~~~~~
+
+The port lists below follow the conventions of Unit interfaces. The ``_a`` and ``_b`` ports of ``queue_mgr``, ``lookup`` and ``cell_writer`` go to ``u_ega_reader`` and ``u_egb_reader``.
+
+::
+
+  cell_writer (clk, rst_n,
+               fifo_rd_data[11], fifo_rd_empty, fifo_rd_en, ing_abort,
+               slot_offer_valid, slot_offer[8], slot_take,
+               wr_done, wr_done_abort, wr_done_slot[8],
+               lookup_ready, hdr_valid, hdr_index[2], hdr_byte[8], hdr_tag[2], hdr_slot[8], hdr_cancel,
+               cbuf0_req, cbuf0_we, cbuf0_addr[9], cbuf0_wdata[64],     // to the two cell-buffer collars
+               cbuf1_req, cbuf1_we, cbuf1_addr[9], cbuf1_wdata[64],
+               rd_req_a, rd_bank_a, rd_row_a[9], rd_gnt_a,              // cell-buffer reads of each reader
+               rd_req_b, rd_bank_b, rd_row_b[9], rd_gnt_b,
+               ev_cell, ev_abort)
+  lookup      (clk, rst_n,
+               hdr_valid, hdr_index[2], hdr_byte[8], hdr_tag[2], hdr_slot[8], hdr_cancel,
+               desc_avail, walk_busy, lookup_ready, lookup_busy, lookup_hold,
+               vpdir_req, vpdir_addr[9], vpdir_rdata[41],               // rdata bits 40:0
+               vpctx_req, vpctx_addr[9], vpctx_rdata[32],
+               vcdir_req, vcdir_addr[9], vcdir_rdata[42],               // rdata bits 41:0
+               vcctx0_req, vcctx0_addr[9], vcctx0_rdata[32],
+               vcctx1_req, vcctx1_addr[9], vcctx1_rdata[32],
+               leaf_req, leaf_addr[9],
+               ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
+               end_strobe, end_miss, walk_req, walk_addr[9],
+               hdr_rd_req_a, hdr_rd_kind_a[2], hdr_rd_ptr_a[10], hdr_rd_gnt_a,
+               hdr_rd_req_b, hdr_rd_kind_b[2], hdr_rd_ptr_b[10], hdr_rd_gnt_b)
+  replicator  (clk, rst_n,
+               ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
+               end_strobe, end_miss, lookup_busy,
+               leaf_head[4], leaf_next[9],                              // leaf rdata bits 63:60 and 8:0
+               walk_req, walk_addr[9], spare_count[3],
+               enq_reserve, enq_valid, enq_queue[3], enq_slot[8], enq_ptr[10], enq_kind[2], enq_keep,
+               lk_release, lk_release_slot[8], walk_busy, pipe_busy,
+               ev_miss, ev_walk_error)
+  queue_mgr   (clk, rst_n,
+               link_req, link_we, link_addr[9], link_wdata[32], link_next[9],   // link rdata bits 8:0
+               enq_reserve, enq_valid, enq_queue[3], enq_slot[8], enq_ptr[10], enq_kind[2], enq_keep,
+               spare_count[3], desc_avail,
+               queue_ready_a[4], deq_req_a, deq_queue_a[2], deq_gnt_a, deq_valid_a,
+               queue_ready_b[4], deq_req_b, deq_queue_b[2], deq_gnt_b, deq_valid_b,
+               slot_offer_valid, slot_offer[8], slot_take,
+               wr_done, wr_done_abort, wr_done_slot[8], lk_release, lk_release_slot[8],
+               rel_a, rel_slot_a[8], rel_b, rel_slot_b[8],
+               state_slot_a[8], state_complete_a, state_aborted_a,
+               state_slot_b[8], state_complete_b, state_aborted_b,
+               lookup_hold, pipe_busy,
+               core_open, dp_ready, free_slots[8], free_desc[10], drain_req, drain_done)
+  egress_reader (clk, rst_n, port_reset,
+               queue_ready[4], deq_req, deq_queue[2], deq_gnt, deq_valid, deq_fields[21],  // link rdata bits 29:9
+               state_slot[8], slot_complete, slot_aborted, rel, rel_slot[8],
+               hdr_req, hdr_kind[2], hdr_ptr[10], hdr_gnt,
+               vpctx_vpi[12], vcctx0_hdr[28], vcctx1_hdr[28], leaf_hdr[28],  // rdata bits 11:0, 27:0, 27:0, 59:32
+               cb_req, cb_bank, cb_row[9], cb_gnt, cbuf0_rdata[64], cbuf1_rdata[64],
+               fifo_wr_en, fifo_wr_data[11], fifo_wr_full,
+               other_discard, ev_copy, ev_discard)
+
+``port_reset`` is that port's soft reset. ``ev_discard`` of reader A is ``other_discard`` of reader B, which then holds its own discard for a cycle, so the two never discard in the same cycle and the csr's single ``ev_discard`` input is their OR. Every ``_req`` with its address is combinational to the collar, every grant is in the same cycle, and the read data is taken from the collar's ``rdata`` exactly two cycles after the grant, so a host read in between never disturbs it.
+
+Word formats
+~~~~~~~~~~~~
+
+Cell byte k (0 to 51, the header bytes first and the HEC removed) is in word k / 8 at bits 63 - 8 (k mod 8) down to 56 - 8 (k mod 8). Bits 31:0 of word 6 are written 0. Slot s occupies rows 7 (s / 2) to 7 (s / 2) + 6 of bank s mod 2.
+
+Link table word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - next descriptor
+   * - 16:9
+     - cell slot (0 to 145)
+   * - 26:17
+     - header pointer: VP context, VC context (0 to 1023) or leaf address
+   * - 28:27
+     - kind: 0 VP context, 1 VC context, 2 leaf
+   * - 29
+     - keep the cell's VCI (VP-switched)
+   * - 31:30
+     - 0
+
+Lookup
+~~~~~~
+
+The lookup issues the VP directory read in the cycle in which the second header byte is popped, from the first byte and the tag held in registers. The bitmap masks (the bits below ``VPI[4:0]`` and below ``VCI[4:0]``) are registered from the held header bytes a cycle after each byte arrives, so each popcount cycle starts from two flops: the collar's capture register and the mask. The popcount is a tree of adders of growing width (16, 8, 4 and 2 sums), then the base is added and the result goes through an AND-OR with the egress header requests to the collar. The hit bit, the range check and the decode of the context flags are registered beside this path and used one or two cycles later.
+
+Every read of the pipeline is issued from flops. The VC directory read goes out in the VP context cycle before the VP-switched flag is decoded, and both VC context banks are read with the row of the VC context address, the bank being picked in the next step. A read that turns out not to be needed is not followed.
+
+The schedule of Lookup latency needs the third header byte popped within 3 cycles of the VP directory read and the fourth within 4. With back-to-back pops the second, third and fourth bytes leave in cycles -2, -1 and 0 and the table holds as it stands. At line rate the second byte leaves 3 cycles before the fourth, so every case is one cycle shorter. If a byte is late because the framer left a gap inside the header, the lookup drops the reads in flight and issues the VP directory read again in the cycle after the fourth byte. The VC leaf-list case then takes 11 cycles.
+
+The VP directory read also waits until no walk is running and a spare descriptor is in the pool. While a header waits for this, ``lookup_hold`` is high and ingress is closed (see Ingress opening). The lookup ends at the context of the connection, or at a miss: a clear VPI bit (cycle 2), a VCI group at or above the size (cycle 4) or a clear VCI bit (cycle 6).
+
+Measured in the smoke simulation at line rate, the first descriptor was written 1, 3, 5 and 7 cycles after the fourth header byte for VP inline, VP leaf list, VC inline and VC leaf list.
+
+Walk and enqueue
+~~~~~~~~~~~~~~~~
+
+The first leaf read is issued with the context word and each next read with the leaf word, before the last flag is decoded. A leaf read is only issued while the pool holds a spare for its enqueue two cycles later: two spares at a leaf word (one is taken by that leaf), one when the walk resumes after a pause. The walk therefore runs at two cycles per leaf while spares last and otherwise pauses, since only the walk takes spares. The 512th leaf without a last flag ends the walk with ``ev_walk_error``.
+
+The link table is reserved in every cycle in which an enqueue may happen (each context word and each leaf word), so the other users of the table never wait on read data. A reserved cycle that does not enqueue becomes a read of a spare tail, which nobody waits for. These cycles are never adjacent.
+
+Each queue keeps its own spare tail. An enqueue writes the descriptor into the tail with the next pointer set to a spare from the pool, and that spare becomes the new tail. The pool is a stack of four spares in flops. A dequeued descriptor goes back to the pool in its dequeue cycle, or to the free list in the link table when the pool is full. The pool refills from the free list, one read at a time, while it holds two spares or fewer. After every datapath reset descriptors 0 to 7 are the queues' spare tails and 8 to 511 are linked into the free list, 504 writes that take about 540 cycles with the idle cycles below, before ``dp_ready`` rises. ``FREE_DESC`` counts the free list, the pool and a descriptor waiting to be returned.
+
+Slots
+~~~~~
+
+Each slot has a writer flag, a lookup flag, an aborted flag and a copy count of 9 bits (at most 504 descriptors exist). The cell writer takes a slot with both flags set, which are its two references: the writer's is removed when it marks the slot complete or aborted, the lookup's at the end of the walk, after an inline enqueue, on a miss or when the lookup is cancelled. Each enqueue adds a copy and each copy sent or discarded removes one, up to one add and two removes on a slot in one cycle, applied as one change. A slot with no flag and no copy is free. The lowest free slot is offered from a register, and the offer is withheld for one cycle after each take. ``FREE_SLOTS`` is the count of free slots through two register stages.
+
+The slot state seen by the readers is writing (writer flag), aborted, or complete. The writer marks a slot complete in the cycle in which it writes the seventh word, so a reader that starts in the next cycle reads only written data.
+
+The descriptors of the cell still being written are hidden from the readers: each queue remembers its first such descriptor, and ``queue_ready`` stops there until the cell is complete or aborted. A reader therefore never waits on a slot that is still being written.
+
+Ingress opening
+~~~~~~~~~~~~~~~
+
+``core_open`` is a register, high when ``dp_ready`` is high, at least two slots are free and ``lookup_hold`` is low.
+
+The cell writer pops every visible word of a cell once it has taken its slot, and it stops only at the start of a new cell, which needs a free slot and an idle lookup. After ``core_open`` falls, at most 14 words can still enter the ingress FIFO (see Ingress stall), fewer than a cell. The rule keeps ``core_open`` high only while the next cell can start, so whatever the framer still sends can always be taken:
+
+- With two slots free, the cell being received has a slot and the next has one. When a cell takes the second to last slot, ``core_open`` falls within four cycles, at the start of that cell, and the framer stops inside it.
+- The lookup takes the next header only when the walk and the pool allow (``lookup_hold``). A walk longer than about 30 leaves, or an empty pool, holds the header, and ``core_open`` falls at the first byte of that cell.
+- Slot and spare counts alone do not close ingress for the cell being received, since these may only recover when that cell is complete. The framer may stop inside a cell, and the cell then waits for ``core_open`` to rise again. It does so without the waiting cell: its copies are hidden, so the readers send every older copy, which frees slots and returns descriptors, and a walk needs at most the descriptors that older cells and its own completed cell give back.
+
+Egress readers
+~~~~~~~~~~~~~~
+
+A reader serves its four queues round robin. It dequeues the next descriptor and fetches its header while the current copy is sent. The header read goes to the VP context, a VC context bank or the leaf table, in a cycle that the lookup and the walk leave free, reader A before reader B. A copy starts when its slot is complete and its header is in. A copy of an aborted slot is discarded without a header read, and so is every copy while the port's soft reset is high and for three cycles after it falls, until the FIFO's write side has left reset. A copy cut short by the soft reset is discarded too, and the receiver sees the next ``soc`` early.
+
+The reader reads the seven words into a two-word buffer, replaces bytes 0 to 3 with the new header (the cell's own VCI for a VP-switched copy, PT and CLP always from the cell) and writes one byte per cycle while the FIFO is not full. The tag of each byte is the tributary of the queue. The slot reference is released when the seventh word has been read, and ``ev_copy`` is counted when the 52nd byte enters the FIFO.
+
+SRAM access
+~~~~~~~~~~~
+
+The host finds each SRAM idle at least once in any 16 cycles. For the link table this is enforced: every user except the reserved enqueue cycles backs off after 14 busy cycles in a row, and reserved cycles never follow each other. For the other SRAMs it follows from the schedule. The cell writer writes at most one word in 8 cycles, each reader reads at most two words in 8 cycles, a walk reads the leaf table at most every other cycle, each reader fetches at most one header per copy of 52 cycles, and the directories are read once per lookup.
+
+Accesses per cell time for a VC-switched cell with two leaves, one per port, and the unused speculative reads counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - datapath accesses per cell time
+   * - ``u_cbuf0``, ``u_cbuf1``
+     - 7 writes, 14 reads
+   * - ``u_link``
+     - 2 enqueue writes, 2 reserved reads, 2 dequeue reads, up to 2 free-list reads and 2 returns
+   * - ``u_leaf``
+     - 2 walk reads, 2 speculative reads, 2 header reads
+   * - ``u_vpdir``, ``u_vpctx``, ``u_vcdir``
+     - 1 lookup read
+   * - ``u_vcctx0``, ``u_vcctx1``
+     - 1 lookup read each (one used)
+
+An inline copy adds one header read of its context.
+
+Drain
+~~~~~
+
+A ``DRAIN`` request first waits until the lookup or walk in progress, if any, has ended (a new lookup always leaves one idle cycle first). It then takes each queue's tail and waits until every head has reached its tail, so that every copy enqueued before is dequeued. Last it waits until each reader has released the copies that it held at that moment, by which time their headers have been read. ``drain_done`` then stays high until the next request or a datapath reset. The method may wait for copies of cells that arrived after the request, never less.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted
+   * - ``ev_cell``
+     - when the cell writer takes a cell's first word with a slot
+   * - ``ev_miss``
+     - when the lookup ends on a miss
+   * - ``ev_walk_error``
+     - at the 512th leaf without a last flag
+   * - ``ev_copy_a``, ``ev_copy_b``
+     - when the 52nd byte of a copy enters the egress FIFO
+   * - ``ev_discard``
+     - when a copy is discarded or cut short
+   * - ``ev_abort``
+     - when a cell being written meets an early ``soc`` or the ingress soft reset
+
+A cell aborted before its lookup ends cancels the lookup, which then counts no miss.

@@ -1,0 +1,73 @@
+Integration notes
+=================
+
+launeddas-xlt needs four clocks, one reset, an SPI host and its connection tables before it carries traffic. These notes give the order in which the line card brings it up and changes it. The registers and tables are specified in the interface specification, and the pads and their budgets in the pad list.
+
+Clocks at the board
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - source
+     - frequency
+   * - ``core_clk``
+     - board synthesizer, six times the 19.44 MHz SDH reference
+     - 116.64 MHz
+   * - ``ing_clk``
+     - the framer, forwarded with its bus
+     - 77.76 MHz
+   * - ``egr_clk``
+     - egress reference
+     - 77.76 MHz
+   * - ``spi_sclk``
+     - SPI host, mode 0
+     - 10 MHz at most
+
+The clocks need no phase relation to each other, but ``egr_clk`` should not run slower than ``ing_clk``. The egress ports then keep up with back-to-back cells that have one copy per port, and ingress stalls only when a port is stalled or a cell has more copies than the ports can carry. Every clock input expects edges of 1 ns or less at the pin. ``ega_clk`` and ``egb_clk`` are our outputs, and each receiver takes its bus on their rising edges.
+
+Power-up and reset
+------------------
+
+1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
+2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
+3. Read ``ID`` (0x584C5401) to check the SPI link.
+4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
+5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
+6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
+
+Until ``DP_READY`` is set, ``ing_stall`` is high and no cell is taken, so the framer may run from the start.
+
+Memory BIST
+-----------
+
+1. Write ``BIST_CTRL`` bit 0 = 1. This clears ``CTRL.DP_RUN``, so traffic stops at once. Copies being sent are cut short, and ``ing_stall`` rises.
+2. Wait until ``BIST_STATUS`` shows done, about 400 us, or enable ``IRQ_STATUS`` bit 3 and wait for ``irq``. Table accesses during the run are refused.
+3. Read ``BIST_STATUS``. All passed is set when every macro passed, and bits 24:16 show each failing macro.
+4. Reload the tables and write ``CTRL.DP_RUN`` = 1, as after a reset.
+
+Changing a connection
+---------------------
+
+A queued copy reads its new header from its context or leaf only when it is sent, so a word that is in use must not be rewritten for another connection until nothing refers to it.
+
+1. Write the new context or leaf words into free entries.
+2. Make them reachable by rewriting the directory word. A 64-bit word is stored whole from ``TBL_DATA_HI`` and ``TBL_DATA_LO``, so a lookup sees either the old or the new bitmap and base.
+3. Write ``DRAIN`` and wait for ``STATUS.DRAIN_DONE`` or ``IRQ_STATUS`` bit 4.
+4. Reuse the old entries.
+
+Setting a bit in a bitmap moves the context of every higher provisioned VPI or VCI of that group up by one, since the context is found by counting set bits. A connection is therefore added to a group by writing the group's whole new context block into free entries and then switching the directory word to the new bitmap and base in one write. The drain then frees the old block. Traffic continues through a drain.
+
+Stalls
+------
+
+- The framer must stop within 4 bytes after it first samples ``ing_stall`` high. Bytes sent within that rule are never lost.
+- After raising ``ega_stall`` or ``egb_stall``, the receiver must still take 5 bytes. Sending resumes within 6 edges after the stall falls.
+- A stall may last indefinitely. The cell buffer, common to both ports, then fills, ingress stalls, and the other egress port runs dry too. There is no quota per port.
+- A leaf list longer than about 35 leaves takes more than a cell time to walk and stalls ingress for the difference.
+
+Test-mode pins
+--------------
+
+``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor. For production test the tester drives ``test_mode`` = 1, uses ``core_clk`` as the scan clock (25 MHz at most), shifts with ``scan_en`` = 1, and captures with ``scan_en`` = 0. ``ing_data[i]`` is the scan input of chain i and ``ega_data[i]`` its output. ``rst_n`` must stay high while patterns shift.

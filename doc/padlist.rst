@@ -1,0 +1,677 @@
+Pad list
+========
+
+launeddas-xlt sits in a 68-pin QFN with 17 pads on each side: 52 signal pads, three core supply pairs and five I/O supply pairs. Every side has its own I/O supply pair, and each core rail is fed from at least two sides. Each pad has a 70 um bond pad outside its pad cell. This list is the hand-off to the line card and to chip integration.
+
+Electrical
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core supply ``VDD``
+     - 1.2 V, signed off from 1.08 V to 1.32 V
+   * - I/O supply ``IOVDD``
+     - 3.3 V, signed off from 3.0 V to 3.6 V
+   * - input pads
+     - ``sg13g2_IOPadIn``, 0.22 pF, no pull resistor
+   * - output pads
+     - ``sg13g2_IOPadOut16mA``, 16 mA, into 10 pF at most
+   * - board edges at the inputs
+     - 1 ns at most
+   * - output edge into 10 pF
+     - 3.7 ns at the slow corner, 1.7 ns at the fast corner
+
+The input budgets below hold for board edges of 1 ns or less. The input pad's falling delay grows with a slower edge (1.8 ns at the slow corner for a 2.4 ns edge against 1.1 ns for 1 ns).
+
+Timing convention
+-----------------
+
+Every budget is measured at our pins against the rising edge of the named clock at its own pin. An input delay is the time from that edge to the data at our input pin. An output delay follows the usual constraint convention: the maximum is the time that the receiver and the board need before the next edge, and a minimum of -1.0 ns is a hold of 1.0 ns after the edge. ``ega_clk`` and ``egb_clk`` are outputs, so the egress buses are timed at our pins against the forwarded clock as it leaves us. Their data are valid from 5.8 ns before each rising edge of the forwarded clock until 1.0 ns after it. The SPI runs in mode 0.
+
+Pads
+----
+
+West side, ingress
+~~~~~~~~~~~~~~~~~~
+
+Slots are counted from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 15 19 5 24 6 14
+
+   * - slot
+     - pad
+     - port or net
+     - cell
+     - dir
+     - timing
+     - load
+     - test mode
+   * - 1
+     - ``u_pad_ing_data_0``
+     - ``ing_data[0]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 0
+   * - 2
+     - ``u_pad_ing_data_1``
+     - ``ing_data[1]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 1
+   * - 3
+     - ``u_pad_ing_data_2``
+     - ``ing_data[2]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 2
+   * - 4
+     - ``u_pad_ing_data_3``
+     - ``ing_data[3]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 3
+   * - 5
+     - ``u_pad_west_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     -
+     - pad supply, 3.3 V
+     -
+     -
+   * - 6
+     - ``u_pad_ing_data_4``
+     - ``ing_data[4]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 4
+   * - 7
+     - ``u_pad_ing_data_5``
+     - ``ing_data[5]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 5
+   * - 8
+     - ``u_pad_west_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     -
+     - core supply, 1.2 V
+     -
+     -
+   * - 9
+     - ``u_pad_ing_clk``
+     - ``ing_clk``
+     - ``sg13g2_IOPadIn``
+     - in
+     - clock, 77.76 MHz, from the framer
+     - 0.22 pF
+     - replaced by ``core_clk``
+   * - 10
+     - ``u_pad_west_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     -
+     - pad ground
+     -
+     -
+   * - 11
+     - ``u_pad_ing_data_6``
+     - ``ing_data[6]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 6
+   * - 12
+     - ``u_pad_ing_data_7``
+     - ``ing_data[7]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     - scan input of chain 7
+   * - 13
+     - ``u_pad_ing_soc``
+     - ``ing_soc``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     -
+   * - 14
+     - ``u_pad_ing_tag_0``
+     - ``ing_tag[0]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     -
+   * - 15
+     - ``u_pad_ing_tag_1``
+     - ``ing_tag[1]``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     -
+   * - 16
+     - ``u_pad_ing_valid``
+     - ``ing_valid``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - 0.22 pF
+     -
+   * - 17
+     - ``u_pad_ing_stall``
+     - ``ing_stall``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.0 ns max, -1.0 ns min against ``ing_clk``
+     - 10 pF
+     -
+
+North side, egress A
+~~~~~~~~~~~~~~~~~~~~
+
+Slots are counted from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 15 19 5 24 6 14
+
+   * - slot
+     - pad
+     - port or net
+     - cell
+     - dir
+     - timing
+     - load
+     - test mode
+   * - 1
+     - ``u_pad_ega_data_0``
+     - ``ega_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 0
+   * - 2
+     - ``u_pad_ega_data_1``
+     - ``ega_data[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 1
+   * - 3
+     - ``u_pad_ega_data_2``
+     - ``ega_data[2]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 2
+   * - 4
+     - ``u_pad_ega_data_3``
+     - ``ega_data[3]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 3
+   * - 5
+     - ``u_pad_north_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     -
+     - pad supply, 3.3 V
+     -
+     -
+   * - 6
+     - ``u_pad_ega_data_4``
+     - ``ega_data[4]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 4
+   * - 7
+     - ``u_pad_ega_data_5``
+     - ``ega_data[5]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 5
+   * - 8
+     - ``u_pad_north_vss``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     -
+     - core ground
+     -
+     -
+   * - 9
+     - ``u_pad_ega_clk``
+     - ``ega_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - forwarded ``egr_clk``, 77.76 MHz
+     - 10 pF
+     - carries ``core_clk``
+   * - 10
+     - ``u_pad_north_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     -
+     - pad ground
+     -
+     -
+   * - 11
+     - ``u_pad_ega_data_6``
+     - ``ega_data[6]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 6
+   * - 12
+     - ``u_pad_ega_data_7``
+     - ``ega_data[7]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     - scan output of chain 7
+   * - 13
+     - ``u_pad_ega_soc``
+     - ``ega_soc``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     -
+   * - 14
+     - ``u_pad_ega_tag_0``
+     - ``ega_tag[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     -
+   * - 15
+     - ``u_pad_ega_tag_1``
+     - ``ega_tag[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     -
+   * - 16
+     - ``u_pad_ega_valid``
+     - ``ega_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``ega_clk``
+     - 10 pF
+     -
+   * - 17
+     - ``u_pad_ega_stall``
+     - ``ega_stall``
+     - ``sg13g2_IOPadIn``
+     - in
+     - asynchronous, see Stalls
+     - 0.22 pF
+     -
+
+East side, egress B
+~~~~~~~~~~~~~~~~~~~
+
+Slots are counted from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 15 19 5 24 6 14
+
+   * - slot
+     - pad
+     - port or net
+     - cell
+     - dir
+     - timing
+     - load
+     - test mode
+   * - 1
+     - ``u_pad_egb_data_0``
+     - ``egb_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 2
+     - ``u_pad_egb_data_1``
+     - ``egb_data[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 3
+     - ``u_pad_egb_data_2``
+     - ``egb_data[2]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 4
+     - ``u_pad_egb_data_3``
+     - ``egb_data[3]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 5
+     - ``u_pad_east_iovdd``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     -
+     - pad supply, 3.3 V
+     -
+     -
+   * - 6
+     - ``u_pad_egb_data_4``
+     - ``egb_data[4]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 7
+     - ``u_pad_egb_data_5``
+     - ``egb_data[5]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 8
+     - ``u_pad_east_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     -
+     - core supply, 1.2 V
+     -
+     -
+   * - 9
+     - ``u_pad_egb_clk``
+     - ``egb_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - forwarded ``egr_clk``, 77.76 MHz
+     - 10 pF
+     - carries ``core_clk``
+   * - 10
+     - ``u_pad_east_iovss``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     -
+     - pad ground
+     -
+     -
+   * - 11
+     - ``u_pad_egb_data_6``
+     - ``egb_data[6]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 12
+     - ``u_pad_egb_data_7``
+     - ``egb_data[7]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 13
+     - ``u_pad_egb_soc``
+     - ``egb_soc``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 14
+     - ``u_pad_egb_tag_0``
+     - ``egb_tag[0]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 15
+     - ``u_pad_egb_tag_1``
+     - ``egb_tag[1]``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 16
+     - ``u_pad_egb_valid``
+     - ``egb_valid``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 5.8 ns max, -1.0 ns min against ``egb_clk``
+     - 10 pF
+     -
+   * - 17
+     - ``u_pad_egb_stall``
+     - ``egb_stall``
+     - ``sg13g2_IOPadIn``
+     - in
+     - asynchronous, see Stalls
+     - 0.22 pF
+     -
+
+South side, clocks, SPI, reset and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slots are counted from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 15 19 5 24 6 14
+
+   * - slot
+     - pad
+     - port or net
+     - cell
+     - dir
+     - timing
+     - load
+     - test mode
+   * - 1
+     - ``u_pad_south_iovdd_0``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     -
+     - pad supply, 3.3 V
+     -
+     -
+   * - 2
+     - ``u_pad_irq``
+     - ``irq``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - asynchronous level, active high
+     - 10 pF
+     -
+   * - 3
+     - ``u_pad_test_mode``
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+     - in
+     - static, 0 in functional use
+     - 0.22 pF
+     - held at 1
+   * - 4
+     - ``u_pad_scan_en``
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+     - in
+     - static, 0 in functional use
+     - 0.22 pF
+     - shift enable
+   * - 5
+     - ``u_pad_rst_n``
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+     - in
+     - asynchronous, low for at least 100 ns
+     - 0.22 pF
+     - clears every domain
+   * - 6
+     - ``u_pad_spi_cs_n``
+     - ``spi_cs_n``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 0 ns min, 40 ns max after ``spi_sclk`` falls
+     - 0.22 pF
+     -
+   * - 7
+     - ``u_pad_spi_sclk``
+     - ``spi_sclk``
+     - ``sg13g2_IOPadIn``
+     - in
+     - clock, 10 MHz at most
+     - 0.22 pF
+     - replaced by ``core_clk``
+   * - 8
+     - ``u_pad_south_vss_0``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     -
+     - core ground
+     -
+     -
+   * - 9
+     - ``u_pad_core_clk``
+     - ``core_clk``
+     - ``sg13g2_IOPadIn``
+     - in
+     - clock, 116.64 MHz
+     - 0.22 pF
+     - scan clock, 25 MHz at most
+   * - 10
+     - ``u_pad_south_vdd``
+     - ``VDD``
+     - ``sg13g2_IOPadVdd``
+     -
+     - core supply, 1.2 V
+     -
+     -
+   * - 11
+     - ``u_pad_spi_mosi``
+     - ``spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - in
+     - input delay 0 ns min, 40 ns max after ``spi_sclk`` falls
+     - 0.22 pF
+     -
+   * - 12
+     - ``u_pad_spi_miso``
+     - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - out
+     - output delay 40 ns max, 0 ns min against ``spi_sclk`` rising
+     - 10 pF
+     -
+   * - 13
+     - ``u_pad_south_iovss_0``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     -
+     - pad ground
+     -
+     -
+   * - 14
+     - ``u_pad_egr_clk``
+     - ``egr_clk``
+     - ``sg13g2_IOPadIn``
+     - in
+     - clock, 77.76 MHz reference
+     - 0.22 pF
+     - replaced by ``core_clk``
+   * - 15
+     - ``u_pad_south_vss_1``
+     - ``VSS``
+     - ``sg13g2_IOPadVss``
+     -
+     - core ground
+     -
+     -
+   * - 16
+     - ``u_pad_south_iovdd_1``
+     - ``IOVDD``
+     - ``sg13g2_IOPadIOVdd``
+     -
+     - pad supply, 3.3 V
+     -
+     -
+   * - 17
+     - ``u_pad_south_iovss_1``
+     - ``IOVSS``
+     - ``sg13g2_IOPadIOVss``
+     -
+     - pad ground
+     -
+     -
+
+Stalls
+------
+
+The framer must stop within 4 bytes after the first rising edge of ``ing_clk`` at which it samples ``ing_stall`` high, and it may resume at any edge at which it samples it low. ``ing_stall`` comes from a register clocked by ``ing_clk`` next to its pad, so the framer samples it at the edge after the one that launched it. At our pin it is valid from 7.86 ns after a rising edge of ``ing_clk`` (at the ``ing_clk`` pin) until 1.0 ns after the next one. We take every byte sent within these rules, at every ``FIFO_DEPTH``.
+
+``ega_stall`` and ``egb_stall`` are asynchronous and pass through a 2-flop synchronizer. After a stall rises at our pin the port launches at most 4 more bytes. A byte launched just before the stall arrived reaches the receiver at the next forwarded edge, so the receiver must be able to take 5 bytes after it raises stall. After the stall falls, sending resumes within 6 edges. A stall may last indefinitely. The cell buffer, common to both ports, then fills and ingress stalls, so the other egress port runs dry as well.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the scan clock of 25 MHz at most. ``scan_en`` at 1 shifts the eight chains by one bit per rising edge, from ``ing_data[i]`` to ``ega_data[i]``. In ``shift`` and ``capture`` every input has 10 ns after the rising edge of ``core_clk`` at its pin, and every output must be sampled 10 ns before the next rising edge or later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - scan output
+     - length
+   * - 0 to 7
+     - ``ing_data[i]``
+     - ``ega_data[i]``
+     - to be measured after the scan stitch, within 10% of each other
+
+``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.
