@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] common.tcl]
+read_stage
+set block [ord::get_db_block]
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set row [lindex [$block getRows] 0]
+set site_width [um [[$row getSite] getWidth]]
+set row_height [um [[$row getSite] getHeight]]
+
+proc row_height_of {names} {
+  set height 0.0
+  foreach name $names {
+    set height [expr {max($height, [um [[[find_macro $name] getMaster] getHeight]])}]
+  }
+  return $height
+}
+
+# ROW HEIGHTS
+# The south row sits one channel above the core edge and the north row one
+# channel below it. The lookup band lies between the south row and the lower
+# half of the middle double row, whose upper half follows after a small gap.
+lassign $macro_rows south lower upper north
+set south_y [snap_up [expr {$core_bottom + $macro_channel}] $row_height]
+set lower_y [snap_up [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]] + $lookup_band}] $row_height]
+set upper_y [snap_up [expr {$lower_y + [row_height_of [concat [lindex $lower 2] [lindex $lower 3]]] + $middle_gap}] $row_height]
+set north_height [row_height_of [concat [lindex $north 2] [lindex $north 3]]]
+set north_y [expr {floor(($core_top - $macro_channel - $north_height - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+set upper_top [expr {$upper_y + [row_height_of [concat [lindex $upper 2] [lindex $upper 3]]]}]
+set main_band [expr {$north_y - $upper_top}]
+if {$main_band < $main_band_min} {
+  error [format "macros: main band of %.1f um is under %.1f um" $main_band $main_band_min]
+}
+puts [format "macros: lookup band %.1f um, main band %.1f um" [expr {$lower_y - $south_y - [row_height_of [lindex $south 2]]}] $main_band]
+
+# PLACE
+set placed {}
+set neighbours {}
+foreach macro_row $macro_rows y [list $south_y $lower_y $upper_y $north_y] {
+  lassign $macro_row row_name orient west_macros east_macros
+  set x [expr {$core_left + $macro_channel}]
+  set previous {}
+  foreach name $west_macros {
+    set inst [find_macro $name]
+    set x [expr {$core_left + [snap_up [expr {$x - $core_left}] $site_width]}]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    if {$previous ne ""} {
+      lappend neighbours [list $previous $inst]
+    }
+    set previous $inst
+    set x [expr {$x + [um [[$inst getMaster] getWidth]] + $macro_channel}]
+  }
+  set x [expr {$core_right - $macro_channel}]
+  set previous {}
+  foreach name [lreverse $east_macros] {
+    set inst [find_macro $name]
+    set x [expr {$x - [um [[$inst getMaster] getWidth]]}]
+    set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-9) * $site_width}]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+    if {$previous ne ""} {
+      lappend neighbours [list $inst $previous]
+    }
+    set previous $inst
+    set x [expr {$x - $macro_channel}]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $placed $inst] < 0} {
+    error "macros: [$inst getName] has no place in the macro rows"
+  }
+}
+
+# OVERLAPS
+foreach first $placed {
+  foreach second $placed {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {$first ne $second && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      error "macros: [$first getName] overlaps [$second getName]"
+    }
+  }
+}
+
+# KEEP-OUTS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The channels between neighbouring macros and along the core edge are for
+# wires. Cells there are held to a low density, so that global routes can get
+# through. The central gaps of the south and north rows stay free for the
+# logic next to the pads.
+set strips {}
+set reach [expr {1.5 * $macro_channel}]
+foreach inst $placed {
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set bottom [um [$box yMin]]
+  set right [um [$box xMax]]
+  set top [um [$box yMax]]
+  if {$left - $core_left < $reach} {
+    lappend strips [list $core_left $bottom $left $top]
+  }
+  if {$core_right - $right < $reach} {
+    lappend strips [list $right $bottom $core_right $top]
+  }
+  if {$bottom - $core_bottom < $reach} {
+    lappend strips [list $left $core_bottom $right $bottom]
+  }
+  if {$core_top - $top < $reach} {
+    lappend strips [list $left $top $right $core_top]
+  }
+}
+foreach pair $neighbours {
+  lassign $pair west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  lappend strips [list [um [$west_box xMax]] [um [expr {max([$west_box yMin], [$east_box yMin])}]] \
+    [um [$east_box xMin]] [um [expr {min([$west_box yMax], [$east_box yMax])}]]]
+}
+foreach strip $strips {
+  create_blockage -region $strip -max_density $channel_density
+}
+
+# UNIT GUIDES
+# The port units and the clock muxes stay next to their pads: egress A under
+# the gap of the north row, egress B on the east edge of the main band,
+# ingress on its west edge, and the SPI slave and clock muxes above the gap of
+# the south row. Other cells may share these regions.
+set centre [expr {($core_left + $core_right) / 2}]
+set south_top [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]]}]
+set size $unit_guide_size
+set guides [list \
+  ega_guide [list [expr {$centre - $size}] [expr {$north_y - $size}] [expr {$centre + $size}] [expr {$north_y - $macro_halo}]] \
+  egb_guide [list [expr {$core_right - $size}] [expr {$upper_top + $macro_halo}] $core_right [expr {$north_y - $macro_halo}]] \
+  ing_guide [list $core_left [expr {$upper_top + $macro_halo}] [expr {$core_left + $size}] [expr {$north_y - $macro_halo}]] \
+  spi_guide [list [expr {$centre - $size}] [expr {$south_top + $macro_halo}] [expr {$centre + $size}] [expr {$south_top + $size}]]]
+foreach {guide box} $guides {
+  set region [odb::dbRegion_create $block $guide]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  set group [odb::dbGroup_create $region $guide]
+  set members 0
+  foreach unit [dict get $unit_guides $guide] {
+    foreach inst [$block getInsts] {
+      if {[regexp "(^|\[./\])${unit}\[./\]" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  if {$members == 0} {
+    error "macros: no instance of [dict get $unit_guides $guide] for $guide"
+  }
+  puts "macros: $guide holds $members instances"
+}
+
+write_stage

@@ -1,0 +1,110 @@
+# PLATFORM
+set design_top xlt_chip
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set lef_files [list \
+  $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
+
+# The flow optimizes at the slow corner only; the fast corner is judged at sign-off.
+set lib_files [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set rc_script $platform_dir/setRC.tcl
+
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set core_site CoreSite
+set core_utilization 0.56
+set core_aspect_limit 1.15
+set macro_channel 40.0          ;# macro to macro and macro to core edge
+set core_to_pads 70.0           ;# core edge to the inner edge of the pad cells, holds the core ring
+set seal_ring_room 70.0         ;# die edge to the outer edge of the bond pads
+
+# Frozen outline. Empty until the first full-size synthesis, then the die
+# side and the core box in microns, which never grow afterwards.
+set frozen_die_side {}
+set frozen_core_box {}
+
+# Tracks on the cell grid: 0.48 um across and 0.42 um up on every signal layer.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# PADS
+set pad_slots_per_side 17
+set pad_corner sg13g2_Corner
+set pad_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad bondpad_70x70
+
+# Slots along each side, west and east from south to north, north and south
+# from west to east. Signal pads are named by port, supply pads by net.
+set pad_order(west) {
+  ing_data[0] ing_data[1] ing_data[2] ing_data[3] IOVDD ing_data[4] ing_data[5] VDD ing_clk
+  IOVSS ing_data[6] ing_data[7] ing_soc ing_tag[0] ing_tag[1] ing_valid ing_stall
+}
+set pad_order(north) {
+  ega_data[0] ega_data[1] ega_data[2] ega_data[3] IOVDD ega_data[4] ega_data[5] VSS ega_clk
+  IOVSS ega_data[6] ega_data[7] ega_soc ega_tag[0] ega_tag[1] ega_valid ega_stall
+}
+set pad_order(east) {
+  egb_data[0] egb_data[1] egb_data[2] egb_data[3] IOVDD egb_data[4] egb_data[5] VDD egb_clk
+  IOVSS egb_data[6] egb_data[7] egb_soc egb_tag[0] egb_tag[1] egb_valid egb_stall
+}
+set pad_order(south) {
+  IOVDD irq test_mode scan_en rst_n spi_cs_n spi_sclk VSS core_clk
+  VDD spi_mosi spi_miso IOVSS egr_clk VSS IOVDD IOVSS
+}
+set supply_pad_masters [dict create \
+  VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss]
+
+# MACROS
+# Rows from south to north. Each row gives its orientation (MX turns the pin
+# edge up, R0 leaves it down), the macros packed from the west edge and those
+# packed from the east edge.
+set macro_rows {
+  {south  MX {u_vpdir}  {u_vcdir}}
+  {lower  R0 {u_vpctx}  {u_vcctx0 u_vcctx1}}
+  {upper  MX {u_link}   {u_leaf}}
+  {north  R0 {u_cbuf0}  {u_cbuf1}}
+}
+set lookup_band 250.0           ;# between the south row and the middle double row
+set middle_gap 5.0              ;# between the two back-to-back halves
+set main_band_min 400.0
+set macro_halo 5.0              ;# no cell rows this close to a macro
+set channel_density 30          ;# percent of cells allowed in the edge channels
+set unit_guide_size 150.0
+set unit_guides {
+  ega_guide {u_ega_port}
+  egb_guide {u_egb_port}
+  ing_guide {u_ing_port}
+  spi_guide {u_spi_slave u_ing_clk_mux u_egr_clk_mux u_spi_clk_mux}
+}
+
+# POWER GRID
+set rail_layer Metal1
+set macro_strap_layer Metal5
+set macro_strap_width 4.0
+set macro_strap_pitch 40.0
+set topmetal1_strap_width 4.0
+set topmetal2_strap_width 8.0
+set core_strap_spacing 6.0      ;# TopMetal2 lines over 5 um wide keep 5 um apart
+set core_strap_pitch 100.0
+set core_ring_width 15.0
+set core_ring_spacing 6.0
+set core_ring_offset 6.0
+
+# PLACEMENT
+set place_density 0.62
+set place_cell_padding 1          ;# sites on either side of each cell
+
+# ROUTING
+set signal_layer_min Metal2
+set signal_layer_max Metal5
