@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] test.sdc]
+
+# MODE
+# Scan capture: one scan_clk pulse clocks every domain at once, so the paths between domains are timed for setup
+# and hold like any other.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
