@@ -114,3 +114,14 @@ SIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)
   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Tool-neutral names for the Makefile
+.PHONY: equivalence
+equivalence: eqcheck
+
+# FOUR-STATE RESET CHECK
+RESET_XCHECK_DIR := $(BUILD)/reset_xcheck
+.PHONY: reset-xcheck
+reset-xcheck: design.json $(RTL_FILES) checks/reset_xcheck.tcl checks/reset_xcheck_tb.sv
+	tclsh checks/reset_xcheck.tcl design.json $(RESET_XCHECK_DIR) -- \
+	  $(SIM) -nospecify -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed 1
