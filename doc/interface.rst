@@ -130,8 +130,8 @@ Ingress bus
 
 A byte is transferred at each rising edge of ``ing_clk`` with ``ing_valid`` high. ``ing_soc`` is high on byte 0 of a cell, and ``ing_tag`` is taken from byte 0. The framer may leave gaps (``ing_valid`` low) anywhere.
 
-- A cell whose HEC is wrong is dropped whole and counted in ``CNT_HEC``. There is no correction.
-- A cell cut short by the next ``ing_soc`` is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``.
+- A cell whose HEC is wrong is dropped whole and counted in ``CNT_HEC``. There is no correction. HEC errors are not counted while ``CTRL.ING_RST`` is 1 or ``CTRL.DP_RUN`` is 0.
+- A cell cut short by the next ``ing_soc`` after its HEC byte is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``. A cell cut short within its first five bytes never enters the core and is not counted.
 - Bytes after the 53rd and before the next ``ing_soc``, and bytes with no ``ing_soc`` seen since reset, are ignored.
 - ``ing_stall`` high asks the framer to stop. Call e0 the first rising edge of ``ing_clk`` at which the framer samples ``ing_stall`` high. The framer may still transfer bytes at e0 and at the four edges after it (e1 to e4), and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
 - ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells. Bytes transferred at e5 or later, while ``ing_stall`` stays high, are ignored.
@@ -146,7 +146,7 @@ Each egress port sends one byte at each rising edge of its forwarded clock with 
 - Byte 0 carries ``soc``. The header carries the new VPI and VCI of the copy (the VCI of the cell for a VP-switched connection), the PT and CLP of the cell, and a new HEC.
 - ``tag`` is the egress tributary of the copy, from its queue.
 - The port sends copies back to back when it has them. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
-- ``stall`` is asynchronous. After ``stall`` is high at the pin, the port sends at most 4 more bytes; after it is low again, sending resumes within 6 edges. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
+- ``stall`` is asynchronous. Once ``stall`` is high at the pin before a rising edge of the forwarded clock, the port presents at most 4 more bytes after that edge. Once it is low again, sending resumes within 6 edges. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
 
 Connection tables
 -----------------
@@ -404,9 +404,9 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
      - 504 when idle
      - free descriptors (512 less one spare tail per queue)
 
-Counters are 32 bits, wrap at 2^32 and are cleared only by ``rst_n``. ``FREE_SLOTS`` and ``FREE_DESC`` read 0 while the datapath is in reset. The ``IRQ_STATUS`` bits are set by the events named, and ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set.
+Counters are 32 bits, wrap at 2^32 and are cleared only by ``rst_n``. ``FREE_SLOTS`` and ``FREE_DESC`` read 0 while ``CTRL.DP_RUN`` is 0. The ``IRQ_STATUS`` bits are set by the events named, and ``irq`` is high while any bit of ``IRQ_STATUS`` AND ``IRQ_ENABLE`` is set.
 
-The SPI address byte is the register number (bits 5:0). Bits 7:6 must be 0, and other values read 0 and ignore writes.
+The SPI address byte is the register number (bits 5:0). Bits 7:6 must be 0, and other values read 0 and ignore writes. A frame whose command byte is neither 0x00 nor 0x80 has no effect. Writing ``DP_RUN`` = 1 while BIST is starting or busy is ignored, and the bit reads back 0; the other ``CTRL`` bits are written.
 
 Table access
 ------------
@@ -453,7 +453,8 @@ The table number in ``TBL_ADDR`` bits 14:12 selects:
 - Read: write ``TBL_ADDR`` with bit 31 set. The word appears in ``TBL_DATA_HI`` and ``TBL_DATA_LO`` and ``TBL_STATUS.busy`` falls within 64 core cycles, which is always before the next frame can read them. The address does not increment.
 - An access takes a cycle in which the datapath does not use that SRAM. The datapath leaves every SRAM idle for at least one cycle in any 16, so an access finishes within 64 core cycles under any traffic.
 - A table write and a lookup read of the same word meet in one order or the other: the lookup sees either the whole old word or the whole new word. Which one is free.
-- While BIST runs, table accesses are refused, set ``TBL_STATUS.refused`` and change nothing.
+- While BIST runs, table accesses are refused, set ``TBL_STATUS.refused`` and change nothing. A refused write of ``TBL_DATA_LO`` still updates the register, but neither the table nor the address.
+- Table numbers 7 and above are refused. ``CBUF`` picks its bank by address bit 0, as ``VCCTX`` does. The 512-word tables ignore address bit 9. A read of a 32-bit table sets ``TBL_DATA_HI`` to 0.
 - ``LINK`` and ``CBUF`` are the datapath's own state. They can be read for debugging at any time, and written only while the datapath is in reset (writes while it runs are refused).
 
 Changing a connection
@@ -497,7 +498,7 @@ Resets
 BIST
 ----
 
-Writing ``BIST_CTRL`` bit 0 clears ``CTRL.DP_RUN``, waits until no SRAM is in use, and runs March C- on each of the nine SRAMs in turn (5,120 core cycles each, 46,080 in all). ``BIST_STATUS.busy`` is high meanwhile. At the end ``done`` and ``all passed`` are set, and bits 24:16 show a failing macro in the order ``VPDIR``, ``VPCTX``, ``VCDIR``, ``VCCTX`` bank 0, ``VCCTX`` bank 1, ``LEAF``, ``LINK``, ``CBUF`` bank 0, ``CBUF`` bank 1. ``IRQ_STATUS`` bit 3 is set. The datapath stays in reset until the host writes ``DP_RUN`` = 1 after reloading the tables. A BIST start while BIST is busy is ignored.
+Writing ``BIST_CTRL`` bit 0 clears ``CTRL.DP_RUN``, waits until no SRAM is in use, and runs March C- on each of the nine SRAMs in turn (5,120 operations and 4 cycles of selection and flush each, about 46,140 core cycles from the write to the end). ``BIST_STATUS.busy`` is high meanwhile. At the end ``done`` and ``all passed`` are set, and bits 24:16 show a failing macro in the order ``VPDIR``, ``VPCTX``, ``VCDIR``, ``VCCTX`` bank 0, ``VCCTX`` bank 1, ``LEAF``, ``LINK``, ``CBUF`` bank 0, ``CBUF`` bank 1. ``IRQ_STATUS`` bit 3 is set. The datapath stays in reset until the host writes ``DP_RUN`` = 1 after reloading the tables. A BIST start while BIST is busy is ignored.
 
 Test mode
 ---------
