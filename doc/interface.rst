@@ -357,7 +357,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
      - ``CNT_CELLS``
      - RO
      - 0
-     - cells accepted by the core (HEC good, lookup started)
+     - cells taken by the core (HEC good; counted when the first byte is taken)
    * - 0x11
      - ``CNT_HEC``
      - RO
@@ -491,7 +491,7 @@ Resets
      - one SPI frame
 
 - ``rst_n`` asserts asynchronously, and every domain leaves reset within 4 cycles of its own clock after it rises. ``rst_n`` must be low for at least 100 ns with ``core_clk``, ``ing_clk`` and ``egr_clk`` running, and released while ``spi_cs_n`` is high.
-- After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list (about 520 core cycles), sets ``STATUS.DP_READY`` and opens ingress (``ing_stall`` falls).
+- After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list (about 540 core cycles), sets ``STATUS.DP_READY`` and opens ingress (``ing_stall`` falls).
 - While a port or the datapath behind it is in reset, the port accepts nothing: ``ing_stall`` is high, and ``ega_valid`` and ``egb_valid`` are low. A copy being sent when its port or the datapath is reset is cut short; the receiver sees the next cell's ``soc`` early.
 - A soft reset bit stays in force until it is written back. The first byte that the framer sends at the first edge at which it samples ``ing_stall`` low is taken.
 

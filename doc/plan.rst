@@ -725,19 +725,19 @@ The port lists below follow the conventions of Unit interfaces. The ``_a`` and `
                vcctx0_req, vcctx0_addr[9], vcctx0_rdata[32],
                vcctx1_req, vcctx1_addr[9], vcctx1_rdata[32],
                leaf_req, leaf_addr[9],
-               ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
+               ctx_cycle, ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
                end_strobe, end_miss, walk_req, walk_addr[9],
                hdr_rd_req_a, hdr_rd_kind_a[2], hdr_rd_ptr_a[10], hdr_rd_gnt_a,
                hdr_rd_req_b, hdr_rd_kind_b[2], hdr_rd_ptr_b[10], hdr_rd_gnt_b)
   replicator  (clk, rst_n,
-               ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
+               ctx_cycle, ctx_strobe, ctx_is_vc, ctx_flags[5], ctx_head[9], ctx_ptr[10], ctx_slot[8],
                end_strobe, end_miss, lookup_busy,
                leaf_head[4], leaf_next[9],                              // leaf rdata bits 63:60 and 8:0
                walk_req, walk_addr[9], spare_count[3],
                enq_reserve, enq_valid, enq_queue[3], enq_slot[8], enq_ptr[10], enq_kind[2], enq_keep,
                lk_release, lk_release_slot[8], walk_busy, pipe_busy,
                ev_miss, ev_walk_error)
-  queue_mgr   (clk, rst_n,
+  queue_mgr   #(FIFO_DEPTH) (clk, rst_n,
                link_req, link_we, link_addr[9], link_wdata[32], link_next[9],   // link rdata bits 8:0
                enq_reserve, enq_valid, enq_queue[3], enq_slot[8], enq_ptr[10], enq_kind[2], enq_keep,
                spare_count[3], desc_avail,
@@ -749,7 +749,11 @@ The port lists below follow the conventions of Unit interfaces. The ``_a`` and `
                state_slot_a[8], state_complete_a, state_aborted_a,
                state_slot_b[8], state_complete_b, state_aborted_b,
                lookup_hold, pipe_busy,
-               core_open, dp_ready, free_slots[8], free_desc[10], drain_req, drain_done)
+               core_open, dp_ready, free_slots[8], free_desc[10],
+               copy_end_a, copy_end_b,                                  // ev_copy or ev_discard of each reader
+               fifo_wr_a, fifo_count_a[$clog2(FIFO_DEPTH)+1],           // egress FIFO wr_en and wr_count
+               fifo_wr_b, fifo_count_b[$clog2(FIFO_DEPTH)+1],
+               drain_req, drain_done)
   egress_reader (clk, rst_n, port_reset,
                queue_ready[4], deq_req, deq_queue[2], deq_gnt, deq_valid, deq_fields[21],  // link rdata bits 29:9
                state_slot[8], slot_complete, slot_aborted, rel, rel_slot[8],
@@ -793,25 +797,23 @@ The lookup issues the VP directory read in the cycle in which the second header 
 
 Every read of the pipeline is issued from flops. The VC directory read goes out in the VP context cycle before the VP-switched flag is decoded, and both VC context banks are read with the row of the VC context address, the bank being picked in the next step. A read that turns out not to be needed is not followed.
 
-The schedule of Lookup latency needs the third header byte popped within 3 cycles of the VP directory read and the fourth within 4. With back-to-back pops the second, third and fourth bytes leave in cycles -2, -1 and 0 and the table holds as it stands. At line rate the second byte leaves 3 cycles before the fourth, so every case is one cycle shorter. If a byte is late because the framer left a gap inside the header, the lookup drops the reads in flight and issues the VP directory read again in the cycle after the fourth byte. The VC leaf-list case then takes 11 cycles.
+The schedule of Lookup latency needs the third header byte popped within 3 cycles of the VP directory read and the fourth within 4. With back-to-back pops the second, third and fourth bytes leave in cycles -2, -1 and 0 and the table holds as it stands. At line rate the second byte leaves 3 cycles before the fourth, so every case is one cycle shorter. ``ing_port`` releases the four header bytes on consecutive ingress edges, so a late byte needs a pause of the FIFO crossing inside a header. The lookup then drops the reads in flight and issues the VP directory read again once the fourth byte is in, in the cycle after it or, when the fourth byte arrives just as the VC directory word does, two cycles after it. The VC leaf-list case then takes 11 or 12 cycles, still within the limit.
 
 The VP directory read also waits until no walk is running and a spare descriptor is in the pool. While a header waits for this, ``lookup_hold`` is high and ingress is closed (see Ingress opening). The lookup ends at the context of the connection, or at a miss: a clear VPI bit (cycle 2), a VCI group at or above the size (cycle 4) or a clear VCI bit (cycle 6).
-
-Measured in the smoke simulation at line rate, the first descriptor was written 1, 3, 5 and 7 cycles after the fourth header byte for VP inline, VP leaf list, VC inline and VC leaf list.
 
 Walk and enqueue
 ~~~~~~~~~~~~~~~~
 
 The first leaf read is issued with the context word and each next read with the leaf word, before the last flag is decoded. A leaf read is only issued while the pool holds a spare for its enqueue two cycles later: two spares at a leaf word (one is taken by that leaf), one when the walk resumes after a pause. The walk therefore runs at two cycles per leaf while spares last and otherwise pauses, since only the walk takes spares. The 512th leaf without a last flag ends the walk with ``ev_walk_error``.
 
-The link table is reserved in every cycle in which an enqueue may happen (each context word and each leaf word), so the other users of the table never wait on read data. A reserved cycle that does not enqueue becomes a read of a spare tail, which nobody waits for. These cycles are never adjacent.
+The link table is reserved, straight from flops, in every cycle in which a context word or a walk's leaf word arrives, since each of these may enqueue. The other users of the table therefore never wait on read data. A reserved cycle that does not enqueue becomes a read of a spare tail, which nobody waits for. These cycles are never adjacent.
 
 Each queue keeps its own spare tail. An enqueue writes the descriptor into the tail with the next pointer set to a spare from the pool, and that spare becomes the new tail. The pool is a stack of four spares in flops. A dequeued descriptor goes back to the pool in its dequeue cycle, or to the free list in the link table when the pool is full. The pool refills from the free list, one read at a time, while it holds two spares or fewer. After every datapath reset descriptors 0 to 7 are the queues' spare tails and 8 to 511 are linked into the free list, 504 writes that take about 540 cycles with the idle cycles below, before ``dp_ready`` rises. ``FREE_DESC`` counts the free list, the pool and a descriptor waiting to be returned.
 
 Slots
 ~~~~~
 
-Each slot has a writer flag, a lookup flag, an aborted flag and a copy count of 9 bits (at most 504 descriptors exist). The cell writer takes a slot with both flags set, which are its two references: the writer's is removed when it marks the slot complete or aborted, the lookup's at the end of the walk, after an inline enqueue, on a miss or when the lookup is cancelled. Each enqueue adds a copy and each copy sent or discarded removes one, up to one add and two removes on a slot in one cycle, applied as one change. A slot with no flag and no copy is free. The lowest free slot is offered from a register, and the offer is withheld for one cycle after each take. ``FREE_SLOTS`` is the count of free slots through two register stages.
+Each slot has a writer flag, a lookup flag, an aborted flag and a copy count of 9 bits (at most 504 descriptors exist). The cell writer takes a slot with both flags set, which are its two references: the writer's is removed when it marks the slot complete or aborted, the lookup's at the end of the walk, after an inline enqueue, on a miss or when the lookup is cancelled. Each enqueue adds a copy and each copy sent or discarded removes one, up to one add and two removes on a slot in one cycle, applied as one change. The adds, the removes and the lookup's release are registered once before they reach the 146 slots, which keeps the slot decoders and counters out of the enqueue and release paths. The lookup's release is delayed with the adds, so that the last add of a walk and its release land in the same cycle. A slot with no flag and no copy is free. The lowest free slot is offered from a register, and the offer is withheld for one cycle after each take. ``FREE_SLOTS`` is the count of free slots through two register stages.
 
 The slot state seen by the readers is writing (writer flag), aborted, or complete. The writer marks a slot complete in the cycle in which it writes the seventh word, so a reader that starts in the next cycle reads only written data.
 
@@ -833,7 +835,7 @@ Egress readers
 
 A reader serves its four queues round robin. It dequeues the next descriptor and fetches its header while the current copy is sent. The header read goes to the VP context, a VC context bank or the leaf table, in a cycle that the lookup and the walk leave free, reader A before reader B. A copy starts when its slot is complete and its header is in. A copy of an aborted slot is discarded without a header read, and so is every copy while the port's soft reset is high and for three cycles after it falls, until the FIFO's write side has left reset. A copy cut short by the soft reset is discarded too, and the receiver sees the next ``soc`` early.
 
-The reader reads the seven words into a two-word buffer, replaces bytes 0 to 3 with the new header (the cell's own VCI for a VP-switched copy, PT and CLP always from the cell) and writes one byte per cycle while the FIFO is not full. The tag of each byte is the tributary of the queue. The slot reference is released when the seventh word has been read, and ``ev_copy`` is counted when the 52nd byte enters the FIFO.
+While a copy drains, the reader also reads the first word of the next copy once that copy's slot is complete, so the next copy starts in the cycle after the last byte of the current one. The reader reads the remaining words into a two-word buffer, replaces bytes 0 to 3 with the new header (the cell's own VCI for a VP-switched copy, PT and CLP always from the cell) and writes one byte per cycle while the FIFO is not full. The tag of each byte is the tributary of the queue. The slot reference is released when the seventh word has been read, and ``ev_copy`` is counted when the 52nd byte enters the FIFO.
 
 SRAM access
 ~~~~~~~~~~~
@@ -863,7 +865,7 @@ An inline copy adds one header read of its context.
 Drain
 ~~~~~
 
-A ``DRAIN`` request first waits until the lookup or walk in progress, if any, has ended (a new lookup always leaves one idle cycle first). It then takes each queue's tail and waits until every head has reached its tail, so that every copy enqueued before is dequeued. Last it waits until each reader has released the copies that it held at that moment, by which time their headers have been read. ``drain_done`` then stays high until the next request or a datapath reset. The method may wait for copies of cells that arrived after the request, never less.
+A ``DRAIN`` request first waits until the lookup or walk in progress, if any, has ended (a new lookup always leaves one idle cycle first). It then takes each queue's tail and waits until every head has reached its tail, so that every copy enqueued before is dequeued. Then it waits until each reader has finished the copies that it held at that moment (sent, discarded or cut short), and last until the egress FIFOs have passed on the bytes written before. It counts the FIFO writes from then on and waits until ``wr_count`` is no larger, which errs on the late side because the write side sees the read pointer late. ``drain_done`` then stays high until the next request or a datapath reset. The method may wait for copies of cells that arrived after the request, never less.
 
 Events
 ~~~~~~
