@@ -459,7 +459,9 @@ A word written on one side is seen by the other after the write pointer has pass
 Ingress stall
 ~~~~~~~~~~~~~
 
-``ing_port`` drives ``ing_stall`` from a register next to its pad. The register is set while the port or the datapath is in reset, while ``core_open`` (through ``sync_2ff``) is low, and while ``wr_count`` is 5 or more. When it rises at an edge e0, these words can still enter the FIFO:
+``ing_port`` holds each cell's header bytes in an 8-word queue until the HEC byte has been checked, and then releases them into the FIFO at one word per cycle. Behind a full FIFO the same queue holds the framer's skid. The storage on the ingress side is therefore 8 + ``FIFO_DEPTH`` words, and ``ing_stall``, a register next to its pad, is set while the port or the datapath is in reset, while ``core_open`` (through ``sync_2ff``) is low, and while the queue occupancy plus ``wr_count`` exceeds ``FIFO_DEPTH``.
+
+At the last edge X that left ``ing_stall`` low, up to 8 words are not yet counted:
 
 .. list-table::
    :header-rows: 1
@@ -467,22 +469,17 @@ Ingress stall
    * - words
      - source
    * - 1
-     - the byte at e0, launched before the framer could see the stall
-   * - 1
-     - the byte at e1, the first edge at which the framer samples ``ing_stall`` high
-   * - 4
-     - the bytes at e2 to e5, which the interface allows the framer
-   * - up to 5
-     - bytes already received and held in ``ing_port`` for the HEC check
+     - the byte in the input register
+   * - 2
+     - the bytes taken at X and X + 1
+   * - 5
+     - the byte at the edge at which the framer first samples the stall high, and the 4 more that the interface allows
 
-That is up to 11 words after the cycle in which ``wr_count`` reached the threshold.
+The threshold leaves exactly these 8 words free at every depth, so no byte is lost even when the cell writer stops popping. ``wr_count`` never reads below the real occupancy, because read credits arrive late. A byte taken when the stall has been high for five edges or more breaks the bus rules and is ignored.
 
-- The threshold of 5 lies above the 4 words that line rate gives, at every depth, so the FIFO term never stalls the line, and throughput does not depend on the depth.
-- With the cell writer stopped, the FIFO must hold 5 + 11 = 16 words. The planned depth holds the whole skid by itself.
-- At a depth of 8 it does not, so there the cell writer must never stop while bytes can still come. The core keeps ``core_open`` high only while it can take the rest of the cell being received and all of the next one (a free slot besides the one being written, and a lookup able to take one more header). After ``core_open`` falls, ``ing_stall`` rises within 4 ingress edges (two synchronizer stages, one more for a lost first sample, and the stall register), and the skid above follows. That is at most 14 words, far less than the next cell, which has its slot, so the cell writer keeps popping and the FIFO carries only the crossing traffic.
-- The cell writer must take every visible word without a pause while it holds a slot. Each core cycle of pause adds two thirds of a word, and a pause that lifts ``wr_count`` to 5 stalls the framer.
+At line rate the queue holds 4 words (the header waits for its HEC, then one word goes in and one out per cycle), and ``wr_count`` peaks at 3 with the core popping 1.5 words per ingress cycle. The sum of 7 stays below the threshold of 8 at a depth of 8, so line rate never raises the stall, and at larger depths the threshold grows with the depth. The margin at depth 8 is one word, and an extra edge of board delay on ``ing_stall`` would cost one more skid word. The datapath drops ``core_open`` early (see Datapath, Ingress opening), so a cell that the cell writer has started can always be finished.
 
-``ing_stall`` falls when all three causes have gone, and the framer resumes at the first edge at which it samples it low.
+``ing_stall`` falls when all causes have gone, and the framer resumes at the first edge at which it samples it low.
 
 Egress FIFOs and stall
 ~~~~~~~~~~~~~~~~~~~~~~
