@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=mix",
@@ -68,7 +68,7 @@
       "+test=drain",
       "+test=bist",
       "+test=resets",
-      "+test=sweep",
+      "+test=sweep +verilator+rand+reset+2",
       "+test=stall"
     ]
   },

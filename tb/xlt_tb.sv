@@ -1,0 +1,2039 @@
+`timescale 1ns/1ps
+// Self-checking testbench of xlt_chip at its pins.
+module xlt_tb;
+  import xlt_model::*;
+  import xlt_tables::*;
+
+  // REGISTERS
+  localparam int R_ID = 8'h00;
+  localparam int R_CTRL = 8'h01;
+  localparam int R_STATUS = 8'h02;
+  localparam int R_IRQ_STATUS = 8'h03;
+  localparam int R_IRQ_ENABLE = 8'h04;
+  localparam int R_TBL_ADDR = 8'h05;
+  localparam int R_TBL_DATA_LO = 8'h06;
+  localparam int R_TBL_DATA_HI = 8'h07;
+  localparam int R_TBL_STATUS = 8'h08;
+  localparam int R_BIST_CTRL = 8'h09;
+  localparam int R_BIST_STATUS = 8'h0A;
+  localparam int R_DRAIN = 8'h0B;
+  localparam int R_SCRATCH = 8'h0C;
+  localparam int R_COUNTERS = 8'h10;
+  localparam int R_FREE_SLOTS = 8'h18;
+  localparam int R_FREE_DESC = 8'h19;
+
+  localparam logic [31:0] CHIP_ID = 32'h584C_5401;
+  localparam logic [31:0] DP_RUN = 32'h1;
+  localparam logic [31:0] ING_RST = 32'h2;
+  localparam logic [31:0] EGA_RST = 32'h4;
+  localparam logic [31:0] EGB_RST = 32'h8;
+  localparam int SLOTS = 146;
+  localparam int DESCRIPTORS = 504;
+  localparam int BIST_CYCLES = 46080;
+
+  localparam int IRQ_HEC = 0;
+  localparam int IRQ_MISS = 1;
+  localparam int IRQ_WALK = 2;
+  localparam int IRQ_BIST = 3;
+  localparam int IRQ_DRAIN = 4;
+  localparam int IRQ_ABORT = 5;
+
+  string counter_names [COUNTERS] = '{"CNT_CELLS", "CNT_HEC", "CNT_MISS", "CNT_WALK", "CNT_COPY_A",
+                                      "CNT_COPY_B", "CNT_DISCARD", "CNT_ABORT"};
+
+  // CLOCKS
+  real core_period = 8.573;
+  real ing_period = 12.86;
+  real egr_period = 12.86;
+  logic core_clk = 0;
+  logic ing_clk = 0;
+  logic egr_clk = 0;
+  longint core_cycles = 0;
+
+  initial begin : clocks
+    void'($value$plusargs("period_ns=%f", core_period));
+    fork
+      begin
+        #0.7;
+        forever begin
+          core_clk = 1;
+          #(core_period / 2.0);
+          core_clk = 0;
+          #(core_period / 2.0);
+        end
+      end
+      begin
+        #1.9;
+        forever begin
+          ing_clk = 1;
+          #(ing_period / 2.0);
+          ing_clk = 0;
+          #(ing_period / 2.0);
+        end
+      end
+      begin
+        #4.3;
+        forever begin
+          egr_clk = 1;
+          #(egr_period / 2.0);
+          egr_clk = 0;
+          #(egr_period / 2.0);
+        end
+      end
+    join
+  end
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  // PINS
+  logic [7:0] ing_data = 0;
+  logic ing_soc = 0;
+  logic [1:0] ing_tag = 0;
+  logic ing_valid = 0;
+  wire ing_stall;
+  wire ega_clk;
+  wire [7:0] ega_data;
+  wire ega_soc;
+  wire [1:0] ega_tag;
+  wire ega_valid;
+  wire egb_clk;
+  wire [7:0] egb_data;
+  wire egb_soc;
+  wire [1:0] egb_tag;
+  wire egb_valid;
+  logic [1:0] egress_stall = 2'b00;
+  logic spi_sclk = 0;
+  logic spi_cs_n = 0;
+  logic spi_mosi = 0;
+  wire spi_miso;
+  logic rst_n = 1;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  wire irq;
+
+  // Pins set from the bench steps are copied by a module process. Verilator 5.046 does not
+  // re-evaluate the design's logic after a class method writes a module variable.
+  logic [1:0] stall_request = 2'b00;
+  logic sclk_request = 0;
+  logic cs_n_request = 0;
+  logic mosi_request = 0;
+  logic rst_n_request = 1;
+  event pins_requested;
+
+  always @(pins_requested) begin
+    egress_stall = stall_request;
+    spi_sclk = sclk_request;
+    spi_cs_n = cs_n_request;
+    spi_mosi = mosi_request;
+    rst_n = rst_n_request;
+  end
+
+  function automatic void drive_spi(logic sclk, logic cs_n, logic mosi);
+    sclk_request = sclk;
+    cs_n_request = cs_n;
+    mosi_request = mosi;
+    -> pins_requested;
+  endfunction
+
+  function automatic void drive_reset(logic level);
+    rst_n_request = level;
+    -> pins_requested;
+  endfunction
+
+  xlt_chip dut (
+    .ing_clk(ing_clk),
+    .ing_data(ing_data),
+    .ing_soc(ing_soc),
+    .ing_tag(ing_tag),
+    .ing_valid(ing_valid),
+    .ing_stall(ing_stall),
+    .ega_clk(ega_clk),
+    .ega_data(ega_data),
+    .ega_soc(ega_soc),
+    .ega_tag(ega_tag),
+    .ega_valid(ega_valid),
+    .ega_stall(egress_stall[0]),
+    .egb_clk(egb_clk),
+    .egb_data(egb_data),
+    .egb_soc(egb_soc),
+    .egb_tag(egb_tag),
+    .egb_valid(egb_valid),
+    .egb_stall(egress_stall[1]),
+    .core_clk(core_clk),
+    .egr_clk(egr_clk),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .irq(irq)
+  );
+
+  wire [1:0] egress_valid = {egb_valid, ega_valid};
+  wire [1:0] egress_soc = {egb_soc, ega_soc};
+  wire [3:0] egress_tag = {egb_tag, ega_tag};
+  wire [15:0] egress_data = {egb_data, ega_data};
+
+  // REPORTING
+  string test_name = "";
+  int errors = 0;
+  real watchdog_ns = 2.0e6;
+  bit checks_on = 0;            // outputs are judged once rst_n has acted
+
+  function automatic real now();
+    return $realtime;
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.1f ns  %s", now(), text);
+  endfunction
+
+  function automatic void finish_fail();
+    $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+    $error("run %s failed", test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("%0.1f ns  ERROR %s", now(), text);
+    if (errors >= 12)
+      finish_fail();
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      #5000;
+      if (now() > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test_name, watchdog_ns));
+        finish_fail();
+      end
+    end
+  end
+
+  // Releasing rst_n while a frame is open would start the SPI domain in mid-frame.
+  always @(posedge rst_n) begin
+    assert (spi_cs_n === 1'b1)
+    else begin
+      $display("BENCH FAIL: rst_n released while spi_cs_n is low");
+      $error("rst_n released while spi_cs_n is low");
+    end
+  end
+
+  // MODEL AND SCOREBOARD
+  xlt_model model = new();
+  xlt_copy expected [8][$];
+  tx_cell recent [$];
+  int unsigned copies_whole [2] = '{0, 0};
+  int unsigned copies_cut [2] = '{0, 0};
+  real copy_soc_ns [2][int unsigned];
+  real cell_soc_ns [int unsigned];
+  int unsigned next_id = 1;
+
+  function automatic string header_text(bit [7:0] data [53]);
+    return $sformatf("%02x %02x %02x %02x %02x id %0d", data[0], data[1], data[2], data[3], data[4],
+                     {data[5], data[6], data[7], data[8]});
+  endfunction
+
+  function automatic int pending_copies(bit mandatory_only);
+    int count;
+    count = 0;
+    for (int q = 0; q < 8; q++)
+      for (int i = 0; i < expected[q].size(); i++)
+        if (!mandatory_only || !expected[q][i].optional)
+          count++;
+    return count;
+  endfunction
+
+  function automatic void copy_arrived(int port, bit [1:0] tag, bit [7:0] seen [53], real soc_ns);
+    int queue;
+    xlt_copy head;
+    string differs;
+    queue = port * 4 + tag;
+    while (expected[queue].size() > 0) begin
+      head = expected[queue][0];
+      if (head.same_as(seen)) begin
+        void'(expected[queue].pop_front());
+        copies_whole[port]++;
+        copy_soc_ns[port][head.cell_id] = soc_ns;
+        return;
+      end
+      if (!head.optional)
+        break;
+      void'(expected[queue].pop_front());
+    end
+    if (expected[queue].size() == 0) begin
+      fail($sformatf("egress %s tag %0d: unexpected copy %s", port ? "B" : "A", tag, header_text(seen)));
+      return;
+    end
+    differs = "";
+    for (int i = 0; i < 53; i++)
+      if (seen[i] != head.data[i])
+        differs = {differs, $sformatf(" %0d", i)};
+    fail($sformatf("egress %s tag %0d: copy %s, expected %s (copy %0d of its cell), bytes differ:%s",
+                   port ? "B" : "A", tag, header_text(seen), header_text(head.data), head.index, differs));
+    void'(expected[queue].pop_front());
+  endfunction
+
+  // A reset may lose the cells just taken and the copies still queued
+  function automatic void loosen(bit ingress, bit [1:0] ports, real lookback_ns);
+    if (ingress)
+      foreach (recent[i])
+        if (!recent[i].optional && recent[i].done_ns >= now() - lookback_ns && !recent[i].no_soc) begin
+          recent[i].optional = 1;
+          model.loosen_cell(recent[i].result, recent[i].length);
+          foreach (recent[i].result.copies[k])
+            recent[i].result.copies[k].optional = 1;
+        end
+    for (int q = 0; q < 8; q++)
+      if (ports[q / 4])
+        for (int i = 0; i < expected[q].size(); i++)
+          model.loosen_copy(expected[q][i]);
+  endfunction
+
+  // FRAMER
+  tx_cell tx_queue [$];
+  tx_cell tx_current;
+  bit tx_busy = 0;               // tx_current holds a cell; Verilator 5.046 can drop a null test in a condition
+  int tx_position = 0;
+  int stall_run = 0;             // edges in a row at which ing_stall was sampled high
+  int allowance = 0;             // further bytes a polite framer sends after a stall
+  int reaction_limit = 4;
+  bit framer_aggressive = 0;     // keep offering bytes while stalled; the chip must ignore them
+  int gap_percent = 0;
+  bit idle_noise = 0;            // random data, tag and soc while ing_valid is low
+  bit framer_hold = 0;
+  bit ingress_window = 0;        // cells taken now may be lost to a reset
+  bit reopen_armed = 0;
+  bit [1:0] egress_window = 2'b00;
+  bit [1:0] window_ends_at_reopen = 2'b00;
+  int unsigned cells_done = 0;
+  int unsigned bytes_ignored = 0;
+  real last_ingress_ns = 0.0;
+
+  function automatic bit framer_idle();
+    return !tx_busy && tx_queue.size() == 0;
+  endfunction
+
+  function automatic void cell_complete(tx_cell sent);
+    xlt_result result;
+    string disagreement;
+    int port;
+    sent.done_ns = now();
+    cells_done++;
+    if (sent.no_soc)
+      return;
+    result = model.translate(sent.tag, sent.bytes, sent.id);
+    sent.result = result;
+    if (result.fault != "")
+      fail($sformatf("bench: cell %0d reads an unprovisioned word: %s", sent.id, result.fault));
+    if (sent.check_list) begin
+      disagreement = sent.link.agrees(sent.connection_item, result);
+      if (disagreement != "")
+        fail({"bench: ", disagreement});
+    end
+    if (sent.expect_miss && !result.miss && !result.hec_error)
+      fail($sformatf("bench: cell %0d should miss and does not", sent.id));
+    if (sent.expect_hec && !result.hec_error)
+      fail($sformatf("bench: cell %0d should fail its HEC and does not", sent.id));
+    model.account(result, sent.length, sent.optional);
+    recent.push_back(sent);
+    if (recent.size() > 64)
+      void'(recent.pop_front());
+    if (sent.length < 53)
+      return;
+    foreach (result.copies[i]) begin
+      port = result.copies[i].queue[2];
+      result.copies[i].done_ns = now();
+      result.copies[i].optional = sent.optional;
+      if (!sent.optional && egress_window[port])
+        model.loosen_copy(result.copies[i]);
+      expected[result.copies[i].queue].push_back(result.copies[i]);
+    end
+  endfunction
+
+  // Drives the byte for the next rising edge and knows whether that edge takes it
+  function automatic void framer_step();
+    bit stall_next;
+    bit offer;
+    bit taken;
+    bit finished;
+    bit [7:0] value;
+
+    stall_next = ing_stall !== 1'b0;
+    if (!tx_busy && tx_queue.size() > 0 && !framer_hold) begin
+      tx_current = tx_queue.pop_front();
+      tx_busy = 1;
+      tx_position = 0;
+    end
+    offer = tx_busy && !framer_hold;
+    if (offer && !framer_aggressive && stall_run > allowance)
+      offer = 0;
+    if (offer && gap_percent > 0 && $urandom_range(99, 0) < gap_percent)
+      offer = 0;
+    taken = offer && (!stall_next || stall_run + 1 <= 5);
+
+    if (offer) begin
+      value = tx_position < tx_current.length ? tx_current.bytes[tx_position] : 8'($urandom());
+      ing_data <= value;
+      ing_soc <= tx_position == 0 && !tx_current.no_soc;
+      ing_tag <= (tx_position == 0 || !idle_noise) ? tx_current.tag : 2'($urandom());
+      ing_valid <= 1;
+    end else begin
+      ing_data <= idle_noise ? 8'($urandom()) : 8'h00;
+      ing_soc <= idle_noise ? 1'($urandom()) : 1'b0;
+      ing_tag <= idle_noise ? 2'($urandom()) : 2'b00;
+      ing_valid <= 0;
+    end
+
+    if (offer && !taken)
+      bytes_ignored++;
+    if (taken) begin
+      last_ingress_ns = now();
+      if (reopen_armed && !stall_next) begin
+        reopen_armed = 0;
+        ingress_window = 0;
+        egress_window = egress_window & ~window_ends_at_reopen;
+        window_ends_at_reopen = 0;
+      end
+      if (tx_position == 0)
+        cell_soc_ns[tx_current.id] = now() + ing_period / 2.0;
+      if (ingress_window)
+        tx_current.optional = 1;
+      tx_position++;
+      finished = tx_position == tx_current.length + tx_current.extra;
+      if (finished) begin
+        cell_complete(tx_current);
+        tx_busy = 0;
+      end
+    end
+
+    if (stall_next) begin
+      if (stall_run == 0)
+        allowance = $urandom_range(reaction_limit, 0);
+      stall_run++;
+    end else
+      stall_run = 0;
+  endfunction
+
+  always @(negedge ing_clk)
+    framer_step();
+
+  // A cell cut off by a reset is never finished; the next cell starts with its soc
+  function automatic void abandon_cell();
+    if (tx_busy && tx_position > 0) begin
+      tx_current.optional = 1;
+      tx_current.length = tx_position;
+      tx_current.extra = 0;
+      cell_complete(tx_current);
+      tx_busy = 0;
+    end
+  endfunction
+
+  function automatic tx_cell new_cell(bit [1:0] tag);
+    tx_cell sent;
+    sent = new();
+    sent.id = next_id++;
+    sent.tag = tag;
+    return sent;
+  endfunction
+
+  function automatic tx_cell cell_of(table_builder tables, connection item, bit [15:0] vci = 0);
+    tx_cell sent;
+    sent = new_cell(item.tag);
+    tables.make_cell(item, vci, sent.id, sent.bytes);
+    sent.link = tables;
+    sent.connection_item = item;
+    sent.check_list = 1;
+    item.cells_sent++;
+    return sent;
+  endfunction
+
+  function automatic void send(tx_cell sent);
+    tx_queue.push_back(sent);
+  endfunction
+
+  function automatic void send_to(table_builder tables, connection item, bit [15:0] vci = 0);
+    send(cell_of(tables, item, vci));
+  endfunction
+
+  // A cell that must miss, with a header the tables do not provision
+  function automatic void send_miss(bit [1:0] tag, bit [11:0] vpi, bit [15:0] vci);
+    tx_cell sent;
+    sent = new_cell(tag);
+    table_builder::make_raw_cell(tag, {vpi, vci, 4'($urandom())}, sent.id, sent.bytes);
+    sent.expect_miss = 1;
+    send(sent);
+  endfunction
+
+  function automatic void send_bad_hec(table_builder tables, connection item, int bit_number);
+    tx_cell sent;
+    sent = cell_of(tables, item, 16'd40);
+    sent.check_list = 0;
+    sent.bytes[bit_number / 8][bit_number % 8] ^= 1'b1;
+    sent.expect_hec = 1;
+    send(sent);
+  endfunction
+
+  function automatic void send_junk(int count);
+    tx_cell sent;
+    sent = new_cell(0);
+    sent.no_soc = 1;
+    sent.length = count;
+    foreach (sent.bytes[i])
+      sent.bytes[i] = 8'($urandom());
+    send(sent);
+  endfunction
+
+  // EGRESS RECEIVERS
+  bit [7:0] rx_bytes [2][53];
+  int rx_count [2] = '{0, 0};
+  bit [1:0] rx_active = 2'b00;
+  bit [1:0] rx_tag [2] = '{2'b00, 2'b00};
+  bit [1:0] rx_window_seen = 2'b00;
+  real rx_soc_ns [2] = '{0.0, 0.0};
+  real last_edge_ns [2] = '{0.0, 0.0};
+  real last_valid_ns [2] = '{0.0, 0.0};
+  int rx_position_event [2] = '{-1, -1};   // byte number of the byte just received
+  bit [1:0] stall_on = 2'b00;
+  real stall_rise_ns [2] = '{0.0, 0.0};
+  real stall_fall_ns [2] = '{0.0, 0.0};
+  int bytes_after_stall [2] = '{0, 0};
+  bit [1:0] resume_pending = 2'b00;
+  int edges_after_release [2] = '{0, 0};
+  int edges_since_stall [2] = '{1000, 1000};
+  bit check_gaps = 0;
+  bit [1:0] egress_silent = 2'b00;   // the port is in reset and must send nothing
+  int max_bytes_after_stall = 0;
+  int max_resume_edges = 0;
+
+  function automatic void receive(int port, logic valid, logic soc, logic [1:0] tag, logic [7:0] data);
+    if (!checks_on)
+      return;
+    if (stall_on[port])
+      edges_since_stall[port] = 0;
+    else if (edges_since_stall[port] < 1000)
+      edges_since_stall[port]++;
+    if (valid === 1'bx || valid === 1'bz) begin
+      fail($sformatf("egress %s: valid is unknown", port ? "B" : "A"));
+      return;
+    end
+    if (egress_window[port])
+      rx_window_seen[port] = 1;
+
+    if (resume_pending[port] && last_edge_ns[port] > stall_fall_ns[port]) begin
+      edges_after_release[port]++;
+      if (valid) begin
+        resume_pending[port] = 0;
+        if (edges_after_release[port] > max_resume_edges)
+          max_resume_edges = edges_after_release[port];
+      end else if (edges_after_release[port] >= 6) begin
+        resume_pending[port] = 0;
+        fail($sformatf("egress %s: no byte within 6 edges after stall fell in mid-copy", port ? "B" : "A"));
+      end
+    end
+
+    if (!valid) begin
+      if (check_gaps && rx_active[port] && !stall_on[port] && edges_since_stall[port] > 8
+          && !egress_window[port] && !rx_window_seen[port])
+        fail($sformatf("egress %s: gap after byte %0d of a copy", port ? "B" : "A", rx_count[port]));
+      return;
+    end
+
+    last_valid_ns[port] = now();
+    if (egress_silent[port])
+      fail($sformatf("egress %s: byte sent while the port is in reset", port ? "B" : "A"));
+    if (stall_on[port] && last_edge_ns[port] > stall_rise_ns[port]) begin
+      bytes_after_stall[port]++;
+      if (bytes_after_stall[port] > max_bytes_after_stall)
+        max_bytes_after_stall = bytes_after_stall[port];
+      // The byte launched at the first edge after the stall rose is not one of the 4 further bytes
+      if (bytes_after_stall[port] == 6)
+        fail($sformatf("egress %s: more than 4 bytes after the first edge with stall high", port ? "B" : "A"));
+    end
+
+    if (soc) begin
+      if (rx_active[port]) begin
+        copies_cut[port]++;
+        if (!rx_window_seen[port] && !egress_window[port])
+          fail($sformatf("egress %s: copy cut after %0d bytes", port ? "B" : "A", rx_count[port]));
+      end
+      rx_active[port] = 1;
+      rx_count[port] = 0;
+      rx_tag[port] = tag;
+      rx_soc_ns[port] = now();
+      rx_window_seen[port] = egress_window[port];
+    end else if (!rx_active[port]) begin
+      if (!egress_window[port])
+        fail($sformatf("egress %s: byte without soc", port ? "B" : "A"));
+      return;
+    end
+    if (tag !== rx_tag[port])
+      fail($sformatf("egress %s: tag changes inside a copy", port ? "B" : "A"));
+    rx_bytes[port][rx_count[port]] = data;
+    rx_position_event[port] = rx_count[port];
+    rx_count[port]++;
+    if (rx_count[port] == 53) begin
+      rx_active[port] = 0;
+      copy_arrived(port, rx_tag[port], rx_bytes[port], rx_soc_ns[port]);
+    end
+  endfunction
+
+  // Both ports launch on egr_clk, so its falling edge samples each byte in the middle of its window
+  for (genvar port = 0; port < 2; port++) begin : receiver
+    always @(posedge egr_clk)
+      last_edge_ns[port] = now();
+    always @(negedge egr_clk)
+      receive(port, egress_valid[port], egress_soc[port], egress_tag[2 * port +: 2],
+              egress_data[8 * port +: 8]);
+  end
+
+  function automatic void stall_port(int port, bit on);
+    if (on && !stall_on[port]) begin
+      stall_rise_ns[port] = now();
+      bytes_after_stall[port] = 0;
+      resume_pending[port] = 0;
+    end
+    if (!on && stall_on[port]) begin
+      stall_fall_ns[port] = now();
+      edges_after_release[port] = 0;
+      resume_pending[port] = rx_active[port] && !egress_window[port];
+    end
+    stall_on[port] = on;
+    stall_request[port] = on;
+    -> pins_requested;
+  endfunction
+
+  // SPI HOST STATE
+  real spi_half = 50.0;
+  bit spi_fast = 0;
+  logic [63:0] spi_received = 0;
+  real spi_gap = 200.0;
+  int frames = 0;
+  real last_bit_ns = 0.0;
+  int pointer = -1;             // TBL_ADDR as the chip holds it, -1 when not known
+  logic [31:0] data_hi = 0;
+  bit data_hi_known = 0;
+
+  // Every timed step of the runs is a method of this class, which Verilator compiles once
+  // instead of inlining into each caller. Verilator 5.046 can lose what a waiting loop writes
+  // when it is read after the loop, and what a nested waiting loop does at all, so values that
+  // outlive a loop are module variables and no waiting loop is nested in another.
+  class bench_steps;
+
+    // SPI HOST
+
+    // Bits go out MSB first from the top of a frame of the given length; MISO must be 0 outside read data
+    task spi_frame(input int bits, input logic [63:0] outgoing, input int data_first, input int data_last,
+                   output logic [63:0] incoming);
+      real half;
+      // Bulk loading runs faster than the nominal 10 MHz; a read keeps time for the answer to cross
+      half = !spi_fast ? spi_half : data_first < bits ? 12.5 : 5.0;
+      spi_received = 0;
+      drive_spi(0, 0, outgoing[bits - 1]);
+      #(half);
+      for (int i = 0; i < bits; i++) begin
+        spi_received[bits - 1 - i] = spi_miso;
+        if ((i < data_first || i > data_last) && spi_miso !== 1'b0)
+          fail($sformatf("spi_miso is %b at bit %0d, outside read data", spi_miso, i));
+        drive_spi(1, 0, mosi_request);
+        last_bit_ns = now();
+        #(half);
+        drive_spi(0, 0, mosi_request);
+        #(half / 8.0);
+        if (i + 1 < bits)
+          drive_spi(0, 0, outgoing[bits - 2 - i]);
+        #(half * 7.0 / 8.0);
+      end
+      if (half < 50.0)
+        #(50.0 - half);
+      drive_spi(0, 1, 1'($urandom()));
+      frames++;
+      incoming = spi_received;
+      #(spi_gap);
+    endtask
+
+    task reg_write(int address, logic [31:0] value);
+      logic [63:0] ignored;
+      spi_frame(48, {16'h0, 8'h00, 8'(address), value}, 64, 64, ignored);
+    endtask
+
+    task reg_read(int address, output logic [31:0] value);
+      logic [63:0] incoming;
+      spi_frame(56, {8'h0, 8'h80, 8'(address), 8'($urandom()), 32'h0}, 24, 55, incoming);
+      value = incoming[31:0];
+    endtask
+
+    task expect_reg(int address, logic [31:0] mask, logic [31:0] value, string what);
+      logic [31:0] seen;
+      reg_read(address, seen);
+      if ((seen & mask) !== (value & mask))
+        fail($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, seen,
+                       value, mask));
+    endtask
+
+    task bulk_spi(bit fast);
+      spi_fast = fast;
+    endtask
+
+    // TABLE ACCESS
+
+    task table_write(int number, int address, logic [63:0] word);
+      int value;
+      value = (number << 12) | address;
+      if (pointer != value)
+        reg_write(R_TBL_ADDR, value);
+      if (table_is_wide(number) && (!data_hi_known || data_hi !== word[63:32])) begin
+        reg_write(R_TBL_DATA_HI, word[63:32]);
+        data_hi = word[63:32];
+        data_hi_known = 1;
+      end
+      reg_write(R_TBL_DATA_LO, word[31:0]);
+      model.store(number, address, word);
+      pointer = address + 1 < table_words(number) ? value + 1 : -1;
+    endtask
+
+    task table_read(int number, int address, output logic [63:0] word);
+      logic [31:0] low_word;
+      logic [31:0] high_word;
+      logic [31:0] status;
+      reg_write(R_TBL_ADDR, 32'h8000_0000 | (number << 12) | address);
+      pointer = (number << 12) | address;
+      reg_read(R_TBL_STATUS, status);
+      if (status[0] !== 1'b0)
+        fail($sformatf("TBL_STATUS still busy a frame after a read of table %0d", number));
+      reg_read(R_TBL_DATA_LO, low_word);
+      high_word = 0;
+      if (table_is_wide(number)) begin
+        reg_read(R_TBL_DATA_HI, high_word);
+        data_hi = high_word;
+        data_hi_known = 1;
+      end else
+        data_hi_known = 0;
+      word = {high_word, low_word};
+    endtask
+
+    // Every word of the tables 0 to 4, in address order, as one list. Verilator 5.046 drops
+    // effects of nested loops that wait, so the timed steps below walk one flat list.
+    function void table_list(table_builder tables, ref int numbers[$], ref int addresses[$]);
+      bit [63:0] words [int];
+      numbers.delete();
+      addresses.delete();
+      for (int number = 0; number < 5; number++) begin
+        words = tables.words[number];
+        foreach (words[address]) begin
+          numbers.push_back(number);
+          addresses.push_back(address);
+        end
+      end
+    endfunction
+
+    // Loading runs at the bulk SPI rate and leaves the nominal rate set
+    task load_tables(table_builder tables);
+      int numbers[$];
+      int addresses[$];
+      table_list(tables, numbers, addresses);
+      bulk_spi(1);
+      foreach (numbers[i])
+        table_write(numbers[i], addresses[i], tables.words[numbers[i]][addresses[i]]);
+      bulk_spi(0);
+      note($sformatf("%0d table words loaded", numbers.size()));
+    endtask
+
+    task verify_tables(table_builder tables, int every);
+      int numbers[$];
+      int addresses[$];
+      logic [63:0] word;
+      logic [63:0] written;
+      table_list(tables, numbers, addresses);
+      foreach (numbers[i])
+        if (i % every == 0) begin
+          table_read(numbers[i], addresses[i], word);
+          written = tables.words[numbers[i]][addresses[i]];
+          if (!table_is_wide(numbers[i])) begin
+            word[63:32] = 0;
+            written[63:32] = 0;
+          end
+          if (word !== written)
+            fail($sformatf("table %0d word %0d reads %016x, written %016x", numbers[i], addresses[i], word,
+                           written));
+        end
+    endtask
+
+    // CHIP CONTROL
+    task wait_ns(real time_ns);
+      #(time_ns);
+    endtask
+
+    task wait_until_ready(string what);
+      logic [31:0] status;
+      for (int i = 0; i < 40; i++) begin
+        reg_read(R_STATUS, status);
+        if (status[0] === 1'b1)
+          return;
+      end
+      fail($sformatf("%s: STATUS.DP_READY never rose", what));
+    endtask
+
+    task start_datapath(string what);
+      reg_write(R_CTRL, DP_RUN);
+      wait_until_ready(what);
+    endtask
+
+    task check_counters(string what);
+      logic [31:0] value;
+      for (int i = 0; i < COUNTERS; i++) begin
+        reg_read(R_COUNTERS + i, value);
+        if (value < model.low[i] || value > model.high[i]) begin
+          if (model.low[i] == model.high[i])
+            fail($sformatf("%s: %s reads %0d, expected %0d", what, counter_names[i], value, model.low[i]));
+          else
+            fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, counter_names[i], value, model.low[i],
+                           model.high[i]));
+        end
+        void'(model.settle(i, value));
+      end
+    endtask
+
+    task check_free(int slots, int descriptors, string what);
+      expect_reg(R_FREE_SLOTS, 32'hFFFF_FFFF, slots, {what, ": FREE_SLOTS"});
+      expect_reg(R_FREE_DESC, 32'hFFFF_FFFF, descriptors, {what, ": FREE_DESC"});
+    endtask
+
+    // Waits until every copy that must leave has left and the ports have been quiet a while
+    task wait_quiet(string what, real limit_ns = 2.0e6);
+      real start;
+      start = now();
+      forever begin
+        #1000;
+        // A copy that a reset cut short shows as a copy that never ends
+        for (int port = 0; port < 2; port++)
+          if (rx_active[port] && now() - last_valid_ns[port] > 2000.0) begin
+            rx_active[port] = 0;
+            copies_cut[port]++;
+            if (!rx_window_seen[port] && !egress_window[port])
+              fail($sformatf("egress %s: copy stopped after %0d bytes", port ? "B" : "A", rx_count[port]));
+          end
+        if (framer_idle() && pending_copies(1) == 0 && rx_active == 0
+            && now() - last_valid_ns[0] > 2000.0 && now() - last_valid_ns[1] > 2000.0
+            && now() - last_ingress_ns > 2000.0)
+          break;
+        if (now() - start > limit_ns) begin
+          fail($sformatf("%s: traffic did not drain, %0d copies still due, %0d cells not sent, ing_stall %b",
+                         what, pending_copies(1), tx_queue.size() + tx_busy, ing_stall));
+          for (int q = 0; q < 8; q++)
+            if (expected[q].size() > 0)
+              note($sformatf("queue %0d: %0d copies due, first %s, its cell done at %0.1f ns", q,
+                             expected[q].size(), header_text(expected[q][0].data), expected[q][0].done_ns));
+          report_state();
+          finish_fail();
+        end
+      end
+      for (int q = 0; q < 8; q++)
+        expected[q].delete();
+    endtask
+
+    task report_state();
+      logic [31:0] value;
+      reg_read(R_STATUS, value);
+      note($sformatf("STATUS 0x%08x", value));
+      reg_read(R_FREE_SLOTS, value);
+      note($sformatf("FREE_SLOTS %0d", value));
+      reg_read(R_FREE_DESC, value);
+      note($sformatf("FREE_DESC %0d", value));
+      for (int i = 0; i < COUNTERS; i++) begin
+        reg_read(R_COUNTERS + i, value);
+        note($sformatf("%s %0d, model %0d to %0d", counter_names[i], value, model.low[i], model.high[i]));
+      end
+    endtask
+
+    // Marks what a reset can take with it; the ingress window closes at the first byte taken afterwards
+    function void reset_begins(bit ingress, bit [1:0] ports, bit whole_chip);
+      if (whole_chip) begin
+        model.clear_counts();
+        foreach (recent[i])
+          recent[i].optional = 1;
+        for (int q = 0; q < 8; q++)
+          for (int i = 0; i < expected[q].size(); i++)
+            expected[q][i].optional = 1;
+      end else
+        loosen(ingress, ports, 1000.0);
+      if (ingress) begin
+        ingress_window = 1;
+        reopen_armed = 0;
+        window_ends_at_reopen |= ports;
+      end
+      egress_window |= ports;
+    endfunction
+
+    function void reset_ends(bit ingress);
+      if (ingress)
+        reopen_armed = 1;
+    endfunction
+
+    task close_egress_window(int port, real delay_ns);
+      #(delay_ns);
+      egress_window[port] = 0;
+    endtask
+
+    task check_held(bit ingress, bit [1:0] ports, string what);
+      for (int i = 0; i < 8; i++) begin
+        @(negedge ing_clk);
+        if (ingress && ing_stall !== 1'b1)
+          fail($sformatf("%s: ing_stall is not high while the ingress is in reset", what));
+        if (ports[0] && ega_valid !== 1'b0)
+          fail($sformatf("%s: ega_valid is not low while egress A is in reset", what));
+        if (ports[1] && egb_valid !== 1'b0)
+          fail($sformatf("%s: egb_valid is not low while egress B is in reset", what));
+      end
+    endtask
+
+    // rst_n starts high and falls with spi_cs_n low, so that every asynchronous reset of the
+    // chip, the SPI frame clear among them, sees an edge in simulation from any start state.
+    task power_on(real low_ns);
+      drive_reset(0);
+      #(0.5);
+      drive_spi(0, 1, 0);
+      #(low_ns / 2.0 - 0.5);
+      checks_on = 1;
+      check_outputs_held("power-on reset");
+      #(low_ns / 2.0);
+      drive_reset(1);
+      #1;
+      checks_on = 1;
+      model.clear_counts();
+      pointer = 0;
+      data_hi = 0;
+      data_hi_known = 1;
+    endtask
+
+    function void check_outputs_held(string what);
+      if (ing_stall !== 1'b1 || ega_valid !== 1'b0 || egb_valid !== 1'b0 || irq !== 1'b0)
+        fail($sformatf("%s: ing_stall %b, ega_valid %b, egb_valid %b, irq %b while rst_n is low", what, ing_stall,
+                       ega_valid, egb_valid, irq));
+    endfunction
+
+    // rst_n low for exactly the given time, with the outputs checked while it is low
+    task chip_reset(real low_ns, string what);
+      reset_begins(1, 2'b11, 1);
+      drive_reset(0);
+      abandon_cell();
+      #(low_ns / 2.0);
+      check_outputs_held(what);
+      #(low_ns / 2.0);
+      check_outputs_held(what);
+      reset_ends(1);
+      drive_reset(1);
+      #1;
+      pointer = 0;
+      data_hi = 0;
+      data_hi_known = 1;
+    endtask
+
+    // CONNECTION SETS
+    // Two leaves per cell, one on each port, on several tributaries
+    function table_builder dual_tables(int count);
+      table_builder tables;
+      connection item;
+      tables = new();
+      for (int i = 0; i < count; i++) begin
+        item = new(2'(i), 12'(16 + i), 16'(100 + i), 0, 0);
+        item.add_target(3'(i % 4), 12'(200 + i), 16'(1000 + i));
+        item.add_target(3'(4 + (i + 1) % 4), 12'(300 + i), 16'(2000 + i));
+        tables.add(item);
+      end
+      tables.build();
+      return tables;
+    endfunction
+
+    // Unicast A, unicast B and dual connections, inline and listed, VP and VC
+    function table_builder small_tables();
+      table_builder tables;
+      connection item;
+      tables = new();
+      tables.vpctx_start = 510;
+      tables.vcdir_start = 509;
+      tables.vcctx_start = 1022;
+      item = new(0, 12'd7, 16'd33, 0, 1);
+      item.add_target(3'd1, 12'd70, 16'd330);
+      tables.add(item);
+      item = new(1, 12'd7, 16'd34, 0, 1);
+      item.add_target(3'd6, 12'd71, 16'd340);
+      tables.add(item);
+      item = new(2, 12'd900, 16'd300, 0, 0);
+      item.add_target(3'd2, 12'd90, 16'd500);
+      item.add_target(3'd7, 12'd91, 16'd501);
+      tables.add(item);
+      item = new(3, 12'd4095, 16'd0, 1, 1);
+      item.add_target(3'd4, 12'd4000, 16'd0);
+      tables.add(item);
+      item = new(3, 12'd4094, 16'd0, 1, 0);
+      item.add_target(3'd3, 12'd4001, 16'd0);
+      item.add_target(3'd5, 12'd4002, 16'd0);
+      tables.add(item);
+      tables.build();
+      return tables;
+    endfunction
+
+    function void send_mixed(table_builder tables, int count);
+      connection item;
+      for (int i = 0; i < count; i++) begin
+        item = tables.connections[$urandom_range(tables.connections.size() - 1, 0)];
+        send_to(tables, item, 16'($urandom_range(4095, 0)));
+      end
+    endfunction
+
+    // RUNS
+    task run_workload();
+      table_builder tables;
+      int first;
+      int last;
+      real cell_cycles;
+      real port_cycles [2];
+      real copy_cycles;
+
+      watchdog_ns = 1.0e6;
+      tables = dual_tables(8);
+      load_tables(tables);
+      start_datapath("workload");
+      framer_aggressive = 1;
+      check_gaps = core_period <= 8.58;
+
+      first = next_id + 40;
+      last = first + 120;
+      for (int i = 0; i < 180; i++)
+        send_to(tables, tables.connections[i % 8]);
+      wait_quiet("workload");
+      check_counters("workload");
+      check_free(SLOTS, DESCRIPTORS, "workload");
+
+      for (int id = first; id <= last; id++)
+        if (!cell_soc_ns.exists(id) || !copy_soc_ns[0].exists(id) || !copy_soc_ns[1].exists(id))
+          fail($sformatf("workload: cell %0d or one of its copies was not seen", id));
+      if (errors > 0)
+        return;
+      cell_cycles = (cell_soc_ns[last] - cell_soc_ns[first]) / (last - first) / core_period;
+      for (int port = 0; port < 2; port++)
+        port_cycles[port] = (copy_soc_ns[port][last] - copy_soc_ns[port][first]) / (last - first) / core_period;
+      copy_cycles = 1.0 / (1.0 / port_cycles[0] + 1.0 / port_cycles[1]);
+      $display("FIGURE cycles_per_cell %0.2f", cell_cycles);
+      $display("FIGURE cycles_per_copy %0.2f", copy_cycles);
+      if (cell_cycles > 80.0)
+        fail($sformatf("workload: %0.2f core cycles per cell, more than 80", cell_cycles));
+      if (copy_cycles > 40.0)
+        fail($sformatf("workload: %0.2f core cycles per copy, more than 40", copy_cycles));
+    endtask
+
+    task run_spi();
+      logic [31:0] value;
+      logic [63:0] incoming;
+      logic [63:0] word;
+      logic [63:0] spare;
+      logic [63:0] earlier [2];
+      logic [31:0] pattern;
+      logic [7:0] odd_commands [4] = '{8'h01, 8'h40, 8'h7F, 8'hC0};
+
+      watchdog_ns = 4.0e6;
+
+      // The first frame after rst_n
+      expect_reg(R_ID, 32'hFFFF_FFFF, CHIP_ID, "first frame after rst_n");
+
+      // Reset values
+      expect_reg(R_CTRL, 32'hF, 0, "reset value of CTRL");
+      expect_reg(R_STATUS, 32'hF, 0, "reset value of STATUS");
+      expect_reg(R_IRQ_STATUS, 32'h3F, 0, "reset value of IRQ_STATUS");
+      expect_reg(R_IRQ_ENABLE, 32'h3F, 0, "reset value of IRQ_ENABLE");
+      expect_reg(R_TBL_ADDR, 32'h73FF, 0, "reset value of TBL_ADDR");
+      expect_reg(R_TBL_DATA_LO, 32'hFFFF_FFFF, 0, "reset value of TBL_DATA_LO");
+      expect_reg(R_TBL_DATA_HI, 32'hFFFF_FFFF, 0, "reset value of TBL_DATA_HI");
+      expect_reg(R_TBL_STATUS, 32'h3, 0, "reset value of TBL_STATUS");
+      expect_reg(R_BIST_STATUS, 32'h01FF_0007, 0, "reset value of BIST_STATUS");
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 0, "reset value of SCRATCH");
+      for (int i = 0; i < COUNTERS; i++)
+        expect_reg(R_COUNTERS + i, 32'hFFFF_FFFF, 0, "reset value of a counter");
+      check_free(0, 0, "datapath held after rst_n");
+      if (irq !== 1'b0)
+        fail("irq is not low after rst_n");
+
+      // Write and read back, back to back
+      for (int i = 0; i < 6; i++) begin
+        pattern = $urandom();
+        reg_write(R_SCRATCH, pattern);
+        expect_reg(R_SCRATCH, 32'hFFFF_FFFF, pattern, "SCRATCH after a write");
+      end
+      reg_write(R_SCRATCH, 32'hFFFF_FFFF);
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "SCRATCH all ones");
+      reg_write(R_SCRATCH, 32'h0);
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH all zeros");
+      for (int i = 0; i < 4; i++) begin
+        pattern = $urandom();
+        reg_write(R_IRQ_ENABLE, pattern);
+        expect_reg(R_IRQ_ENABLE, 32'h3F, pattern, "IRQ_ENABLE after a write");
+        // TBL_DATA_LO below stores a word, so the address names a lookup table
+        pattern = (pattern & 32'h7FFF_83FF) | ((i % 5) << 12);
+        reg_write(R_TBL_ADDR, pattern);
+        expect_reg(R_TBL_ADDR, 32'h73FF, pattern, "TBL_ADDR after a write");
+        reg_write(R_TBL_DATA_LO, ~pattern);
+        expect_reg(R_TBL_DATA_LO, 32'hFFFF_FFFF, ~pattern, "TBL_DATA_LO after a write");
+        reg_write(R_TBL_DATA_HI, pattern ^ 32'h5A5A_A5A5);
+        expect_reg(R_TBL_DATA_HI, 32'hFFFF_FFFF, pattern ^ 32'h5A5A_A5A5, "TBL_DATA_HI after a write");
+      end
+      reg_write(R_IRQ_ENABLE, 0);
+      if (irq !== 1'b0)
+        fail("irq is high with IRQ_ENABLE cleared");
+
+      // Read-only registers keep their value
+      reg_write(R_ID, 32'h1234_5678);
+      expect_reg(R_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after a write");
+      reg_write(R_STATUS, 32'hF);
+      expect_reg(R_STATUS, 32'hF, 0, "STATUS after a write");
+      reg_write(R_IRQ_STATUS, 32'h3F);
+      expect_reg(R_IRQ_STATUS, 32'h3F, 0, "IRQ_STATUS after writing ones");
+      reg_write(R_TBL_STATUS, 32'h3);
+      expect_reg(R_TBL_STATUS, 32'h3, 0, "TBL_STATUS after a write");
+      reg_write(R_BIST_STATUS, 32'h01FF_0007);
+      expect_reg(R_BIST_STATUS, 32'h01FF_0007, 0, "BIST_STATUS after a write");
+      for (int i = 0; i < COUNTERS; i++) begin
+        reg_write(R_COUNTERS + i, 32'hFFFF_FFFF);
+        expect_reg(R_COUNTERS + i, 32'hFFFF_FFFF, 0, "a counter after a write");
+      end
+      reg_write(R_FREE_SLOTS, 32'h55);
+      reg_write(R_FREE_DESC, 32'h55);
+      check_free(0, 0, "free counts after writes");
+
+      // Unused addresses and register numbers with bits 7:6 set
+      for (int address = 8'h0D; address < 8'h40; address++) begin
+        if (address >= R_COUNTERS && address <= R_FREE_DESC)
+          continue;
+        reg_write(address, 32'hFFFF_FFFF);
+        expect_reg(address, 32'hFFFF_FFFF, 0, $sformatf("unused address 0x%02x", address));
+      end
+      reg_write(R_SCRATCH, 32'hC001_D00D);
+      for (int high = 1; high < 4; high++) begin
+        reg_write((high << 6) | R_SCRATCH, 32'h0BAD_0BAD);
+        expect_reg((high << 6) | R_SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH alias with bits 7:6 set");
+        expect_reg((high << 6) | R_ID, 32'hFFFF_FFFF, 0, "ID alias with bits 7:6 set");
+      end
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'hC001_D00D, "SCRATCH after writes to its aliases");
+
+      // Short frames have no effect, bits after a frame are ignored
+      for (int bits = 0; bits < 48; bits += (bits < 8 ? 1 : 7)) begin
+        if (bits == 0) begin
+          drive_spi(0, 0, 0);
+          #(spi_half);
+          drive_spi(0, 1, 0);
+          #(spi_gap);
+        end else
+          spi_frame(bits, {16'h0, 8'h00, 8'(R_SCRATCH), 32'hDEAD_BEEF} >> (48 - bits), 64, 64, incoming);
+      end
+      spi_frame(47, {16'h0, 8'h00, 8'(R_SCRATCH), 32'hDEAD_BEEF} >> 1, 64, 64, incoming);
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'hC001_D00D, "SCRATCH after short frames");
+      spi_frame(20, 64'({8'h80, 8'(R_SCRATCH), 4'h0}), 64, 64, incoming);
+      spi_frame(60, {8'h00, 8'(R_SCRATCH), 32'h1357_9BDF, 12'hFFF}, 64, 64, incoming);
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'h1357_9BDF, "SCRATCH after a long write frame");
+      spi_frame(64, {8'h80, 8'(R_SCRATCH), 8'h00, 32'h0, 8'hFF}, 24, 55, incoming);
+      if (incoming[39:8] !== 32'h1357_9BDF)
+        fail($sformatf("a long read frame returns 0x%08x", incoming[39:8]));
+
+      // Command bytes other than 0x00 and 0x80 have no effect
+      foreach (odd_commands[i]) begin
+        spi_frame(48, {16'h0, odd_commands[i], 8'(R_SCRATCH), 32'hBAD0_0000 | i}, 64, 64, incoming);
+        spi_frame(56, {8'h0, odd_commands[i] | 8'h80, 8'(R_ID), 8'h00, 32'h0}, 64, 64, incoming);
+      end
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'h1357_9BDF, "SCRATCH after frames with other command bytes");
+
+      // Table access: staged 64-bit writes, auto-increment, reads, half words
+      reg_write(R_TBL_ADDR, (VPDIR << 12) | 100);
+      pointer = (VPDIR << 12) | 100;
+      for (int i = 0; i < 4; i++) begin
+        reg_write(R_TBL_DATA_HI, 32'hA000_0000 + i);
+        reg_write(R_TBL_DATA_LO, 32'h0000_B000 + i);
+      end
+      reg_write(R_TBL_DATA_HI, 32'hEEEE_EEEE);
+      for (int i = 0; i < 4; i++) begin
+        table_read(VPDIR, 100 + i, word);
+        if (word !== {32'hA000_0000 + i, 32'h0000_B000 + i})
+          fail($sformatf("VPDIR word %0d reads %016x after staged writes", 100 + i, word));
+      end
+      // A read leaves the address as it is, and TBL_DATA_HI alone stores nothing
+      table_read(VPDIR, 104, word);
+      reg_write(R_TBL_DATA_HI, 32'h1111_2222);
+      table_read(VPDIR, 104, spare);
+      if (spare !== word)
+        fail("writing TBL_DATA_HI alone changed a table word");
+      reg_write(R_TBL_DATA_LO, 32'h3333_4444);
+      table_read(VPDIR, 104, spare);
+      if (spare !== {word[63:32], 32'h3333_4444})
+        fail($sformatf("a write after a read stores %016x at the address read", spare));
+      table_read(VPDIR, 101, word);
+      if (word !== {32'hA000_0001, 32'h0000_B001})
+        fail("a later write changed an earlier table word");
+      reg_write(R_TBL_ADDR, (LEAF << 12) | 511);
+      reg_write(R_TBL_DATA_HI, 32'h8765_4321);
+      reg_write(R_TBL_DATA_LO, 32'hFEDC_BA98);
+      reg_write(R_TBL_ADDR, (VCCTX << 12) | 1022);
+      reg_write(R_TBL_DATA_LO, 32'h1111_0000);
+      reg_write(R_TBL_DATA_LO, 32'h2222_0000);
+      reg_write(R_TBL_ADDR, (VCCTX << 12) | 512);
+      reg_write(R_TBL_DATA_LO, 32'h3333_0000);
+      reg_write(R_TBL_ADDR, (VPCTX << 12) | 0);
+      reg_write(R_TBL_DATA_LO, 32'h4444_0000);
+      reg_write(R_TBL_DATA_LO, 32'h5555_0000);
+      reg_write(R_TBL_ADDR, (VCDIR << 12) | 300);
+      reg_write(R_TBL_DATA_HI, 32'hFFFF_FFFF);
+      reg_write(R_TBL_DATA_LO, 32'hFFFF_FFFF);
+      table_read(LEAF, 511, word);
+      if (word !== 64'h8765_4321_FEDC_BA98)
+        fail($sformatf("LEAF word 511 reads %016x", word));
+      table_read(VCCTX, 1022, word);
+      if (word[31:0] !== 32'h1111_0000)
+        fail($sformatf("VCCTX word 1022 reads %08x", word[31:0]));
+      table_read(VCCTX, 1023, word);
+      if (word[31:0] !== 32'h2222_0000)
+        fail($sformatf("VCCTX word 1023 reads %08x", word[31:0]));
+      table_read(VCCTX, 512, word);
+      if (word[31:0] !== 32'h3333_0000)
+        fail($sformatf("VCCTX word 512 reads %08x", word[31:0]));
+      table_read(VPCTX, 1, word);
+      if (word[31:0] !== 32'h5555_0000)
+        fail($sformatf("VPCTX word 1 reads %08x", word[31:0]));
+      table_read(VPCTX, 0, word);
+      if (word[31:0] !== 32'h4444_0000)
+        fail($sformatf("VPCTX word 0 reads %08x", word[31:0]));
+      table_read(VCDIR, 300, word);
+      if (word !== 64'hFFFF_FFFF_FFFF_FFFF)
+        fail($sformatf("VCDIR word 300 reads %016x, reserved bits included", word));
+
+      // A 32-bit read clears TBL_DATA_HI, 512-word tables ignore address bit 9, table 7 is refused
+      reg_write(R_TBL_DATA_HI, 32'h7777_7777);
+      table_read(VPCTX, 0, word);
+      expect_reg(R_TBL_DATA_HI, 32'hFFFF_FFFF, 0, "TBL_DATA_HI after a read of a 32-bit table");
+      reg_write(R_TBL_ADDR, (LEAF << 12) | 512 | 77);
+      reg_write(R_TBL_DATA_HI, 32'h0123_4567);
+      reg_write(R_TBL_DATA_LO, 32'h89AB_CDEF);
+      table_read(LEAF, 77, word);
+      if (word !== 64'h0123_4567_89AB_CDEF)
+        fail($sformatf("LEAF word 77 reads %016x after a write to address 589", word));
+      reg_write(R_TBL_ADDR, (7 << 12) | 5);
+      reg_write(R_TBL_DATA_LO, 32'h1);
+      expect_reg(R_TBL_STATUS, 32'h2, 32'h2, "TBL_STATUS.refused after a write of table 7");
+      reg_write(R_TBL_ADDR, 32'h8000_0000 | (7 << 12) | 5);
+      expect_reg(R_TBL_STATUS, 32'h2, 32'h2, "TBL_STATUS.refused after a read of table 7");
+      table_read(LEAF, 77, word);
+      expect_reg(R_TBL_STATUS, 32'h2, 32'h0, "TBL_STATUS.refused after the next access");
+
+      // Datapath state tables while held: written and read; refused while running
+      for (int number = LINK; number <= CBUF; number++) begin
+        table_write(number, 17, {32'hC0DE_0000 | number, 32'h0F0F_0000 | number});
+        table_write(number, 18, {32'h1234_0000 | number, 32'h5678_0000 | number});
+        table_read(number, 17, word);
+        if (word[31:0] !== (32'h0F0F_0000 | number) || (number == CBUF && word[63:32] !== (32'hC0DE_0000 | number)))
+          fail($sformatf("table %0d word 17 reads %016x while the datapath is held", number, word));
+        expect_reg(R_TBL_STATUS, 32'h3, 0, "TBL_STATUS after a permitted access");
+      end
+      start_datapath("spi run");
+      check_free(SLOTS, DESCRIPTORS, "datapath running and idle");
+      expect_reg(R_STATUS, 32'h1, 32'h1, "STATUS.DP_READY");
+      for (int number = LINK; number <= CBUF; number++) begin
+        table_read(number, 40, earlier[number - LINK]);
+        reg_write(R_TBL_ADDR, (number << 12) | 40);
+        if (number == CBUF)
+          reg_write(R_TBL_DATA_HI, ~earlier[1][63:32]);
+        reg_write(R_TBL_DATA_LO, ~earlier[number - LINK][31:0]);
+        expect_reg(R_TBL_STATUS, 32'h2, 32'h2, $sformatf("TBL_STATUS.refused after a write of table %0d while running", number));
+        expect_reg(R_TBL_STATUS, 32'h2, 32'h2, "TBL_STATUS.refused stays until the next access");
+        table_read(number, 40, word);
+        expect_reg(R_TBL_STATUS, 32'h2, 32'h0, "TBL_STATUS.refused after a permitted read");
+        if (word[31:0] !== earlier[number - LINK][31:0])
+          fail($sformatf("a refused write changed word 40 of table %0d", number));
+      end
+      pointer = -1;
+      check_free(SLOTS, DESCRIPTORS, "free counts after refused writes");
+      reg_write(R_BIST_CTRL, 0);
+      expect_reg(R_BIST_STATUS, 32'h3, 32'h0, "BIST_STATUS after writing 0 to BIST_CTRL");
+
+      // CTRL bits
+      for (int bits = 0; bits < 16; bits++) begin
+        reg_write(R_CTRL, bits);
+        expect_reg(R_CTRL, 32'hF, bits, "CTRL after a write");
+      end
+      reg_write(R_CTRL, 0);
+      check_free(0, 0, "datapath held by CTRL");
+      expect_reg(R_STATUS, 32'h1, 32'h0, "STATUS.DP_READY while held");
+
+      // rst_n in mid-frame, the frame finished by the host
+      reg_write(R_SCRATCH, 32'h2468_ACE0);
+      fork
+        spi_frame(48, {16'h0, 8'h00, 8'(R_SCRATCH), 32'h9999_9999}, 64, 64, incoming);
+        begin
+          #(spi_half * 40);
+          drive_reset(0);
+        end
+      join
+      #(150.0);
+      drive_reset(1);
+      #1;
+      pointer = 0;
+      data_hi = 0;
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH in the first frame after rst_n in mid-frame");
+      expect_reg(R_ID, 32'hFFFF_FFFF, CHIP_ID, "ID after rst_n in mid-frame");
+
+      // rst_n in mid-frame, the frame abandoned
+      reg_write(R_SCRATCH, 32'h0000_1111);
+      fork
+        spi_frame(30, {16'h0, 8'h00, 8'(R_SCRATCH), 32'h7777_7777} >> 18, 64, 64, incoming);
+        begin
+          #(spi_half * 20);
+          drive_reset(0);
+        end
+      join
+      #(100.0);
+      drive_reset(1);
+      #1;
+      reg_write(R_SCRATCH, 32'h0000_2222);
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 32'h0000_2222, "SCRATCH written in the first frame after rst_n");
+
+      // rst_n in the data phase of a read
+      fork
+        spi_frame(56, {8'h0, 8'h80, 8'(R_ID), 8'h00, 32'h0}, 0, 55, incoming);
+        begin
+          #(spi_half * 70);
+          drive_reset(0);
+        end
+      join
+      #(100.0);
+      drive_reset(1);
+      #1;
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 0, "SCRATCH after rst_n in a read");
+      pointer = 0;
+      data_hi = 0;
+      data_hi_known = 1;
+      check_counters("spi");
+    endtask
+
+    task run_mix();
+      table_builder tables;
+      connection item;
+      connection vc_connections[$];
+      connection vp_connections[$];
+      int vcis[$];
+      int total;
+      int per_vp;
+      int spread;
+      int candidate;
+      bit [11:0] vpis [16];
+      bit taken [int];
+      logic [31:0] value;
+
+      watchdog_ns = 6.0e6;
+      tables = new();
+      tables.fill_reserved = 1;
+      tables.vpctx_start = 500;
+      tables.vcdir_start = 470;
+      tables.vcctx_start = 1000;
+      tables.leaf_start = 3;
+      tables.vcdir_slack = 1;
+      vpis = '{12'd0, 12'd1, 12'd31, 12'd32, 12'd33, 12'd100, 12'd101, 12'd1000, 12'd2047, 12'd2048, 12'd3000,
+               12'd4064, 12'd4065, 12'd4090, 12'd4095, 12'd77};
+
+      // Every VC context of the chip
+      total = 0;
+      for (int vp = 0; vp < 16; vp++) begin
+        per_vp = 64;
+        spread = (vp % 2 == 0) ? 96 : 64 * (vp + 8);
+        taken.delete();
+        vcis.delete();
+        while (vcis.size() < per_vp) begin
+          candidate = 32 + $urandom_range(spread - 1, 0);
+          if (!taken.exists(candidate)) begin
+            taken[candidate] = 1;
+            vcis.push_back(candidate);
+          end
+        end
+        foreach (vcis[i]) begin
+          item = new(2'(vp % 4), vpis[vp], 16'(vcis[i]), 0, (total % 19) != 5);
+          item.add_target(3'($urandom_range(7, 0)), 12'($urandom()), 16'($urandom()));
+          if (!item.inline_translation)
+            for (int k = 0; k < 1 + total % 3; k++)
+              item.add_target(3'($urandom_range(7, 0)), 12'($urandom()), 16'($urandom()));
+          tables.add(item);
+          vc_connections.push_back(item);
+          total++;
+        end
+      end
+
+      // VP-switched connections, inline and listed, on the F4 OAM VCIs among others
+      for (int i = 0; i < 8; i++) begin
+        item = new(2'(i % 4), 12'(200 + 40 * i), 16'd0, 1, i < 4);
+        item.add_target(3'(i), 12'($urandom()), 16'($urandom()));
+        if (i >= 4)
+          for (int k = 0; k < i - 2; k++)
+            item.add_target(3'($urandom_range(7, 0)), 12'($urandom()), 16'($urandom()));
+        tables.add(item);
+        vp_connections.push_back(item);
+      end
+      tables.add_empty_group(2'd1, 7'd50);
+      tables.build();
+      load_tables(tables);
+      bulk_spi(1);
+      verify_tables(tables, 37);
+      bulk_spi(0);
+      note($sformatf("%0d VC and %0d VP connections, %0d leaves", vc_connections.size(), vp_connections.size(),
+                     tables.leaves_used));
+      start_datapath("mix");
+
+      // Bytes before any soc are ignored
+      send_junk(20);
+      gap_percent = 6;
+      idle_noise = 1;
+      vc_connections.shuffle();
+      foreach (vc_connections[i]) begin
+        send_to(tables, vc_connections[i]);
+        if (i % 16 == 3)
+          send_to(tables, vp_connections[i % 8], 16'(i % 5 == 0 ? 3 : i % 5 == 1 ? 4 : i));
+        if (i % 40 == 7) begin
+          send_miss(2'd1, 12'(50 * 32 + i % 32), 16'(i));
+          send_miss(vc_connections[i].tag, vc_connections[i].vpi, 16'd65535);
+          send_miss(vc_connections[i].tag, vc_connections[i].vpi ^ 12'h010, 16'd40);
+          send_miss(vc_connections[i].tag, vc_connections[i].vpi, 16'd3);
+        end
+        if (i % 50 == 11)
+          send_bad_hec(tables, vc_connections[(i + 1) % 1024], i % 40);
+        if (i % 64 == 13) begin
+          tx_queue[$].length = 30 + i % 23;
+          tx_queue[$].check_list = 0;
+        end
+        if (i % 64 == 29)
+          tx_queue[$].extra = 1 + i % 9;
+        if (i % 64 == 45) begin
+          send_to(tables, vc_connections[(i + 7) % 1024]);
+          tx_queue[$].length = 1 + i % 4;
+          tx_queue[$].check_list = 0;
+        end
+        if (i == 512) begin
+          wait_quiet("mix, first half");
+          framer_aggressive = 1;
+          gap_percent = 2;
+        end
+      end
+      foreach (vp_connections[i]) begin
+        send_to(tables, vp_connections[i], 16'd3);
+        send_to(tables, vp_connections[i], 16'd4);
+        send_to(tables, vp_connections[i], 16'd40);
+        send_to(tables, vp_connections[i], 16'd41);
+      end
+      wait_quiet("mix");
+      check_counters("mix");
+      check_free(SLOTS, DESCRIPTORS, "mix, drained");
+      expect_reg(R_IRQ_STATUS, 32'h3F, (1 << IRQ_HEC) | (1 << IRQ_MISS) | (1 << IRQ_ABORT), "IRQ_STATUS after the mix");
+      if (irq !== 1'b0)
+        fail("irq is high with no interrupt enabled");
+      for (int bit_number = 0; bit_number < 6; bit_number++) begin
+        reg_write(R_IRQ_ENABLE, 1 << bit_number);
+        #(200.0);
+        if (irq !== (bit_number == IRQ_HEC || bit_number == IRQ_MISS || bit_number == IRQ_ABORT))
+          fail($sformatf("irq is %b with only IRQ_ENABLE bit %0d set", irq, bit_number));
+      end
+      reg_write(R_IRQ_ENABLE, 32'h3F);
+      reg_write(R_IRQ_STATUS, 1 << IRQ_HEC);
+      expect_reg(R_IRQ_STATUS, 32'h3F, (1 << IRQ_MISS) | (1 << IRQ_ABORT), "IRQ_STATUS after clearing the HEC bit");
+      reg_write(R_IRQ_STATUS, (1 << IRQ_MISS) | (1 << IRQ_ABORT));
+      expect_reg(R_IRQ_STATUS, 32'h3F, 0, "IRQ_STATUS after clearing every bit");
+      #(200.0);
+      if (irq !== 1'b0)
+        fail("irq stays high after IRQ_STATUS was cleared");
+      table_read(LINK, 3, value);
+      table_read(CBUF, 77, value);
+    endtask
+
+    task run_full();
+      table_builder tables;
+      connection long_list;
+      connection looped;
+      connection unicast_a;
+      connection fan_a;
+      connection unicast_b;
+      logic [31:0] value;
+
+      watchdog_ns = 6.0e6;
+      tables = new();
+      tables.leaf_start = 100;
+      long_list = new(0, 12'd10, 16'd100, 0, 0);
+      long_list.add_target(3'd5, 12'd1, 16'd1);
+      for (int i = 1; i < 120; i++)
+        long_list.add_target(3'(i % 3 == 0 ? 4 + i % 4 : i % 4), 12'(i), 16'(i + 1000));
+      tables.add(long_list);
+      looped = new(1, 12'd10, 16'd200, 0, 0);
+      looped.loop = 1;
+      looped.add_target(3'd0, 12'd20, 16'd20);
+      looped.add_target(3'd6, 12'd21, 16'd21);
+      looped.add_target(3'd1, 12'd22, 16'd22);
+      tables.add(looped);
+      unicast_a = new(2, 12'd10, 16'd300, 0, 1);
+      unicast_a.add_target(3'd2, 12'd30, 16'd30);
+      tables.add(unicast_a);
+      unicast_b = new(2, 12'd10, 16'd301, 0, 1);
+      unicast_b.add_target(3'd7, 12'd31, 16'd31);
+      tables.add(unicast_b);
+      fan_a = new(3, 12'd11, 16'd0, 1, 0);
+      for (int i = 0; i < 5; i++)
+        fan_a.add_target(3'(i % 4), 12'(40 + i), 16'd0);
+      tables.add(fan_a);
+      tables.build();
+      load_tables(tables);
+      start_datapath("full");
+      framer_aggressive = 1;
+
+      // Long leaf lists, the first leaf on an idle port
+      for (int i = 0; i < 4; i++)
+        send_to(tables, long_list);
+      for (int i = 0; i < 6; i++)
+        send_to(tables, unicast_b);
+      wait_quiet("long leaf lists");
+      check_counters("long leaf lists");
+      check_free(SLOTS, DESCRIPTORS, "long leaf lists, drained");
+
+      // A list with no last flag stops at 512 leaves, beyond the descriptor pool
+      send_to(tables, looped);
+      send_to(tables, unicast_a);
+      wait_quiet("walk limit", 900000.0);
+      check_counters("walk limit");
+      expect_reg(R_IRQ_STATUS, 1 << IRQ_WALK, 1 << IRQ_WALK, "IRQ_STATUS walk error");
+      reg_write(R_IRQ_STATUS, 32'h3F);
+
+      // A long stall fills the cell buffer, and ingress stalls
+      stall_port(0, 1);
+      for (int i = 0; i < SLOTS + 20; i++)
+        send_to(tables, unicast_a);
+      send_to(tables, unicast_b);
+      wait_ns(150000.0);
+      if (ing_stall !== 1'b1)
+        fail("ing_stall is low with the cell buffer full");
+      // The chip may keep one slot for a cell that the framer can still start after the stall
+      reg_read(R_FREE_SLOTS, value);
+      if (value > 1)
+        fail($sformatf("FREE_SLOTS reads %0d with the cell buffer full", value));
+      stall_port(0, 0);
+      wait_quiet("full cell buffer");
+      check_counters("full cell buffer");
+      check_free(SLOTS, DESCRIPTORS, "full cell buffer, drained");
+
+      // Five copies a cell on a stalled port empty the descriptor pool; the walk waits
+      stall_port(0, 1);
+      for (int i = 0; i < 110; i++)
+        send_to(tables, fan_a, 16'(i));
+      send_to(tables, unicast_b);
+      wait_ns(120000.0);
+      if (ing_stall !== 1'b1)
+        fail("ing_stall is low with the descriptor pool empty");
+      expect_reg(R_FREE_DESC, 32'hFFFF_FFFF, 0, "FREE_DESC with the pool empty");
+      reg_read(R_FREE_SLOTS, value);
+      note($sformatf("FREE_SLOTS %0d with the descriptor pool empty", value));
+      stall_port(0, 0);
+      wait_quiet("empty descriptor pool", 900000.0);
+      check_counters("empty descriptor pool");
+      check_free(SLOTS, DESCRIPTORS, "empty descriptor pool, drained");
+    endtask
+
+    task run_drain();
+      table_builder tables;
+      connection old_connection;
+      connection new_connection;
+      connection through_b;
+      connection rewritten;
+      logic [31:0] status;
+      logic [63:0] word;
+      int directory_address;
+      int context_address;
+      int leaf_address;
+      int queued;
+      int position;
+      int unsigned old_ids[$];
+      real start;
+      real drain_done_ns;
+      real last_old_byte_ns;
+      bit [7:0] changed [53];
+
+      watchdog_ns = 4.0e6;
+      tables = new();
+      old_connection = new(0, 12'd5, 16'd64, 0, 1);
+      old_connection.add_target(3'd0, 12'd111, 16'd1111);
+      tables.add(old_connection);
+      through_b = new(1, 12'd5, 16'd65, 0, 1);
+      through_b.add_target(3'd5, 12'd222, 16'd2222);
+      tables.add(through_b);
+      rewritten = new(2, 12'd5, 16'd66, 0, 0);
+      rewritten.add_target(3'd1, 12'd333, 16'd3333);
+      rewritten.add_target(3'd6, 12'd334, 16'd3334);
+      tables.add(rewritten);
+      tables.build();
+      load_tables(tables);
+      start_datapath("drain");
+      reg_write(R_IRQ_ENABLE, 1 << IRQ_DRAIN);
+
+      // Copies queued behind a stalled port, then the connection unlinked
+      stall_port(0, 1);
+      for (int i = 0; i < 12; i++) begin
+        send_to(tables, old_connection);
+        old_ids.push_back(tx_queue[$].id);
+        send_to(tables, through_b);
+      end
+      while (!framer_idle())
+        @(posedge ing_clk);
+      wait_ns(3000.0);
+      queued = expected[0].size();
+      directory_address = model.vc_directory_address(0, 12'd5, 16'd64);
+      context_address = model.vc_context_address(0, 12'd5, 16'd64);
+      word = model.memory[VCDIR][directory_address];
+      word[0] = 1'b0;
+      table_write(VCDIR, directory_address, word);
+      note($sformatf("connection unlinked with %0d copies queued", queued));
+
+      // The drain waits for the stalled copies, and traffic goes on meanwhile
+      reg_write(R_DRAIN, 1);
+      for (int i = 0; i < 4; i++) begin
+        send_to(tables, through_b);
+        send_miss(0, 12'd5, 16'd64);
+        reg_read(R_STATUS, status);
+        if (status[2] !== 1'b0)
+          fail("STATUS.DRAIN_DONE is set while copies of older cells wait behind a stall");
+        if (irq !== 1'b0)
+          fail("irq is high before the drain is done");
+      end
+      if (expected[0].size() < queued)
+        fail("copies left a stalled port");
+      for (int i = 0; i < 10; i++)
+        send_to(tables, through_b);
+      stall_port(0, 0);
+      start = now();
+      while (irq !== 1'b1 && now() - start < 100000.0)
+        #(20.0);
+      if (irq !== 1'b1)
+        fail("the drain did not finish");
+      drain_done_ns = now();
+      expect_reg(R_STATUS, 32'h4, 32'h4, "STATUS.DRAIN_DONE");
+      expect_reg(R_IRQ_STATUS, 1 << IRQ_DRAIN, 1 << IRQ_DRAIN, "IRQ_STATUS drain bit");
+
+      // The old entries reused at once for a new translation; old copies keep theirs
+      new_connection = new(0, 12'd5, 16'd64, 0, 1);
+      new_connection.add_target(3'd3, 12'd444, 16'd4444);
+      table_write(VCCTX, context_address, {32'h0, 1'b1, 3'd3, 12'd444, 16'd4444});
+      word[0] = 1'b1;
+      table_write(VCDIR, directory_address, word);
+      for (int i = 0; i < 6; i++) begin
+        send_to(tables, new_connection);
+        send_to(tables, through_b);
+      end
+      wait_quiet("drain");
+      check_counters("drain");
+      reg_write(R_IRQ_STATUS, 1 << IRQ_DRAIN);
+
+      // Sent means sent at the pins: the last byte of the last old copy leaves before DRAIN_DONE,
+      // give or take the port's own pipeline
+      last_old_byte_ns = 0.0;
+      foreach (old_ids[i])
+        if (copy_soc_ns[0].exists(old_ids[i]) && copy_soc_ns[0][old_ids[i]] + 52 * egr_period > last_old_byte_ns)
+          last_old_byte_ns = copy_soc_ns[0][old_ids[i]] + 52 * egr_period;
+      note($sformatf("last byte of the old copies %0.1f ns before DRAIN_DONE", drain_done_ns - last_old_byte_ns));
+      if (last_old_byte_ns > drain_done_ns + 100.0)
+        fail($sformatf("DRAIN_DONE came %0.1f ns before the last byte of an old copy left the pins",
+                       last_old_byte_ns - drain_done_ns));
+
+      // A drain with nothing in flight, and DRAIN_DONE cleared by a datapath reset
+      reg_write(R_DRAIN, 1);
+      expect_reg(R_STATUS, 32'h4, 32'h4, "STATUS.DRAIN_DONE of a drain with nothing queued");
+      reg_write(R_CTRL, 0);
+      expect_reg(R_STATUS, 32'h4, 32'h0, "STATUS.DRAIN_DONE after a datapath reset");
+      start_datapath("drain, restart");
+      reg_write(R_IRQ_STATUS, 32'h3F);
+
+      // A leaf rewritten under a stall changes the copies that have not started
+      stall_port(0, 1);
+      stall_port(1, 1);
+      for (int i = 0; i < 8; i++)
+        send_to(tables, rewritten);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      wait_ns(3000.0);
+      leaf_address = -1;
+      for (int address = 0; address < 512; address++)
+        if (tables.words[LEAF].exists(address) && tables.words[LEAF][address][59:48] == 12'd333)
+          leaf_address = address;
+      word = model.memory[LEAF][leaf_address];
+      word[59:48] = 12'd555;
+      position = 0;
+      for (int i = 0; i < expected[1].size(); i++) begin
+        changed = expected[1][i].data;
+        changed[0] = 8'(12'd555 >> 4);
+        changed[1][7:4] = 4'(12'd555);
+        changed[4] = hec_of({changed[0], changed[1], changed[2], changed[3]});
+        if (position < 2) begin
+          expected[1][i].has_alternative = 1;
+          expected[1][i].alternative = changed;
+        end else
+          expected[1][i].data = changed;
+        position++;
+      end
+      table_write(LEAF, leaf_address, word);
+      stall_port(0, 0);
+      stall_port(1, 0);
+      wait_quiet("rewritten leaf");
+      check_counters("rewritten leaf");
+      check_free(SLOTS, DESCRIPTORS, "drain run, drained");
+    endtask
+
+    task run_bist();
+      table_builder tables;
+      logic [31:0] status;
+      logic [63:0] word;
+      real start;
+      real finish;
+      real cycles;
+
+      watchdog_ns = 6.0e6;
+      tables = small_tables();
+
+      // BIST from idle
+      reg_write(R_IRQ_ENABLE, 1 << IRQ_BIST);
+      reg_write(R_BIST_CTRL, 1);
+      start = last_bit_ns;
+      expect_reg(R_BIST_STATUS, 32'h7, 32'h1, "BIST_STATUS while running");
+      expect_reg(R_STATUS, 32'h2, 32'h2, "STATUS.BIST_BUSY while running");
+      while (irq !== 1'b1 && now() - start < 1.5 * BIST_CYCLES * core_period)
+        #(10.0);
+      finish = now();
+      cycles = (finish - start) / core_period;
+      note($sformatf("BIST done after %0.0f core cycles", cycles));
+      if (irq !== 1'b1)
+        fail("BIST did not finish");
+      if (cycles < BIST_CYCLES)
+        fail($sformatf("BIST took only %0.0f core cycles", cycles));
+      expect_reg(R_BIST_STATUS, 32'h01FF_0007, 32'h6, "BIST_STATUS after a clean run");
+      expect_reg(R_STATUS, 32'h2, 32'h0, "STATUS.BIST_BUSY after the run");
+      expect_reg(R_IRQ_STATUS, 32'h3F, 1 << IRQ_BIST, "IRQ_STATUS after BIST");
+      reg_write(R_IRQ_STATUS, 1 << IRQ_BIST);
+
+      // Tables loaded, traffic, then BIST in mid-traffic
+      model.forget_tables();
+      load_tables(tables);
+      start_datapath("bist, before");
+      framer_aggressive = 1;
+      send_mixed(tables, 40);
+      wait_ns(15000.0);
+      reset_begins(1, 2'b11, 0);
+      reg_write(R_BIST_CTRL, 1);
+      start = last_bit_ns;
+      abandon_cell();
+      check_held(1, 2'b11, "BIST started in traffic");
+      reg_write(R_TBL_ADDR, (VPDIR << 12) | 3);
+      reg_write(R_TBL_DATA_HI, 32'h0);
+      reg_write(R_TBL_DATA_LO, 32'h1234_0001);
+      expect_reg(R_TBL_STATUS, 32'h2, 32'h2, "TBL_STATUS.refused for a write during BIST");
+      expect_reg(R_TBL_DATA_LO, 32'hFFFF_FFFF, 32'h1234_0001, "TBL_DATA_LO after a refused write");
+      expect_reg(R_TBL_ADDR, 32'h73FF, (VPDIR << 12) | 3, "TBL_ADDR after a refused write");
+      reg_write(R_CTRL, DP_RUN | EGB_RST);
+      expect_reg(R_CTRL, 32'hF, EGB_RST, "CTRL after writing DP_RUN during BIST");
+      reg_write(R_CTRL, 0);
+      reg_write(R_TBL_ADDR, 32'h8000_0000 | (LEAF << 12) | 3);
+      expect_reg(R_TBL_STATUS, 32'h2, 32'h2, "TBL_STATUS.refused for a read during BIST");
+      reg_write(R_BIST_CTRL, 1);
+      send_mixed(tables, 10);
+      wait_ns(150000.0);
+      check_held(1, 2'b11, "BIST in progress");
+      expect_reg(R_BIST_STATUS, 32'h1, 32'h1, "BIST_STATUS in mid-run");
+      while (irq !== 1'b1 && now() - start < 1.5 * BIST_CYCLES * core_period)
+        #(10.0);
+      cycles = (now() - start) / core_period;
+      if (cycles > BIST_CYCLES + 2000)
+        fail($sformatf("a second start lengthened BIST to %0.0f core cycles", cycles));
+      expect_reg(R_BIST_STATUS, 32'h01FF_0007, 32'h6, "BIST_STATUS after a run in traffic");
+      expect_reg(R_CTRL, 32'h1, 32'h0, "CTRL.DP_RUN after BIST");
+      check_free(0, 0, "datapath held after BIST");
+      check_held(1, 2'b11, "after BIST");
+      reg_write(R_IRQ_STATUS, 32'h3F);
+
+      // Tables reloaded, traffic resumed
+      model.forget_tables();
+      pointer = -1;
+      data_hi_known = 0;
+      load_tables(tables);
+      bulk_spi(1);
+      verify_tables(tables, 3);
+      bulk_spi(0);
+      reset_ends(1);
+      start_datapath("bist, after");
+      send_mixed(tables, 40);
+      wait_quiet("after BIST");
+      check_counters("after BIST");
+      check_free(SLOTS, DESCRIPTORS, "after BIST, drained");
+    endtask
+
+    // One soft reset held for a while in traffic, with the outputs checked while it lasts
+    task soft_reset(logic [31:0] bits, bit ingress, bit [1:0] ports, table_builder tables, string what);
+      send_mixed(tables, 30);
+      wait_ns(8000.0 + $urandom_range(700, 0));
+      reset_begins(ingress, ports, 0);
+      reg_write(R_CTRL, bits);
+      if (ingress)
+        abandon_cell();
+      check_held(ingress, ports, what);
+      egress_silent = ports;
+      wait_ns(6000.0);
+      check_held(ingress, ports, what);
+      if (bits[0] == 1'b0) begin
+        check_free(0, 0, what);
+        expect_reg(R_STATUS, 32'h1, 32'h0, {what, ": STATUS.DP_READY"});
+      end
+      egress_silent = 0;
+      reset_ends(ingress);
+      reg_write(R_CTRL, DP_RUN);
+      for (int port = 0; port < 2; port++)
+        if (ports[port] && !ingress)
+          fork
+            automatic int p = port;
+            close_egress_window(p, 300.0);
+          join_none
+      if (!bits[0])
+        wait_until_ready(what);
+      send_mixed(tables, 20);
+      wait_quiet(what);
+      check_counters(what);
+      check_free(SLOTS, DESCRIPTORS, {what, ", drained"});
+    endtask
+
+    task run_resets();
+      table_builder tables;
+
+      watchdog_ns = 6.0e6;
+      tables = small_tables();
+      load_tables(tables);
+      start_datapath("resets");
+      framer_aggressive = 1;
+
+      soft_reset(DP_RUN | ING_RST, 1, 2'b00, tables, "ingress soft reset");
+      soft_reset(DP_RUN | EGA_RST, 0, 2'b01, tables, "egress A soft reset");
+      soft_reset(DP_RUN | EGB_RST, 0, 2'b10, tables, "egress B soft reset");
+      soft_reset(0, 1, 2'b11, tables, "datapath reset");
+
+      // rst_n in traffic, then the first frame at once
+      send_mixed(tables, 30);
+      wait_ns(9000.0);
+      chip_reset(400.0, "rst_n in traffic");
+      expect_reg(R_SCRATCH, 32'hFFFF_FFFF, 0, "first frame after rst_n in traffic");
+      expect_reg(R_CTRL, 32'hF, 0, "CTRL after rst_n");
+      for (int i = 0; i < COUNTERS; i++)
+        expect_reg(R_COUNTERS + i, 32'hFFFF_FFFF, 0, "counter after rst_n");
+      check_free(0, 0, "after rst_n");
+      check_held(1, 2'b11, "after rst_n, datapath held");
+      load_tables(tables);
+      start_datapath("after rst_n");
+      send_mixed(tables, 20);
+      wait_quiet("after rst_n");
+      check_counters("after rst_n");
+      check_free(SLOTS, DESCRIPTORS, "after rst_n, drained");
+    endtask
+
+    // Resets at their shortest, alone and together, released at a new phase of the cell each time
+    task run_sweep();
+      table_builder tables;
+
+      watchdog_ns = 8.0e6;
+      tables = small_tables();
+      load_tables(tables);
+      start_datapath("sweep");
+      framer_aggressive = 1;
+      for (int step = 0; step < 7 * 6; step++)
+        sweep_step(tables, step / 6, step % 6);
+    endtask
+
+    task wait_for_cell_start();
+      @(posedge ing_clk);
+      while (tx_position != 1)
+        @(posedge ing_clk);
+    endtask
+
+    // Kinds: 0 rst_n, 1 DP_RUN, 2 ING_RST, 3 EGA_RST, 4 EGB_RST, 5 all soft resets, 6 rst_n over them
+    task sweep_step(table_builder tables, int kind, int phase);
+      logic [31:0] bits;
+      bit ingress;
+      bit [1:0] ports;
+      real offset;
+      string what;
+
+      offset = phase * (53 * ing_period / 6.0 + ing_period / 7.0 + core_period / 5.0);
+      what = $sformatf("shortest reset %0d at phase %0d", kind, phase);
+      send_mixed(tables, 12);
+      wait_ns(2000.0);
+      wait_for_cell_start();
+      wait_ns(offset);
+      if (kind == 0 || kind == 6) begin
+        if (kind == 6) begin
+          reset_begins(1, 2'b11, 0);
+          reg_write(R_CTRL, ING_RST | EGA_RST | EGB_RST);
+        end
+        chip_reset(100.0, what);
+        load_tables(tables);
+        start_datapath(what);
+      end else begin
+        bits = kind == 1 ? 0 : kind == 2 ? DP_RUN | ING_RST : kind == 3 ? DP_RUN | EGA_RST
+             : kind == 4 ? DP_RUN | EGB_RST : ING_RST | EGA_RST | EGB_RST;
+        ingress = kind == 1 || kind == 2 || kind == 5;
+        ports = kind == 3 ? 2'b01 : kind == 4 ? 2'b10 : kind == 2 ? 2'b00 : 2'b11;
+        reset_begins(ingress, ports, 0);
+        reg_write(R_CTRL, bits);
+        if (ingress)
+          abandon_cell();
+        reset_ends(ingress);
+        reg_write(R_CTRL, DP_RUN);
+        for (int port = 0; port < 2; port++)
+          if (ports[port] && !ingress)
+            fork
+              automatic int p = port;
+              close_egress_window(p, 300.0);
+            join_none
+        if (!bits[0])
+          wait_until_ready(what);
+      end
+      send_mixed(tables, 6);
+      wait_quiet(what);
+      bulk_spi(1);
+      check_counters(what);
+      check_free(SLOTS, DESCRIPTORS, what);
+      bulk_spi(0);
+    endtask
+
+    // Stall raised at a fraction of a cycle after the given byte of a copy
+    task stall_at_byte(int port, int byte_number);
+      real delay;
+      while (rx_position_event[port] != byte_number)
+        @(negedge egr_clk);
+      delay = byte_number * 1.7 + port * 3.1;
+      #(delay - $floor(delay / egr_period) * egr_period);
+      stall_port(port, 1);
+      repeat (3 + (byte_number * 7) % 29)
+        @(posedge egr_clk);
+      stall_port(port, 0);
+    endtask
+
+    task run_stall();
+      table_builder tables;
+      connection dual;
+      connection to_a;
+      connection to_b;
+      tx_cell cut;
+      int target;
+
+      watchdog_ns = 6.0e6;
+      tables = new();
+      dual = new(0, 12'd300, 16'd7, 0, 0);
+      dual.add_target(3'd1, 12'd301, 16'd71);
+      dual.add_target(3'd6, 12'd302, 16'd72);
+      tables.add(dual);
+      to_a = new(1, 12'd300, 16'd8, 0, 1);
+      to_a.add_target(3'd3, 12'd303, 16'd73);
+      tables.add(to_a);
+      to_b = new(2, 12'd300, 16'd9, 0, 1);
+      to_b.add_target(3'd4, 12'd304, 16'd74);
+      tables.add(to_b);
+      tables.build();
+      load_tables(tables);
+      start_datapath("stall");
+      framer_aggressive = 1;
+      check_gaps = core_period <= 8.58;
+
+      // A stall at every byte of a copy, on both ports at once
+      for (int i = 0; i < 130; i++)
+        send_to(tables, i % 3 == 0 ? dual : i % 3 == 1 ? to_a : to_b);
+      for (int position = 0; position < 53; position++)
+        fork
+          stall_at_byte(0, position);
+          stall_at_byte(1, position);
+        join
+      note($sformatf("at most %0d bytes after a stall, resumed within %0d edges", max_bytes_after_stall,
+                     max_resume_edges));
+      wait_quiet("stall at every byte");
+      check_counters("stall at every byte");
+
+      // A stall of an idle port, then a long one that stops ingress
+      stall_port(0, 1);
+      stall_port(1, 1);
+      wait_ns(1000.0);
+      for (int i = 0; i < SLOTS; i++)
+        send_to(tables, i % 3 == 0 ? dual : i % 3 == 1 ? to_a : to_b);
+      wait_ns(120000.0);
+      if (ing_stall !== 1'b1)
+        fail("ing_stall is low with both ports stalled and the buffer full");
+      note($sformatf("%0d bytes offered while ing_stall was high were ignored", bytes_ignored));
+      stall_port(0, 0);
+      stall_port(1, 0);
+      wait_quiet("long stall");
+      check_counters("long stall");
+      check_free(SLOTS, DESCRIPTORS, "long stall, drained");
+
+      // Ingress soft reset in mid-cell with copies queued on both ports
+      stall_port(0, 1);
+      stall_port(1, 1);
+      for (int i = 0; i < 6; i++)
+        send_to(tables, dual);
+      cut = cell_of(tables, dual);
+      cut.length = 30;
+      cut.check_list = 0;
+      send(cut);
+      target = cells_done + 7;
+      while (cells_done < target)
+        @(posedge ing_clk);
+      framer_hold = 1;
+      wait_ns(2000.0);
+      ingress_window = 1;
+      reg_write(R_CTRL, DP_RUN | ING_RST);
+      check_held(1, 2'b00, "ingress soft reset in mid-cell");
+      reg_write(R_CTRL, DP_RUN);
+      reopen_armed = 1;
+      send_to(tables, to_a);
+      send_to(tables, to_b);
+      framer_hold = 0;
+      wait_ns(3000.0);
+      stall_port(0, 0);
+      stall_port(1, 0);
+      wait_quiet("ingress soft reset in mid-cell");
+      check_counters("ingress soft reset in mid-cell");
+      check_free(SLOTS, DESCRIPTORS, "ingress soft reset in mid-cell, drained");
+    endtask
+
+  endclass
+
+  bench_steps steps = new();
+
+  // MAIN
+  initial begin : main
+    real reset_ns;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    reset_ns = test_name == "sweep" ? 100.0 : 200.0;
+    note($sformatf("run %s, core clock %0.3f ns", test_name, core_period));
+    #(1.0);
+    steps.power_on(reset_ns);
+    case (test_name)
+      "workload": steps.run_workload();
+      "spi": steps.run_spi();
+      "mix": steps.run_mix();
+      "full": steps.run_full();
+      "drain": steps.run_drain();
+      "bist": steps.run_bist();
+      "resets": steps.run_resets();
+      "sweep": steps.run_sweep();
+      "stall": steps.run_stall();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    if (errors > 0)
+      finish_fail();
+    note($sformatf("%0d cells, %0d and %0d whole copies, %0d SPI frames", cells_done, copies_whole[0],
+                   copies_whole[1], frames));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
