@@ -1,7 +1,8 @@
 // Flop FIFO between two clock domains with Gray-coded pointers.
 module cdc_fifo #(
   parameter int WIDTH = 11,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
@@ -37,9 +38,8 @@ module cdc_fifo #(
     logic [PTR_BITS-1:0] gray;
     logic [PTR_BITS-1:0] binary;
     gray = code ^ OFFSET_GRAY;
-    binary[PTR_BITS-1] = gray[PTR_BITS-1];
-    for (int i = PTR_BITS - 2; i >= 0; i--) begin
-      binary[i] = binary[i+1] ^ gray[i];
+    for (int i = 0; i < PTR_BITS; i++) begin
+      binary[i] = ^(gray >> i);
     end
     return binary - OFFSET;
   endfunction
@@ -55,10 +55,13 @@ module cdc_fifo #(
   logic [WIDTH-1:0]    storage [DEPTH];
   logic [PTR_BITS-1:0] wr_ptr;
   logic [PTR_BITS-1:0] wr_gray;
+  logic [PTR_BITS-1:0] full_mark;        // read count at which the storage is full
   logic [PTR_BITS-1:0] rd_ptr;
   logic [PTR_BITS-1:0] rd_gray;
   logic [PTR_BITS-1:0] wr_gray_synced;   // in the read domain
   logic [PTR_BITS-1:0] rd_gray_synced;   // in the write domain
+  logic [PTR_BITS-1:0] rd_count;         // read count as the write side sees it
+  logic [PTR_BITS-1:0] rd_count_q;
   logic [PTR_BITS:0]   difference;
   logic                push;
   logic                pop;
@@ -68,11 +71,13 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
+      wr_ptr    <= '0;
+      wr_gray   <= '0;
+      full_mark <= PTR_BITS'(DEPTH);
     end else if (push) begin
-      wr_ptr  <= advance(wr_ptr);
-      wr_gray <= to_gray(advance(wr_ptr));
+      wr_ptr    <= advance(wr_ptr);
+      wr_gray   <= to_gray(advance(wr_ptr));
+      full_mark <= advance(full_mark);
     end
   end
 
@@ -93,10 +98,22 @@ module cdc_fifo #(
     .q     (rd_gray_synced)
   );
 
-  assign difference = {1'b0, wr_ptr} - {1'b0, from_gray(rd_gray_synced)};
+  // Full compares a registered read count with a mark kept DEPTH behind the write count, so
+  // the writer's enable starts from flops. The flag may then stay up a cycle after a read has
+  // come through, which only holds the writer back.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_count_q <= '0;
+    end else begin
+      rd_count_q <= rd_count;
+    end
+  end
+
+  assign rd_count   = from_gray(rd_gray_synced);
+  assign difference = {1'b0, wr_ptr} - {1'b0, rd_count};
   assign wr_count   = difference[PTR_BITS] ? PTR_BITS'(difference + (PTR_BITS+1)'(SPAN))
                                            : difference[PTR_BITS-1:0];
-  assign wr_full    = (wr_count == PTR_BITS'(DEPTH));
+  assign wr_full    = (rd_count_q == full_mark);
 
   // READ SIDE
   sync_2ff #(.WIDTH(PTR_BITS)) u_wr_gray_sync (
@@ -106,18 +123,48 @@ module cdc_fifo #(
     .q     (wr_gray_synced)
   );
 
-  assign rd_empty = (rd_gray == wr_gray_synced);
-  assign pop      = rd_en & ~rd_empty;
-  assign rd_data  = storage[slot(rd_ptr)];
+  logic advance_read;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_ptr  <= '0;
       rd_gray <= '0;
-    end else if (pop) begin
+    end else if (advance_read) begin
       rd_ptr  <= advance(rd_ptr);
       rd_gray <= to_gray(advance(rd_ptr));
     end
+  end
+
+  if (HEAD_REGISTER) begin : g_head
+    // The head word moves into a register as soon as it is visible, so the reader decides from
+    // flops and not through the storage multiplexer. Its storage word is freed at that move, so
+    // wr_count counts the storage alone and the register adds one word of room.
+    logic             head_valid;
+    logic [WIDTH-1:0] head_data;
+    logic             stored;
+
+    assign stored       = (rd_gray != wr_gray_synced);
+    assign pop          = rd_en & head_valid;
+    assign advance_read = stored & (~head_valid | rd_en);
+    assign rd_empty     = ~head_valid;
+    assign rd_data      = head_data;
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        head_valid <= 1'b0;
+        head_data  <= '0;
+      end else if (advance_read) begin
+        head_valid <= 1'b1;
+        head_data  <= storage[slot(rd_ptr)];
+      end else if (pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end else begin : g_direct
+    assign rd_empty     = (rd_gray == wr_gray_synced);
+    assign pop          = rd_en & ~rd_empty;
+    assign advance_read = pop;
+    assign rd_data      = storage[slot(rd_ptr)];
   end
 
 endmodule

@@ -83,7 +83,13 @@ module cell_writer (
 
   always_comb begin
     word_next = (lane == 3'd0) ? 64'd0 : assembly_q;
-    word_next[8*(7-lane) +: 8] = fifo_byte;
+    // Lanes are written by constant part-selects. A variable one here becomes a negative-index
+    // select in the Verilog that Yosys writes, and Verilator reads that select as zero.
+    for (int i = 0; i < 8; i++) begin
+      if (lane == 3'(i)) begin
+        word_next[8*(7-i) +: 8] = fifo_byte;
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

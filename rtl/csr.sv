@@ -245,20 +245,42 @@ module csr (
   assign hec_event = (hec_synced ^ hec_prev) & ~ing_soft_rst & ~dp_soft_rst;
 
   // COUNTERS
+  // Events are registered before they count. Each counter steps in two halves of 16 bits, and
+  // the upper half takes the carry from a flag that marks the lower half as all ones, kept a
+  // cycle ahead. No carry then runs through 32 bits in one cycle, and both halves change in the
+  // same cycle, so a read always sees the exact count.
   logic [COUNTERS-1:0]       count_event;
+  logic [COUNTERS-1:0]       count_event_q;
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0]       low_full;        // count_low is 16'hFFFF
   logic [COUNTERS-1:0][31:0] counter;
 
   assign count_event = {ev_abort, ev_discard, ev_copy_b, ev_copy_a, ev_walk_error, ev_miss, hec_event, ev_cell};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter <= '0;
+      count_event_q <= '0;
+      count_low     <= '0;
+      count_high    <= '0;
+      low_full      <= '0;
     end else begin
+      count_event_q <= count_event;
       for (int i = 0; i < COUNTERS; i++) begin
-        if (count_event[i]) begin
-          counter[i] <= counter[i] + 1'b1;
+        if (count_event_q[i]) begin
+          count_low[i] <= count_low[i] + 1'b1;
+          low_full[i]  <= (count_low[i] == 16'hFFFE);
+          if (low_full[i]) begin
+            count_high[i] <= count_high[i] + 1'b1;
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter[i] = {count_high[i], count_low[i]};
     end
   end
 
@@ -267,7 +289,7 @@ module csr (
   logic [5:0] irq_enable;
   logic [5:0] irq_set;
 
-  assign irq_set = {ev_abort, drain_finished, bist_finished, ev_walk_error, ev_miss, hec_event};
+  assign irq_set = {count_event_q[7], drain_finished, bist_finished, count_event_q[3], count_event_q[2], count_event_q[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,8 +318,8 @@ module csr (
   logic        tbl_refused;
   logic        tbl_reading;
   logic [3:0]  tbl_macro;
-  logic [1:0]  read_pipe;
-  logic        granted;
+  logic        granted_q;        // the access went to its macro in the last cycle
+  logic        read_wait_q;
 
   logic [9:0]  start_addr;
   logic [2:0]  start_table;
@@ -335,8 +357,6 @@ module csr (
                 | (start_table == 3'd7)
                 | (start_write & ctrl[0] & (start_table == 3'd5 || start_table == 3'd6));
 
-  assign granted = |(h_req & h_gnt);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_addr    <= '0;
@@ -350,9 +370,11 @@ module csr (
       h_req       <= '0;
       h_we        <= 1'b0;
       h_addr      <= '0;
-      read_pipe   <= '0;
+      granted_q   <= 1'b0;
+      read_wait_q <= 1'b0;
     end else begin
-      read_pipe <= {read_pipe[0], granted & tbl_reading};
+      granted_q   <= |(h_req & h_gnt);
+      read_wait_q <= granted_q & tbl_reading;
 
       if (write_tbl_addr) begin
         tbl_addr  <= spi_wdata[9:0];
@@ -380,7 +402,7 @@ module csr (
         end
       end
 
-      if (granted) begin
+      if (granted_q) begin
         h_req <= '0;
         if (!tbl_reading) begin
           tbl_busy <= 1'b0;
@@ -388,7 +410,7 @@ module csr (
       end
 
       // Read data reaches the capture register two cycles after the grant
-      if (read_pipe[1]) begin
+      if (read_wait_q) begin
         tbl_busy <= 1'b0;
         case (tbl_macro)
           4'd0:    {tbl_hi, tbl_lo} <= h_rdata_64[0];

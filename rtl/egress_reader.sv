@@ -46,22 +46,34 @@ module egress_reader (
   localparam logic [1:0] KIND_VC = 2'd1;
 
   // PORT RESET
-  // The reader stays off the FIFO for three cycles after the port's soft reset falls, until the
-  // FIFO's write side has left its own reset.
+  // The soft reset comes from the registers and is taken into a local flop first, since it gates
+  // every step of the reader. The reader then stays off the FIFO for three more cycles after the
+  // reset falls, until the FIFO's write side has left its own reset. The SRAM requests go
+  // through the arbiters to the macro pins, so they follow a cycle later still, and so does the
+  // cut, which must not meet a cell-buffer read in its own cycle. A read made for a copy that is
+  // then discarded or cut is harmless, since a new descriptor clears what it leaves.
+  logic       port_reset_q;
   logic [1:0] hold_q;
   logic       blocked;
+  logic       blocked_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_q <= '0;
-    end else if (port_reset) begin
-      hold_q <= 2'd3;
-    end else if (hold_q != 2'd0) begin
-      hold_q <= hold_q - 2'd1;
+      port_reset_q <= 1'b0;
+      hold_q       <= '0;
+      blocked_q    <= 1'b0;
+    end else begin
+      port_reset_q <= port_reset;
+      blocked_q    <= blocked;
+      if (port_reset_q) begin
+        hold_q <= 2'd3;
+      end else if (hold_q != 2'd0) begin
+        hold_q <= hold_q - 2'd1;
+      end
     end
   end
 
-  assign blocked = port_reset | (hold_q != 2'd0);
+  assign blocked = port_reset_q | (hold_q != 2'd0);
 
   // DEQUEUE
   logic       deq_req_q;
@@ -140,7 +152,7 @@ module egress_reader (
 
   assign hdr_busy     = hdr_p1_q | hdr_p2_q;
   assign w0_busy      = w0_p1_q | w0_p2_q;
-  assign hdr_req      = next_valid_q & ~hdr_ok_q & ~hdr_busy & ~blocked;
+  assign hdr_req      = next_valid_q & ~hdr_ok_q & ~hdr_busy & ~blocked_q;
   assign hdr_kind     = next_kind_q;
   assign hdr_ptr      = next_ptr_q;
   assign state_slot   = next_slot_q;
@@ -255,8 +267,8 @@ module egress_reader (
   // start in the cycle after the current one's last byte.
   assign slot_base = 9'({next_slot_q[7:1], 3'b000} - {3'b000, next_slot_q[7:1]});
   assign held      = {1'b0, word_count_q} + {2'b00, cb_p1_q} + {2'b00, cb_p2_q};
-  assign cur_want  = stream_q & ~blocked & (request_q != 3'd7) & (held < 3'd2);
-  assign w0_want   = next_valid_q & next_age_q & complete_q & ~w0_ok_q & ~w0_busy & ~blocked;
+  assign cur_want  = stream_q & ~blocked_q & (request_q != 3'd7) & (held < 3'd2);
+  assign w0_want   = next_valid_q & next_age_q & complete_q & ~w0_ok_q & ~w0_busy & ~blocked_q;
   assign cb_req    = cur_want | w0_want;
   assign cb_bank   = cur_want ? cur_slot_q[0] : next_slot_q[0];
   assign cb_row    = cur_want ? cur_base_q + {6'd0, request_q} : slot_base;
@@ -269,7 +281,7 @@ module egress_reader (
 
   assign fifo_wr_en = stream_q & ~blocked & (word_count_q != 2'd0) & ~fifo_wr_full;
   assign pop        = fifo_wr_en & ((lane == 3'd7) | last_byte);
-  assign cut        = stream_q & blocked & ~cb_p1_q & ~cb_p2_q & ~other_discard;
+  assign cut        = stream_q & blocked_q & ~cb_p1_q & ~cb_p2_q & ~other_discard;
   assign cur_free   = ~stream_q | (fifo_wr_en & last_byte);
 
   // HEADER REWRITE

@@ -107,6 +107,7 @@ module lookup (
   logic        got3_q;
   logic        vci_mask_ok_q;
   logic        cancel_q;
+  logic        start_q;           // the VP directory read goes out in this cycle
   logic [30:0] vpi_mask_q;
   logic [30:0] vci_mask_q;
 
@@ -133,6 +134,7 @@ module lookup (
   logic        byte0_in;
   logic        byte1_in;
   logic        issue_vpdir;
+  logic        first_start;
   logic        can_start;
   logic        vp_end;
   logic        vp_miss;
@@ -214,11 +216,14 @@ module lookup (
 
   // DECISIONS
   // The VP directory read waits for the previous walk and for a spare descriptor, so the walk
-  // never runs twice and the first enqueue always has its spare. Header bytes 2 and 3 that
-  // arrive too late for the pipeline send the lookup back to the VP directory once all four
-  // are in, which still meets the latency counted from the fourth byte.
+  // never runs twice and the first enqueue always has its spare. Its first issue goes out a
+  // cycle after the second header byte, from a register, because the byte comes through the
+  // cell writer's pop decision and the read request reaches the host grant of the collar.
+  // Header bytes 2 and 3 that arrive too late for the pipeline send the lookup back to the VP
+  // directory once all four are in, which still meets the latency counted from the fourth byte.
   assign can_start     = ~walk_busy & desc_avail;
-  assign issue_vpdir   = ((state == WAIT1) & byte1_in & can_start & ~hdr_cancel) |
+  assign first_start   = (state == WAIT1) & byte1_in & can_start & ~hdr_cancel;
+  assign issue_vpdir   = start_q |
                          ((state == RESTART) & got3_q & can_start & ~cancel_q & ~hdr_cancel);
   assign wait_cancel   = ((state == WAIT1) | (state == RESTART)) & (hdr_cancel | cancel_q);
   assign lookup_hold   = ((state == WAIT1) | (state == RESTART)) & ~can_start;
@@ -245,7 +250,9 @@ module lookup (
     if (!rst_n) begin
       state    <= IDLE;
       cancel_q <= 1'b0;
+      start_q  <= 1'b0;
     end else begin
+      start_q <= first_start;
       case (state)
         IDLE: begin
           if (byte0_in) begin
@@ -255,7 +262,7 @@ module lookup (
         WAIT1: begin
           if (wait_cancel) begin
             state <= IDLE;
-          end else if (issue_vpdir) begin
+          end else if (first_start) begin
             state <= RUN;
           end else if (byte1_in) begin
             state <= RESTART;

@@ -98,7 +98,19 @@ module mbist_collar #(
   assign sram_bist_din  = {WIDTH{bist_data_q}};
 
   // FUNCTIONAL PORT
-  assign h_gnt     = h_req & ~f_req & ~guard & ~bist_en_q;
+  // The host registers its grant and still holds its request in the next cycle, in which a
+  // second grant is blocked.
+  logic h_gnt_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h_gnt_q <= 1'b0;
+    end else begin
+      h_gnt_q <= h_gnt;
+    end
+  end
+
+  assign h_gnt     = h_req & ~h_gnt_q & ~f_req & ~guard & ~bist_en_q;
   assign sram_men  = (f_req | h_gnt) & ~guard;
   assign sram_wen  = f_req ? f_we : h_we;
   assign sram_ren  = ~sram_wen;

@@ -123,14 +123,28 @@ module queue_mgr #(
 
   // Descriptors of the cell still being written stay hidden from the readers until the cell
   // is complete or aborted. A reader then never waits on a cell whose bytes may be held up by
-  // the ingress stall, which would otherwise close a loop through the free slots.
+  // the ingress stall, which would otherwise close a loop through the free slots. The hiding is
+  // decided from the registered enqueue, a cycle after it, so every new descriptor is held back
+  // for that cycle whether it turns out hidden or not.
+  logic              add_q;           // enqueue of the last cycle
+  logic [7:0]        add_slot_q;
+  logic [2:0]        add_queue_q;
+  logic [8:0]        add_tail_q;      // descriptor that it wrote
+  logic              add_hidden;
+  logic              done_q;          // the writer finished a slot in the last cycle
   logic [QUEUES-1:0] hide_q;
   logic [8:0]        hide_from_q [QUEUES];
-  logic              enq_hidden;
+  logic [8:0]        limit [QUEUES];
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      ready[q] = (head_q[q] != (hide_q[q] ? hide_from_q[q] : tail_q[q]));
+      limit[q] = tail_q[q];
+      if (hide_q[q]) begin
+        limit[q] = hide_from_q[q];
+      end else if (add_q && add_queue_q == 3'(q)) begin
+        limit[q] = add_tail_q;
+      end
+      ready[q] = (head_q[q] != limit[q]);
     end
   end
 
@@ -263,11 +277,11 @@ module queue_mgr #(
       if (enq_write) begin
         tail_q[enq_queue] <= pool_top;
       end
-      if (wr_done) begin
+      if (done_q) begin
         hide_q <= '0;
-      end else if (enq_write && enq_hidden && !hide_q[enq_queue]) begin
-        hide_q[enq_queue]      <= 1'b1;
-        hide_from_q[enq_queue] <= tail_q[enq_queue];
+      end else if (add_q && add_hidden && !hide_q[add_queue_q]) begin
+        hide_q[add_queue_q]      <= 1'b1;
+        hide_from_q[add_queue_q] <= add_tail_q;
       end
 
       deq_a_p1_q     <= grant_a;
@@ -309,44 +323,85 @@ module queue_mgr #(
 
   // SLOTS
   // Each slot keeps its writer and lookup references as flags and its descriptors as a count.
-  // The references of one cycle meet on a slot as one net change. Copy adds and removes are
-  // registered first and reach the counts a cycle late, to keep the 146 decoders and adders
-  // out of the enqueue and release paths. The lookup reference is delayed with them, so that a
-  // walk's last add and its release still land together.
-  logic       add_q;
-  logic       lookup_done_q;
-  logic [7:0] lookup_done_slot_q;
-  logic [7:0] add_slot_q;
-  logic       remove_a_q;
-  logic [7:0] remove_slot_a_q;
-  logic       remove_b_q;
-  logic [7:0] remove_slot_b_q;
+  // The references of one cycle meet on a slot as one net change. Every change is registered
+  // first, decoded into a group of 16 slots and a slot within it, and reaches the slots a cycle
+  // late. That keeps the 146 decoders and adders out of the writer, enqueue and release paths.
+  // The lookup release is delayed with the adds, so that a walk's last add and its release
+  // still land together. A slot that is marked complete a cycle late only starts its readers a
+  // cycle late.
+  localparam int GROUPS = (SLOTS + 15) / 16;
+
+  function automatic logic [GROUPS-1:0] group_of(input logic valid, input logic [3:0] group);
+    logic [GROUPS-1:0] hot;
+    for (int g = 0; g < GROUPS; g++) begin
+      hot[g] = valid & (group == 4'(g));
+    end
+    return hot;
+  endfunction
+
+  function automatic logic [15:0] lane_of(input logic [3:0] lane);
+    logic [15:0] hot;
+    for (int i = 0; i < 16; i++) begin
+      hot[i] = (lane == 4'(i));
+    end
+    return hot;
+  endfunction
+
+  logic              done_abort_q;
+  logic [GROUPS-1:0] done_group_q;
+  logic [15:0]       done_lane_q;
+  logic [GROUPS-1:0] add_group_q;
+  logic [15:0]       add_lane_q;
+  logic [GROUPS-1:0] lookup_group_q;
+  logic [15:0]       lookup_lane_q;
+  logic [GROUPS-1:0] remove_a_group_q;
+  logic [15:0]       remove_a_lane_q;
+  logic [GROUPS-1:0] remove_b_group_q;
+  logic [15:0]       remove_b_lane_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_q              <= 1'b0;
-      add_slot_q         <= '0;
-      lookup_done_q      <= 1'b0;
-      lookup_done_slot_q <= '0;
-      remove_a_q      <= 1'b0;
-      remove_slot_a_q <= '0;
-      remove_b_q      <= 1'b0;
-      remove_slot_b_q <= '0;
+      done_q           <= 1'b0;
+      done_abort_q     <= 1'b0;
+      done_group_q     <= '0;
+      done_lane_q      <= '0;
+      add_q            <= 1'b0;
+      add_slot_q       <= '0;
+      add_queue_q      <= '0;
+      add_tail_q       <= '0;
+      add_group_q      <= '0;
+      add_lane_q       <= '0;
+      lookup_group_q   <= '0;
+      lookup_lane_q    <= '0;
+      remove_a_group_q <= '0;
+      remove_a_lane_q  <= '0;
+      remove_b_group_q <= '0;
+      remove_b_lane_q  <= '0;
     end else begin
-      add_q              <= enq_write;
-      add_slot_q         <= enq_slot;
-      lookup_done_q      <= lk_release;
-      lookup_done_slot_q <= lk_release_slot;
-      remove_a_q      <= rel_a;
-      remove_slot_a_q <= rel_slot_a;
-      remove_b_q      <= rel_b;
-      remove_slot_b_q <= rel_slot_b;
+      done_q           <= wr_done;
+      done_abort_q     <= wr_done_abort;
+      done_group_q     <= group_of(wr_done, wr_done_slot[7:4]);
+      done_lane_q      <= lane_of(wr_done_slot[3:0]);
+      add_q            <= enq_write;
+      add_slot_q       <= enq_slot;
+      add_queue_q      <= enq_queue;
+      add_tail_q       <= tail_q[enq_queue];
+      add_group_q      <= group_of(enq_write, enq_slot[7:4]);
+      add_lane_q       <= lane_of(enq_slot[3:0]);
+      lookup_group_q   <= group_of(lk_release, lk_release_slot[7:4]);
+      lookup_lane_q    <= lane_of(lk_release_slot[3:0]);
+      remove_a_group_q <= group_of(rel_a, rel_slot_a[7:4]);
+      remove_a_lane_q  <= lane_of(rel_slot_a[3:0]);
+      remove_b_group_q <= group_of(rel_b, rel_slot_b[7:4]);
+      remove_b_lane_q  <= lane_of(rel_slot_b[3:0]);
     end
   end
 
-  logic [SLOTS-1:0] writing;
-  logic [SLOTS-1:0] aborted;
-  logic [SLOTS-1:0] free;
+  logic [SLOTS-1:0]  writing;
+  logic [SLOTS-1:0]  aborted;
+  logic [SLOTS-1:0]  free;
+  logic [GROUPS-1:0] offer_group_q;
+  logic [15:0]       offer_lane_q;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic       take;
@@ -355,17 +410,19 @@ module queue_mgr #(
     logic       add;
     logic       remove_a;
     logic       remove_b;
+    logic [1:0] net;              // adds less removes, two's complement
     logic       writing_q;
     logic       aborted_q;
     logic       lookup_ref_q;
     logic [8:0] copies_q;
 
-    assign take           = slot_take & (slot_offer == 8'(s));
-    assign done           = wr_done & (wr_done_slot == 8'(s));
-    assign release_lookup = lookup_done_q & (lookup_done_slot_q == 8'(s));
-    assign add            = add_q & (add_slot_q == 8'(s));
-    assign remove_a       = remove_a_q & (remove_slot_a_q == 8'(s));
-    assign remove_b       = remove_b_q & (remove_slot_b_q == 8'(s));
+    assign take           = slot_take & offer_group_q[s/16] & offer_lane_q[s%16];
+    assign done           = done_group_q[s/16] & done_lane_q[s%16];
+    assign release_lookup = lookup_group_q[s/16] & lookup_lane_q[s%16];
+    assign add            = add_group_q[s/16] & add_lane_q[s%16];
+    assign remove_a       = remove_a_group_q[s/16] & remove_a_lane_q[s%16];
+    assign remove_b       = remove_b_group_q[s/16] & remove_b_lane_q[s%16];
+    assign net            = {1'b0, add} - {1'b0, remove_a} - {1'b0, remove_b};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -381,14 +438,14 @@ module queue_mgr #(
         end else begin
           if (done) begin
             writing_q <= 1'b0;
-            aborted_q <= wr_done_abort;
+            aborted_q <= done_abort_q;
           end
           if (release_lookup) begin
             lookup_ref_q <= 1'b0;
           end
         end
         if (add || remove_a || remove_b) begin
-          copies_q <= copies_q + {8'd0, add} - {8'd0, remove_a} - {8'd0, remove_b};
+          copies_q <= copies_q + {{7{net[1]}}, net};
         end
       end
     end
@@ -404,22 +461,24 @@ module queue_mgr #(
 
   assign writing_all      = {{(256-SLOTS){1'b0}}, writing};
   assign aborted_all      = {{(256-SLOTS){1'b0}}, aborted};
-  assign enq_hidden       = writing_all[enq_slot];
+  assign add_hidden       = writing_all[add_slot_q];
   assign state_complete_a = ~writing_all[state_slot_a] & ~aborted_all[state_slot_a];
   assign state_aborted_a  = aborted_all[state_slot_a];
   assign state_complete_b = ~writing_all[state_slot_b] & ~aborted_all[state_slot_b];
   assign state_aborted_b  = aborted_all[state_slot_b];
 
   // SLOT OFFER
-  // The lowest free slot is found in two levels of 16 and registered. The offer is withheld for
-  // the cycle after a take, while the slot vector catches up.
-  localparam int GROUPS = (SLOTS + 15) / 16;
-
+  // The lowest free slot is found in two registered levels, first in each group of 16 and then
+  // over the groups, in binary for the cell writer and decoded for the slots. The offer is
+  // withheld for the two cycles after a take, while the slot vector catches up.
   logic [GROUPS*16-1:0] free_padded;
-  logic [GROUPS-1:0]    group_any;
   logic [3:0]           group_first [GROUPS];
+  logic [GROUPS-1:0]    group_any_q;
+  logic [3:0]           group_first_q [GROUPS];
   logic [3:0]           first_group;
+  logic [3:0]           first_lane;
   logic [7:0]           offer_next;
+  logic                 take_q;
   logic                 offer_valid_q;
   logic [7:0]           offer_q;
 
@@ -427,7 +486,6 @@ module queue_mgr #(
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_any[g]   = |free_padded[g*16 +: 16];
       group_first[g] = '0;
       for (int i = 15; i >= 0; i--) begin
         if (free_padded[g*16+i]) begin
@@ -435,22 +493,47 @@ module queue_mgr #(
         end
       end
     end
-    first_group = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        first_group = 4'(g);
-      end
-    end
-    offer_next = {first_group, group_first[first_group]};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_any_q <= '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_first_q[g] <= '0;
+      end
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any_q[g]   <= |free_padded[g*16 +: 16];
+        group_first_q[g] <= group_first[g];
+      end
+    end
+  end
+
+  always_comb begin
+    first_group = '0;
+    first_lane  = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any_q[g]) begin
+        first_group = 4'(g);
+        first_lane  = group_first_q[g];
+      end
+    end
+    offer_next = {first_group, first_lane};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_q        <= 1'b0;
       offer_valid_q <= 1'b0;
       offer_q       <= '0;
+      offer_group_q <= '0;
+      offer_lane_q  <= '0;
     end else begin
-      offer_valid_q <= ready_q & (|group_any) & ~slot_take;
+      take_q        <= slot_take;
+      offer_valid_q <= ready_q & (|group_any_q) & ~slot_take & ~take_q;
       offer_q       <= offer_next;
+      offer_group_q <= group_of(1'b1, offer_next[7:4]);
+      offer_lane_q  <= lane_of(offer_next[3:0]);
     end
   end
 
@@ -507,7 +590,9 @@ module queue_mgr #(
   // DRAIN
   // Wait for the lookup or walk in progress, take each queue's tail, wait until every head has
   // reached its tail, then until the readers have finished the copies they held, and last until
-  // those copies' bytes have left the egress FIFOs.
+  // those copies' bytes have left the egress FIFOs. The copy ends, the FIFO writes and the FIFO
+  // test come from the writers' full flags and are registered first, which only makes the
+  // drain later.
   localparam logic [2:0] DRAIN_IDLE    = 3'd0;
   localparam logic [2:0] DRAIN_PIPE    = 3'd1;
   localparam logic [2:0] DRAIN_QUEUES  = 3'd2;
@@ -528,6 +613,11 @@ module queue_mgr #(
   logic [COUNT_BITS-1:0] written_a_q;    // FIFO writes since the readers finished
   logic [COUNT_BITS-1:0] written_b_q;
   logic                  flushed;
+  logic                  flushed_q;
+  logic                  copy_end_a_q;
+  logic                  copy_end_b_q;
+  logic                  fifo_wr_a_q;
+  logic                  fifo_wr_b_q;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -535,10 +625,10 @@ module queue_mgr #(
     end
   end
 
-  assign left_a_next = (drain_state_q == DRAIN_QUEUES) ? held_a_q - {1'b0, copy_end_a} :
-                       left_a_q - {1'b0, copy_end_a & (left_a_q != 2'd0)};
-  assign left_b_next = (drain_state_q == DRAIN_QUEUES) ? held_b_q - {1'b0, copy_end_b} :
-                       left_b_q - {1'b0, copy_end_b & (left_b_q != 2'd0)};
+  assign left_a_next = (drain_state_q == DRAIN_QUEUES) ? held_a_q - {1'b0, copy_end_a_q} :
+                       left_a_q - {1'b0, copy_end_a_q & (left_a_q != 2'd0)};
+  assign left_b_next = (drain_state_q == DRAIN_QUEUES) ? held_b_q - {1'b0, copy_end_b_q} :
+                       left_b_q - {1'b0, copy_end_b_q & (left_b_q != 2'd0)};
 
   // The write side sees the FIFO fuller than it is, so the test errs on the late side.
   assign flushed = (fifo_count_a <= written_a_q) & (fifo_count_b <= written_b_q);
@@ -554,12 +644,22 @@ module queue_mgr #(
       left_b_q      <= '0;
       written_a_q   <= '0;
       written_b_q   <= '0;
+      flushed_q     <= 1'b0;
+      copy_end_a_q  <= 1'b0;
+      copy_end_b_q  <= 1'b0;
+      fifo_wr_a_q   <= 1'b0;
+      fifo_wr_b_q   <= 1'b0;
       for (int q = 0; q < QUEUES; q++) begin
         snap_tail_q[q] <= '0;
       end
     end else begin
-      held_a_q <= held_a_q + {1'b0, grant_a} - {1'b0, copy_end_a};
-      held_b_q <= held_b_q + {1'b0, grant_b} - {1'b0, copy_end_b};
+      copy_end_a_q <= copy_end_a;
+      copy_end_b_q <= copy_end_b;
+      fifo_wr_a_q  <= fifo_wr_a;
+      fifo_wr_b_q  <= fifo_wr_b;
+      flushed_q    <= flushed & (drain_state_q == DRAIN_FIFOS);
+      held_a_q     <= held_a_q + {1'b0, grant_a} - {1'b0, copy_end_a_q};
+      held_b_q     <= held_b_q + {1'b0, grant_b} - {1'b0, copy_end_b_q};
 
       if (drain_req) begin
         drain_state_q <= DRAIN_PIPE;
@@ -593,13 +693,13 @@ module queue_mgr #(
             end
           end
           DRAIN_FIFOS: begin
-            if (fifo_wr_a && written_a_q != COUNT_BITS'(FIFO_DEPTH)) begin
+            if (fifo_wr_a_q && written_a_q != COUNT_BITS'(FIFO_DEPTH)) begin
               written_a_q <= written_a_q + 1'b1;
             end
-            if (fifo_wr_b && written_b_q != COUNT_BITS'(FIFO_DEPTH)) begin
+            if (fifo_wr_b_q && written_b_q != COUNT_BITS'(FIFO_DEPTH)) begin
               written_b_q <= written_b_q + 1'b1;
             end
-            if (flushed) begin
+            if (flushed_q) begin
               drain_done_q  <= 1'b1;
               drain_state_q <= DRAIN_IDLE;
             end

@@ -1,6 +1,6 @@
 // Core of the translator with every unit, the nine SRAMs, clocking, resets and scan outputs.
 module xlt_core #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 8
 ) (
   input  logic       ing_clk,
   input  logic [7:0] ing_data,
@@ -184,9 +184,11 @@ module xlt_core #(
     .hec_error_toggle (hec_error_toggle)
   );
 
+  // The cell writer's pop decision fans out across the datapath, so it starts from a head register
   cdc_fifo #(
-    .WIDTH (11),
-    .DEPTH (FIFO_DEPTH)
+    .WIDTH         (11),
+    .DEPTH         (FIFO_DEPTH),
+    .HEAD_REGISTER (1'b1)
   ) u_ing_fifo (
     .wr_clk   (ing_clk_m),
     .wr_rst_n (ing_rst_n),
