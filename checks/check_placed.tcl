@@ -35,10 +35,17 @@ estimate_parasitics -placement
 with_output_to_variable setup_report {
   check_setup -unconstrained_endpoints -verbose
 }
+# A forwarded clock's own output port is the source of its generated clock, not a data endpoint.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set unconstrained {}
 foreach line [split $setup_report "\n"] {
   set name [string trim $line]
-  if {$name eq "" || [regexp {\s} $name]} {
+  if {$name eq "" || [regexp {\s} $name] || $name in $clock_sources} {
     continue
   }
   if {[llength [get_pins -quiet $name]] > 0 || [llength [get_ports -quiet $name]] > 0} {

@@ -16,5 +16,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-write_verilog $::env(OUT).v
+# Bond pads, corners and pad fillers carry no logic and have no Verilog model,
+# so the netlist for equivalence and simulation leaves them out.
+set passive_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(bondpad_|sg13g2_Corner|sg13g2_Filler)} [$master getName]]} {
+      lappend passive_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $passive_cells $::env(OUT).v
 write_stage
