@@ -245,10 +245,9 @@ module csr (
   assign hec_event = (hec_synced ^ hec_prev) & ~ing_soft_rst & ~dp_soft_rst;
 
   // COUNTERS
-  // Events are registered before they count. Each counter steps in two halves of 16 bits, and
-  // the upper half takes the carry from a flag that marks the lower half as all ones, kept a
-  // cycle ahead. No carry then runs through 32 bits in one cycle, and both halves change in the
-  // same cycle, so a read always sees the exact count.
+  // Events are registered first, and each counter steps in two halves of 16 bits. The upper half
+  // takes its carry from a flag, kept a cycle ahead, that marks the lower half as all ones. No
+  // carry then runs through 32 bits, and both halves change together, so every read is exact.
   logic [COUNTERS-1:0]       count_event;
   logic [COUNTERS-1:0]       count_event_q;
   logic [COUNTERS-1:0][15:0] count_low;
@@ -318,7 +317,7 @@ module csr (
   logic        tbl_refused;
   logic        tbl_reading;
   logic [3:0]  tbl_macro;
-  logic        granted_q;        // the access went to its macro in the last cycle
+  logic        granted;          // the access went to its macro in the last cycle
   logic        read_wait_q;
 
   logic [9:0]  start_addr;
@@ -353,6 +352,8 @@ module csr (
     end
   end
 
+  assign granted = |(h_req & h_gnt);
+
   assign refuse = bist_in_progress
                 | (start_table == 3'd7)
                 | (start_write & ctrl[0] & (start_table == 3'd5 || start_table == 3'd6));
@@ -370,11 +371,9 @@ module csr (
       h_req       <= '0;
       h_we        <= 1'b0;
       h_addr      <= '0;
-      granted_q   <= 1'b0;
       read_wait_q <= 1'b0;
     end else begin
-      granted_q   <= |(h_req & h_gnt);
-      read_wait_q <= granted_q & tbl_reading;
+      read_wait_q <= granted & tbl_reading;
 
       if (write_tbl_addr) begin
         tbl_addr  <= spi_wdata[9:0];
@@ -402,14 +401,14 @@ module csr (
         end
       end
 
-      if (granted_q) begin
+      if (granted) begin
         h_req <= '0;
         if (!tbl_reading) begin
           tbl_busy <= 1'b0;
         end
       end
 
-      // Read data reaches the capture register two cycles after the grant
+      // Read data reaches the capture register one cycle after the grant
       if (read_wait_q) begin
         tbl_busy <= 1'b0;
         case (tbl_macro)

@@ -123,6 +123,8 @@ module egress_reader (
 
   // NEXT COPY
   logic [7:0]  next_slot_q;
+  logic [7:0]  state_slot_q;     // copy of next_slot_q for the slot state lookup
+  logic        next_bank_q;      // copy of next_slot_q[0] for the cell-buffer request
   logic [9:0]  next_ptr_q;
   logic [1:0]  next_kind_q;
   logic        next_keep_q;
@@ -155,7 +157,7 @@ module egress_reader (
   assign hdr_req      = next_valid_q & ~hdr_ok_q & ~hdr_busy & ~blocked_q;
   assign hdr_kind     = next_kind_q;
   assign hdr_ptr      = next_ptr_q;
-  assign state_slot   = next_slot_q;
+  assign state_slot   = state_slot_q;
   assign vc_hdr       = next_ptr_q[0] ? vcctx1_hdr : vcctx0_hdr;
 
   // The slot state is registered, so it is used only from the second cycle of a descriptor.
@@ -169,6 +171,8 @@ module egress_reader (
     if (!rst_n) begin
       next_valid_q <= 1'b0;
       next_slot_q  <= '0;
+      state_slot_q <= '0;
+      next_bank_q  <= 1'b0;
       next_ptr_q   <= '0;
       next_kind_q  <= '0;
       next_keep_q  <= 1'b0;
@@ -201,6 +205,8 @@ module egress_reader (
       if (deq_valid) begin
         next_valid_q <= 1'b1;
         next_slot_q  <= deq_fields[7:0];
+        state_slot_q <= deq_fields[7:0];
+        next_bank_q  <= deq_fields[0];
         next_ptr_q   <= deq_fields[17:8];
         next_kind_q  <= deq_fields[19:18];
         next_keep_q  <= deq_fields[20];
@@ -235,6 +241,7 @@ module egress_reader (
 
   // CURRENT COPY
   logic [7:0]  cur_slot_q;
+  logic        cur_bank_q;       // copy of cur_slot_q[0] for the cell-buffer request
   logic [8:0]  cur_base_q;       // first cell-buffer row of the slot
   logic        cur_keep_q;
   logic [1:0]  cur_tag_q;
@@ -270,7 +277,7 @@ module egress_reader (
   assign cur_want  = stream_q & ~blocked_q & (request_q != 3'd7) & (held < 3'd2);
   assign w0_want   = next_valid_q & next_age_q & complete_q & ~w0_ok_q & ~w0_busy & ~blocked_q;
   assign cb_req    = cur_want | w0_want;
-  assign cb_bank   = cur_want ? cur_slot_q[0] : next_slot_q[0];
+  assign cb_bank   = cur_want ? cur_bank_q : next_bank_q;
   assign cb_row    = cur_want ? cur_base_q + {6'd0, request_q} : slot_base;
   assign cur_grant = cur_want & cb_gnt;
   assign w0_grant  = ~cur_want & w0_want & cb_gnt;
@@ -304,6 +311,7 @@ module egress_reader (
     if (!rst_n) begin
       stream_q     <= 1'b0;
       cur_slot_q   <= '0;
+      cur_bank_q   <= 1'b0;
       cur_base_q   <= '0;
       cur_keep_q   <= 1'b0;
       cur_tag_q    <= '0;
@@ -352,6 +360,7 @@ module egress_reader (
       if (take_next) begin
         stream_q     <= 1'b1;
         cur_slot_q   <= next_slot_q;
+        cur_bank_q   <= next_bank_q;
         cur_base_q   <= slot_base;
         cur_keep_q   <= next_keep_q | (next_kind_q == KIND_VP);
         cur_tag_q    <= next_tag_q;

@@ -98,20 +98,21 @@ module mbist_collar #(
   assign sram_bist_din  = {WIDTH{bist_data_q}};
 
   // FUNCTIONAL PORT
-  // The host registers its grant and still holds its request in the next cycle, in which a
-  // second grant is blocked.
-  logic h_gnt_q;
+  // The host access goes to the macro in a cycle without a datapath request, and h_gnt tells the
+  // host so from a register in the next cycle, since the registers sit far from the macros. The
+  // host still holds its request in that cycle, so a second access is blocked.
+  logic host_go;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      h_gnt_q <= 1'b0;
+      h_gnt <= 1'b0;
     end else begin
-      h_gnt_q <= h_gnt;
+      h_gnt <= host_go;
     end
   end
 
-  assign h_gnt     = h_req & ~h_gnt_q & ~f_req & ~guard & ~bist_en_q;
-  assign sram_men  = (f_req | h_gnt) & ~guard;
+  assign host_go   = h_req & ~h_gnt & ~f_req & ~guard & ~bist_en_q;
+  assign sram_men  = (f_req | host_go) & ~guard;
   assign sram_wen  = f_req ? f_we : h_we;
   assign sram_ren  = ~sram_wen;
   assign sram_addr = f_req ? f_addr : h_addr;

@@ -112,6 +112,8 @@ module queue_mgr #(
   logic        grant_a;
   logic        grant_b;
   logic [2:0]  deq_queue;
+  logic [8:0]  deq_head_a;
+  logic [8:0]  deq_head_b;
   logic [8:0]  deq_desc;
   logic        refill_busy;
   logic        refill;
@@ -166,11 +168,15 @@ module queue_mgr #(
   assign grant_a     = deq_ok & deq_req_a & (~deq_req_b | ~deq_turn_q);
   assign grant_b     = deq_ok & deq_req_b & (~deq_req_a | deq_turn_q);
   assign deq_queue   = grant_b ? {1'b1, deq_queue_b} : {1'b0, deq_queue_a};
-  assign deq_desc    = head_q[deq_queue];
-  assign refill      = low_ok & ready_q & ~ret_valid_q & ~refill_busy & ~grant_a & ~grant_b &
-                       (pool_count_q <= 3'd2) & (list_count_q != 10'd0);
+  assign deq_head_a  = head_q[{1'b0, deq_queue_a}];
+  assign deq_head_b  = head_q[{1'b1, deq_queue_b}];
+  assign deq_desc    = grant_b ? deq_head_b : deq_head_a;
   assign ret_to_pool = ret_valid_q & ~pool_full;
 
+  // A refill gives way to any dequeue request. With the rest of its terms a request is always
+  // granted, so this is the same as giving way to a grant, and it keeps the grants out of it.
+  assign refill      = low_ok & ready_q & ~ret_valid_q & ~refill_busy & ~deq_req_a & ~deq_req_b &
+                       (pool_count_q <= 3'd2) & (list_count_q != 10'd0);
   assign enq_write   = enq_reserve & enq_valid;
   assign enq_word    = {2'b00, enq_keep, enq_kind, enq_ptr, enq_slot, pool_top};
 
@@ -200,11 +206,11 @@ module queue_mgr #(
   end
 
   // SPARE DESCRIPTORS
-  // A dequeued descriptor goes back to the pool in its dequeue cycle, since the read has taken
-  // its word by the next edge. It goes to the list in the table only when the pool is full.
+  // A dequeued descriptor is held in a register for a cycle and then goes back to the pool, or
+  // to the list in the table when the pool is full. No dequeue is granted while it is held.
   assign pool_pop        = enq_write;
-  assign pool_push       = ((grant_a | grant_b) & ~pool_full) | refill | ret_to_pool;
-  assign pool_push_value = refill ? list_head_q : (ret_valid_q ? ret_desc_q : deq_desc);
+  assign pool_push       = refill | ret_to_pool;
+  assign pool_push_value = refill ? list_head_q : ret_desc_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -299,7 +305,7 @@ module queue_mgr #(
         deq_turn_q <= 1'b0;
       end
 
-      if ((grant_a || grant_b) && pool_full) begin
+      if (grant_a || grant_b) begin
         ret_valid_q <= 1'b1;
         ret_desc_q  <= deq_desc;
       end else if (ret_write || ret_to_pool) begin
