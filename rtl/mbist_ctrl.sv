@@ -2,6 +2,7 @@
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start,
   output logic       busy,
   output logic       done,
@@ -36,6 +37,20 @@ module mbist_ctrl (
   logic       flush_count;
   logic [1:0] cmp_pipe;
   logic [1:0] expect_pipe;
+  logic       run_enable;
+  logic       march_clk;
+
+  // CLOCK GATE
+  // The controller is clocked only from a start until its last compare has
+  // left, so it draws no clock power in functional traffic.
+  assign run_enable = start | (state != IDLE) | (cmp_pipe != 2'b00);
+
+  clk_gate u_clk_gate (
+    .clk         (clk),
+    .enable      (run_enable),
+    .test_enable (scan_en),
+    .gclk        (march_clk)
+  );
 
   // March C-: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0
   logic pair_element;
@@ -51,7 +66,7 @@ module mbist_ctrl (
   assign last_word       = (count == 9'd511);
 
   // SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       macro       <= '0;
@@ -127,7 +142,7 @@ module mbist_ctrl (
   assign bist_data   = (element == 3'd1) || (element == 3'd3);
 
   // The collar sees read data three cycles after the operation leaves here
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_pipe    <= '0;
       expect_pipe <= '0;

@@ -37,11 +37,6 @@ module xlt_core #(
 
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH) + 1;
 
-  // Scan enable reaches the flops only when the chains are stitched after placement.
-  logic unused_scan_en;
-
-  assign unused_scan_en = scan_en;
-
   // CLOCKS
   logic ing_clk_m;
   logic egr_clk_m;
@@ -763,6 +758,7 @@ module xlt_core #(
   mbist_ctrl u_mbist_ctrl (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .busy        (bist_busy),
     .done        (bist_done),
