@@ -69,12 +69,12 @@ These port lists are binding for every unit. Widths are in brackets, all resets 
 
 Cell wrappers::
 
-  sync_2ff    #(WIDTH=1)  (clk, rst_n, d[WIDTH], q[WIDTH])
+  sync_2ff    #(WIDTH=1, RESET_VALUE=0)  (clk, rst_n, d[WIDTH], q[WIDTH])
   reset_sync              (clk, arst_n, soft_rst, test_mode, rst_n_out)
   clk_mux                 (clk0, clk1, sel, clk_out)          // sel = 1 picks clk1
   clk_gate                (clk, enable, test_enable, gclk)    // sg13g2_slgcp_1
 
-``reset_sync`` asserts ``rst_n_out`` at once when ``arst_n`` is low or ``soft_rst`` is high, and releases it on the second rising edge after both have gone away. In test mode it passes ``arst_n`` straight through and ignores ``soft_rst``.
+``mbist_ctrl`` runs on its own ``clk_gate``, open from a start until its last compare has left, with ``scan_en`` on the test enable. ``reset_sync`` asserts ``rst_n_out`` at once when ``arst_n`` is low or ``soft_rst`` is high, and releases it on the second rising edge after both have gone away. In test mode it passes ``arst_n`` straight through and ignores ``soft_rst``.
 
 SRAM wrappers (``A_BM`` and ``A_BIST_BM`` tied high, ``A_DLY`` tied 1, ``A_BIST_CLK`` on the same net as ``A_CLK``)::
 
@@ -93,16 +93,16 @@ Collar, one per SRAM, placed at its pin edge::
     sram_bist_en, sram_bist_men, sram_bist_wen, sram_bist_ren, sram_bist_addr[9], sram_bist_din[W])
 
 - A datapath request in cycle t (``f_req`` high with ``f_we``, ``f_addr``, ``f_wdata``) reaches the macro pins in the same cycle through one mux. Read data is in ``rdata`` in cycle t + 2, and stays there until the next read of that macro.
-- The host request waits for a cycle with ``f_req`` low. ``h_gnt`` is high in the cycle in which it goes to the macro, and the read data is in ``rdata`` two cycles later.
+- The host request waits for a cycle with ``f_req`` low. It goes to the macro in that cycle, ``h_gnt`` is high in the next cycle (from a register, so that the grant does not travel from the macro edge to the csr in the access cycle), and the read data is in ``rdata`` one cycle after ``h_gnt``.
 - BIST registers the broadcast address and control in the collar and drives the BIST pins from those registers. ``bist_data`` and ``bist_expect`` are one bit, repeated over the word. ``bist_cmp`` compares ``rdata`` with the expected word one cycle later and sets the sticky ``bist_fail``. ``sram_bist_en`` follows ``bist_active and bist_sel``, with ``sram_men`` and ``sram_bist_men`` held low in the cycle before and after each change.
 
 FIFO (Gray pointers, 2-flop synchronizers)::
 
-  cdc_fifo #(WIDTH=11, DEPTH=FIFO_DEPTH) (
+  cdc_fifo #(WIDTH=11, DEPTH=FIFO_DEPTH, HEAD_REGISTER=0) (
     wr_clk, wr_rst_n, wr_en, wr_data[WIDTH], wr_full, wr_count[$clog2(DEPTH)+1],
     rd_clk, rd_rst_n, rd_en, rd_data[WIDTH], rd_empty)
 
-``rd_data`` is valid while ``rd_empty`` is low and ``rd_en`` pops it. ``wr_count`` is the occupancy as the write side sees it. A word is ``{soc, tag[1:0], data[7:0]}``.
+``rd_data`` is valid while ``rd_empty`` is low and ``rd_en`` pops it. With ``HEAD_REGISTER`` = 1 (the ingress FIFO) the head word is held in a register, so that the cell writer decides from flops, and a word reaches the reader 3 to 4 cycles after it is written. ``wr_count`` is the occupancy as the write side sees it. A word is ``{soc, tag[1:0], data[7:0]}``.
 
 Ports::
 
@@ -129,7 +129,7 @@ SPI and registers::
              h_req[9], h_we, h_addr[9], h_wdata[64], h_gnt[9], h_rdata_64[5][64], h_rdata_32[4][32],
              bist_start, bist_busy, bist_done, bist_fail[9],
              irq)
-  mbist_ctrl (clk, rst_n, start, busy, done,
+  mbist_ctrl (clk, rst_n, scan_en, start, busy, done,
               bist_active, bist_sel[9], bist_men, bist_we, bist_addr[9], bist_data, bist_cmp, bist_expect, bist_clear)
 
 The host port vectors count macros in the order ``u_vpdir``, ``u_vpctx``, ``u_vcdir``, ``u_vcctx0``, ``u_vcctx1``, ``u_leaf``, ``u_link``, ``u_cbuf0``, ``u_cbuf1``. ``h_rdata_64`` holds the ``rdata`` of ``u_vpdir``, ``u_vcdir``, ``u_leaf``, ``u_cbuf0`` and ``u_cbuf1`` in that order, and ``h_rdata_32`` that of ``u_vpctx``, ``u_vcctx0``, ``u_vcctx1`` and ``u_link``. ``bist_fail`` follows the same macro order. The csr starts BIST by setting ``dp_soft_rst``, waits 16 cycles, then pulses ``bist_start``. The event inputs are one-cycle pulses from the datapath.
@@ -598,7 +598,7 @@ Asynchronous ports
 Scan ports
 ~~~~~~~~~~
 
-Every port has 10 ns in and 10 ns out of the 40 ns ``scan_clk`` period in ``shift`` and ``capture``. The longest scan-out path runs from a chain's last flop across the core to the north pads through ``u_scan_out_mux_i``, about 8 ns with the pad. The scan inputs arrive with no minimum delay against a core tree of about 0.8 ns at the fast corner (to be measured), so their hold needs about 0.4 ns of delay cells. ``scan_en`` reaches every scan flop and clock gate through a buffer tree of about five levels, because the kit's cells drive a fanout of 8 at most.
+Every port has 10 ns in and 10 ns out of the 40 ns ``scan_clk`` period in ``shift`` and ``capture``. The longest scan-out path runs from a chain's last flop across the core to the north pads through ``u_scan_out_mux_i``, about 8 ns with the pad. The scan inputs arrive with no minimum delay against a core tree of about 0.8 ns at the fast corner (to be measured), so their hold needs about 0.4 ns of delay cells. ``scan_en`` reaches every scan flop and clock gate through a buffer tree, because the kit's cells drive a fanout of 8 at most.
 
 Floorplan
 ---------
