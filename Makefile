@@ -1,6 +1,9 @@
 BUILD ?= build
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 LAYOUT := $(BUILD)/layout
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
 SYNTH_NETLIST ?= $(BUILD)/synth/xlt_chip.v
 FLOW_SDC ?= constraints/flow.sdc
 OPENROAD ?= openroad
@@ -12,12 +15,12 @@ SHELL := bash
 
 include tools/tools.mk
 
-STAGE_ENV = THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+STAGE_ENV = THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt
-FLOW_COMMON = flow/common.tcl flow/settings.tcl
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 
 .PHONY: ci synth floorplan place ci-flow check-placed check-floorplan picture early
-.PHONY: cts route eco gds signoff clean-layout
+.PHONY: all cts route eco final gds views signoff timing clean-layout
 
 synth: $(SYNTH_NETLIST)
 
@@ -25,8 +28,22 @@ floorplan: $(LAYOUT)/pdn.odb
 
 place: $(LAYOUT)/dplace.odb
 
+cts: $(LAYOUT)/forward.odb
+
+route: $(LAYOUT)/route.odb
+
+eco: $(LAYOUT)/eco.odb
+
+final: $(FINAL)/$(TOP).odb
+
+gds: $(FINAL)/$(TOP).gds
+
+all: gds
+
 # LAYOUT STAGES
-# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+# Each stage reads the database of the one before and writes its own, with a DEF beside it. A stage reruns when
+# the content of its inputs changes: its stamp (STAGE.sha) holds their sums and is rewritten only on a change, so
+# that a touched file or a fresh checkout with the build folder in place redoes nothing.
 define run_stage
 	@mkdir -p $(LAYOUT)
 	$(STAGE_ENV) $(if $(2),IN=$(LAYOUT)/$(2)) OUT=$(LAYOUT)/$(1) $(PNR) -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT)/$(1).log
@@ -39,30 +56,166 @@ define run_hook
 	$(STAGE_ENV) HOOK=flow/$(1).tcl IN=$(LAYOUT)/$(2) OUT=$(LAYOUT)/$(1) $(PNR) -exit flow/hook.tcl 2>&1 | tee $(LAYOUT)/$(1).log
 endef
 
-$(LAYOUT)/floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl $(FLOW_COMMON)
+# stage_stamp(stage, inputs): the stamp of a stage over its scripts and the database it reads.
+define stage_stamp
+$(LAYOUT)/$(1).sha: $(2) content-changed
+	$$(call content_stamp,$(1),$(2))
+endef
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+SCAN_SWAP_INPUTS = $(LAYOUT)/floorplan.odb flow/hook.tcl $(wildcard flow/scan_swap.tcl) $(FLOW_COMMON)
+MACROS_INPUTS = $(LAYOUT)/scan_swap.odb flow/macros.tcl $(FLOW_COMMON)
+PDN_INPUTS = $(LAYOUT)/macros.odb flow/pdn.tcl $(FLOW_COMMON)
+PLACE_INPUTS = $(LAYOUT)/pdn.odb flow/place.tcl $(FLOW_COMMON)
+SCAN_STITCH_INPUTS = $(LAYOUT)/place.odb flow/hook.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)
+DPLACE_INPUTS = $(LAYOUT)/scan_stitch.odb flow/dplace.tcl $(FLOW_COMMON)
+CTS_INPUTS = $(LAYOUT)/dplace.odb flow/cts.tcl $(FLOW_COMMON)
+FORWARD_INPUTS = $(LAYOUT)/cts.odb flow/forward.tcl $(FLOW_COMMON)
+ROUTE_INPUTS = $(LAYOUT)/forward.odb flow/route.tcl $(FLOW_COMMON)
+ECO_INPUTS = $(LAYOUT)/route.odb flow/eco.tcl $(FLOW_COMMON)
+
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,scan_swap,$(SCAN_SWAP_INPUTS)))
+$(eval $(call stage_stamp,macros,$(MACROS_INPUTS)))
+$(eval $(call stage_stamp,pdn,$(PDN_INPUTS)))
+$(eval $(call stage_stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stage_stamp,scan_stitch,$(SCAN_STITCH_INPUTS)))
+$(eval $(call stage_stamp,dplace,$(DPLACE_INPUTS)))
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
+$(eval $(call stage_stamp,forward,$(FORWARD_INPUTS)))
+$(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
+
+$(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
 	$(call run_stage,floorplan,)
 
-$(LAYOUT)/scan_swap.odb: $(LAYOUT)/floorplan.odb flow/hook.tcl $(wildcard flow/scan_swap.tcl) $(FLOW_COMMON)
+$(LAYOUT)/scan_swap.odb: $(LAYOUT)/scan_swap.sha
 	$(call run_hook,scan_swap,floorplan)
 
-$(LAYOUT)/macros.odb: $(LAYOUT)/scan_swap.odb $(FLOW_SDC) flow/macros.tcl $(FLOW_COMMON)
+$(LAYOUT)/macros.odb: $(LAYOUT)/macros.sha
 	$(call run_stage,macros,scan_swap)
 
-$(LAYOUT)/pdn.odb: $(LAYOUT)/macros.odb flow/pdn.tcl $(FLOW_COMMON)
+$(LAYOUT)/pdn.odb: $(LAYOUT)/pdn.sha
 	$(call run_stage,pdn,macros)
 
-$(LAYOUT)/place.odb: $(LAYOUT)/pdn.odb flow/place.tcl $(FLOW_COMMON)
+$(LAYOUT)/place.odb: $(LAYOUT)/place.sha
 	$(call run_stage,place,pdn)
 
-$(LAYOUT)/scan_stitch.odb: $(LAYOUT)/place.odb flow/hook.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)
+$(LAYOUT)/scan_stitch.odb: $(LAYOUT)/scan_stitch.sha
 	$(call run_hook,scan_stitch,place)
 
-$(LAYOUT)/dplace.odb: $(LAYOUT)/scan_stitch.odb flow/dplace.tcl $(FLOW_COMMON)
+$(LAYOUT)/dplace.odb: $(LAYOUT)/dplace.sha
 	$(call run_stage,dplace,scan_stitch)
+
+# Clock trees and repair at both corners, then the egress outputs balanced
+# against their forwarded clocks at the fast corner alone.
+$(LAYOUT)/cts.odb: $(LAYOUT)/cts.sha
+	$(call run_stage,cts,dplace)
+
+$(LAYOUT)/forward.odb: $(LAYOUT)/forward.sha
+	$(call run_stage,forward,cts)
+
+$(LAYOUT)/route.odb: $(LAYOUT)/route.sha
+	$(call run_stage,route,forward)
+
+# The ECO stage on the routed database changes nothing where nothing fails.
+$(LAYOUT)/eco.odb: $(LAYOUT)/eco.sha
+	$(call run_stage,eco,route)
 
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
 
 $(LAYOUT)/scan_chains.txt: $(LAYOUT)/scan_stitch.odb ;
+
+# FINAL DATABASE AND GDS
+# The GDS is merged from the final DEF with the kit's cell, pad, bond pad and SRAM layouts, then gets the seal
+# ring and the fill in its top cell: the kit's metal fill, and an own Activ and GatPoly fill outside the cells,
+# since the kit's script for those layers does not end in useful time on this die.
+KLAYOUT := klayout
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_TECH)/tech/scripts
+KLAYOUT_ENV := KLAYOUT_PATH=$(KIT_TECH) PDK=ihp-sg13g2
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+  $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+DIE_SIDE = $(shell sed -n 's/^set frozen_die_side \([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+$(FINAL)/$(TOP).sha: $(LAYOUT)/eco.odb flow/finish.tcl $(FLOW_COMMON) content-changed
+	$(call content_stamp,final,$(LAYOUT)/eco.odb flow/finish.tcl $(FLOW_COMMON))
+
+$(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).sha
+	@mkdir -p $(FINAL)
+	$(STAGE_ENV) IN=$(LAYOUT)/eco OUT=$(FINAL)/$(TOP) $(PNR) -exit flow/finish.tcl 2>&1 | tee $(FINAL)/finish.log
+
+$(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).odb ;
+
+$(FINAL)/gds.sha: $(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl content-changed
+	$(call content_stamp,gds $(DIE_SIDE),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
+
+$(FINAL)/$(TOP).gds: $(FINAL)/gds.sha
+	test -n "$(DIE_SIDE)"
+	$(PYTHON_EXE) flow/gds_merge.py $(FINAL)/$(TOP).def $(FINAL)/$(TOP)_merged.gds $(LAYER_MAP) $(GDS_LEFS) $(CELL_GDS) \
+	  2>&1 | tee $(FINAL)/gds_merge.log
+	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) \
+	  -rd height=$(DIE_SIDE) -rd input=$(TOP)_merged.gds -rd output=$(TOP)_sealed.gds 2>&1 | tee sealring.log
+	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP)_filled.gds \
+	  -rd no_activ $(TOP)_sealed.gds 2>&1 | tee filler.log
+	$(PYTHON_EXE) flow/gds_fill.py $(FINAL)/$(TOP)_filled.gds $(FINAL)/$(TOP)_fill_all.gds 2>&1 | tee $(FINAL)/gds_fill.log
+	$(PYTHON_EXE) flow/gds_check.py $(FINAL)/$(TOP)_fill_all.gds $(TOP)
+	mv $(FINAL)/$(TOP)_fill_all.gds $@
+	rm -f $(FINAL)/$(TOP)_merged.gds $(FINAL)/$(TOP)_sealed.gds $(FINAL)/$(TOP)_filled.gds
+
+# TIMING REPORTS
+# Each mode's constraints at the slow and the fast corner, one corner a session, on the latest stage given.
+TIMING_STAGE ?= route
+TIMING_MODES := func shift bist capture
+timing: $(LAYOUT)/$(TIMING_STAGE).odb
+	@for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	  TIMING_CORNER=$$corner THREADS=$(THREADS) IN=$(LAYOUT)/$(TIMING_STAGE) MODE_SDC=constraints/$$mode.sdc \
+	    $(PNR) -exit flow/report.tcl > $(LAYOUT)/timing_$(TIMING_STAGE)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LAYOUT)/timing_$(TIMING_STAGE)_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^timing:' $(LAYOUT)/timing_$(TIMING_STAGE)_$${mode}_$$corner.log; \
+	done; done
+
+# HAND-OFF VIEWS
+# Each view is written in a session of its own, the timing views one corner at a time.
+VIEW_CORNERS := slow typ fast
+VIEW_SDC := constraints/func.sdc
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) $(VIEWS)/sdc/func.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).gds: $(FINAL)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).lef: $(FINAL)/$(TOP).odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=lef IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/lef.log
+
+$(VIEWS)/$(TOP).v: $(FINAL)/$(TOP).odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=netlist IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/netlist.log
+
+$(VIEWS)/$(TOP)_%.spef: $(FINAL)/$(TOP).odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW=spef TIMING_CORNER=$* IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(VIEWS)/spef_$*.log
+
+# The timing models must not count a driving cell of the slow library into the arcs of the other corners.
+$(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS)
+	@! grep -n 'set_driving_cell' constraints/*.sdc || { echo "views: the constraints set a driving cell" >&2; exit 1; }
+	VIEW=liberty TIMING_CORNER=$* MODE_SDC=$(VIEW_SDC) IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) \
+	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
+
+$(VIEWS)/sdc/func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEWS)/sdc
+	cp constraints/*.sdc $(VIEWS)/sdc/
 
 # CI
 # Sign-off's source checks, the flow through placement with its checks, the
@@ -96,10 +249,36 @@ $(LAYOUT)/placed.png: $(LAYOUT)/dplace.def flow/picture.tcl
 early: $(LAYOUT)/dplace.def
 	signoff run signoff/xlt_chip.toml --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
-# LATER STAGES
-cts route eco gds signoff:
-	@echo "make $@: not implemented" >&2
-	@exit 1
+# SCAN SHIFT
+# Flushes patterns through every chain of the final netlist.
+.PHONY: scan-shift
+scan-shift: $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt checks/scan_shift.tcl
+	tclsh checks/scan_shift.tcl $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks that stand beside it. Every check
+# runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+OWN_CHECK_MODES := func shift bist capture
+CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
+
+signoff: gds views
+	@failed=""; \
+	signoff run signoff/xlt_chip.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) check-placed || failed="$$failed placed"; \
+	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	for mode in $(OWN_CHECK_MODES); do for corner in slow fast; do \
+	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	    THREADS=$(THREADS) $(PNR) -exit checks/check_clock_tree.tcl || failed="$$failed clock-tree/$$mode/$$corner"; \
+	done; done; \
+	DEF=$(FINAL)/$(TOP).def IR_DIR=$(SIGNOFF_OUT)/ir THREADS=$(THREADS) $(PNR) -exit checks/check_em.tcl \
+	  || failed="$$failed em"; \
+	$(PYTHON) checks/check_signal_layers.py $(FINAL)/$(TOP).def $(CHECK_LEFS) || failed="$$failed signal-layers"; \
+	$(PYTHON_EXE) checks/check_tm2_spacing.py $(FINAL)/$(TOP).gds || failed="$$failed tm2-spacing"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff: sign-off and every own check passed"
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -6,8 +6,23 @@ read_lef $tech_lef
 foreach lef $lef_files {
   read_lef $lef
 }
-foreach lib $lib_files {
-  read_liberty $lib
+# A stage that sets stage_corners before it sources this file times those corners together. TIMING_CORNER in the
+# environment picks a single one.
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} elseif {[info exists ::env(TIMING_CORNER)]} {
+  foreach lib $corner_libs($::env(TIMING_CORNER)) {
+    read_liberty $lib
+  }
+} else {
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
 }
 
 proc um {dbu} {
@@ -45,4 +60,35 @@ proc read_stage {} {
 proc write_stage {} {
   write_db $::env(OUT).odb
   write_def $::env(OUT).def
+}
+
+# Worst slack and total negative slack of setup and hold at each corner of the session, in ns.
+proc report_stage_timing {label} {
+  foreach corner [sta::corners] {
+    set figures {}
+    foreach min_max {max min} {
+      lappend figures [expr {1e9 * [sta::worst_slack_scene $corner $min_max]}] \
+        [expr {1e9 * [sta::total_negative_slack_scene_cmd $corner $min_max]}]
+    }
+    puts [format "timing: %s %s setup WNS %.3f TNS %.2f, hold WNS %.3f TNS %.2f" $label [$corner name] {*}$figures]
+  }
+  report_clock_skew -digits 3
+}
+
+# Constraints for repair from the clock tree on. The egress outputs are left out
+# of hold repair where both corners are loaded, since the forwarded clocks then
+# take the slow corner's latency at the fast one too; they are balanced with one
+# corner alone. The scan inputs reach the first flop of a chain in any domain, and
+# the flow constraints bound those paths as crossings from the cell-bus clocks,
+# which leaves no room for the hold delay that shift needs. Functional use has no
+# such path, so their setup is left out.
+proc read_repair_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  if {[llength [sta::corners]] > 1} {
+    set_false_path -hold -to [get_ports $::forwarded_outputs]
+  }
+  set_false_path -setup -from [get_ports $::scan_inputs] -to [get_clocks {egr_clk spi_sclk}]
+  set_false_path -setup -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks {ing_clk egr_clk}]
 }

@@ -11,13 +11,28 @@ set lef_files [list \
   $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef]
 
-# The flow optimizes at the slow corner only; the fast corner is judged at sign-off.
-set lib_files [list \
+# CORNERS
+# Placement optimizes at the slow corner only. From the clock tree on, repair
+# sees the slow and the fast corner together, and the views take each corner
+# in a session of its own.
+set corner_libs(slow) [list \
   $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+set corner_libs(typ) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib]
+set corner_libs(fast) [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set lib_files $corner_libs(slow)
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -31,8 +46,8 @@ set seal_ring_room 70.0         ;# die edge to the outer edge of the bond pads
 
 # Frozen outline. Empty until the first full-size synthesis, then the die
 # side and the core box in microns, which never grow afterwards.
-set frozen_die_side {}
-set frozen_core_box {}
+set frozen_die_side 2471.0
+set frozen_core_box {390.24 400.68 2080.32 2071.44}
 
 # Tracks on the cell grid: 0.48 um across and 0.42 um up on every signal layer.
 set track_pitch_x 0.48
@@ -105,6 +120,35 @@ set core_ring_offset 6.0
 set place_density 0.62
 set place_cell_padding 1          ;# sites on either side of each cell
 
+# CLOCK TREE
+set cts_cluster_size 8            ;# the kit's fanout limit binds the tree too
+set cts_buffer_distance 300.0     ;# between buffers of the long root wires
+set cts_max_skew 0.15
+set sram_clock_skew 1.0           ;# SRAM clock pins ahead of the registers at their pins, 0.25 of it lost in routing
+set sram_neighbour_levels 4       ;# cells between such a register and an SRAM pin
+set tap_buffer sg13g2_buf_4
+set tap_inverter sg13g2_inv_4
+set early_registers {u_core.u_ing_port.ing_stall*}
+set early_register_skew 0.4      ;# ahead of the domain's mean, under the port skew limit
+set forward_buffer sg13g2_buf_8
+set forward_buffer_step 300.0     ;# between buffers of a forwarded clock
+set forwarded_outputs {ega_data[*] ega_soc ega_tag[*] ega_valid egb_data[*] egb_soc egb_tag[*] egb_valid}
+set forward_delay_cell sg13g2_dlygate4sd3_1
+set forward_short_cell sg13g2_dlygate4sd1_1
+set forward_short_delay 0.15      ;# fast-corner miss below which the short cell serves
+set forward_pad_driver sg13g2_buf_8
+set forward_hold_margin 0.2       ;# at placement, for what routing takes off
+set scan_inputs {ing_data[*] ing_soc ing_tag[*] ing_valid}
+set setup_margin 0.05
+set hold_margin 0.1               ;# the SRAM inputs need it at both corners
+
 # ROUTING
+# Signals stay on Metal2 to Metal5, and Metal1 serves pin access only. Clock
+# nets start on Metal3, above the pin-access crowd.
 set signal_layer_min Metal2
 set signal_layer_max Metal5
+set clock_layer_min Metal3
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10             ;# percent kept below the kit's antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

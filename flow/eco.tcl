@@ -1,0 +1,93 @@
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] common.tcl]
+read_db $::env(IN).odb
+source $rc_script
+set_dont_use $dont_use_cells
+read_repair_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# VIOLATIONS ON THE ROUTED WIRES
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage_timing eco_before
+set violations 0
+foreach corner [sta::corners] {
+  if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < 0} {
+    incr violations
+  }
+}
+if {$violations == 0} {
+  puts "eco: no setup or hold violation on the routed database, nothing to change"
+  write_stage
+  exit
+}
+
+# EDITS
+# Cells that stand now are locked, so that legalization moves only what the
+# repair adds or resizes. Fill is taken out first and put back at the end.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# WIRES OF THE TOUCHED NETS
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $signal_layer_min \
+  -top_routing_layer $signal_layer_max -verbose 1
+set_thread_count $::env(THREADS)
+check_antennas
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage_timing eco
+
+write_stage
