@@ -1,5 +1,6 @@
 BUILD ?= build
 THREADS ?= 4
+CI_JOBS ?= 12
 ROUTE_THREADS ?= 8
 LAYOUT := $(BUILD)/layout
 FINAL := $(BUILD)/final
@@ -221,10 +222,17 @@ $(VIEWS)/sdc/func.sdc: $(wildcard constraints/*.sdc)
 # Sign-off's source checks, the flow through placement with its checks, the
 # equivalence of the placed netlist and the early sign-off of the placed DEF.
 ci:
-	signoff run signoff/xlt_chip.toml --only lock,design,bench --out $(BUILD)/signoff/ci -j $(THREADS)
+	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(CI_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) latency
+	$(MAKE) reset-xcheck
+
+# Header-to-descriptor latency against the specification's 12 core cycles
+.PHONY: latency
+latency:
+	LATENCY_BUILD=$(abspath $(BUILD))/latency tests/latency/run.sh
 
 # CHECKS
 # The CI flow ends at placement and fails on an unconstrained endpoint, a
