@@ -1,7 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working from the requirements and the plan alone. Each finding is a failing case that could be shown. The R and M cases come from that review, and their fixes are part of the plan. The S cases were found later by reading the plan, and nothing was run for them. A cover marked "planned" does not exist yet.
+The plan was reviewed before design work by engineers who had no part in it, working from the requirements and the plan alone. Each finding is a failing case that could be shown. The R and M cases come from that review, and their fixes are part of the plan. The S cases were found later by reading the plan, and no failing case was run for them.
+
+The last column names what covers each case now: a run of the chip testbench (``+test=NAME``), the latency test, one of the project's checks or a step of sign-off. Every bench run compares each copy that leaves the chip byte by byte with the reference model and checks the event counters against it, so the column gives only what the run adds. Where something is missing, the column says "not covered yet" and names it.
 
 .. list-table::
    :header-rows: 1
@@ -16,112 +18,112 @@ The plan was reviewed before design work by engineers who had no part in it, wor
      - A unicast copy to an idle port is queued about 8 core cycles after its header, while word k of the cell is written only at about cycle 12k + 8, so the reader sends the slot's previous payload under a valid new HEC. A cell cut short by an ingress reset would hold a reader that waits word by word.
      - serious
      - A state per slot (free, writing, complete, aborted). A copy starts only from a complete slot, and the copies of an aborted slot are discarded.
-     - planned: bench run with single cells to idle ports, payload compared byte by byte with the model, and a run with an ingress soft reset in mid-cell while copies are queued on both ports
+     - ``+test=sweep``, whose 42 steps each start with cells to idle ports after a quiet spell, and ``+test=stall``, which cuts a cell short with an ingress soft reset while copies wait on both ports
    * - R2
      - The copy count is known only when the walk ends. The first copy of a 100-leaf list on an idle port returns the slot long before that, so the slot leaks or is freed while descriptors still point at it. A walk stalled by a full descriptor pool does the same with two leaves.
      - serious
      - A reference count per slot. The writer takes the slot with one reference for the walk, each descriptor adds one, each copy sent or discarded removes one, and the end of the walk or a miss removes the first. The slot is freed at zero, and changes that meet in one cycle are applied as their net.
-     - planned: bench runs with a list of at least 100 leaves whose first leaf is on an idle port, and with the walk stalled by a full descriptor pool, ending with ``FREE_SLOTS`` at 146 after drain
+     - ``+test=full``: a list of 120 leaves whose first leaf goes to the idle port B, and walks held by an empty descriptor pool, each drained to ``FREE_SLOTS`` 146 and ``FREE_DESC`` 504
    * - R3
      - Cells (VPI 5, VCI 40) and (VPI 5, VCI 41) on one VP-switched connection both leave with the leaf's VCI, and F4 OAM cells lose theirs.
      - serious
      - The descriptor carries a keep-VCI flag, set from the VP context.
-     - planned: bench run with several VCIs on VP-switched connections, the F4 OAM VCIs among them, checked against the model
+     - ``+test=mix``: VP-switched connections, inline and listed, carrying the F4 OAM VCIs 3 and 4, VCIs 40 and 41 and others
    * - R4
      - Every VC context pointed at a leaf of its own, so the 512 leaves served at most 512 connections against the 1,024 required.
      - serious
      - A unicast connection holds its translation inline in its context word, and the leaf list serves multicast. The descriptor holds a 10-bit header pointer and its kind.
-     - planned: bench run with all 1,024 VC connections provisioned and one cell each, with multicast lists in the same run
+     - ``+test=mix``: all 1,024 VC connections provisioned, one cell each, with leaf lists of two to four leaves among them
    * - R5
      - An SPI domain held in reset while ``spi_cs_n`` is high returns the request to 0 after every frame, so the core sees a second request and writes 0 to address 0 or clears a counter on read. A reset synchronizer on the stopped SCLK loses the first two bits after ``rst_n``.
      - serious
      - ``spi_cs_n`` clears only the bit counter and the shift register. The request is a level set by the last bit and cleared by ``spi_cs_n``, acted on at its synchronized rising edge (detector reset to 1). ``rst_n`` clears the SPI domain directly and is released only while ``spi_cs_n`` is high, and the interface specification gives the shortest high time.
-     - planned: bench runs with back-to-back writes and reads that check every register after each frame, an access in the first frame after ``rst_n``, and ``rst_n`` in mid-frame
+     - ``+test=spi``: registers and table words written and read back frame by frame, an access in the first frame after ``rst_n``, and ``rst_n`` in mid-frame (frame finished, frame abandoned, read data). ``+test=resets``: the first frame after ``rst_n`` in traffic
    * - R6
      - BIST started under traffic turns functional writes into no-ops while ingress keeps taking cells, feeds March data to the lookup and the readers, breaks the macro's rule of no access in the cycle around a change of ``A_BIST_EN``, and leaves every next pointer of the link table at 0.
      - serious
      - Starting BIST puts the datapath in reset and waits for idle SRAMs. The collars hold ``A_MEN`` and ``A_BIST_MEN`` low around each change of ``A_BIST_EN``. Table access is refused during BIST. The datapath stays in reset until the host releases it, and the release rebuilds the free list.
-     - planned: bench run that starts BIST in mid-traffic (ingress stalls, no corrupt cell leaves), then reloads the tables and resumes traffic
+     - ``+test=bist``: BIST started in mid-traffic with ingress stalled and both egress ports silent, table access refused, then the tables reloaded and read back and traffic resumed
    * - R7
      - Shifting 0101 through a reset synchronizer stage or a soft-reset register asserts a domain's clear every other cycle, and the chains lose their contents.
      - serious
      - In test mode every ``reset_sync`` output follows ``rst_n``, and the soft resets and the ``spi_cs_n`` clear are held off. The reset crossings are declared for ``func`` and ``bist``, and ``shift`` has its own entry.
-     - planned: the scan shift simulation on the final netlist, with 0101 and random patterns through all eight chains
+     - ``checks/scan_shift.tcl``: 0101 and random patterns through all eight chains of the placed netlist
    * - R8
      - A HEC error count kept on ``ing_clk`` and read on ``core_clk`` has no crossing scheme, fails the crossing check and can be read torn (0x0FF to 0x100 reads 0x1FF).
      - serious
      - Events cross as toggles through ``sync_2ff``, every counter lives in ``csr``, and no multi-bit value crosses unsynchronized.
-     - sign-off crossing check in every mode, and planned: bench run in which every HEC error is counted exactly
+     - sign-off crossing check in every mode, and ``+test=mix``, which checks ``CNT_HEC`` against every HEC error it sends
    * - R9
      - March C- on all nine macros at once draws about 62 mW in the SRAMs against about 3.4 mW in traffic, while the drop and electromigration checks see only the functional workload.
      - serious
      - BIST marches one macro at a time (46,080 cycles in all, 8.7 mW at most).
-     - planned: the netlist BIST simulation at 116.64 MHz, and a run record comparing the power of a BIST window with the functional workload
+     - ``+test=bist`` on the RTL at 116.64 MHz, which fails a run shorter than nine marches one after another. Not covered yet: a run record comparing the power of a BIST window with the functional workload
    * - R10
      - A hard partition reaches the top as one Liberty view per corner, which holds the arcs of one mode only through the scan and clock muxes, so the top's shift mode is unclocked or its functional mode sees false paths.
      - serious
      - The chip is implemented and signed off flat, as the single level ``xlt_chip``.
-     - sign-off timing in ``shift`` mode, with the scan ports held to 10 ns
+     - sign-off timing of the flat chip in ``shift`` mode, with the scan ports held to 10 ns, which passed at both corners on a routed trial layout
    * - R11
      - An ``ega_stall`` budget of 6.4 ns leaves 6.07 ns for a 10 pF output pad (4.5 ns), an input pad, setup and derate, and misses by 0.04 ns at the slow corner.
      - serious
      - No stall budget is locked. The egress stalls pass through ``sync_2ff`` with a reaction stated in bytes. ``ing_stall`` is launched next to its pad, with a budget derived in the plan and listed in the pad list.
-     - planned: bench runs that raise each egress stall at every byte phase, and that answer ``ing_stall`` with a framer using its whole allowance of 4 bytes, at ``FIFO_DEPTH`` 8 and at the chosen depth
+     - ``+test=stall``: each egress stall raised at every byte of a copy on both ports, with the bytes after it and the restart counted. The framer of ``+test=stall``, ``+test=full`` and ``+test=workload`` sends its whole allowance after ``ing_stall`` rises. All at ``FIFO_DEPTH`` 8, the chosen depth
    * - M1
      - An enqueue cost three link-table accesses.
      - minor
      - A spare tail descriptor on each queue, so an enqueue is one write and one free-list read.
-     - planned: the sustained workload, through its cycles per cell and per copy
+     - ``+test=workload``, through its cycles per cell and per copy
    * - M2
      - The descriptor free list would live in an unwritten or BIST-overwritten table.
      - minor
      - The free list is built after every datapath reset and after BIST, before ingress opens.
-     - planned: the BIST run of R6, and ``FREE_DESC`` reading 504 after each release
+     - ``+test=bist``, ``+test=resets`` and ``+test=sweep``: ``FREE_DESC`` reads 504 after the traffic that follows each release
    * - M3
      - A 64-bit table word written as two SPI halves can pair a new bitmap with an old base.
      - minor
      - The word is staged in ``csr`` and written to the SRAM at once.
-     - planned: bench run that rewrites directory words under traffic, with every lookup seeing a whole old or a whole new word
+     - ``+test=spi``: a word is stored whole from ``TBL_DATA_HI`` and ``TBL_DATA_LO``, and ``TBL_DATA_HI`` alone stores nothing. Not covered yet: a directory word whose bitmap and base both change under traffic
    * - M4
      - The throughput figures have 0.6% of margin (79.5 against 80, 39.75 against 40).
      - minor
      - Egress copies go back to back, and the bench measures at least 100 cells after the buffers fill, at the nominal periods.
-     - planned: the sustained workload's two figures against the specification's limits
+     - ``+test=workload``: both figures against the specification's limits at the nominal periods, over 120 cells after the first 40
    * - M5
      - The start of the latency count was open.
      - minor
      - The interface specification counts from the fourth header byte leaving the ingress FIFO.
-     - planned: bench measurement of the latency for VP and VC connections, inline and leaf list
+     - the latency test (``tests/latency``): VP and VC connections, inline and leaf list, at line rate
    * - M6
      - The west side had an output but no I/O supply pair.
      - minor
      - Every side has an I/O supply pair.
-     - the pad list and the floorplan's pad order, and planned: the CI check of pad sides
+     - the pad list and the floorplan's pad order, and ``checks/check_floorplan.tcl`` in the CI flow (every port on its side, the pad count and the supply pads of each side)
    * - M7
      - At ``FIFO_DEPTH`` 8 the pointer lag and the framer's reaction can leave no skid, while throughput must not depend on the depth.
      - minor
      - The framer's reaction is stated, the FIFO's stall threshold sits above the line-rate occupancy at every depth, and the core keeps a slot in reserve.
-     - planned: the ``ing_stall`` runs of R11 at depth 8
+     - the ``ing_stall`` cases of R11 at ``FIFO_DEPTH`` 8, and ``+test=workload``, whose figures are the same at depths 8 and 16 (run record R01)
    * - M8
      - A leaf list without a last flag, or with a loop, walks for ever.
      - minor
      - The walk stops after 512 leaves and counts ``CNT_WALK``.
-     - planned: bench run with a looped list
+     - ``+test=full``: a looped list, ended at 512 leaves with ``CNT_WALK`` and the walk interrupt
    * - M9
      - A long egress stall fills the common cell buffer and stops the other port.
      - minor
      - Stated as the behaviour, with no quota per port.
-     - planned: bench run with one port held in stall
+     - ``+test=full``: port A held in stall until the cell buffer is full and ingress stalls. ``+test=stall`` does the same with both ports
    * - M10
      - The SRAM inputs need up to 1.05 ns of hold at the slow corner, on over a thousand pins.
      - minor
      - The SRAMs are clocked about 0.7 ns early, and ``A_BM`` and ``A_BIST_BM`` are tied high.
-     - sign-off hold at both corners in every mode, and planned: the achieved skew in a run record
+     - sign-off hold at both corners in every mode, and ``checks/check_clock_tree.tcl``, which holds the lead of each SRAM clock over its registers to the window of the plan. Not covered yet: the achieved skew in a run record
    * - M11
      - At 56% the outline may be narrower than the macro rows assumed.
      - minor
      - The outline follows the utilization, the rows are fitted to it, and two 512x64 macros set the least core width.
-     - the floorplan script's checks of least width, least height and aspect, and planned: the CI floorplan check
+     - the floorplan script's checks of least width, least height and aspect, and ``checks/check_floorplan.tcl`` in the CI flow
    * - M12
      - The MISO path has 10 ns with two pads in it.
      - minor
@@ -136,24 +138,24 @@ The plan was reviewed before design work by engineers who had no part in it, wor
      - The chip's limits lock no top layer for signals.
      - minor
      - None in the lock, since the ports sit on bond pads in the top metals. The project's own check holds every signal wire outside the pads to Metal5, and the configuration may add the bar once the port shapes allow it.
-     - planned: the project's routing-layer check
+     - ``checks/check_signal_layers.py`` on the routed DEF
    * - S1
      - A queued copy holds only a pointer to the context or leaf that gives its new header. If the host rewrites that word for another connection while the copy waits, the copy leaves with the other connection's header.
      - serious
      - The ``DRAIN`` request of the interface specification, and the rule that a context or leaf is reused only after it has been unlinked and a drain has completed.
-     - planned: bench run that changes connections under traffic in the order unlink, drain, reuse, checks every copy against the model, and checks when ``DRAIN_DONE`` rises
+     - ``+test=drain``: a connection unlinked, drained and its entries reused under traffic, every copy checked against the model, ``DRAIN_DONE`` low while older copies wait behind a stall, and its rise checked against the last byte of those copies at the pins
    * - S2
      - A lookup miss removes the slot's only reference while the cell writer is still writing the cell, so the slot is freed and taken by the next cell while words of the missed cell still land in it.
      - serious
      - The cell writer holds a reference of its own until the cell's last word is written or the cell is aborted.
-     - planned: bench run with misses on back-to-back cells, checking the payload of the cells that follow and ``FREE_SLOTS`` after drain
+     - ``+test=mix``: four misses in a row every 40 cells, the cells after them compared with the model, and ``FREE_SLOTS`` 146 after drain
    * - S3
      - After power-up the tables hold random data. If ingress opened when ``rst_n`` ends, lookups on random bitmaps would send copies with random headers to random queues.
      - serious
      - The datapath is held in reset after ``rst_n`` until the host writes ``CTRL.DP_RUN``, with ``ing_stall`` high until then.
-     - planned: bench run that offers cells from the first cycle after ``rst_n`` ends and checks that none is taken before ``DP_READY``
+     - ``+test=resets``: after ``rst_n`` in traffic the framer keeps offering cells, ``ing_stall`` is checked high while the datapath is held, and every copy and count after ``DP_RUN`` is checked against the model
    * - S4
      - In capture (``test_mode`` 1, ``scan_en`` 0) one pulse clocks every domain, so the crossings become single-cycle paths between trees of different insertion delay. No mode timed them, and a capture pulse could load a synchronizer with the wrong cycle's bit.
      - serious
      - A ``capture`` mode in the constraints and in the sign-off configuration, timing setup and hold between domains at both corners.
-     - planned: sign-off timing in ``capture`` mode at the slow and fast corners
+     - sign-off timing of the ``capture`` mode (``constraints/capture.sdc`` and its entry in ``signoff/xlt_chip.toml``) at the slow and fast corners, which passed on a routed trial layout

@@ -672,6 +672,8 @@ With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the sca
    * - 0 to 7
      - ``ing_data[i]``
      - ``ega_data[i]``
-     - to be measured after the scan stitch, within 10% of each other
+     - 666 or 667 flops on the placed design of the CI flow
+
+A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 1 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles on the placed design of the CI flow.
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.

@@ -274,6 +274,11 @@ Forwarded clocks
 
 ``ega_clk`` and ``egb_clk`` are the egress domain clock after ``u_egr_clk_mux``, taken off near the root of its tree and driven to their pads. The constraints define each as a generated clock on its output port, and the egress outputs are timed against it at the pins (see Pad and port budgets). In test mode they carry ``scan_clk``.
 
+Clock gate
+~~~~~~~~~~
+
+``mbist_ctrl`` runs on a clock gate of its own, the ``clk_gate`` instance ``u_clk_gate`` around the kit cell ``sg13g2_slgcp_1``, which takes ``core_clk`` from the core tree. The gate is open from a start until the controller's last compare has left, so the controller takes no clock in traffic. Its test enable is ``scan_en``, so the controller's flops shift with the chains. It is the only clock gate in the design.
+
 SRAM clock skew
 ~~~~~~~~~~~~~~~
 
@@ -376,7 +381,9 @@ Every SRAM is idle for at least 58 cycles of each cell time, far more than the o
 Lookup latency
 --------------
 
-Cycle 0 is the core cycle in which the fourth header byte leaves the ingress FIFO. The latency ends in the cycle of the first copy's descriptor write into the link table, and the limit is 12 cycles when nothing else uses the lookup SRAMs. A read issued in cycle t has its data in the collar's capture register in cycle t + 2, so every dependent read costs two cycles.
+Cycle 0 is the core cycle in which the fourth header byte leaves the ingress FIFO. The latency ends in the cycle of the first copy's descriptor write into the link table, and the limit is 12 cycles when nothing else uses the lookup SRAMs. A read issued in cycle t has its data in the collar's capture register in cycle t + 2, so every dependent read costs two cycles. The VP directory read goes out from a register in the cycle after the second header byte leaves the FIFO, and the VC leaf-list case then needs 10 cycles from that read to its descriptor write.
+
+The table gives the schedule with back-to-back pops, in which the second, third and fourth header bytes leave in cycles -2, -1 and 0.
 
 .. list-table::
    :header-rows: 1
@@ -387,74 +394,88 @@ Cycle 0 is the core cycle in which the fourth header byte leaves the ingress FIF
      - VC-switched, inline
      - VC-switched, leaf list
    * - -2
-     - VP directory address
-     - VP directory address
-     - VP directory address
-     - VP directory address
+     - second header byte
+     - second header byte
+     - second header byte
+     - second header byte
    * - -1
-     - VP directory read
-     - VP directory read
-     - VP directory read
-     - VP directory read
+     - VP directory address
+     - VP directory address
+     - VP directory address
+     - VP directory address
    * - 0
-     - popcount and add, VP context address
-     - popcount and add, VP context address
-     - popcount and add, VP context address
-     - popcount and add, VP context address
+     - VP directory read
+     - VP directory read
+     - VP directory read
+     - VP directory read
    * - 1
-     - VP context read
-     - VP context read
-     - VP context read
-     - VP context read
+     - popcount and add, VP context address
+     - popcount and add, VP context address
+     - popcount and add, VP context address
+     - popcount and add, VP context address
    * - 2
+     - VP context read
+     - VP context read
+     - VP context read
+     - VP context read
+   * - 3
      - descriptor write
      - leaf address
      - VC directory address and range check
      - VC directory address and range check
-   * - 3
+   * - 4
      -
      - leaf read
      - VC directory read
      - VC directory read
-   * - 4
+   * - 5
      -
      - descriptor write
      - popcount and add, VC context address
      - popcount and add, VC context address
-   * - 5
-     -
-     -
-     - VC context read
-     - VC context read
    * - 6
      -
      -
-     - descriptor write
-     - leaf address
+     - VC context read
+     - VC context read
    * - 7
      -
      -
-     -
-     - leaf read
+     - descriptor write
+     - leaf address
    * - 8
      -
      -
      -
+     - leaf read
+   * - 9
+     -
+     -
+     -
      - descriptor write
-   * - latency (margin to 12)
-     - 2 (10)
-     - 4 (8)
-     - 6 (6)
-     - 8 (4)
+   * - latency with back-to-back pops (margin to 12)
+     - 3 (9)
+     - 5 (7)
+     - 7 (5)
+     - 9 (3)
+   * - latency at line rate, from the latency test
+     - 2
+     - 4
+     - 6
+     - 8
 
-The schedule needs the first header byte by cycle -2 (the VP directory index ``{tag, VPI[11:5]}``), the second by cycle 0 (``VPI[4:0]``), the third by cycle 2 (``VCI[15:5]``) and the fourth by cycle 4 (``VCI[4:0]``). At line rate the header bytes leave the FIFO one or two core cycles apart, so the first has left 4 or 5 cycles before cycle 0 and never delays the directory read. Counted from the first header byte, the VC leaf-list case meets 12 cycles only if the directory read is issued within 2 cycles of that byte, since its five dependent reads and the descriptor write take 10.
+The VC directory address needs ``VCI[15:5]``, which the third byte completes, so that byte must leave the FIFO within 3 cycles of the VP directory read. The VC bitmap mask needs ``VCI[4:0]``, which the fourth byte completes, within 4 cycles of that read. With back-to-back pops both arrive early. At line rate the header bytes leave the FIFO one or two core cycles apart and the second leaves 3 cycles before the fourth, so the VP directory read goes out in cycle -2 and every case is one cycle shorter than in the table. The latency test (``tests/latency``) sends four cells of each kind at line rate and measures the figures of the last row.
+
+A header byte that leaves later than the schedule needs sends the lookup back to the VP directory once the fourth byte is in (see Datapath, Lookup). The read then goes out in cycle 1, or in cycle 2 when the fourth byte arrives together with the VC directory word, so the VC leaf-list case takes 12 cycles in the worst case and meets the limit with no margin. A late byte needs a pause of the FIFO crossing inside a header. The latency test makes none, so the restart figure comes from the schedule alone. A header that waits for a running walk or for a spare descriptor starts the same way once it may. That wait is contention, which the limit leaves out.
 
 Clock-crossing FIFOs
 --------------------
 
-The three FIFOs have one depth, ``FIFO_DEPTH``, planned at 16 words and accepted from 8 to 32. The final value comes from synthesis (see Size). Nothing below needs more than 8.
+The three FIFOs have one depth, ``FIFO_DEPTH``, accepted from 8 to 32. It is 8, the depth whose first full synthesis comes nearest the planned 31,000 cells (see Size), and nothing below needs more.
 
-A word written on one side is seen by the other after the write pointer has passed its register and the two synchronizer stages, 2 to 3 cycles of the reading clock. The read pointer comes back the same way. The cell writer pops at most one word per core cycle, which is 1.5 words per ingress cycle, and it takes every visible word while it holds a slot. At line rate at most 3 words are then in the ingress FIFO, and ``wr_count``, which sees the read pointer late, reads at most 4.
+A word written on one side is seen by the other after the write pointer has passed its register and the two synchronizer stages, 2 to 3 cycles of the reading clock. The read pointer comes back the same way. The full flag compares a registered copy of the synchronized read count, so that the write enable starts from flops, and the writer therefore sees free space one cycle after ``wr_count`` shows it.
+
+The ingress FIFO has a head register (``HEAD_REGISTER`` = 1). The head word moves into it as soon as it is visible, so the cell writer decides from flops, and a word reaches the cell writer 3 to 4 core cycles after it is written. Its storage word is freed at that move, so ``wr_count`` counts the storage alone. The cell writer pops at most one word per core cycle, which is 1.5 words per ingress cycle, and it takes every visible word while it holds a slot. At line rate at most 3 words are then in the FIFO's storage, and ``wr_count``, which sees the read pointer late, reads at most 4.
 
 Ingress stall
 ~~~~~~~~~~~~~
@@ -484,7 +505,7 @@ At line rate the queue holds 4 words (the header waits for its HEC, then one wor
 Egress FIFOs and stall
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The egress reader writes at most one word per core cycle, and ``eg_port`` reads 52 words in 53 egress cycles because it inserts the HEC. The reader is 1.5 times as fast, so the FIFO runs close to full. When the reader sees it full, the port still holds at least DEPTH - 2 words, which last 1.5 x (DEPTH - 2) core cycles. Less the 3 cycles of the write pointer's crossing, the reader must write the next copy's first word within 6 core cycles of the last word of a copy at a depth of 8, and within 18 at 16. It therefore dequeues the next descriptor and fetches its header and first cell-buffer word while the current copy drains.
+The egress reader writes at most one word per core cycle, and ``eg_port`` reads 52 words in 53 egress cycles because it inserts the HEC. The reader is 1.5 times as fast, so the FIFO runs close to full. When the reader sees it full, the port still holds at least DEPTH - 2 words, which last 1.5 x (DEPTH - 2) core cycles. Less the 3 cycles of the write pointer's crossing and the cycle of the registered full flag, the reader must write the next copy's first word within 5 core cycles of the last word of a copy at the depth of 8. It therefore dequeues the next descriptor and fetches its header and first cell-buffer word while the current copy drains, and it starts the next copy in the cycle after the last byte of the current one (see Datapath, Egress readers). The sustained workload of the testbench gives 39.75 core cycles per copy at this depth (run record R01), so no idle byte falls between copies.
 
 ``ega_stall`` and ``egb_stall`` pass the input pad and a ``sync_2ff`` into the egress domain, and the port's output register follows the synchronized level. The port launches at most 4 bytes after a stall rises at the pin: one for each synchronizer stage, one more when the first sample is lost, and one in the output register. The receiver takes each byte at the next edge of the forwarded clock, which reaches the pin one pad delay after the launch. A byte launched just before the stall arrives can therefore be captured just after it, so the receiver must accept 5 bytes after it raises stall. Sending resumes within 6 edges after the stall falls.
 
@@ -684,7 +705,23 @@ That is about 4 mV with the pads left out. The drop therefore does not size the 
 Size
 ----
 
-The design is estimated at 31,000 cells. The locked ceiling of 62,000 is twice that, because synthesis settings alone can move the count by half. The cell count moves most with ``FIFO_DEPTH``. Each word of depth costs about 24 cells in each FIFO (11 flops, their share of the read multiplexer and the write enable), about 72 for the three. A depth of 8 is therefore about 580 cells below the planned 16, and a depth of 32 about 1,150 above it. We set ``FIFO_DEPTH`` to the depth whose first full synthesis comes nearest 31,000 cells, and the outline is frozen from that netlist. Table sizes are fixed by the macros, and no other parameter changes the size.
+The design is estimated at 31,000 cells. The locked ceiling of 62,000 is twice that, because synthesis settings alone can move the count by half. The cell count moves most with ``FIFO_DEPTH``, so we set it to the depth whose first full synthesis comes nearest 31,000 cells, and the outline is frozen from that netlist. Table sizes are fixed by the macros, and no other parameter changes the size.
+
+The first synthesis of the full RTL at three depths gave these counts (run record R01). Logic cells leave out buffers, ties, pads and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - logic cells
+   * - 8
+     - 31,843
+   * - 16
+     - 33,166
+   * - 32
+     - 35,446
+
+A word of depth costs between 140 and 165 logic cells over the three FIFOs, about twice the 72 we had estimated from 11 flops, their share of the read multiplexer and the write enable. ``FIFO_DEPTH`` is 8, which comes nearest 31,000.
 
 Datapath
 --------
