@@ -4,5 +4,8 @@ source [file join [file dirname [info script]] test.sdc]
 # Scan shift: every domain runs on scan_clk and the flops take their scan inputs.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The bond pads on these ports have no timing view, so the same constants are set where the pads enter the core.
+set_case_analysis 1 [get_pins u_pad_test_mode/p2c]
+set_case_analysis 1 [get_pins u_pad_scan_en/p2c]
 
 source [file join [file dirname [info script]] common.sdc]

@@ -59,9 +59,9 @@ output_ns = [0.0, 10.0]
 load_ff = 10000
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "scan flops and their chains are added in the layout flow"
+reason = "scan flops and their chains are added in the layout flow; the scan outputs share ega_data, which test_mode = 0 gives back to the egress port"
 
 
 # ing_stall is launched next to its pad and sampled by the framer at the next rising edge of ing_clk
@@ -87,3 +87,62 @@ gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$
 # The extra rules run on one core and take over an hour on this die; they are left out as at a release
 [decks]
 extra_rules = false
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n"]
+reason = "in test mode every domain's reset follows rst_n through the reset synchronizers' bypass, so that shifting never clears a domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["bist"]
+from = ["rst_n"]
+reason = "the reset network is the same netlist in bist as in func (test_mode held at 0 in both), where the reset scheme is checked; with the collars' BIST enable registers held at 1 by case analysis the search takes registers all over the core as first stages of the reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "SCLK stops between frames, so the SPI domain is cleared by rst_n directly; rst_n is released only while spi_cs_n is high, which the testbench asserts, so no SCLK edge meets the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_csr.ctrl"]
+reason = "the chip reset and the soft resets enter each domain through its own reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ega_stall", "egb_stall"]
+reason = "the receivers' stalls are asynchronous inputs, taken into the egress domain by sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ing_fifo.rd_gray", "u_core.u_ing_fifo.wr_gray", "u_core.u_ega_fifo.rd_gray", "u_core.u_ega_fifo.wr_gray", "u_core.u_egb_fifo.rd_gray", "u_core.u_egb_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.rd_req", "u_core.u_spi_slave.wr_req", "u_core.u_csr.spi_rd_ack"]
+reason = "SPI request and acknowledge levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ing_port.hec_error_toggle", "u_core.u_queue_mgr.core_open_q"]
+reason = "an event toggle and a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ing_fifo.storage", "u_core.u_ega_fifo.storage", "u_core.u_egb_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.addr", "u_core.u_spi_slave.wdata"]
+reason = "held in the SPI domain from the frame's last needed bit, and read only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_csr.spi_rdata"]
+reason = "held by the csr from the request until the next one, and loaded into the shift register only after the synchronized acknowledge"
