@@ -69,7 +69,9 @@
       "+test=bist",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2",
-      "+test=stall"
+      "+test=stall",
+      "+test=tables",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

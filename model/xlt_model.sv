@@ -286,26 +286,30 @@ package xlt_model;
     function void account(xlt_result result, int length, bit optional, int sign = 1);
       bit certain;
       bit aborted;
+      bit looked_up;
       if (length <= 5)
         return;
       certain = !optional;
       aborted = length < 53;
+      // The lookup ends within 12 core cycles of the fourth header byte, so only a cell cut short
+      // within its first 14 bytes can cancel it, and then it counts no miss and makes no copy.
+      looked_up = length >= 14;
       if (result.hec_error) begin
         count(CNT_HEC, 1, certain, sign);
         return;
       end
       count(CNT_CELLS, 1, certain, sign);
       if (result.miss) begin
-        count(CNT_MISS, 1, certain, sign);
+        count(CNT_MISS, 1, certain && looked_up, sign);
         if (aborted || optional)
           count(CNT_ABORT, 1, aborted && certain, sign);
         return;
       end
       if (result.walk_error)
-        count(CNT_WALK, 1, certain, sign);
+        count(CNT_WALK, 1, certain && looked_up, sign);
       if (aborted || optional) begin
         count(CNT_ABORT, 1, aborted && certain, sign);
-        count(CNT_DISCARD, result.copies.size(), aborted && certain, sign);
+        count(CNT_DISCARD, result.copies.size(), aborted && certain && looked_up, sign);
       end
       if (!aborted) begin
         count(CNT_COPY_A, result.copies_on(0), certain, sign);

@@ -58,6 +58,12 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
+# The workload loads its tables with a fast SPI clock, so power is taken over its traffic alone
+[power]
+workload = "test=workload"
+from_ns = "traffic_from_ns"
+to_ns = "traffic_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"

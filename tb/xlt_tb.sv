@@ -313,6 +313,8 @@ module xlt_tb;
   int unsigned cells_done = 0;
   int unsigned bytes_ignored = 0;
   real last_ingress_ns = 0.0;
+  int unsigned cells_started = 0;
+  int unsigned cells_started_seen = 0;
 
   function automatic bit framer_idle();
     return !tx_busy && tx_queue.size() == 0;
@@ -399,8 +401,10 @@ module xlt_tb;
         egress_window = egress_window & ~window_ends_at_reopen;
         window_ends_at_reopen = 0;
       end
-      if (tx_position == 0)
+      if (tx_position == 0) begin
         cell_soc_ns[tx_current.id] = now() + ing_period / 2.0;
+        cells_started++;
+      end
       if (ingress_window)
         tx_current.optional = 1;
       tx_position++;
@@ -591,6 +595,19 @@ module xlt_tb;
               egress_data[8 * port +: 8]);
   end
 
+  // The forwarded clocks follow egr_clk at the pins
+  always @(posedge egr_clk) begin
+    #(egr_period / 4.0);
+    if (checks_on && (ega_clk !== 1'b1 || egb_clk !== 1'b1))
+      fail($sformatf("ega_clk %b, egb_clk %b a quarter period after a rising edge of egr_clk", ega_clk, egb_clk));
+  end
+
+  always @(negedge egr_clk) begin
+    #(egr_period / 4.0);
+    if (checks_on && (ega_clk !== 1'b0 || egb_clk !== 1'b0))
+      fail($sformatf("ega_clk %b, egb_clk %b a quarter period after a falling edge of egr_clk", ega_clk, egb_clk));
+  end
+
   function automatic void stall_port(int port, bit on);
     if (on && !stall_on[port]) begin
       stall_rise_ns[port] = now();
@@ -614,6 +631,9 @@ module xlt_tb;
   real spi_gap = 200.0;
   int frames = 0;
   real last_bit_ns = 0.0;
+  real address_edge_ns = 0.0;   // rising edge that completed the address byte of the last frame
+  real align_after_cell = -1.0; // the last rising edge of a frame waits this long after a cell starts
+  real irq_rise_ns = 0.0;
   int pointer = -1;             // TBL_ADDR as the chip holds it, -1 when not known
   logic [31:0] data_hi = 0;
   bit data_hi_known = 0;
@@ -639,8 +659,12 @@ module xlt_tb;
         spi_received[bits - 1 - i] = spi_miso;
         if ((i < data_first || i > data_last) && spi_miso !== 1'b0)
           fail($sformatf("spi_miso is %b at bit %0d, outside read data", spi_miso, i));
+        if (i == bits - 1 && align_after_cell >= 0.0)
+          after_next_cell(align_after_cell);
         drive_spi(1, 0, mosi_request);
         last_bit_ns = now();
+        if (i == 15)
+          address_edge_ns = now();
         #(half);
         drive_spi(0, 0, mosi_request);
         #(half / 8.0);
@@ -673,6 +697,14 @@ module xlt_tb;
       if ((seen & mask) !== (value & mask))
         fail($sformatf("%s: register 0x%02x reads 0x%08x, expected 0x%08x under mask 0x%08x", what, address, seen,
                        value, mask));
+    endtask
+
+    // The next rising edge of ing_clk that takes byte 0 of a cell, then the given delay
+    task after_next_cell(real delay_ns);
+      cells_started_seen = cells_started;
+      while (cells_started == cells_started_seen)
+        @(posedge ing_clk);
+      #(delay_ns);
     endtask
 
     task bulk_spi(bit fast);
@@ -802,6 +834,44 @@ module xlt_tb;
       expect_reg(R_FREE_SLOTS, 32'hFFFF_FFFF, slots, {what, ": FREE_SLOTS"});
       expect_reg(R_FREE_DESC, 32'hFFFF_FFFF, descriptors, {what, ": FREE_DESC"});
     endtask
+
+    task wait_for_irq(string what, real limit_ns);
+      real start;
+      start = now();
+      while (irq !== 1'b1 && now() - start < limit_ns)
+        #(1.0);
+      irq_rise_ns = now();
+      if (irq !== 1'b1)
+        fail($sformatf("%s did not finish within %0.0f ns", what, limit_ns));
+    endtask
+
+    // Sent means sent at the pins. The receiver samples each byte half a period after the port
+    // launches it, and irq follows DRAIN_DONE, so the last old byte must be launched before irq rises.
+    function void check_drain_sent(int port, int unsigned ids[$], real done_ns);
+      real last_launch;
+      last_launch = 0.0;
+      foreach (ids[i])
+        if (!copy_soc_ns[port].exists(ids[i]))
+          fail($sformatf("drain: the copy of cell %0d on egress %s was never seen", ids[i], port ? "B" : "A"));
+        else if (copy_soc_ns[port][ids[i]] + 52 * egr_period - egr_period / 2.0 > last_launch)
+          last_launch = copy_soc_ns[port][ids[i]] + 52 * egr_period - egr_period / 2.0;
+      note($sformatf("egress %s: last byte of the old copies launched %0.1f ns before irq", port ? "B" : "A",
+                     done_ns - last_launch));
+      if (last_launch > done_ns)
+        fail($sformatf("DRAIN_DONE came %0.1f ns before the last byte of an old copy left egress %s",
+                       last_launch - done_ns, port ? "B" : "A"));
+    endfunction
+
+    // Copies of cells up to the given id that must still leave
+    function int copies_due_up_to(int unsigned last_id);
+      int count;
+      count = 0;
+      for (int q = 0; q < 8; q++)
+        foreach (expected[q][i])
+          if (!expected[q][i].optional && expected[q][i].cell_id <= last_id)
+            count++;
+      return count;
+    endfunction
 
     // Waits until every copy that must leave has left and the ports have been quiet a while
     task wait_quiet(string what, real limit_ns = 2.0e6);
@@ -1002,11 +1072,15 @@ module xlt_tb;
       framer_aggressive = 1;
       check_gaps = core_period <= 8.58;
 
+      // The power window holds traffic alone, with every clock at its nominal period
+      $display("FIGURE traffic_from_ns %0.1f", $realtime);
+
       first = next_id + 40;
       last = first + 120;
       for (int i = 0; i < 180; i++)
         send_to(tables, tables.connections[i % 8]);
       wait_quiet("workload");
+      $display("FIGURE traffic_to_ns %0.1f", $realtime);
       check_counters("workload");
       check_free(SLOTS, DESCRIPTORS, "workload");
 
@@ -1496,8 +1570,14 @@ module xlt_tb;
       check_counters("long leaf lists");
       check_free(SLOTS, DESCRIPTORS, "long leaf lists, drained");
 
-      // A list with no last flag stops at 512 leaves, beyond the descriptor pool
+      // A list with no last flag stops at 512 leaves, beyond the descriptor pool. Cells cut short
+      // just after their HEC wait behind the walk and are aborted before their lookup starts.
       send_to(tables, looped);
+      for (int i = 0; i < 3; i++) begin
+        send_to(tables, unicast_a);
+        tx_queue[$].length = 6;
+        tx_queue[$].check_list = 0;
+      end
       send_to(tables, unicast_a);
       wait_quiet("walk limit", 900000.0);
       check_counters("walk limit");
@@ -1544,6 +1624,9 @@ module xlt_tb;
       connection new_connection;
       connection through_b;
       connection rewritten;
+      connection old_b;
+      connection through_a;
+      connection looped;
       logic [31:0] status;
       logic [63:0] word;
       int directory_address;
@@ -1552,9 +1635,8 @@ module xlt_tb;
       int queued;
       int position;
       int unsigned old_ids[$];
-      real start;
+      int unsigned last_id;
       real drain_done_ns;
-      real last_old_byte_ns;
       bit [7:0] changed [53];
 
       watchdog_ns = 4.0e6;
@@ -1569,6 +1651,19 @@ module xlt_tb;
       rewritten.add_target(3'd1, 12'd333, 16'd3333);
       rewritten.add_target(3'd6, 12'd334, 16'd3334);
       tables.add(rewritten);
+      old_b = new(3, 12'd5, 16'd96, 0, 1);
+      old_b.add_target(3'd4, 12'd444, 16'd4441);
+      tables.add(old_b);
+      through_a = new(2, 12'd5, 16'd130, 0, 1);
+      through_a.add_target(3'd2, 12'd445, 16'd4451);
+      tables.add(through_a);
+      looped = new(1, 12'd6, 16'd70, 0, 0);
+      looped.loop = 1;
+      looped.add_target(3'd1, 12'd61, 16'd610);
+      looped.add_target(3'd6, 12'd62, 16'd620);
+      looped.add_target(3'd3, 12'd63, 16'd630);
+      looped.add_target(3'd7, 12'd64, 16'd640);
+      tables.add(looped);
       tables.build();
       load_tables(tables);
       start_datapath("drain");
@@ -1608,12 +1703,8 @@ module xlt_tb;
       for (int i = 0; i < 10; i++)
         send_to(tables, through_b);
       stall_port(0, 0);
-      start = now();
-      while (irq !== 1'b1 && now() - start < 100000.0)
-        #(20.0);
-      if (irq !== 1'b1)
-        fail("the drain did not finish");
-      drain_done_ns = now();
+      wait_for_irq("the drain", 100000.0);
+      drain_done_ns = irq_rise_ns;
       expect_reg(R_STATUS, 32'h4, 32'h4, "STATUS.DRAIN_DONE");
       expect_reg(R_IRQ_STATUS, 1 << IRQ_DRAIN, 1 << IRQ_DRAIN, "IRQ_STATUS drain bit");
 
@@ -1630,17 +1721,66 @@ module xlt_tb;
       wait_quiet("drain");
       check_counters("drain");
       reg_write(R_IRQ_STATUS, 1 << IRQ_DRAIN);
+      check_drain_sent(0, old_ids, drain_done_ns);
 
-      // Sent means sent at the pins: the last byte of the last old copy leaves before DRAIN_DONE,
-      // give or take the port's own pipeline
-      last_old_byte_ns = 0.0;
-      foreach (old_ids[i])
-        if (copy_soc_ns[0].exists(old_ids[i]) && copy_soc_ns[0][old_ids[i]] + 52 * egr_period > last_old_byte_ns)
-          last_old_byte_ns = copy_soc_ns[0][old_ids[i]] + 52 * egr_period;
-      note($sformatf("last byte of the old copies %0.1f ns before DRAIN_DONE", drain_done_ns - last_old_byte_ns));
-      if (last_old_byte_ns > drain_done_ns + 100.0)
-        fail($sformatf("DRAIN_DONE came %0.1f ns before the last byte of an old copy left the pins",
-                       last_old_byte_ns - drain_done_ns));
+      // The same on egress B, with newer copies to B right behind the old ones, so that its FIFO
+      // is still written while the old bytes leave it
+      stall_port(1, 1);
+      old_ids.delete();
+      for (int i = 0; i < 10; i++) begin
+        send_to(tables, old_b);
+        old_ids.push_back(tx_queue[$].id);
+        send_to(tables, through_a);
+      end
+      while (!framer_idle())
+        @(posedge ing_clk);
+      wait_ns(3000.0);
+      directory_address = model.vc_directory_address(3, 12'd5, 16'd96);
+      word = model.memory[VCDIR][directory_address];
+      word[0] = 1'b0;
+      table_write(VCDIR, directory_address, word);
+      reg_write(R_DRAIN, 1);
+      for (int i = 0; i < 12; i++)
+        send_to(tables, through_b);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      expect_reg(R_STATUS, 32'h4, 32'h0, "STATUS.DRAIN_DONE while old copies wait behind a stall on egress B");
+      stall_port(1, 0);
+      wait_for_irq("the drain on egress B", 100000.0);
+      drain_done_ns = irq_rise_ns;
+      wait_quiet("drain on egress B");
+      check_counters("drain on egress B");
+      check_drain_sent(1, old_ids, drain_done_ns);
+      reg_write(R_IRQ_STATUS, 32'h3F);
+
+      // A drain written just after the previous one ended, while a list with no last flag is
+      // still being walked, waits for every copy of that list
+      stall_port(0, 1);
+      for (int i = 0; i < 3; i++)
+        send_to(tables, through_a);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      wait_ns(2000.0);
+      bulk_spi(1);
+      reg_write(R_DRAIN, 1);
+      bulk_spi(0);
+      send_to(tables, looped);
+      wait_ns(1000.0);
+      stall_port(0, 0);
+      wait_for_irq("the first of two drains", 100000.0);
+      bulk_spi(1);
+      reg_write(R_IRQ_STATUS, 1 << IRQ_DRAIN);
+      reg_write(R_DRAIN, 1);
+      bulk_spi(0);
+      last_id = next_id - 1;
+      note($sformatf("second drain written with %0d copies due", copies_due_up_to(last_id)));
+      wait_for_irq("the second of two drains", 1.0e6);
+      wait_ns(20.0);
+      if (copies_due_up_to(last_id) > 0)
+        fail($sformatf("DRAIN_DONE with %0d copies of older cells still to be sent", copies_due_up_to(last_id)));
+      wait_quiet("two drains");
+      check_counters("two drains");
+      reg_write(R_IRQ_STATUS, 32'h3F);
 
       // A drain with nothing in flight, and DRAIN_DONE cleared by a datapath reset
       reg_write(R_DRAIN, 1);
@@ -1905,6 +2045,181 @@ module xlt_tb;
       bulk_spi(0);
     endtask
 
+    // Table reads by the host in line-rate traffic, of words that no cell uses. The last edge of
+    // each request is placed a step of a sweep after the start of a cell, so that over the run
+    // the host meets the lookup's read of every table in the cycle before, at and after it.
+    // Each word differs from every word that the traffic uses and turns a lookup that reads it
+    // into a miss or a wrong copy.
+    function logic [31:0] probe_word(int index);
+      return index < 3 ? 32'h0 : 32'h8000_0000;
+    endfunction
+
+    task host_read_step(int index, int number, int address, real offset);
+      logic [31:0] low_word;
+      align_after_cell = offset;
+      reg_write(R_TBL_ADDR, 32'h8000_0000 | (number << 12) | address);
+      align_after_cell = -1.0;
+      reg_read(R_TBL_DATA_LO, low_word);
+      if (low_word !== probe_word(index))
+        fail($sformatf("table %0d word %0d reads %08x in traffic, written %08x (request %0.1f ns after a cell start)",
+                       number, address, low_word, probe_word(index), offset));
+    endtask
+
+    // A read is carried out once its address byte is complete, so it cannot count a cell whose
+    // first byte reaches the pins later
+    task timed_count_read(int unsigned first_id, logic [31:0] base);
+      logic [31:0] value;
+      int latest;
+      int earliest;
+      reg_read(R_COUNTERS + CNT_CELLS, value);
+      latest = 0;
+      earliest = 0;
+      for (int unsigned id = first_id; id < next_id; id++)
+        if (cell_soc_ns.exists(id)) begin
+          if (cell_soc_ns[id] <= address_edge_ns + 50.0)
+            latest++;
+          if (cell_soc_ns[id] <= address_edge_ns - 3000.0)
+            earliest++;
+        end
+      if (value > base + latest || value < base + earliest)
+        fail($sformatf("CNT_CELLS reads %0d, expected %0d to %0d from the cells begun when its address byte ended",
+                       value, base + earliest, base + latest));
+    endtask
+
+    task run_tables();
+      table_builder tables;
+      int numbers [6] = '{VPDIR, VPCTX, VCDIR, VCCTX, VCCTX, LEAF};
+      int addresses [6] = '{200, 400, 450, 900, 901, 100};
+      logic [31:0] base;
+      int unsigned first;
+
+      watchdog_ns = 3.0e6;
+      tables = dual_tables(8);
+      load_tables(tables);
+      bulk_spi(1);
+      foreach (numbers[i])
+        table_write(numbers[i], addresses[i], {32'h0, probe_word(i)});
+      bulk_spi(0);
+      start_datapath("tables");
+      framer_aggressive = 1;
+      reg_read(R_COUNTERS + CNT_CELLS, base);
+      first = next_id;
+      for (int i = 0; i < 1000; i++)
+        send_to(tables, tables.connections[$urandom_range(7, 0)]);
+      wait_ns(3000.0);
+
+      for (int i = 0; i < 8; i++)
+        timed_count_read(first, base);
+
+      bulk_spi(1);
+      // Each table steps by 4.8 ns, less than a core cycle, over a window that holds the lookup's
+      // reads of a cell with several cycles to spare on both sides
+      for (int step = 0; step < 204; step++)
+        host_read_step(step % 6, numbers[step % 6], addresses[step % 6], 40.0 + 0.8 * step);
+      bulk_spi(0);
+      pointer = -1;
+      if (framer_idle())
+        fail("tables: the traffic ended before the table reads did");
+      wait_quiet("tables");
+      check_counters("tables");
+      check_free(SLOTS, DESCRIPTORS, "tables, drained");
+    endtask
+
+    function int copies_due_on(int port);
+      int count;
+      count = 0;
+      for (int q = 4 * port; q < 4 * port + 4; q++)
+        foreach (expected[q][i])
+          if (!expected[q][i].optional)
+            count++;
+      return count;
+    endfunction
+
+    // One held cell and one cell through the other port, whose slot is free again once its
+    // copies have left, so that the next pair takes the slots one higher
+    task slot_step(int held_port, connection held, connection through, table_builder tables, int index);
+      send_to(tables, held);
+      send_to(tables, through, 16'(index));
+      while (!framer_idle() || copies_due_on(1 - held_port) > 0)
+        #(50.0);
+    endtask
+
+    // A stalled port holds a growing number of cells while cells to the other, idle port are
+    // sent at once, so that each slot in turn is read while it is being written
+    task slot_sweep(int held_port, connection held, connection through [$], table_builder tables);
+      string what;
+      what = $sformatf("slots behind a stall of egress %s", held_port ? "B" : "A");
+      stall_port(held_port, 1);
+      for (int i = 0; i < SLOTS - 6; i++)
+        slot_step(held_port, held, through[i % through.size()], tables, i);
+      wait_ns(5000.0);
+      expect_reg(R_FREE_SLOTS, 32'hFFFF_FFFF, 6, {what, ": FREE_SLOTS"});
+      stall_port(held_port, 0);
+      wait_quiet(what);
+      check_counters(what);
+      check_free(SLOTS, DESCRIPTORS, {what, ", drained"});
+    endtask
+
+    task run_slots();
+      table_builder tables;
+      connection held_a;
+      connection held_b;
+      connection item;
+      connection through_a [$];
+      connection through_b [$];
+
+      watchdog_ns = 3.0e6;
+      tables = new();
+      held_a = new(1, 12'd50, 16'd41, 0, 1);
+      held_a.add_target(3'd1, 12'd501, 16'd410);
+      tables.add(held_a);
+      held_b = new(0, 12'd50, 16'd40, 0, 1);
+      held_b.add_target(3'd5, 12'd500, 16'd400);
+      tables.add(held_b);
+      item = new(2, 12'd51, 16'd42, 0, 1);
+      item.add_target(3'd0, 12'd510, 16'd420);
+      through_a.push_back(item);
+      item = new(3, 12'd51, 16'd43, 0, 0);
+      item.add_target(3'd2, 12'd511, 16'd430);
+      item.add_target(3'd3, 12'd512, 16'd431);
+      through_a.push_back(item);
+      item = new(0, 12'd52, 16'd0, 1, 1);
+      item.add_target(3'd0, 12'd520, 16'd0);
+      through_a.push_back(item);
+      item = new(2, 12'd53, 16'd44, 0, 1);
+      item.add_target(3'd4, 12'd530, 16'd440);
+      through_b.push_back(item);
+      item = new(3, 12'd53, 16'd45, 0, 0);
+      item.add_target(3'd6, 12'd531, 16'd450);
+      item.add_target(3'd7, 12'd532, 16'd451);
+      through_b.push_back(item);
+      item = new(1, 12'd54, 16'd0, 1, 0);
+      item.add_target(3'd5, 12'd540, 16'd0);
+      item.add_target(3'd6, 12'd541, 16'd0);
+      through_b.push_back(item);
+      foreach (through_a[i])
+        tables.add(through_a[i]);
+      foreach (through_b[i])
+        tables.add(through_b[i]);
+      tables.build();
+      load_tables(tables);
+      start_datapath("slots");
+      framer_aggressive = 1;
+
+      slot_sweep(1, held_b, through_a, tables);
+      slot_sweep(0, held_a, through_b, tables);
+
+      // A slow ingress clock spreads the header bytes over many core cycles, so that the lookup
+      // has to wait for the third and fourth byte and issue its reads again
+      ing_period = 4 * 12.86;
+      for (int i = 0; i < 24; i++)
+        send_to(tables, i % 2 ? through_a[i / 2 % 3] : through_b[i / 2 % 3], 16'(i));
+      wait_quiet("slow ingress clock");
+      ing_period = 12.86;
+      check_counters("slow ingress clock");
+      check_free(SLOTS, DESCRIPTORS, "slow ingress clock, drained");
+    endtask
+
     // Stall raised at a fraction of a cycle after the given byte of a copy
     task stall_at_byte(int port, int byte_number);
       real delay;
@@ -2026,6 +2341,8 @@ module xlt_tb;
       "resets": steps.run_resets();
       "sweep": steps.run_sweep();
       "stall": steps.run_stall();
+      "tables": steps.run_tables();
+      "slots": steps.run_slots();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     if (errors > 0)
