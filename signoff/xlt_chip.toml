@@ -58,9 +58,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
-# The workload loads its tables with a fast SPI clock, so power is taken over its traffic alone
+# The workload loads its tables at the nominal SPI rate here, and power is taken over its traffic alone
 [power]
-workload = "test=workload"
+workload = "test=workload +nominal_spi"
 from_ns = "traffic_from_ns"
 to_ns = "traffic_to_ns"
 

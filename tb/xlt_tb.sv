@@ -707,8 +707,9 @@ module xlt_tb;
       #(delay_ns);
     endtask
 
+    // +nominal_spi keeps every frame at 10 MHz, for a run whose activity gives power
     task bulk_spi(bit fast);
-      spi_fast = fast;
+      spi_fast = fast && !$test$plusargs("nominal_spi");
     endtask
 
     // TABLE ACCESS
