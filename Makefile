@@ -129,8 +129,9 @@ $(LAYOUT)/scan_chains.txt: $(LAYOUT)/scan_stitch.odb ;
 
 # FINAL DATABASE AND GDS
 # The GDS is merged from the final DEF with the kit's cell, pad, bond pad and SRAM layouts, then gets the seal
-# ring and the fill in its top cell: the kit's metal fill, and an own Activ and GatPoly fill outside the cells,
-# since the kit's script for those layers does not end in useful time on this die.
+# ring and the fill in its top cell: the kit's TopMetal fill, and an own fill of Activ and GatPoly outside the
+# cells and of Metal1 to Metal5, since the kit's script does not end in useful time on this die for the first
+# and leaves the routed core under the window density of the others.
 KLAYOUT := klayout
 KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_TECH)/tech/scripts
@@ -163,7 +164,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/gds.sha
 	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) \
 	  -rd height=$(DIE_SIDE) -rd input=$(TOP)_merged.gds -rd output=$(TOP)_sealed.gds 2>&1 | tee sealring.log
 	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP)_filled.gds \
-	  -rd no_activ $(TOP)_sealed.gds 2>&1 | tee filler.log
+	  -rd no_activ -rd no_metal $(TOP)_sealed.gds 2>&1 | tee filler.log
 	$(PYTHON_EXE) flow/gds_fill.py $(FINAL)/$(TOP)_filled.gds $(FINAL)/$(TOP)_fill_all.gds 2>&1 | tee $(FINAL)/gds_fill.log
 	$(PYTHON_EXE) flow/gds_check.py $(FINAL)/$(TOP)_fill_all.gds $(TOP)
 	mv $(FINAL)/$(TOP)_fill_all.gds $@

@@ -197,11 +197,19 @@ puts [format "cts: core tree %d sinks, mean arrival %.3f ns" [llength $core_sink
 # In test mode core_clk runs every domain through its mux. The mux input is
 # hung where the domain's flops then see the core tree's mean arrival, which
 # keeps the capture paths between domains free of hold cells.
+# The SPI mux input is hung at the core tree's root instead. spi_miso is
+# launched on the falling edge and has only half a scan period, which a
+# balanced SPI tree misses at the slow corner. The repair below then adds the
+# hold cells between the SPI and core domains.
 foreach mux $clock_muxes root $mux_roots {
   set cell [$block findInst u_core.$mux.u_cell]
   set sinks [clock_sinks $root]
   set domain_delay [expr {[mean_arrival $sinks] - [get_property [get_pins u_core.$mux.u_cell/A0] arrival_max_rise]}]
-  set arrival [hang_on_tree $mux [list [$cell findITerm A1]] $core_root [expr {$core_arrival - $domain_delay}]]
+  set target [expr {$core_arrival - $domain_delay}]
+  if {$mux in $root_tapped_muxes} {
+    set target 0.0
+  }
+  set arrival [hang_on_tree $mux [list [$cell findITerm A1]] $core_root $target]
   puts [format "cts: %s test input at %.3f ns, %d sinks %.3f ns behind it" $mux $arrival [llength $sinks] $domain_delay]
 }
 
