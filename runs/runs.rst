@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run that decided something. Slack is sign-off's where sign-off ran, else the router's own extraction or placement estimate as the record says. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - ba2ab9d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 31,843 logic cells at ``FIFO_DEPTH`` 8
+     - r01_fifo_depth.rst
+   * - R02 base
+     - fed1b6b
+     - detailed placement
+     - -2.06 (func)
+     - -67.87
+     - not run
+     -
+     -
+     - 32,047 logic cells
+     - r02_rtl_timing.rst
+   * - R02 r11
+     - 6bc2963
+     - detailed placement
+     - -0.28 (ports, ideal clocks); core +0.044
+     - -0.63
+     - not run
+     -
+     -
+     - 31,858 logic cells
+     - r02_rtl_timing.rst
+   * - R03 A
+     - scratch flow before c401140
+     - GDS
+     - +0.616
+     - 0
+     - +0.047
+     - 169 gcell edges (reduced capacity)
+     - density: Activ 34.90%, 19 metal windows
+     - 658,710 um2
+     - r03_first_route.rst
+   * - R03 B
+     - scratch flow before c401140
+     - final database
+     - -0.39 (``spi_miso``, shift)
+     - -0.39
+     - +0.081
+     - 58 gcell edges
+     - not run
+     - 61.3% utilization
+     - r03_first_route.rst
+   * - R04
+     - 94f6901 (layout), 107358d (checks)
+     - GDS, whole sign-off in parts
+     - -0.393 (``spi_miso``, shift and capture)
+     - -0.393 per mode
+     - +0.038
+     - 0 router violations
+     - 0 (LVS clean)
+     - 653,820 um2
+     - r04_first_signoff.rst
