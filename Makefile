@@ -223,7 +223,7 @@ $(VIEWS)/sdc/func.sdc: $(wildcard constraints/*.sdc)
 # Sign-off's source checks, the flow through placement with its checks, the
 # equivalence of the placed netlist and the early sign-off of the placed DEF.
 ci:
-	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(CI_JOBS)
+	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(CI_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -626,6 +626,26 @@ Floorplan
 
 The outline follows from the first full-size synthesis and is then frozen. It never grows afterwards, so the first synthesis must already carry the whole design.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fa6777f, whose RTL last changed in commit bc04fca. From here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The outline that 56% utilization gives at the first full-size synthesis is frozen with it in ``flow/settings.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - frozen value
+   * - die
+     - 2471.0 x 2471.0 um
+   * - core
+     - 1690.08 x 1670.76 um, lower left corner at (390.24, 400.68) um
+   * - core aspect
+     - 1:1.012
+   * - utilization at the floorplan
+     - 56.0% (cells 509,676 um2, macros 1,069,392 um2)
+
+
 .. list-table::
    :header-rows: 1
 

@@ -4,7 +4,7 @@ launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an 
 
 ![placed and routed xlt_chip](doc/xlt_chip.png)
 
-**Status: not signed off.** The whole sign-off of the routed chip (run R04 in `runs/`) passed every check but three: setup slack on `spi_miso` in the scan modes, the reset scheme in the crossing check, and the run record. Those stand in `signoff/pending` with their figures. The `spi_miso` fix is in commit 922d3ac and is being laid out as run R05. RTL is not frozen yet.
+**Status: not signed off.** The whole sign-off of the routed chip (run R04 in `runs/`) passed every check but three: setup slack on `spi_miso` in the scan modes, the reset scheme in the crossing check, and the run record. Those stand in `signoff/pending` with their figures. The `spi_miso` fix is in commit 922d3ac and is being laid out as run R05. The RTL is frozen at commit fa6777f, with the outline of the plan's RTL freeze section (die 2471 um square, core 1690 x 1671 um, 56.0% utilization).
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilato
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
