@@ -197,17 +197,19 @@ puts [format "cts: core tree %d sinks, mean arrival %.3f ns" [llength $core_sink
 # In test mode core_clk runs every domain through its mux. The mux input is
 # hung where the domain's flops then see the core tree's mean arrival, which
 # keeps the capture paths between domains free of hold cells.
-# The SPI mux input is hung at the core tree's root instead. spi_miso is
-# launched on the falling edge and has only half a scan period, which a
-# balanced SPI tree misses at the slow corner. The repair below then adds the
+# The SPI mux input is hung to lead the core tree's mean by a set amount
+# instead. spi_miso is launched on the falling edge and has only half a scan
+# period, which a balanced SPI tree misses at the slow corner, while a tap at
+# the core tree's root put the SPI port registers 1.25 ns ahead of the mean,
+# over sign-off's port-skew limit of 1.2 ns. The repair below then adds the
 # hold cells between the SPI and core domains.
 foreach mux $clock_muxes root $mux_roots {
   set cell [$block findInst u_core.$mux.u_cell]
   set sinks [clock_sinks $root]
   set domain_delay [expr {[mean_arrival $sinks] - [get_property [get_pins u_core.$mux.u_cell/A0] arrival_max_rise]}]
   set target [expr {$core_arrival - $domain_delay}]
-  if {$mux in $root_tapped_muxes} {
-    set target 0.0
+  if {[dict exists $early_tapped_muxes $mux]} {
+    set target [expr {max(0.0, $target - [dict get $early_tapped_muxes $mux])}]
   }
   set arrival [hang_on_tree $mux [list [$cell findITerm A1]] $core_root $target]
   puts [format "cts: %s test input at %.3f ns, %d sinks %.3f ns behind it" $mux $arrival [llength $sinks] $domain_delay]

@@ -129,7 +129,7 @@ set sram_neighbour_levels 4       ;# cells between such a register and an SRAM p
 set tap_buffer sg13g2_buf_4
 set tap_inverter sg13g2_inv_4
 set early_registers {u_core.u_ing_port.ing_stall*}
-set root_tapped_muxes {u_spi_clk_mux}   ;# test input at the core tree root, for spi_miso
+set early_tapped_muxes {u_spi_clk_mux 0.5}   ;# lead on the core tree's mean in test mode (ns), for spi_miso
 set early_register_skew 0.4      ;# ahead of the domain's mean, under the port skew limit
 set forward_buffer sg13g2_buf_8
 set forward_buffer_step 300.0     ;# between buffers of a forwarded clock
