@@ -75,7 +75,7 @@ for name, layer, zones in (("activ", ACTIV_FILL, activ_zones), ("gatpoly", GATPO
 # METAL FILL
 # Squares of 2 um and then 1 um in what is left, 0.6 um apart and 0.5 um from
 # the layer's own shapes, outside the SRAMs and the pad ring. Metal2 and Metal5
-# are also filled over the SRAMs and the ring's corner and filler cells, since
+# are also filled over the SRAMs and the ring's filler cells, since
 # they stay under 25% in the windows over the SRAMs and under 35% on the die.
 # Metal2 also gets 0.6 um squares and keeps only 0.43 um from its wires, whose
 # narrow gaps in the logic leave a window at 24% otherwise. The other layers
@@ -95,9 +95,11 @@ METAL2_SQUARES = ((2.0, 2.6), (1.0, 1.6), (0.6, 1.2))
 METAL_TILE = 200.0
 NO_METAL_FILL = (160, 0)
 TRANS = (26, 0)
-PAD_CELLS = ("sg13g2_IOPad", "bondpad")
+# The corner cells stay free on every layer: fill over them broke M5Fil.c
+# against their own Metal5.
+PAD_CELLS = ("sg13g2_IOPad", "bondpad", "sg13g2_Corner")
 BLOCK_CELLS = PAD_CELLS + ("RM_IHPSG13", "sg13g2_Corner", "sg13g2_Filler")
-OPEN_LAYERS = (10, 67)              # filled over the SRAMs and the ring
+OPEN_LAYERS = (10, 67)              # filled over the SRAMs and the ring fillers
 
 
 def shapes_in(box, *layers):
