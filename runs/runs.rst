@@ -76,3 +76,23 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 (LVS clean)
      - 653,820 um2
      - r04_first_signoff.rst
+   * - R05
+     - dc50e02
+     - GDS, one whole sign-off with ``--record``
+     - +0.519
+     - 0
+     - +0.049
+     - 48 gcell edges at global route (reduced capacity), 0 router violations
+     - 224 (M5Fil.c, one corner cell); LVS clean
+     - 653,955 um2
+     - r05_signoff_and_fixes.rst
+   * - R06
+     - 8a285dd
+     - final database (scratch); slack and clocks only
+     - +0.500
+     - 0
+     - +0.046
+     - not read
+     - fill of a71c43f judged by an own Metal5 separation check (below)
+     - not read
+     - r05_signoff_and_fixes.rst

@@ -4,7 +4,7 @@ launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an 
 
 ![placed and routed xlt_chip](doc/xlt_chip.png)
 
-**Status: not signed off.** The whole sign-off of the routed chip (run R04 in `runs/`) passed every check but three: setup slack on `spi_miso` in the scan modes, the reset scheme in the crossing check, and the run record. Those stand in `signoff/pending` with their figures. The `spi_miso` fix is in commit 922d3ac and is being laid out as run R05. The RTL is frozen at commit fa6777f, with the outline of the plan's RTL freeze section (die 2471 um square, core 1690 x 1671 um, 56.0% utilization).
+**Status: not signed off.** The last whole sign-off (run R05 in `runs/`, commit dc50e02) passed 24 checks. Its misses were the port skew of the SPI registers in the scan modes (fixed in commit 8a285dd, whose layout R06 passes slack and clocks), 224 Metal5 fill spacing markers in one pad-ring corner cell (fill fixed in commit a71c43f, not yet run through the kit's deck), and the reset scheme in the crossing check, which stays open in `signoff/pending`.
 
 ## Targets and results
 
@@ -12,22 +12,23 @@ Figures name their run (records in `runs/`) and the commit it was made from.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV | 8.573 ns, slack >= 0 | +0.6 ns in func and bist; -0.393 ns on `spi_miso` in shift and capture | R04, 94f6901 |
-| hold, slow and fast corners | slack >= 0 | +0.038 ns | R04, 94f6901 |
-| cell-bus port budgets (6.4/1.0 ns in, 5.8/1.0 ns out) | met | met at both corners (sign-off slack) | R04, 94f6901 |
-| core cycles per accepted cell | <= 80 | 79.5 | bench workload, CI on 13d4b08 |
-| core cycles per copy | <= 40 | 39.75 | bench workload, CI on 13d4b08 |
+| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.519 ns (R05); +0.500 ns (R06) | R05 dc50e02; R06 8a285dd |
+| hold, slow and fast corners | slack >= 0 | +0.049 ns (R05); +0.046 ns (R06) | R05 dc50e02; R06 8a285dd |
+| cell-bus port budgets (6.4/1.0 ns in, 5.8/1.0 ns out) | met | met at both corners (sign-off slack) | R05, dc50e02 |
+| clock skew at port registers | 2% of the period or 300 ps (3% or 500 ps with macros) | met in func and bist; 1.254 ns against 1.2 ns in shift and capture (R05), met (R06) | R05 dc50e02; R06 8a285dd |
+| core cycles per accepted cell | <= 80 | 79.5 | R05, dc50e02 |
+| core cycles per copy | <= 40 | 39.75 | R05, dc50e02 |
 | header to first descriptor | <= 12 core cycles | 2, 4, 6, 8 (VP inline, VP list, VC inline, VC list) | latency test, CI on 13d4b08 |
-| size | about 31,000 cells (ceiling 62,000) | 31,858 logic cells, 33,191 with pads, macros and buffers | R04, 94f6901 |
+| size | about 31,000 cells (ceiling 62,000) | 31,858 logic cells; 33,045 synthesized with pads, macros and buffers | R02 and R05 |
 | starting utilization | 56% | 56.0% at the floorplan | CI on 13d4b08 |
 | core aspect | within 1:1.15 | 1:1.012 (core 1690 x 1671 um, die 2471 um square) | CI on 13d4b08 |
 | scan chains | 8, within 10% | 8 of 666 to 667 flops, 9 lockup latches | CI on 13d4b08 |
-| static IR drop per core rail | <= 3% | 0.70% (8.4 mV) at 99.9 mW | R04, 107358d |
-| memory BIST on every macro, netlist at 116.64 MHz | pass | pass on the synthesized and final netlists (gatesim) | R04, 94f6901 |
-| scan shift through all eight chains | pass | pass on the placed netlist | checks/scan_shift, 922d3ac flow |
-| DRC with density, LVS | clean | clean (extra rules left out, as at a release) | R04, 94f6901 |
+| static IR drop per core rail | <= 3% | 0.68% (8.2 mV) at 98.6 mW | R05, dc50e02 |
+| memory BIST on every macro, netlist at 116.64 MHz | pass | pass on the synthesized and final netlists (gatesim, 22 of 22 runs) | R05, dc50e02 |
+| scan shift through all eight chains | pass | pass on the placed netlist | checks/scan_shift, CI flow of 922d3ac |
+| DRC with density, LVS | clean | LVS clean; DRC 224 M5Fil.c markers in one corner cell (R05); clean on the R04 GDS | R05 dc50e02, R04 94f6901 |
 | mutants | 85% and 70% | 27 of 30, 19 of 20 | CI on 13d4b08 |
-| coverage | 90% lines and branches | pass | R04, 94f6901 |
+| coverage | 90% lines and branches | pass (99.4% lines, 98.2% branches in a scratch run of the same bench) | R05, dc50e02 |
 
 ## Layout of the repository
 
