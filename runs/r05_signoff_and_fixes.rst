@@ -17,7 +17,7 @@ R05 is one whole sign-off run (``signoff run signoff/xlt_chip.toml --record``, 1
 
 - ``spi_miso`` now meets in ``shift`` and ``capture``, so the two slack rows came off the pending list. Setup slack over every mode and corner is +0.519 ns, hold +0.049 ns.
 - Tapping the SPI clock mux's test input at the core tree's root put the SPI port registers 1.25 ns ahead of the mean arrival in the scan modes, over the 1.2 ns limit. Commit 8a285dd hangs it 0.5 ns ahead of the balanced point instead. R06, a layout of that commit in a scratch folder, passed ``slack`` (84 of 84, setup +0.500 ns, hold +0.046 ns) and ``clocks`` (32 of 32); nothing else was run on it.
-- Every M5Fil.c marker lies in the north-east corner cell, where the own fill had filled Metal5 over the corner cells too close to their own Metal5. The corner cells are now kept free of fill on every layer. A short KLayout separation check of Metal5 fill against Metal5 at 0.42 um counted the same 224 pairs on the R05 GDS, and is used to judge the corrected fill (R06 GDS below).
+- Every M5Fil.c marker lies in the north-east corner cell, where the own fill had filled Metal5 over the corner cells too close to their own Metal5. The corner cells are now kept free of fill on every layer. A short KLayout separation check of Metal5 fill against Metal5 at 0.42 um counted the same 224 pairs on the R05 GDS, and counted none on the GDS of R06, built with the corrected fill of commit a71c43f. The kit's deck was not run on that GDS.
 - The record row was written to runs/signoff.csv by this run, so the pending row for it is removed.
 
 .. list-table::

@@ -93,6 +93,6 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0
      - +0.046
      - not read
-     - fill of a71c43f judged by an own Metal5 separation check (below)
+     - M5Fil.c pairs by an own separation check: 0 (kit deck not run)
      - not read
      - r05_signoff_and_fixes.rst
