@@ -76,3 +76,13 @@ max = 80
 [[goal]]
 figure = "bench_cycles_per_copy"
 max = 40
+
+# Outline frozen at RTL freeze: a 2471.0 um square die from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6106000
+
+# Core area frozen with it: 1690.08 x 1670.76 um
+[[goal]]
+figure = "core_area_um2"
+max = 2824000
