@@ -24,6 +24,14 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? arst_n : stage2;
+  // Test-mode bypass on a kit mux, so that synthesis cannot fold rst_n into the output past the two stages.
+  // Left to synthesis, the select became an and-or with a redundant rst_n & stage2 term, which is a live
+  // path from rst_n to every reset pin with test_mode held at 0.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (arst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
