@@ -103,12 +103,6 @@ reason = "in test mode every domain's reset follows rst_n through the reset sync
 
 [[crossing]]
 scheme = "other"
-modes = ["bist"]
-from = ["rst_n"]
-reason = "the reset network is the same netlist in bist as in func (test_mode held at 0 in both), where the reset scheme is checked; with the collars' BIST enable registers held at 1 by case analysis the search takes registers all over the core as first stages of the reset"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 reason = "SCLK stops between frames, so the SPI domain is cleared by rst_n directly; rst_n is released only while spi_cs_n is high, which the testbench asserts, so no SCLK edge meets the release"
