@@ -264,6 +264,15 @@ early: $(LAYOUT)/dplace.def
 scan-shift: $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt checks/scan_shift.tcl
 	tclsh checks/scan_shift.tcl $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift
 
+# RESET REACH
+# Registers that the timer finds rst_n reaching in the functional modes: only reset synchronizer stages and the
+# SPI slave may be among them.
+.PHONY: reset-reach
+reset-reach: $(FINAL)/$(TOP).def checks/check_reset_reach.tcl
+	for mode in func bist; do \
+	  DEF=$< SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl || exit 1; \
+	done
+
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks that stand beside it. Every check
 # runs even when one before it fails, and the target fails at the end if any did.
@@ -278,6 +287,10 @@ signoff: gds views
 	$(MAKE) check-placed || failed="$$failed placed"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	for mode in func bist; do \
+	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
+	    || failed="$$failed reset-reach/$$mode"; \
+	done; \
 	for mode in $(OWN_CHECK_MODES); do for corner in slow fast; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
 	    THREADS=$(THREADS) $(PNR) -exit checks/check_clock_tree.tcl || failed="$$failed clock-tree/$$mode/$$corner"; \
