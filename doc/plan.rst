@@ -645,6 +645,18 @@ The RTL is frozen at commit fa6777f, whose RTL last changed in commit bc04fca. F
    * - utilization at the floorplan
      - 56.0% (cells 509,676 um2, macros 1,069,392 um2)
 
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 5f2ddfb
+     - The test-mode bypass of ``reset_sync`` is an instantiated ``sg13g2_mux2_2``.
+     - Synthesis had built the bypass as an and-or with a redundant ``rst_n & stage2`` term, so the timer and the sign-off crossing search found a path from ``rst_n`` to every reset pin in func and bist with ``test_mode`` held at 0 (run record R07). The outline is unchanged.
+
 
 .. list-table::
    :header-rows: 1
