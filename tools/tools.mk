@@ -110,6 +110,8 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 SIM := $(POPPY) sim --threads $(THREADS)
 SIM_VERILATE := $(POPPY) verilate
 SIM_NETLIST_FLAGS := -nospecify
+# SIM_NETLIST_RUN(FILE_LIST, TOP, SEED): a zero-delay four-state run of a netlist bench
+SIM_NETLIST_RUN = $(SIM) $(SIM_NETLIST_FLAGS) -f $(1) --top $(2) --seed $(3)
 SIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
