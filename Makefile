@@ -15,6 +15,7 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include checks/netsim.mk
 
 STAGE_ENV = THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt
@@ -258,12 +259,6 @@ $(LAYOUT)/placed.png: $(LAYOUT)/dplace.def flow/picture.tcl
 early: $(LAYOUT)/dplace.def
 	signoff run signoff/xlt_chip.toml --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
-# SCAN SHIFT
-# Flushes patterns through every chain of the final netlist.
-.PHONY: scan-shift
-scan-shift: $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt checks/scan_shift.tcl
-	tclsh checks/scan_shift.tcl $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt $(BUILD)/scan_shift
-
 # RESET REACH
 # Registers that the timer finds rst_n reaching in the functional modes: only reset synchronizer stages and the
 # SPI slave may be among them.
@@ -271,6 +266,15 @@ scan-shift: $(FINAL)/$(TOP).v $(LAYOUT)/scan_chains.txt checks/scan_shift.tcl
 reset-reach: $(FINAL)/$(TOP).def checks/check_reset_reach.tcl
 	for mode in func bist; do \
 	  DEF=$< SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl || exit 1; \
+	done
+
+# PORT TIMING
+# Slack at each signal port in func, with the parasitics of the last whole sign-off run, for the pad list.
+.PHONY: port-timing
+port-timing: $(FINAL)/$(TOP).def flow/port_timing.tcl
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  DEF=$< SDC=constraints/func.sdc CORNER=$${corner%%:*} SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef \
+	    OUT=$(VIEWS)/port_timing_$${corner%%:*}.tsv THREADS=$(THREADS) $(PNR) -exit flow/port_timing.tcl || exit 1; \
 	done
 
 # SIGN-OFF
@@ -287,6 +291,9 @@ signoff: gds views
 	$(MAKE) check-placed || failed="$$failed placed"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) scan-shift-broken || failed="$$failed scan-shift-broken"; \
+	$(MAKE) bist-netlist || failed="$$failed bist-netlist"; \
+	$(MAKE) bist-netlist-fault || failed="$$failed bist-netlist-fault"; \
 	for mode in func bist; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \

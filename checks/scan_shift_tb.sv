@@ -6,8 +6,9 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam int LONGEST = max_length();
-  localparam int ALTERNATING_CYCLES = LONGEST + 32;
-  localparam int CYCLES = ALTERNATING_CYCLES + 2 * LONGEST + 64;
+  localparam int FLUSH_CYCLES = LONGEST + 32;             // each of 0101 and 0011
+  localparam int RANDOM_START = 2 * FLUSH_CYCLES;
+  localparam int CYCLES = RANDOM_START + 2 * LONGEST + 64;
 
   function automatic int max_length();
     int longest = 0;
@@ -56,7 +57,7 @@ module scan_shift_tb;
   // Inputs change and outputs are read 10 ns after the falling edge, so that a chain headed by
   // falling-edge flops has the same latency as one of rising-edge flops alone.
   bit sent [CHAIN_COUNT][CYCLES];
-  bit seen [CHAIN_COUNT][CYCLES];
+  logic seen [CHAIN_COUNT][CYCLES];
   int errors = 0;
 
   initial begin
@@ -65,7 +66,12 @@ module scan_shift_tb;
       #10;
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         seen[chain][cycle] = ega_data[chain];
-        sent[chain][cycle] = cycle < ALTERNATING_CYCLES ? 1'(cycle % 2) : 1'($urandom_range(1));
+        if (cycle < FLUSH_CYCLES)
+          sent[chain][cycle] = 1'(cycle % 2);
+        else if (cycle < RANDOM_START)
+          sent[chain][cycle] = 1'(cycle / 2 % 2);
+        else
+          sent[chain][cycle] = 1'($urandom_range(1));
         ing_data[chain] = sent[chain][cycle];
       end
     end
@@ -73,13 +79,16 @@ module scan_shift_tb;
     // DATA AT THE SCAN OUTPUTS
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       automatic int length = CHAIN_LENGTH[chain];
-      automatic int wrong_alternating = 0;
+      automatic int wrong_0101 = 0;
+      automatic int wrong_0011 = 0;
       automatic int wrong_random = 0;
       automatic int measured = -1;
       for (int cycle = length; cycle < CYCLES; cycle++)
         if (seen[chain][cycle] !== sent[chain][cycle - length]) begin
-          if (cycle - length < ALTERNATING_CYCLES)
-            wrong_alternating++;
+          if (cycle - length < FLUSH_CYCLES)
+            wrong_0101++;
+          else if (cycle - length < RANDOM_START)
+            wrong_0011++;
           else
             wrong_random++;
         end
@@ -87,16 +96,16 @@ module scan_shift_tb;
       // Length as seen: the one delay at which the random bits come out unchanged.
       for (int delay = 1; delay <= 2 * LONGEST && measured < 0; delay++) begin
         automatic bit same = 1'b1;
-        for (int cycle = ALTERNATING_CYCLES + delay; cycle < CYCLES && same; cycle++)
+        for (int cycle = RANDOM_START + delay; cycle < CYCLES && same; cycle++)
           if (seen[chain][cycle] !== sent[chain][cycle - delay])
             same = 1'b0;
         if (same)
           measured = delay;
       end
 
-      $display("scan shift: chain %0d length %0d measured %0d, wrong bits %0d of 0101 and %0d random",
-               chain, length, measured, wrong_alternating, wrong_random);
-      if (measured != length || wrong_alternating != 0 || wrong_random != 0) begin
+      $display("scan shift: chain %0d length %0d measured %0d, wrong bits %0d of 0101, %0d of 0011, %0d random",
+               chain, length, measured, wrong_0101, wrong_0011, wrong_random);
+      if (measured != length || wrong_0101 != 0 || wrong_0011 != 0 || wrong_random != 0) begin
         $display("scan shift: chain %0d FAILED", chain);
         errors++;
       end
