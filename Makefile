@@ -187,8 +187,10 @@ timing: $(LAYOUT)/$(TIMING_STAGE).odb
 # Each view is written in a session of its own, the timing views one corner at a time.
 VIEW_CORNERS := slow typ fast
 VIEW_SDC := constraints/func.sdc
+VIEW_MODES := func shift capture bist
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) $(VIEWS)/sdc/func.sdc
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/$(mode).sdc)
 
 views: $(VIEW_FILES)
 
@@ -216,9 +218,13 @@ $(VIEWS)/$(TOP)_%.lib: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints
 	VIEW=liberty TIMING_CORNER=$* MODE_SDC=$(VIEW_SDC) IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) \
 	  $(PNR) -exit flow/views.tcl 2>&1 | tee $(VIEWS)/liberty_$*.log
 
-$(VIEWS)/sdc/func.sdc: $(wildcard constraints/*.sdc)
+# One self-contained constraint file a mode, written from the final netlist's objects
+$(VIEWS)/sdc/%.sdc: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS)/sdc
-	cp constraints/*.sdc $(VIEWS)/sdc/
+	VIEW=sdc MODE_SDC=constraints/$*.sdc IN=$(FINAL)/$(TOP) OUT=$@ THREADS=$(THREADS) $(PNR) -exit flow/views.tcl 2>&1 \
+	  | tee $(VIEWS)/sdc_$*.log
+
+include checks/views.mk
 
 # CI
 # Sign-off's source checks, the flow through placement with its checks, the
@@ -294,6 +300,7 @@ signoff: gds views
 	$(MAKE) scan-shift-broken || failed="$$failed scan-shift-broken"; \
 	$(MAKE) bist-netlist || failed="$$failed bist-netlist"; \
 	$(MAKE) bist-netlist-fault || failed="$$failed bist-netlist-fault"; \
+	$(MAKE) read-views || failed="$$failed read-views"; \
 	for mode in func bist; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \

@@ -514,7 +514,7 @@ Slots are counted from west to east.
      - load
      - test mode
    * - 1
-     - ``u_pad_south_iovdd_0``
+     - ``u_pad_south_iovdd_1``
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
      -
@@ -570,7 +570,7 @@ Slots are counted from west to east.
      - 0.22 pF
      - replaced by ``core_clk``
    * - 8
-     - ``u_pad_south_vss_0``
+     - ``u_pad_south_vss_1``
      - ``VSS``
      - ``sg13g2_IOPadVss``
      -
@@ -610,7 +610,7 @@ Slots are counted from west to east.
      - 10 pF
      -
    * - 13
-     - ``u_pad_south_iovss_0``
+     - ``u_pad_south_iovss_1``
      - ``IOVSS``
      - ``sg13g2_IOPadIOVss``
      -
@@ -626,7 +626,7 @@ Slots are counted from west to east.
      - 0.22 pF
      - replaced by ``core_clk``
    * - 15
-     - ``u_pad_south_vss_1``
+     - ``u_pad_south_vss_2``
      - ``VSS``
      - ``sg13g2_IOPadVss``
      -
@@ -634,7 +634,7 @@ Slots are counted from west to east.
      -
      -
    * - 16
-     - ``u_pad_south_iovdd_1``
+     - ``u_pad_south_iovdd_2``
      - ``IOVDD``
      - ``sg13g2_IOPadIOVdd``
      -
@@ -642,7 +642,7 @@ Slots are counted from west to east.
      -
      -
    * - 17
-     - ``u_pad_south_iovss_1``
+     - ``u_pad_south_iovss_2``
      - ``IOVSS``
      - ``sg13g2_IOPadIOVss``
      -

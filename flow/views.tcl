@@ -26,6 +26,19 @@ switch $view {
     extract_parasitics -ext_model_file $rcx_rules -for_timing
     write_timing_model -library_name xlt_chip_$::env(TIMING_CORNER) -cell_name $design_top $out
   }
+  sdc {
+    # One file a mode, written from the final netlist's objects, so that it reads without the project's other
+    # constraint files. A library cell is named in any library, so that the file serves every corner.
+    read_sdc $::env(MODE_SDC)
+    write_sdc $out
+    set channel [open $out]
+    set constraints [read $channel]
+    close $channel
+    regsub -all {(get_lib_(cells|pins)) \{[^/\}]+/} $constraints "\\1 \{*/" constraints
+    set channel [open $out w]
+    puts -nonewline $channel $constraints
+    close $channel
+  }
   default {
     error "views: unknown view $view"
   }
