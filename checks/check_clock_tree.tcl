@@ -86,9 +86,10 @@ if {[catch {
       give_up "$label: cannot read $spef_file"
     }
     set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_file] 1]
-    sta::set_path_divider $divider
+    if {$divider ne "/"} {
+      give_up "$label: $spef_file divides names with '$divider', not '/'"
+    }
     read_spef $spef_file
-    sta::set_path_divider /
     set parasitics "read from $spef_file"
   } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
