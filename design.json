@@ -65,13 +65,14 @@
       "+test=mix",
       "+test=spi",
       "+test=full",
-      "+test=drain",
+      "+test=drain,dir_update",
       "+test=bist",
       "+test=resets",
       "+test=sweep +verilator+rand+reset+2",
-      "+test=stall",
+      "+test=stall,stall_limit",
       "+test=tables",
-      "+test=slots"
+      "+test=slots",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

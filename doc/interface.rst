@@ -498,9 +498,15 @@ Resets
 BIST
 ----
 
-Writing ``BIST_CTRL`` bit 0 clears ``CTRL.DP_RUN``, waits until no SRAM is in use, and runs March C- on each of the nine SRAMs in turn (5,120 operations and 4 cycles of selection and flush each, about 46,140 core cycles from the write to the end). ``BIST_STATUS.busy`` is high meanwhile. At the end ``done`` and ``all passed`` are set, and bits 24:16 show a failing macro in the order ``VPDIR``, ``VPCTX``, ``VCDIR``, ``VCCTX`` bank 0, ``VCCTX`` bank 1, ``LEAF``, ``LINK``, ``CBUF`` bank 0, ``CBUF`` bank 1. ``IRQ_STATUS`` bit 3 is set. The datapath stays in reset until the host writes ``DP_RUN`` = 1 after reloading the tables. A BIST start while BIST is busy is ignored.
+Writing ``BIST_CTRL`` bit 0 clears ``CTRL.DP_RUN``, waits until no SRAM is in use, and runs March C- on each of the nine SRAMs in turn (5,120 operations and 4 cycles of selection and flush each, about 46,140 core cycles from the write to the end). The run has a fixed length. If the datapath was running, ``ing_stall`` rises at the ``core_clk`` edge at which the start clears ``DP_RUN``, and with ``IRQ_ENABLE`` bit 3 set ``irq`` rises exactly 46,136 core cycles after that edge. ``BIST_STATUS.busy`` is high meanwhile. At the end ``done`` and ``all passed`` are set, and bits 24:16 show a failing macro in the order ``VPDIR``, ``VPCTX``, ``VCDIR``, ``VCCTX`` bank 0, ``VCCTX`` bank 1, ``LEAF``, ``LINK``, ``CBUF`` bank 0, ``CBUF`` bank 1. ``IRQ_STATUS`` bit 3 is set. The datapath stays in reset until the host writes ``DP_RUN`` = 1 after reloading the tables. A BIST start while BIST is busy is ignored.
 
 Test mode
 ---------
 
-With ``test_mode`` = 1 every clock domain runs on ``core_clk``, the soft resets and the SPI chip-select clear are held off, and every internal reset follows ``rst_n``. With ``scan_en`` = 1 the eight scan chains shift one bit per rising edge of ``core_clk``, from ``ing_data[i]`` to ``ega_data[i]``. Chain lengths are in the pad list.
+With ``test_mode`` = 1 every clock domain runs on ``core_clk``, and every internal reset follows ``rst_n`` directly, asserting and releasing with it. Test mode changes only the clocks, the reset network and ``ega_data``, which carries the scan outputs. All other logic keeps its function, so that a capture tests it as it works:
+
+- The soft-reset bits (``CTRL.DP_RUN`` = 0, ``ING_RST``, ``EGA_RST``, ``EGB_RST``) are held off the reset network. They reset no domain and hold no port, so with ``DP_RUN`` = 0 the datapath still builds its free list after ``rst_n`` and opens ingress.
+- Their synchronous effects stay. The egress reader of a port whose bit is 1 discards every copy to that port, and while ``ING_RST`` is 1 the cell writer takes no cell, so ingress stalls once the ingress FIFO is full. The registers show the logic as it runs, so with ``DP_RUN`` = 0 ``STATUS.DP_READY``, ``FREE_SLOTS`` and ``FREE_DESC`` report a running datapath.
+- The SPI domain runs on ``core_clk`` and ``spi_cs_n`` no longer ends a frame. The slave takes one frame after each release of ``rst_n``, one bit at each rising edge of ``core_clk`` from the first.
+
+With ``scan_en`` = 1 the eight scan chains shift one bit per rising edge of ``core_clk``, from ``ing_data[i]`` to ``ega_data[i]``. Chain lengths are in the pad list.

@@ -480,7 +480,14 @@ The ingress FIFO has a head register (``HEAD_REGISTER`` = 1). The head word move
 Ingress stall
 ~~~~~~~~~~~~~
 
-``ing_port`` holds each cell's header bytes in an 8-word queue until the HEC byte has been checked, and then releases them into the FIFO at one word per cycle. Behind a full FIFO the same queue holds the framer's skid. The storage on the ingress side is therefore 8 + ``FIFO_DEPTH`` words, and ``ing_stall``, a register next to its pad, is set while the port or the datapath is in reset, while ``core_open`` (through ``sync_2ff``) is low, and while the queue occupancy plus ``wr_count`` exceeds ``FIFO_DEPTH``.
+``ing_port`` holds each cell's header bytes in an 8-word queue until the HEC byte has been checked, and then releases them into the FIFO at one word per cycle. Behind a full FIFO the same queue holds the framer's skid. The storage on the ingress side is therefore 8 + ``FIFO_DEPTH`` words. ``ing_stall``, a register next to its pad, is set while the port or the datapath is in reset, while ``core_open`` (through ``sync_2ff``) is low, and while the queue occupancy plus ``wr_count`` exceeds the threshold of ``FIFO_DEPTH`` words.
+
+We count latencies at the nominal periods, Tc = 8.573 ns for the core and Ti = 12.86 ns (1.5 Tc) for ingress:
+
+- A word written at ingress edge W is seen by the core through two flops. It moves into the head register at the third core edge after W, which also advances the read pointer, and the cell writer pops it at the fourth.
+- The read pointer reaches ``wr_count`` through two ingress flops. A word therefore stays in ``wr_count`` for more than 2 Tc + Ti (29.9 ns) and at most 3 Tc + 2 Ti (51.4 ns), which is 4 ingress cycles. The upper end needs every crossing to take the older value, which happens where ingress and core edges coincide.
+- The threshold test reaches ``ing_stall`` at the next ingress edge, and the framer samples it at the edge after (e0) and may send at e0 to e4.
+- ``core_open`` is a core register. It passes two ingress flops and the ``ing_stall`` register, so the framer samples the stall at the fourth ingress edge after ``core_open`` falls and may send up to the eighth.
 
 At the last edge X that left ``ing_stall`` low, up to 8 words are not yet counted:
 
@@ -496,9 +503,31 @@ At the last edge X that left ``ing_stall`` low, up to 8 words are not yet counte
    * - 5
      - the byte at the edge at which the framer first samples the stall high, and the 4 more that the interface allows
 
-The threshold leaves exactly these 8 words free at every depth, so no byte is lost even when the cell writer stops popping. ``wr_count`` never reads below the real occupancy, because read credits arrive late. A byte taken when the stall has been high for five edges or more breaks the bus rules and is ignored.
+The threshold leaves exactly these 8 words free, at every depth. The head register holds one more word that ``wr_count`` does not count, and ``wr_count`` never reads below the real occupancy because read credits arrive late, but once the cell writer stops both slacks are gone. The skid margin is therefore 0 words, and an extra edge of board delay on ``ing_stall`` would need a ninth. A byte taken when the stall has been high for five edges or more breaks the bus rules and is ignored.
 
-At line rate the queue holds 4 words (the header waits for its HEC, then one word goes in and one out per cycle), and ``wr_count`` peaks at 3 with the core popping 1.5 words per ingress cycle. The sum of 7 stays below the threshold of 8 at a depth of 8, so line rate never raises the stall, and at larger depths the threshold grows with the depth. The margin at depth 8 is one word, and an extra edge of board delay on ``ing_stall`` would cost one more skid word. The datapath drops ``core_open`` early (see Datapath, Ingress opening), so a cell that the cell writer has started can always be finished.
+At line rate the queue holds 4 words (the header waits for its HEC, then one word goes in and one out per cycle), and ``wr_count`` holds the words of the last 3 to 4 ingress cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase of ``ing_clk`` against ``core_clk``
+     - queue
+     - ``wr_count``
+     - sum against the threshold of 8
+   * - edges apart
+     - 4
+     - 3
+     - 7, margin 1 word
+   * - edges coincident
+     - 4
+     - 4
+     - 8, margin 0 words
+
+Line rate therefore never raises the stall, but at the adverse phase no word is left over. A threshold one word lower, or one more cycle in either crossing, would stall ingress at line rate and cost throughput, which does not depend on ``FIFO_DEPTH`` because the threshold grows with the depth.
+
+The threshold does not act at the nominal periods. The cell writer stops only at the start of a cell, for a slot or an idle lookup, and a header that must wait for a walk or a spare descriptor drops ``core_open`` at its first byte (see Datapath, Ingress opening), while the cell writer keeps popping that cell. The framer then stops through ``core_open``, and the FIFO storage holds no more words than at line rate. This matters because ``ing_port`` writes while ``wr_count`` is below the depth and does not see the FIFO's own full flag. That flag compares a registered read count, which trails a read credit by a cycle, so once the storage holds DEPTH - 1 words it can refuse a write that ``wr_count`` allows, and the word is lost. The storage must therefore stay well short of full. It would fill with a core clock slower than the ingress clock, which this specification does not allow.
+
+The testbench's ``stall_limit`` run checks the figures above. It holds ``ing_clk`` at exactly 1.5 core periods, at five phases from coincident edges to 3/8 of a core period. At each phase it sends 16 back-to-back cells with one copy per port and fails if the framer ever samples ``ing_stall`` high. It then sends cells with a 40-leaf list between them, so that each walk holds the next header and ingress stalls, while the framer sends at every edge from e0 to e4, and the model compares every copy. With the threshold lowered by one word, line rate raises the stall at the coincident phase and the run fails. With e4 ignored, copies are lost and it fails too.
 
 ``ing_stall`` falls when all causes have gone, and the framer resumes at the first edge at which it samples it low.
 

@@ -123,6 +123,7 @@ package xlt_model;
     bit written [7][1024];
     longint low [COUNTERS];       // least value each counter may read
     longint high [COUNTERS];      // greatest value, wider after a reset in traffic
+    bit [1:0] discarding;         // CTRL.EGA_RST and EGB_RST: that port's copies are discarded
 
     function new();
       for (int t = 0; t < 7; t++)
@@ -130,7 +131,17 @@ package xlt_model;
           memory[t][a] = 0;
           written[t][a] = 0;
         end
+      discarding = 2'b00;
       clear_counts();
+    endfunction
+
+    // The tables as they stand, for cells whose lookup read them before the host changed them
+    function xlt_model tables_now();
+      xlt_model copy;
+      copy = new();
+      copy.memory = memory;
+      copy.written = written;
+      return copy;
     endfunction
 
     function void clear_counts();
@@ -312,8 +323,10 @@ package xlt_model;
         count(CNT_DISCARD, result.copies.size(), aborted && certain && looked_up, sign);
       end
       if (!aborted) begin
-        count(CNT_COPY_A, result.copies_on(0), certain, sign);
-        count(CNT_COPY_B, result.copies_on(1), certain, sign);
+        count(CNT_COPY_A, discarding[0] ? 0 : result.copies_on(0), certain, sign);
+        count(CNT_COPY_B, discarding[1] ? 0 : result.copies_on(1), certain, sign);
+        count(CNT_DISCARD, (discarding[0] ? result.copies_on(0) : 0) + (discarding[1] ? result.copies_on(1) : 0),
+              certain && looked_up, sign);
       end
     endfunction
 

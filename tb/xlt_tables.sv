@@ -278,6 +278,7 @@ package xlt_tables;
     bit expect_miss;
     bit expect_hec;
     real done_ns;
+    real header_ns;               // when its fourth header byte was taken
     xlt_result result;
     table_builder link;           // the builder that provisioned its connection
     connection connection_item;
@@ -294,6 +295,7 @@ package xlt_tables;
       expect_miss = 0;
       expect_hec = 0;
       done_ns = 0.0;
+      header_ns = 0.0;
       result = null;
       link = null;
       connection_item = null;

@@ -30,6 +30,7 @@ module xlt_tb;
   localparam int SLOTS = 146;
   localparam int DESCRIPTORS = 504;
   localparam int BIST_CYCLES = 46080;
+  localparam int BIST_RUN_CYCLES = 46136;   // from the start taking effect to irq
 
   localparam int IRQ_HEC = 0;
   localparam int IRQ_MISS = 1;
@@ -45,13 +46,22 @@ module xlt_tb;
   real core_period = 8.573;
   real ing_period = 12.86;
   real egr_period = 12.86;
+  real nominal_period = 8.573;
   logic core_clk = 0;
   logic ing_clk = 0;
   logic egr_clk = 0;
   longint core_cycles = 0;
+  bit clocks_follow_core = 0;   // test mode: the bench's ingress and egress edges are core_clk's
+  real ing_shift_ns = 0.0;      // added once to a low phase of ing_clk, to move its phase
+
+  // Half periods are whole picoseconds, so that a period of 1.5 core periods stays exact
+  function automatic real ing_high_ns();
+    return $floor(ing_period * 500.0) / 1000.0;
+  endfunction
 
   initial begin : clocks
     void'($value$plusargs("period_ns=%f", core_period));
+    nominal_period = core_period;
     fork
       begin
         #0.7;
@@ -65,19 +75,30 @@ module xlt_tb;
       begin
         #1.9;
         forever begin
-          ing_clk = 1;
-          #(ing_period / 2.0);
-          ing_clk = 0;
-          #(ing_period / 2.0);
+          if (clocks_follow_core) begin
+            @(core_clk);
+            ing_clk = core_clk;
+          end else begin
+            ing_clk = 1;
+            #(ing_high_ns());
+            ing_clk = 0;
+            #(ing_period - ing_high_ns() + ing_shift_ns);
+            ing_shift_ns = 0.0;
+          end
         end
       end
       begin
         #4.3;
         forever begin
-          egr_clk = 1;
-          #(egr_period / 2.0);
-          egr_clk = 0;
-          #(egr_period / 2.0);
+          if (clocks_follow_core) begin
+            @(core_clk);
+            egr_clk = core_clk;
+          end else begin
+            egr_clk = 1;
+            #(egr_period / 2.0);
+            egr_clk = 0;
+            #(egr_period / 2.0);
+          end
         end
       end
     join
@@ -119,6 +140,7 @@ module xlt_tb;
   logic cs_n_request = 0;
   logic mosi_request = 0;
   logic rst_n_request = 1;
+  logic test_mode_request = 0;
   event pins_requested;
 
   always @(pins_requested) begin
@@ -127,6 +149,7 @@ module xlt_tb;
     spi_cs_n = cs_n_request;
     spi_mosi = mosi_request;
     rst_n = rst_n_request;
+    test_mode = test_mode_request;
   end
 
   function automatic void drive_spi(logic sclk, logic cs_n, logic mosi);
@@ -171,6 +194,16 @@ module xlt_tb;
     .scan_en(scan_en),
     .irq(irq)
   );
+
+  // Core edges at which ing_stall and irq last rose
+  longint stall_rise_cycle = 0;
+  longint irq_rise_cycle = 0;
+
+  always @(posedge ing_stall)
+    stall_rise_cycle = core_cycles;
+
+  always @(posedge irq)
+    irq_rise_cycle = core_cycles;
 
   wire [1:0] egress_valid = {egb_valid, ega_valid};
   wire [1:0] egress_soc = {egb_soc, ega_soc};
@@ -315,10 +348,42 @@ module xlt_tb;
   real last_ingress_ns = 0.0;
   int unsigned cells_started = 0;
   int unsigned cells_started_seen = 0;
+  int unsigned stall_edges_seen = 0;   // edges at which the framer sampled ing_stall high
 
   function automatic bit framer_idle();
     return !tx_busy && tx_queue.size() == 0;
   endfunction
+
+  // A table change under traffic: cells looked up before it take the earlier tables, and cells
+  // whose lookup may meet the write take either
+  xlt_model tables_before;
+  int change_state = 0;          // 1 while the storing frame runs, 2 once it has ended
+  real change_from_ns = 0.0;
+  real change_to_ns = 0.0;
+
+  function automatic xlt_result translate_cell(tx_cell sent);
+    xlt_result result;
+    xlt_result earlier;
+    if (change_state == 0 || (change_state == 2 && sent.header_ns > change_to_ns))
+      return model.translate(sent.tag, sent.bytes, sent.id);
+    earlier = tables_before.translate(sent.tag, sent.bytes, sent.id);
+    if (change_state == 1 || sent.header_ns < change_from_ns)
+      return earlier;
+    result = model.translate(sent.tag, sent.bytes, sent.id);
+    if (result.miss != earlier.miss || result.copies.size() != earlier.copies.size()) begin
+      fail($sformatf("bench: cell %0d meets a table change that alters its copies", sent.id));
+      return result;
+    end
+    foreach (result.copies[i]) begin
+      if (result.copies[i].queue != earlier.copies[i].queue)
+        fail($sformatf("bench: cell %0d meets a table change that moves its copy %0d", sent.id, i));
+      result.copies[i].has_alternative = 1;
+      result.copies[i].alternative = earlier.copies[i].data;
+    end
+    return result;
+  endfunction
+
+  bit ega_data_scan = 0;         // ega_data carries the scan outputs, which are 0 in the RTL
 
   function automatic void cell_complete(tx_cell sent);
     xlt_result result;
@@ -328,7 +393,7 @@ module xlt_tb;
     cells_done++;
     if (sent.no_soc)
       return;
-    result = model.translate(sent.tag, sent.bytes, sent.id);
+    result = translate_cell(sent);
     sent.result = result;
     if (result.fault != "")
       fail($sformatf("bench: cell %0d reads an unprovisioned word: %s", sent.id, result.fault));
@@ -349,6 +414,11 @@ module xlt_tb;
       return;
     foreach (result.copies[i]) begin
       port = result.copies[i].queue[2];
+      if (model.discarding[port])
+        continue;
+      if (ega_data_scan && port == 0)
+        foreach (result.copies[i].data[k])
+          result.copies[i].data[k] = 8'h00;
       result.copies[i].done_ns = now();
       result.copies[i].optional = sent.optional;
       if (!sent.optional && egress_window[port])
@@ -405,6 +475,8 @@ module xlt_tb;
         cell_soc_ns[tx_current.id] = now() + ing_period / 2.0;
         cells_started++;
       end
+      if (tx_position == 3)
+        tx_current.header_ns = now() + ing_period / 2.0;
       if (ingress_window)
         tx_current.optional = 1;
       tx_position++;
@@ -416,6 +488,7 @@ module xlt_tb;
     end
 
     if (stall_next) begin
+      stall_edges_seen++;
       if (stall_run == 0)
         allowance = $urandom_range(reaction_limit, 0);
       stall_run++;
@@ -596,15 +669,17 @@ module xlt_tb;
   end
 
   // The forwarded clocks follow egr_clk at the pins
+  bit forwarded_check = 1;
+
   always @(posedge egr_clk) begin
     #(egr_period / 4.0);
-    if (checks_on && (ega_clk !== 1'b1 || egb_clk !== 1'b1))
+    if (checks_on && forwarded_check && (ega_clk !== 1'b1 || egb_clk !== 1'b1))
       fail($sformatf("ega_clk %b, egb_clk %b a quarter period after a rising edge of egr_clk", ega_clk, egb_clk));
   end
 
   always @(negedge egr_clk) begin
     #(egr_period / 4.0);
-    if (checks_on && (ega_clk !== 1'b0 || egb_clk !== 1'b0))
+    if (checks_on && forwarded_check && (ega_clk !== 1'b0 || egb_clk !== 1'b0))
       fail($sformatf("ega_clk %b, egb_clk %b a quarter period after a falling edge of egr_clk", ega_clk, egb_clk));
   end
 
@@ -981,6 +1056,34 @@ module xlt_tb;
       data_hi_known = 1;
     endtask
 
+    // The bench's settings back at their defaults, every table forgotten, and a new power-on
+    task restart(string name);
+      note($sformatf("step %s", name));
+      framer_aggressive = 0;
+      gap_percent = 0;
+      idle_noise = 0;
+      framer_hold = 0;
+      check_gaps = 0;
+      egress_silent = 0;
+      ingress_window = 0;
+      reopen_armed = 0;
+      egress_window = 0;
+      window_ends_at_reopen = 0;
+      change_state = 0;
+      ega_data_scan = 0;
+      model.discarding = 2'b00;
+      stall_port(0, 0);
+      stall_port(1, 0);
+      core_period = nominal_period;
+      ing_period = 12.86;
+      egr_period = 12.86;
+      for (int q = 0; q < 8; q++)
+        expected[q].delete();
+      recent.delete();
+      model.forget_tables();
+      power_on(200.0);
+    endtask
+
     function void check_outputs_held(string what);
       if (ing_stall !== 1'b1 || ega_valid !== 1'b0 || egb_valid !== 1'b0 || irq !== 1'b0)
         fail($sformatf("%s: ing_stall %b, ega_valid %b, egb_valid %b, irq %b while rst_n is low", what, ing_stall,
@@ -1066,7 +1169,7 @@ module xlt_tb;
       real port_cycles [2];
       real copy_cycles;
 
-      watchdog_ns = 1.0e6;
+      watchdog_ns = now() + 1.0e6;
       tables = dual_tables(8);
       load_tables(tables);
       start_datapath("workload");
@@ -1111,7 +1214,7 @@ module xlt_tb;
       logic [31:0] pattern;
       logic [7:0] odd_commands [4] = '{8'h01, 8'h40, 8'h7F, 8'hC0};
 
-      watchdog_ns = 4.0e6;
+      watchdog_ns = now() + 4.0e6;
 
       // The first frame after rst_n
       expect_reg(R_ID, 32'hFFFF_FFFF, CHIP_ID, "first frame after rst_n");
@@ -1403,7 +1506,7 @@ module xlt_tb;
       bit taken [int];
       logic [31:0] value;
 
-      watchdog_ns = 6.0e6;
+      watchdog_ns = now() + 6.0e6;
       tables = new();
       tables.fill_reserved = 1;
       tables.vpctx_start = 500;
@@ -1533,7 +1636,7 @@ module xlt_tb;
       connection unicast_b;
       logic [31:0] value;
 
-      watchdog_ns = 6.0e6;
+      watchdog_ns = now() + 6.0e6;
       tables = new();
       tables.leaf_start = 100;
       long_list = new(0, 12'd10, 16'd100, 0, 0);
@@ -1640,7 +1743,7 @@ module xlt_tb;
       real drain_done_ns;
       bit [7:0] changed [53];
 
-      watchdog_ns = 4.0e6;
+      watchdog_ns = now() + 4.0e6;
       tables = new();
       old_connection = new(0, 12'd5, 16'd64, 0, 1);
       old_connection.add_target(3'd0, 12'd111, 16'd1111);
@@ -1834,24 +1937,32 @@ module xlt_tb;
       real finish;
       real cycles;
 
-      watchdog_ns = 6.0e6;
+      watchdog_ns = now() + 6.0e6;
       tables = small_tables();
 
-      // BIST from idle
+      // BIST from an idle running datapath. The start clears DP_RUN in the core cycle that takes
+      // it, so ing_stall rises at that edge, and irq follows the run by an exact count.
+      start_datapath("bist, idle");
       reg_write(R_IRQ_ENABLE, 1 << IRQ_BIST);
+      if (ing_stall !== 1'b0)
+        fail("ing_stall is high with the datapath idle and running");
       reg_write(R_BIST_CTRL, 1);
       start = last_bit_ns;
+      $display("FIGURE bist_from_ns %0.1f", start);
       expect_reg(R_BIST_STATUS, 32'h7, 32'h1, "BIST_STATUS while running");
       expect_reg(R_STATUS, 32'h2, 32'h2, "STATUS.BIST_BUSY while running");
       while (irq !== 1'b1 && now() - start < 1.5 * BIST_CYCLES * core_period)
         #(10.0);
       finish = now();
+      $display("FIGURE bist_to_ns %0.1f", finish);
       cycles = (finish - start) / core_period;
-      note($sformatf("BIST done after %0.0f core cycles", cycles));
+      note($sformatf("BIST done after %0.0f core cycles, %0d from the start to irq", cycles,
+                     irq_rise_cycle - stall_rise_cycle));
       if (irq !== 1'b1)
         fail("BIST did not finish");
-      if (cycles < BIST_CYCLES)
-        fail($sformatf("BIST took only %0.0f core cycles", cycles));
+      else if (irq_rise_cycle - stall_rise_cycle != BIST_RUN_CYCLES)
+        fail($sformatf("irq rose %0d core cycles after the BIST start, not %0d", irq_rise_cycle - stall_rise_cycle,
+                       BIST_RUN_CYCLES));
       expect_reg(R_BIST_STATUS, 32'h01FF_0007, 32'h6, "BIST_STATUS after a clean run");
       expect_reg(R_STATUS, 32'h2, 32'h0, "STATUS.BIST_BUSY after the run");
       expect_reg(R_IRQ_STATUS, 32'h3F, 1 << IRQ_BIST, "IRQ_STATUS after BIST");
@@ -1948,7 +2059,7 @@ module xlt_tb;
     task run_resets();
       table_builder tables;
 
-      watchdog_ns = 6.0e6;
+      watchdog_ns = now() + 6.0e6;
       tables = small_tables();
       load_tables(tables);
       start_datapath("resets");
@@ -1981,7 +2092,7 @@ module xlt_tb;
     task run_sweep();
       table_builder tables;
 
-      watchdog_ns = 8.0e6;
+      watchdog_ns = now() + 8.0e6;
       tables = small_tables();
       load_tables(tables);
       start_datapath("sweep");
@@ -2094,7 +2205,7 @@ module xlt_tb;
       logic [31:0] base;
       int unsigned first;
 
-      watchdog_ns = 3.0e6;
+      watchdog_ns = now() + 3.0e6;
       tables = dual_tables(8);
       load_tables(tables);
       bulk_spi(1);
@@ -2165,11 +2276,12 @@ module xlt_tb;
       table_builder tables;
       connection held_a;
       connection held_b;
+      connection far;
       connection item;
       connection through_a [$];
       connection through_b [$];
 
-      watchdog_ns = 3.0e6;
+      watchdog_ns = now() + 3.0e6;
       tables = new();
       held_a = new(1, 12'd50, 16'd41, 0, 1);
       held_a.add_target(3'd1, 12'd501, 16'd410);
@@ -2198,6 +2310,9 @@ module xlt_tb;
       item.add_target(3'd5, 12'd540, 16'd0);
       item.add_target(3'd6, 12'd541, 16'd0);
       through_b.push_back(item);
+      far = new(2, 12'd55, 16'd4000, 0, 1);
+      far.add_target(3'd0, 12'd550, 16'd5500);
+      tables.add(far);
       foreach (through_a[i])
         tables.add(through_a[i]);
       foreach (through_b[i])
@@ -2211,10 +2326,12 @@ module xlt_tb;
       slot_sweep(0, held_a, through_b, tables);
 
       // A slow ingress clock spreads the header bytes over many core cycles, so that the lookup
-      // has to wait for the third and fourth byte and issue its reads again
-      ing_period = 4 * 12.86;
+      // has to wait for the third and fourth byte and issue its reads again. The period is no
+      // whole number of core cycles, so the bytes' spacing varies, and a cell with a VCI far out
+      // of the next cell's directory range goes first, so a stale header byte would miss.
+      ing_period = 4.5 * 12.86;
       for (int i = 0; i < 24; i++)
-        send_to(tables, i % 2 ? through_a[i / 2 % 3] : through_b[i / 2 % 3], 16'(i));
+        send_to(tables, i % 3 == 0 ? far : i % 3 == 1 ? through_a[i / 3 % 3] : through_b[i / 3 % 3], 16'(i));
       wait_quiet("slow ingress clock");
       ing_period = 12.86;
       check_counters("slow ingress clock");
@@ -2242,7 +2359,7 @@ module xlt_tb;
       tx_cell cut;
       int target;
 
-      watchdog_ns = 6.0e6;
+      watchdog_ns = now() + 6.0e6;
       tables = new();
       dual = new(0, 12'd300, 16'd7, 0, 0);
       dual.add_target(3'd1, 12'd301, 16'd71);
@@ -2319,35 +2436,487 @@ module xlt_tb;
       check_free(SLOTS, DESCRIPTORS, "ingress soft reset in mid-cell, drained");
     endtask
 
+    // DIRECTORY WORD CHANGED UNDER TRAFFIC
+
+    // Two sets of connections must not share a context, directory or leaf word
+    function void check_apart(table_builder one, table_builder other, string what);
+      bit [63:0] words [int];
+      for (int number = VPCTX; number <= LEAF; number++) begin
+        words = one.words[number];
+        foreach (words[address])
+          if (other.words[number].exists(address))
+            $fatal(1, "bench: %s share word %0d of table %0d", what, address, number);
+      end
+    endfunction
+
+    // Contexts, directories and leaves first, then the VP directory words that lead to them
+    task install(table_builder tables, bit with_directory);
+      int numbers[$];
+      int addresses[$];
+      table_list(tables, numbers, addresses);
+      foreach (numbers[i])
+        if (numbers[i] != VPDIR)
+          table_write(numbers[i], addresses[i], tables.words[numbers[i]][addresses[i]]);
+      foreach (numbers[i])
+        if (numbers[i] == VPDIR && with_directory)
+          table_write(numbers[i], addresses[i], tables.words[numbers[i]][addresses[i]]);
+    endtask
+
+    // The VP directory word written in traffic. A lookup reads it whole, before or after the
+    // write, and the write lands within 64 core cycles of the frame's last bit.
+    task change_directory(table_builder tables, int address);
+      tables_before = model.tables_now();
+      change_state = 1;
+      table_write(VPDIR, address, tables.words[VPDIR][address]);
+      change_from_ns = last_bit_ns - 400.0;
+      change_to_ns = last_bit_ns + 64 * core_period + 50.0;
+      change_state = 2;
+    endtask
+
+    function void send_all(table_builder tables, int repeats, bit check);
+      for (int r = 0; r < repeats; r++)
+        foreach (tables.connections[i]) begin
+          send_to(tables, tables.connections[i], 16'(r));
+          tx_queue[$].check_list = check;
+        end
+    endfunction
+
+    task run_dir_update();
+      table_builder background;
+      table_builder old_layout;
+      table_builder new_layout;
+      table_builder reused;
+      connection item;
+      connection kept [$];
+      int unsigned old_ids[$];
+      int directory;
+      real drain_done_ns;
+      logic [31:0] status;
+
+      watchdog_ns = now() + 3.0e6;
+
+      // One copy on each port for the traffic around the change
+      background = new();
+      for (int i = 0; i < 4; i++) begin
+        item = new(i, 12'(16 + i), 16'(100 + i), 0, 0);
+        item.add_target(3'(i), 12'(200 + i), 16'(1000 + i));
+        item.add_target(3'(4 + (i + 1) % 4), 12'(300 + i), 16'(2000 + i));
+        background.add(item);
+      end
+      background.build();
+
+      // VP directory word {1, 5}: VPIs 163, 167 and 172, contexts from 100
+      old_layout = new();
+      old_layout.vpctx_start = 100;
+      old_layout.vcdir_start = 100;
+      old_layout.vcctx_start = 100;
+      old_layout.leaf_start = 50;
+      item = new(1, 12'd163, 16'd40, 0, 1);
+      item.add_target(3'd0, 12'd630, 16'd6340);
+      old_layout.add(item);
+      item = new(1, 12'd163, 16'd41, 0, 0);
+      item.add_target(3'd1, 12'd631, 16'd6341);
+      item.add_target(3'd5, 12'd632, 16'd6342);
+      old_layout.add(item);
+      item = new(1, 12'd167, 16'd0, 1, 1);
+      item.add_target(3'd6, 12'd670, 16'd0);
+      old_layout.add(item);
+      item = new(1, 12'd172, 16'd0, 1, 0);
+      item.add_target(3'd2, 12'd720, 16'd0);
+      item.add_target(3'd7, 12'd721, 16'd0);
+      old_layout.add(item);
+      old_layout.build();
+
+      // The same word with VPI 161 added and 172 removed, its contexts from 200, every
+      // translation new, and VCI 45 added under VPI 163
+      new_layout = new();
+      new_layout.vpctx_start = 200;
+      new_layout.vcdir_start = 200;
+      new_layout.vcctx_start = 200;
+      new_layout.leaf_start = 60;
+      item = new(1, 12'd161, 16'd0, 1, 1);
+      item.add_target(3'd4, 12'd610, 16'd0);
+      new_layout.add(item);
+      item = new(1, 12'd163, 16'd40, 0, 1);
+      item.add_target(3'd0, 12'd1630, 16'd16340);
+      new_layout.add(item);
+      kept.push_back(item);
+      item = new(1, 12'd163, 16'd41, 0, 0);
+      item.add_target(3'd1, 12'd1631, 16'd16341);
+      item.add_target(3'd5, 12'd1632, 16'd16342);
+      new_layout.add(item);
+      kept.push_back(item);
+      item = new(1, 12'd163, 16'd45, 0, 1);
+      item.add_target(3'd3, 12'd1635, 16'd16345);
+      new_layout.add(item);
+      item = new(1, 12'd167, 16'd0, 1, 1);
+      item.add_target(3'd6, 12'd1670, 16'd0);
+      new_layout.add(item);
+      kept.push_back(item);
+      new_layout.build();
+
+      // The old layout's words taken over by VP directory word {2, 9} once the drain is done
+      reused = new();
+      reused.vpctx_start = 100;
+      reused.vcdir_start = 100;
+      reused.vcctx_start = 100;
+      reused.leaf_start = 50;
+      item = new(2, 12'd290, 16'd0, 1, 1);
+      item.add_target(3'd7, 12'd2900, 16'd0);
+      reused.add(item);
+      item = new(2, 12'd291, 16'd77, 0, 0);
+      item.add_target(3'd2, 12'd2910, 16'd2911);
+      item.add_target(3'd4, 12'd2912, 16'd2913);
+      reused.add(item);
+      reused.build();
+
+      check_apart(background, old_layout, "the background and the old layout");
+      check_apart(background, new_layout, "the background and the new layout");
+      check_apart(old_layout, new_layout, "the old and the new layout");
+      check_apart(background, reused, "the background and the reused words");
+      check_apart(new_layout, reused, "the new layout and the reused words");
+      directory = {2'd1, 7'd5};
+      load_tables(background);
+      load_tables(old_layout);
+      start_datapath("dir_update");
+      reg_write(R_IRQ_ENABLE, 1 << IRQ_DRAIN);
+      framer_aggressive = 1;
+
+      // The old layout, with VPI 161 missing
+      send_all(old_layout, 2, 1);
+      send_miss(1, 12'd161, 16'd0);
+      wait_quiet("dir_update, old layout");
+
+      // Old copies wait behind a stall of egress A while the word changes in traffic
+      stall_port(0, 1);
+      send_all(background, 2, 1);
+      for (int i = 0; i < 6; i++)
+        send_all(old_layout, 1, 1);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      foreach (expected[0][i])
+        old_ids.push_back(expected[0][i].cell_id);
+      foreach (expected[1][i])
+        old_ids.push_back(expected[1][i].cell_id);
+      bulk_spi(1);
+      install(new_layout, 0);
+      bulk_spi(0);
+      for (int i = 0; i < 10; i++) begin
+        foreach (kept[k]) begin
+          send_to(new_layout, kept[k], 16'(i));
+          tx_queue[$].check_list = 0;
+        end
+        send_to(background, background.connections[i % 4]);
+      end
+      change_directory(new_layout, directory);
+      while (now() < change_to_ns)
+        @(posedge ing_clk);
+
+      // The new layout at once, before the drain: VPIs 161 and VCI 45 found, VPI 172 missing
+      send_all(new_layout, 2, 1);
+      send_miss(1, 12'd172, 16'd0);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      reg_write(R_DRAIN, 1);
+      send_all(background, 1, 1);
+      reg_read(R_STATUS, status);
+      if (status[2] !== 1'b0)
+        fail("dir_update: STATUS.DRAIN_DONE while copies of the old layout wait behind a stall");
+      stall_port(0, 0);
+      wait_for_irq("the drain after the change", 200000.0);
+      drain_done_ns = irq_rise_ns;
+      check_drain_sent(0, old_ids, drain_done_ns);
+      change_state = 0;
+
+      // The old layout's words reused for another directory word
+      bulk_spi(1);
+      install(reused, 1);
+      bulk_spi(0);
+      send_all(reused, 3, 1);
+      send_all(new_layout, 1, 1);
+      wait_quiet("dir_update, reused words");
+      check_counters("dir_update");
+      check_free(SLOTS, DESCRIPTORS, "dir_update, drained");
+    endtask
+
+    // TEST MODE
+
+    // Every domain on core_clk at the scan clock's period, the bench's ingress and egress edges with it
+    task enter_test_mode(bit on);
+      forwarded_check = 0;
+      @(negedge core_clk);
+      clocks_follow_core = on;
+      core_period = on ? 40.0 : nominal_period;
+      ing_period = on ? 40.0 : 12.86;
+      egr_period = on ? 40.0 : 12.86;
+      test_mode_request = on;
+      -> pins_requested;
+      repeat (4)
+        @(negedge core_clk);
+      forwarded_check = 1;
+    endtask
+
+    // rst_n low for the given time, released at a falling edge of core_clk. In test mode the SPI
+    // domain runs on core_clk and chip select is held off, so the one frame after the release
+    // shifts in a bit at each rising edge from the first.
+    task test_mode_reset(real low_ns, int bits, logic [47:0] outgoing, string what);
+      reset_begins(1, 2'b11, 1);
+      drive_reset(0);
+      abandon_cell();
+      #(low_ns / 2.0);
+      check_outputs_held(what);
+      #(low_ns / 2.0);
+      check_outputs_held(what);
+      @(negedge core_clk);
+      reset_ends(1);
+      drive_spi(0, 1, bits > 0 ? outgoing[bits - 1] : 1'b0);
+      drive_reset(1);
+      for (int i = 1; i < bits; i++) begin
+        @(negedge core_clk);
+        drive_spi(0, 1, outgoing[bits - 1 - i]);
+      end
+      @(negedge core_clk);
+      drive_spi(0, 1, 1'b0);
+    endtask
+
+    // Ingress opens by itself once the datapath has built its free list
+    task wait_for_opening(string what);
+      real start;
+      start = now();
+      while (ing_stall !== 1'b0 && now() - start < 800 * core_period)
+        @(negedge core_clk);
+      if (ing_stall !== 1'b0)
+        fail($sformatf("%s: ing_stall still high %0d core cycles after rst_n", what, 800));
+    endtask
+
+    task run_test_mode();
+      table_builder tables;
+      connection dual;
+      connection to_a;
+      connection to_b;
+      tx_cell stuck;
+
+      watchdog_ns = now() + 2.0e6;
+      tables = new();
+      dual = new(0, 12'd90, 16'd300, 0, 0);
+      dual.add_target(3'd1, 12'd91, 16'd310);
+      dual.add_target(3'd6, 12'd92, 16'd320);
+      tables.add(dual);
+      to_a = new(1, 12'd90, 16'd301, 0, 1);
+      to_a.add_target(3'd3, 12'd93, 16'd330);
+      tables.add(to_a);
+      to_b = new(2, 12'd95, 16'd0, 1, 1);
+      to_b.add_target(3'd5, 12'd94, 16'd0);
+      tables.add(to_b);
+      tables.build();
+      load_tables(tables);
+      enter_test_mode(1);
+      framer_aggressive = 1;
+
+      // CTRL reads 0 after rst_n, and DP_RUN = 0 does not hold the datapath. Both ports send,
+      // with the scan outputs on ega_data.
+      test_mode_reset(100.0, 48, 48'hFFFF_FFFF_FFFF, "rst_n in test mode");
+      wait_for_opening("test mode, CTRL 0");
+      ega_data_scan = 1;
+      for (int i = 0; i < 4; i++) begin
+        send_to(tables, dual);
+        send_to(tables, to_a);
+        send_to(tables, to_b);
+      end
+      while (!framer_idle())
+        @(negedge core_clk);
+
+      // rst_n in mid-copy clears every domain at once. The frame after it sets ING_RST, which
+      // keeps the cell writer from taking any cell while the ingress port itself runs, so the
+      // framer is stalled only once the FIFO fills.
+      while (egb_valid !== 1'b1)
+        @(negedge core_clk);
+      repeat (20)
+        @(negedge core_clk);
+      test_mode_reset(100.0, 48, {8'h00, 8'(R_CTRL), ING_RST}, "rst_n in mid-copy in test mode");
+      wait_for_opening("test mode, ING_RST");
+      egress_silent = 2'b11;
+      stuck = cell_of(tables, dual);
+      send(stuck);
+      while (ing_stall !== 1'b1 && stuck.done_ns == 0.0)
+        @(negedge core_clk);
+      if (ing_stall !== 1'b1 || stuck.done_ns != 0.0)
+        fail($sformatf("test mode, ING_RST: ing_stall %b with %0d bytes of a cell sent", ing_stall, tx_position));
+      repeat (300)
+        @(negedge core_clk);
+      if (ing_stall !== 1'b1)
+        fail("test mode, ING_RST: ing_stall fell with no cell taken");
+      egress_silent = 2'b00;
+
+      // EGA_RST alone: reader A discards every copy to its port, while B sends its copies
+      test_mode_reset(100.0, 48, {8'h00, 8'(R_CTRL), EGA_RST}, "rst_n with a cell held in test mode");
+      wait_for_opening("test mode, EGA_RST");
+      model.discarding = 2'b01;
+      egress_silent = 2'b01;
+      for (int i = 0; i < 4; i++) begin
+        send_to(tables, dual);
+        send_to(tables, to_a);
+        send_to(tables, to_b);
+      end
+      wait_quiet("test mode, EGA_RST");
+      egress_silent = 2'b00;
+      model.discarding = 2'b00;
+      ega_data_scan = 0;
+
+      // Back in functional mode the registers and counters show what the test mode did
+      enter_test_mode(0);
+      pointer = -1;
+      data_hi_known = 0;
+      expect_reg(R_CTRL, 32'hF, EGA_RST, "CTRL written in test mode");
+      check_counters("test mode");
+      reg_write(R_CTRL, DP_RUN);
+      wait_until_ready("after test mode");
+      send_to(tables, dual);
+      wait_quiet("after test mode");
+      check_counters("after test mode");
+    endtask
+
+    // STALL LIMIT
+
+    // Ingress edges at exactly 1.5 core periods, each second one the given fraction of a core
+    // period after a core edge. At 0 they coincide, so every synchronizer samples the older value.
+    task align_ingress(real fraction);
+      real first;
+      real actual;
+      real core_edge;
+      real ing_edge;
+      real shift;
+      @(posedge core_clk);
+      first = now();
+      @(posedge core_clk);
+      core_edge = now();
+      actual = core_edge - first;
+      ing_period = 1.5 * actual;
+      @(posedge ing_clk);
+      ing_edge = now();
+      shift = core_edge + fraction * actual - ing_edge - ing_period;
+      shift = shift - $floor(shift / actual) * actual;
+      ing_shift_ns = $floor(shift * 1000.0 + 0.5) / 1000.0;
+      repeat (3)
+        @(posedge ing_clk);
+    endtask
+
+    // Back-to-back cells at line rate bring the ingress FIFO to its stall threshold, and a long
+    // leaf list then holds the next header, so ingress stalls through the walk while the framer
+    // sends at every edge it may.
+    task stall_limit_step(table_builder tables, connection long_list, real fraction);
+      string what;
+      what = $sformatf("ingress edges %0.4f core periods after core edges", fraction);
+      align_ingress(fraction);
+
+      stall_edges_seen = 0;
+      for (int i = 0; i < 16; i++)
+        send_to(tables, tables.connections[i % 4]);
+      while (!framer_idle())
+        @(posedge ing_clk);
+      if (stall_edges_seen != 0)
+        fail($sformatf("%s: ing_stall high at %0d edges of line-rate traffic with one copy per port", what,
+                       stall_edges_seen));
+
+      stall_edges_seen = 0;
+      for (int i = 0; i < 8; i++)
+        send_to(tables, tables.connections[i % 4]);
+      for (int i = 0; i < 3; i++) begin
+        send_to(tables, long_list);
+        send_to(tables, tables.connections[i]);
+        send_to(tables, tables.connections[3 - i]);
+      end
+      while (!framer_idle())
+        @(posedge ing_clk);
+      if (stall_edges_seen == 0)
+        fail($sformatf("%s: the walks never stalled ingress", what));
+      note($sformatf("%s: ing_stall high at %0d edges, %0d bytes ignored so far", what, stall_edges_seen,
+                     bytes_ignored));
+      wait_quiet(what);
+      check_counters(what);
+      check_free(SLOTS, DESCRIPTORS, what);
+    endtask
+
+    task run_stall_limit();
+      table_builder tables;
+      connection long_list;
+
+      watchdog_ns = now() + 2.0e6;
+      tables = new();
+      for (int i = 0; i < 4; i++) begin
+        long_list = new(i, 12'(40 + i), 16'(400 + i), 0, 0);
+        long_list.add_target(3'(i), 12'(410 + i), 16'(4100 + i));
+        long_list.add_target(3'(4 + (i + 2) % 4), 12'(420 + i), 16'(4200 + i));
+        tables.add(long_list);
+      end
+      long_list = new(1, 12'd44, 16'd444, 0, 0);
+      for (int i = 0; i < 40; i++)
+        long_list.add_target(3'(i % 8), 12'(500 + i), 16'(5000 + i));
+      tables.add(long_list);
+      tables.build();
+      load_tables(tables);
+      start_datapath("stall limit");
+      framer_aggressive = 1;
+
+      // Exactly the nominal ratio, at phases over half a core period, after which they repeat
+      stall_limit_step(tables, long_list, 0.0);
+      stall_limit_step(tables, long_list, 0.0625);
+      stall_limit_step(tables, long_list, 0.125);
+      stall_limit_step(tables, long_list, 0.25);
+      stall_limit_step(tables, long_list, 0.375);
+      ing_period = 12.86;
+    endtask
+
   endclass
 
   bench_steps steps = new();
 
   // MAIN
-  initial begin : main
-    real reset_ns;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    reset_ns = test_name == "sweep" ? 100.0 : 200.0;
-    note($sformatf("run %s, core clock %0.3f ns", test_name, core_period));
-    #(1.0);
-    steps.power_on(reset_ns);
-    case (test_name)
+  // A run names one step, or two joined by a comma that follow each other from their own power-on
+  task run_step(string name);
+    case (name)
       "workload": steps.run_workload();
       "spi": steps.run_spi();
       "mix": steps.run_mix();
       "full": steps.run_full();
       "drain": steps.run_drain();
+      "dir_update": steps.run_dir_update();
       "bist": steps.run_bist();
       "resets": steps.run_resets();
       "sweep": steps.run_sweep();
       "stall": steps.run_stall();
+      "stall_limit": steps.run_stall_limit();
       "tables": steps.run_tables();
       "slots": steps.run_slots();
-      default: fail($sformatf("no run named %s", test_name));
+      "test_mode": steps.run_test_mode();
+      default: fail($sformatf("no run named %s", name));
     endcase
     if (errors > 0)
       finish_fail();
+  endtask
+
+  initial begin : main
+    real reset_ns;
+    string first;
+    string second;
+    int comma;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    comma = -1;
+    for (int i = 0; i < test_name.len(); i++)
+      if (test_name[i] == ",")
+        comma = i;
+    first = comma < 0 ? test_name : test_name.substr(0, comma - 1);
+    second = comma < 0 ? "" : test_name.substr(comma + 1, test_name.len() - 1);
+    reset_ns = test_name == "sweep" ? 100.0 : 200.0;
+    note($sformatf("run %s, core clock %0.3f ns", test_name, core_period));
+    #(1.0);
+    steps.power_on(reset_ns);
+    run_step(first);
+    if (second != "") begin
+      steps.restart(second);
+      run_step(second);
+    end
     note($sformatf("%0d cells, %0d and %0d whole copies, %0d SPI frames", cells_done, copies_whole[0],
                    copies_whole[1], frames));
     $display("BENCH PASS");
