@@ -6,3 +6,8 @@ set_input_transition 1.0 [all_inputs]
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# CLOCK TREES
+# Clock edges stay under 0.5 ns at every pin of every tree, below the 0.595 ns that the SRAM clock pins allow at the
+# slow corner.
+set_max_transition 0.5 -clock_path [all_clocks]

@@ -46,6 +46,7 @@ proc hang_on_tree {name iterms root_net target} {
     set loads [llength [net_loads $net]]
     if {$loads < $::cts_cluster_size || $net eq $root_net} {
       lassign [lrange $cells [expr {2 * $inverted}] end] cell output
+      $cell setLocation {*}[tap_location $net $pin_x $pin_y]
       [$cell findITerm A] connect $net
       [$cell findITerm $output] connect $tap_net
       estimate_parasitics -placement
@@ -74,10 +75,29 @@ proc hang_on_tree {name iterms root_net target} {
   }
   lassign $best net miss arrival inverted
   lassign [lrange $cells [expr {2 * $inverted}] end] cell output
+  $cell setLocation {*}[tap_location $net $pin_x $pin_y]
   [$cell findITerm A] connect $net
   [$cell findITerm $output] connect $tap_net
   odb::dbInst_destroy [lindex $cells [expr {2 * (1 - $inverted)}]]
   return $arrival
+}
+
+# A tap cell sits beside the tree cell that drives the tapped net, or beside the
+# net's first tree buffer where a pad drives it, so that the wire to the far pins
+# hangs on the tap and not on the tree. Hung at their pins instead, the taps
+# loaded nets near the root with long wires and made the whole core tree 1.3 ns
+# later at the slow corner than when the taps were chosen.
+proc tap_location {net pin_x pin_y} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match CORE* [[[$driver getInst] getMaster] getType]]} {
+    return [lrange [$driver getAvgXY] 1 2]
+  }
+  foreach iterm [net_loads $net] {
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  return [list $pin_x $pin_y]
 }
 
 proc net_loads {net} {
@@ -255,6 +275,8 @@ dict for {name pin} $early_pins {
     [expr {$domain_arrival - $early_register_skew}]]
   puts [format "cts: %s clocked at %.3f ns against %.3f ns for its domain" $name $arrival $domain_arrival]
 }
+estimate_parasitics -placement
+puts [format "cts: core tree mean arrival %.3f ns with every tap hung" [mean_arrival $core_sinks]]
 unset_case_analysis [get_ports test_mode]
 
 # FORWARDED CLOCKS

@@ -126,8 +126,8 @@ set cts_buffer_distance 300.0     ;# between buffers of the long root wires
 set cts_max_skew 0.15
 set sram_clock_skew 1.0           ;# SRAM clock pins ahead of the registers at their pins, 0.25 of it lost in routing
 set sram_neighbour_levels 4       ;# cells between such a register and an SRAM pin
-set tap_buffer sg13g2_buf_4
-set tap_inverter sg13g2_inv_4
+set tap_buffer sg13g2_buf_8   ;# a tap drives the wire from its tree node to its pins
+set tap_inverter sg13g2_inv_8
 set early_registers {u_core.u_ing_port.ing_stall*}
 set early_tapped_muxes {u_spi_clk_mux 0.5}   ;# lead on the core tree's mean in test mode (ns), for spi_miso
 set early_register_skew 0.4      ;# ahead of the domain's mean, under the port skew limit
@@ -138,9 +138,9 @@ set forward_delay_cell sg13g2_dlygate4sd3_1
 set forward_short_cell sg13g2_dlygate4sd1_1
 set forward_short_delay 0.15      ;# fast-corner miss below which the short cell serves
 set forward_pad_driver sg13g2_buf_8
-set forward_hold_margin 0.2       ;# at placement, for what routing takes off
+set forward_hold_margin 0.3       ;# at placement, for what routing takes off (0.21 ns in R08)
 set scan_inputs {ing_data[*] ing_soc ing_tag[*] ing_valid}
-set setup_margin 0.05
+set setup_margin 0.6               ;# repair aims past the sign-off margin of 0.5 ns before extraction
 set hold_margin 0.1               ;# the SRAM inputs need it at both corners
 
 # ROUTING
