@@ -2,6 +2,12 @@ include = "signoff/xlt_chip.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+power_run = "test=workload +nominal_spi"
+power_from = "traffic_from_ns"
+power_to = "traffic_to_ns"
+power_mode = "func"
+
 [files]
 synth = "build/synth/xlt_chip.v"
 def = "build/final/xlt_chip.def"
@@ -58,11 +64,13 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 load_ff = 10000
 
-# The workload loads its tables at the nominal SPI rate here, and power is taken over its traffic alone
+# The workload loads its tables at the nominal SPI rate here, and power is taken over its traffic alone. The
+# variables let a run take the power of another window, such as BIST (-D power_run=... and its figures).
 [power]
-workload = "test=workload +nominal_spi"
-from_ns = "traffic_from_ns"
-to_ns = "traffic_to_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+mode = "$power_mode"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
