@@ -58,7 +58,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - March C- on all nine macros at once draws about 62 mW in the SRAMs against about 3.4 mW in traffic, while the drop and electromigration checks see only the functional workload.
      - serious
      - BIST marches one macro at a time (46,080 cycles in all, 8.7 mW at most).
-     - ``+test=bist`` on the RTL at 116.64 MHz, which fails a run shorter than nine marches one after another. Not covered yet: a run record comparing the power of a BIST window with the functional workload
+     - ``+test=bist`` on the RTL at 116.64 MHz, which fails a run shorter than nine marches one after another. The power of a BIST window against the functional workload is in run record R09
    * - R10
      - A hard partition reaches the top as one Liberty view per corner, which holds the arcs of one mode only through the scan and clock muxes, so the top's shift mode is unclocked or its functional mode sees false paths.
      - serious
@@ -68,7 +68,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - An ``ega_stall`` budget of 6.4 ns leaves 6.07 ns for a 10 pF output pad (4.5 ns), an input pad, setup and derate, and misses by 0.04 ns at the slow corner.
      - serious
      - No stall budget is locked. The egress stalls pass through ``sync_2ff`` with a reaction stated in bytes. ``ing_stall`` is launched next to its pad, with a budget derived in the plan and listed in the pad list.
-     - ``+test=stall``: each egress stall raised at every byte of a copy on both ports, with the bytes after it and the restart counted. The framer of ``+test=stall``, ``+test=full`` and ``+test=workload`` sends its whole allowance after ``ing_stall`` rises. All at ``FIFO_DEPTH`` 8, the chosen depth
+     - ``+test=stall``: each egress stall raised at every byte of a copy on both ports, with the bytes after it and the restart counted. The framer of ``+test=stall``, ``+test=full`` and ``+test=workload`` sends its whole allowance after ``ing_stall`` rises. All at ``FIFO_DEPTH`` 8, the chosen depth. ``+test=stall,stall_limit`` adds the worst case of the plan's Ingress stall section, at five phases of the ingress clock
    * - M1
      - An enqueue cost three link-table accesses.
      - minor
@@ -83,7 +83,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - A 64-bit table word written as two SPI halves can pair a new bitmap with an old base.
      - minor
      - The word is staged in ``csr`` and written to the SRAM at once.
-     - ``+test=spi``: a word is stored whole from ``TBL_DATA_HI`` and ``TBL_DATA_LO``, and ``TBL_DATA_HI`` alone stores nothing. Not covered yet: a directory word whose bitmap and base both change under traffic
+     - ``+test=spi``: a word is stored whole from ``TBL_DATA_HI`` and ``TBL_DATA_LO``, and ``TBL_DATA_HI`` alone stores nothing. ``+test=drain,dir_update``: a VP directory word whose bitmap and base both change under traffic, with the drain sequence before its old entries are reused
    * - M4
      - The throughput figures have 0.6% of margin (79.5 against 80, 39.75 against 40).
      - minor
@@ -103,7 +103,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - At ``FIFO_DEPTH`` 8 the pointer lag and the framer's reaction can leave no skid, while throughput must not depend on the depth.
      - minor
      - The framer's reaction is stated, the FIFO's stall threshold sits above the line-rate occupancy at every depth, and the core keeps a slot in reserve.
-     - the ``ing_stall`` cases of R11 at ``FIFO_DEPTH`` 8, and ``+test=workload``, whose figures are the same at depths 8 and 16 (run record R01)
+     - the ``ing_stall`` cases of R11 at ``FIFO_DEPTH`` 8, ``+test=workload``, whose figures are the same at depths 8 and 16 (run record R01), and ``+test=stall,stall_limit`` at the worst case that the interface allows. The plan's Ingress stall section derives the margin, which is 0 words where ingress and core edges coincide
    * - M8
      - A leaf list without a last flag, or with a loop, walks for ever.
      - minor
@@ -118,7 +118,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - The SRAM inputs need up to 1.05 ns of hold at the slow corner, on over a thousand pins.
      - minor
      - The SRAMs are clocked about 0.7 ns early, and ``A_BM`` and ``A_BIST_BM`` are tied high.
-     - sign-off hold at both corners in every mode, and ``checks/check_clock_tree.tcl``, which holds the lead of each SRAM clock over its registers to the window of the plan. Not covered yet: the achieved skew in a run record
+     - sign-off hold at both corners in every mode, and ``checks/check_clock_tree.tcl``, which holds the lead of each SRAM clock over its registers to the window of the plan, with the achieved lead of each macro in run record R09
    * - M11
      - At 56% the outline may be narrower than the macro rows assumed.
      - minor
