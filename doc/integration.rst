@@ -71,3 +71,42 @@ Test-mode pins
 --------------
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor. For production test the tester drives ``test_mode`` = 1, uses ``core_clk`` as the scan clock (25 MHz at most), shifts with ``scan_en`` = 1, and captures with ``scan_en`` = 0. ``ing_data[i]`` is the scan input of chain i and ``ega_data[i]`` its output. ``rst_n`` must stay high while patterns shift.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final database into ``build/views/``, and ``make read-views`` (part of ``make signoff``) reads each of them back with a tool other than the one that wrote it. The router writes each timing view in a session of its own, one corner at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+     - read back and compared
+   * - GDS
+     - ``xlt_chip.gds``
+     - the GDS merge with pad ring, bond pads, seal ring and fill, the file that DRC and LVS sign off
+     - KLayout and Magic: top cell, die outline, seal ring, fill on nine layers, and the same placed cells in both readers
+   * - LEF
+     - ``xlt_chip.lef``
+     - the router's abstract writer
+     - KLayout: outline against the frozen die, every bond-pad pin by name, side, order, pitch and inset against the pad list, each on a bond pad of the GDS
+   * - Liberty
+     - ``xlt_chip_slow.lib``, ``_typ``, ``_fast``
+     - the router's timing model writer, from ``constraints/func.sdc``
+     - Yosys and OpenSTA: every signal port with its direction, and each port budget of the pad list met on a board model at the slow and fast corners
+   * - netlist
+     - ``xlt_chip.v``
+     - the router, with pads, macros, scan chains and clock trees
+     - OpenSTA, linked with the kit's cell, pad and SRAM Liberty
+   * - SPEF
+     - ``xlt_chip_slow.spef``, ``_typ``, ``_fast``
+     - the router's extraction with the kit's rules
+     - OpenSTA: every net of the netlist annotated
+   * - SDC
+     - ``sdc/func.sdc``, ``shift``, ``capture``, ``bist``
+     - the router's timer, one self-contained file a mode, written from the final netlist's objects
+     - OpenSTA: every line matches an object, at every corner
+
+The Liberty model covers the functional mode only. The scan modes are for the tester, and their port timing is in the pad list. The kit's RC rules have one corner, so the three SPEF files differ only in rounding. The bond pads have no Verilog model, so the netlist simulates with the kit's models only if an empty ``bondpad_70x70`` module is added.

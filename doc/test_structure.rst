@@ -6,7 +6,7 @@ launeddas-xlt has one memory BIST controller for its nine SRAMs and full scan on
 Memory BIST
 -----------
 
-- ``mbist_ctrl`` runs March C- on one macro at a time. A macro takes 5,124 core cycles, the 5,120 of the march and four to select the macro, let its BIST port settle and flush the last compare. A run takes about 46,140 cycles from the write of ``BIST_CTRL``, the 16-cycle wait for idle SRAMs included, which is about 396 us at 116.64 MHz. The BIST run of the testbench measures 46,145 cycles from the last SPI bit of that write to ``irq``.
+- ``mbist_ctrl`` runs March C- on one macro at a time. A macro takes 5,124 core cycles, the 5,120 of the march and four to select the macro, let its BIST port settle and flush the last compare. A run takes 46,139 core cycles from the SPI clock edge that samples the last bit of the ``BIST_CTRL`` write to the rise of ``irq``, about 396 us at 116.64 MHz: the nine marches (46,080), selection and flush (36), the request synchronizer and edge detect (3), the 16-cycle wait for idle SRAMs, the start (2) and the interrupt (3). The testbench checks the 46,136 cycles from the rise of ``ing_stall`` to ``irq`` exactly, and the netlist simulation checks the 46,139.
 - Marching one macro at a time keeps the SRAM power of BIST at 8.7 mW at most, against 61.7 mW for all nine at once.
 - The controller runs on its own clock gate, which is open from a start until the last compare has left, so it draws no clock power in traffic.
 - Each SRAM has an ``mbist_collar`` at its pin edge. The collar registers the broadcast address, control and data bit next to its macro and drives the macro's own BIST port (``A_BIST_*``) from those registers. The macro selects that port with ``A_BIST_EN``, so the functional pins carry no BIST multiplexer.
@@ -32,7 +32,7 @@ Interlock with the datapath. A start clears ``CTRL.DP_RUN``, which puts the data
 Scan
 ----
 
-- Every flop is a scan flop of the kit (``sg13g2_sdfrbp``), swapped in after the floorplan. The flops form eight chains, stitched by location after the first global placement. On the placed design of the CI flow the chains hold 666 and 667 flops, a spread of 0.15%, with 9 lockup latches in all.
+- Every flop is a scan flop of the kit (``sg13g2_sdfrbp``), swapped in after the floorplan. The flops form eight chains, stitched by location after the first global placement. In the release layout the 5,330 flops form chains of 666 and 667, a spread of 0.15%, with 5 lockup latches in all (two in chain 0, one each in chains 1, 4 and 6).
 - Chain i shifts in from the core side of the ``ing_data[i]`` pad and out through ``u_scan_out_mux_i`` (``sg13g2_mux2_2``, select ``test_mode``) to ``ega_data[i]``. In the RTL the mux's scan input comes from a tie cell, which the stitch replaces with the chain's last flop.
 - In test mode ``u_ing_clk_mux``, ``u_egr_clk_mux`` and ``u_spi_clk_mux`` replace the ingress, egress and SPI clocks with ``core_clk``, so one scan clock of 25 MHz at most shifts every chain. The design's one clock gate (``sg13g2_slgcp_1``), in front of ``mbist_ctrl``, has ``scan_en`` on its test enable, so the controller's flops shift too.
 - Where a chain passes from one clock domain to another it gets a lockup latch, which holds the launching flop's bit for half a cycle, so a later clock in the next domain still takes it. A lockup latch adds no shift cycle.
@@ -58,4 +58,9 @@ Scan
 
 One capture pulse clocks every domain at once, so the crossings, which the functional mode only bounds, are real single-cycle paths between trees of different insertion delay in ``capture``. Their hold is repaired at both corners.
 
-The scan shift simulation (``checks/scan_shift.tcl``) shifts 0101 and then random patterns through all eight chains of the placed netlist. It fails a chain that loses or changes a bit, or whose delay from scan input to scan output differs from its number of flops. The simulation changes the scan inputs 10 ns after the falling edge of the scan clock, so the falling-edge MISO register at the head of chain 1 counts a whole cycle. A tester that applies them 10 ns after the rising edge, as the pad list allows, sees that chain one cycle shorter than its length.
+Two netlist simulations run in ``make signoff`` on the final netlist, with the kit's cell, pad and SRAM models and no delays:
+
+- ``make bist-netlist`` starts BIST over SPI with ``core_clk`` at 116.64 MHz, reads ``BIST_STATUS`` and prints pass or fail for each of the nine macros and the run length. ``make bist-netlist-fault`` plants a stuck bit in a copy of the SRAM model for one instance (``u_vcctx1`` by default) and passes only when that macro alone fails.
+- ``make scan-shift`` traces every chain through the netlist from its ``ing_data[i]`` pad to its ``ega_data[i]`` pad and compares it with the stitch report, clock domains and lockup latches included. It then shifts 0101, 0011 and random patterns through all eight chains and fails a chain that loses or changes a bit, or whose length differs from the report. ``make scan-shift-broken`` swaps two scan inputs of chain 3 in a copy of the netlist and passes only when that chain alone fails.
+
+The simulation changes the scan inputs 10 ns after the falling edge of the scan clock, so the falling-edge MISO register at the head of chain 0 counts a whole cycle. A tester that applies them 10 ns after the rising edge, as the pad list allows, sees that chain one cycle shorter than its length.
