@@ -383,7 +383,7 @@ module xlt_tb;
     return result;
   endfunction
 
-  bit ega_data_scan = 0;         // ega_data carries the scan outputs, which are 0 in the RTL
+  bit ega_data_scan = 0;         // ega_data carries the scan outputs
 
   function automatic void cell_complete(tx_cell sent);
     xlt_result result;
@@ -650,7 +650,9 @@ module xlt_tb;
     end
     if (tag !== rx_tag[port])
       fail($sformatf("egress %s: tag changes inside a copy", port ? "B" : "A"));
-    rx_bytes[port][rx_count[port]] = data;
+    // In test mode ega_data carries the scan outputs: tied low in the RTL, the chains' last flops in a
+    // stitched netlist. Port A's bytes then count as 0 on both sides of the comparison.
+    rx_bytes[port][rx_count[port]] = ega_data_scan && port == 0 ? 8'h00 : data;
     rx_position_event[port] = rx_count[port];
     rx_count[port]++;
     if (rx_count[port] == 53) begin
