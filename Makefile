@@ -256,7 +256,12 @@ check-floorplan: $(LAYOUT)/floorplan.def $(LAYOUT)/dplace.def $(LAYOUT)/scan_cha
 	  2>&1 | tee $(LAYOUT)/check_floorplan.log
 
 # PICTURE AND EARLY SIGN-OFF
-picture: $(LAYOUT)/placed.png
+# The README's picture is of the final layout (doc/xlt_chip.png is a copy of $(FINAL)/$(TOP).png).
+picture: $(FINAL)/$(TOP).png
+
+$(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(FINAL)/picture.log
+	test -s $@
 
 $(LAYOUT)/placed.png: $(LAYOUT)/dplace.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LAYOUT)/picture.log

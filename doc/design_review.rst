@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it, working from the requirements and the plan alone. Each finding is a failing case that could be shown. The R and M cases come from that review, and their fixes are part of the plan. The S cases were found later by reading the plan, and no failing case was run for them.
+The plan was reviewed before design work by reviewers who had no part in it, working from the requirements and the plan alone. Each finding is a failing case that could be shown. The R and M cases come from that review, and their fixes are part of the plan. The S cases were found later by reading the plan, and no failing case was run for them.
 
 The last column names what covers each case now: a run of the chip testbench (``+test=NAME``), the latency test, one of the project's checks or a step of sign-off. Every bench run compares each copy that leaves the chip byte by byte with the reference model and checks the event counters against it, so the column gives only what the run adds. Where something is missing, the column says "not covered yet" and names it.
 
@@ -48,7 +48,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - Shifting 0101 through a reset synchronizer stage or a soft-reset register asserts a domain's clear every other cycle, and the chains lose their contents.
      - serious
      - In test mode every ``reset_sync`` output follows ``rst_n``, and the soft resets and the ``spi_cs_n`` clear are held off. The reset crossings are declared for ``func`` and ``bist``, and ``shift`` has its own entry.
-     - ``checks/scan_shift.tcl``: 0101 and random patterns through all eight chains of the placed netlist
+     - ``make scan-shift``: every chain traced through the final netlist against the stitch report, and 0101, 0011 and random patterns shifted through all eight, in ``make signoff`` (R10); ``make scan-shift-broken`` fails a netlist copy with one chain broken
    * - R8
      - A HEC error count kept on ``ing_clk`` and read on ``core_clk`` has no crossing scheme, fails the crossing check and can be read torn (0x0FF to 0x100 reads 0x1FF).
      - serious
@@ -63,7 +63,7 @@ The last column names what covers each case now: a run of the chip testbench (``
      - A hard partition reaches the top as one Liberty view per corner, which holds the arcs of one mode only through the scan and clock muxes, so the top's shift mode is unclocked or its functional mode sees false paths.
      - serious
      - The chip is implemented and signed off flat, as the single level ``xlt_chip``.
-     - sign-off timing of the flat chip in ``shift`` mode, with the scan ports held to 10 ns, which passed at both corners on a routed trial layout
+     - sign-off timing of the flat chip in ``shift`` mode, with the scan ports held to 10 ns, which passed at both corners in the release run R10
    * - R11
      - An ``ega_stall`` budget of 6.4 ns leaves 6.07 ns for a 10 pF output pad (4.5 ns), an input pad, setup and derate, and misses by 0.04 ns at the slow corner.
      - serious
@@ -158,4 +158,4 @@ The last column names what covers each case now: a run of the chip testbench (``
      - In capture (``test_mode`` 1, ``scan_en`` 0) one pulse clocks every domain, so the crossings become single-cycle paths between trees of different insertion delay. No mode timed them, and a capture pulse could load a synchronizer with the wrong cycle's bit.
      - serious
      - A ``capture`` mode in the constraints and in the sign-off configuration, timing setup and hold between domains at both corners.
-     - sign-off timing of the ``capture`` mode (``constraints/capture.sdc`` and its entry in ``signoff/xlt_chip.toml``) at the slow and fast corners, which passed on a routed trial layout
+     - sign-off timing of the ``capture`` mode (``constraints/capture.sdc`` and its entry in ``signoff/xlt_chip.toml``) at the slow and fast corners, which passed in the release run R10

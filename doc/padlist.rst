@@ -31,6 +31,81 @@ Timing convention
 
 Every budget is measured at our pins against the rising edge of the named clock at its own pin. An input delay is the time from that edge to the data at our input pin. An output delay follows the usual constraint convention: the maximum is the time that the receiver and the board need before the next edge, and a minimum of -1.0 ns is a hold of 1.0 ns after the edge. ``ega_clk`` and ``egb_clk`` are outputs, so the egress buses are timed at our pins against the forwarded clock as it leaves us. Their data are valid from 5.8 ns before each rising edge of the forwarded clock until 1.0 ns after it. The SPI runs in mode 0.
 
+Sign-off slack at the ports
+---------------------------
+
+The table gives the worst slack of each group of ports against its budget, in ns, in the functional mode of the release run R09 at the slow and fast corners. It was taken by ``make port-timing`` (``flow/port_timing.tcl``) on R09's final layout with the sign-off run's parasitics and ``constraints/func.sdc``. A dash marks a check that the budget does not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``ing_data[7:0]``
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - +2.892
+     - +1.554
+     - +4.341
+     - +1.089
+   * - ``ing_soc``, ``ing_tag[1:0]``, ``ing_valid``
+     - input delay 1.0 ns min, 6.4 ns max after ``ing_clk``
+     - +2.985
+     - +1.973
+     - +4.371
+     - +1.404
+   * - ``ing_stall``
+     - valid 7.86 ns after ``ing_clk`` until 1.0 ns after the next edge
+     - +0.669
+     - +4.788
+     - +4.574
+     - +1.199
+   * - ``ega_data[7:0]``, ``ega_soc``, ``ega_tag[1:0]``, ``ega_valid``
+     - output delay 5.8 ns max, -1.0 ns min to ``ega_clk``
+     - +1.165
+     - +2.384
+     - +4.360
+     - +0.136
+   * - ``egb_data[7:0]``, ``egb_soc``, ``egb_tag[1:0]``, ``egb_valid``
+     - output delay 5.8 ns max, -1.0 ns min to ``egb_clk``
+     - +1.099
+     - +2.408
+     - +4.310
+     - +0.158
+   * - ``spi_mosi``, ``spi_cs_n``
+     - input delay 0 to 40 ns after ``spi_sclk``
+     - +3.904
+     - +3.259
+     - +6.843
+     - +1.252
+   * - ``spi_miso``
+     - output delay 40 ns max, 0 ns min to ``spi_sclk``
+     - +1.515
+     - +56.811
+     - +5.819
+     - +52.980
+   * - ``ega_stall``, ``egb_stall``
+     - asynchronous, bounded by 12.86 ns to the synchronizer
+     - +10.929
+     - -
+     - +11.653
+     - -
+   * - ``rst_n``
+     - asynchronous, bounded by one core period to the reset synchronizers
+     - +3.139
+     - -
+     - +6.405
+     - -
+   * - ``irq``
+     - bounded by one core period from its register
+     - +2.840
+     - -
+     - +6.178
+     - -
+
 Pads
 ----
 
@@ -650,6 +725,37 @@ Slots are counted from west to east.
      -
      -
 
+Supplies
+--------
+
+Each supply pad joins its rail in the pad ring. The core rails leave the ring through the pads' core-side pins to the core ring on TopMetal1 and TopMetal2, which feeds the grid of the standard cells and the SRAMs. The I/O rails stay in the ring and supply the drivers and receivers of the signal pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - voltage
+     - pads
+     - feeds
+   * - ``VDD``
+     - 1.2 V
+     - ``u_pad_west_vdd``, ``u_pad_east_vdd``, ``u_pad_south_vdd``
+     - core ring and grid: standard cells, the SRAMs' ``VDD!`` and ``VDDARRAY!``, and the core side of every pad cell
+   * - ``VSS``
+     - 0 V
+     - ``u_pad_north_vss``, ``u_pad_south_vss_1``, ``u_pad_south_vss_2``
+     - core ring and grid, as ``VDD``
+   * - ``IOVDD``
+     - 3.3 V
+     - ``u_pad_west_iovdd``, ``u_pad_north_iovdd``, ``u_pad_east_iovdd``, ``u_pad_south_iovdd_1``, ``u_pad_south_iovdd_2``
+     - output drivers and input receivers of the 52 signal pads
+   * - ``IOVSS``
+     - 0 V
+     - ``u_pad_west_iovss``, ``u_pad_north_iovss``, ``u_pad_east_iovss``, ``u_pad_south_iovss_1``, ``u_pad_south_iovss_2``
+     - as ``IOVDD``
+
+Sign-off takes the static drop of ``VDD`` and ``VSS`` with the core rails fed only at their three pads each.
+
 Stalls
 ------
 
@@ -672,8 +778,8 @@ With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the sca
    * - 0 to 7
      - ``ing_data[i]``
      - ``ega_data[i]``
-     - 666 or 667 flops on the placed design of the CI flow
+     - 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3) in the release layout
 
-A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 1 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles on the placed design of the CI flow.
+A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in the release layout.
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.

@@ -7,5 +7,5 @@ foreach lef $lef_files {
 read_def $::env(IN)
 
 # Supply wires and names are left out, so that the cells show.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(OUT)
