@@ -267,7 +267,7 @@ In ``capture`` one pulse on ``core_clk`` clocks every domain at once. A path bet
 Clock muxes
 ~~~~~~~~~~~
 
-``u_ing_clk_mux``, ``u_egr_clk_mux`` and ``u_spi_clk_mux`` sit next to the pad of the clock they replace, and each output is the root of that domain's tree. Case analysis on ``test_mode`` leaves one clock on each mux in every mode, so no mux carries two clocks at once. ``core_clk`` has no mux. In test mode it is routed from the south pads to the ingress mux at the west side, which makes the ingress tree the latest one in ``shift`` and ``capture`` (to be measured).
+``u_ing_clk_mux``, ``u_egr_clk_mux`` and ``u_spi_clk_mux`` sit next to the pad of the clock they replace, and each output is the root of that domain's tree. Case analysis on ``test_mode`` leaves one clock on each mux in every mode, so no mux carries two clocks at once. ``core_clk`` has no mux. In test mode each mux's test input is tapped from the core tree where its domain's registers meet the core tree's mean arrival, the SPI mux 0.5 ns earlier for ``spi_miso``. In the release layout at the slow corner the core registers sit near 2.0 ns in ``shift``, the egress port registers at 2.35 ns, the ingress port registers at 1.89 ns and the SPI registers at 1.79 ns (run record R09).
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -323,7 +323,7 @@ With s the time by which the edge reaches the SRAM clock pin before the flops, a
 - The same register's hold loses it. At the fast corner ``A_DOUT`` takes at least 2.30 x 0.95 = 2.19 ns, so s may reach 2.19 + 0.09 - 0.05 = 2.23 ns there, about 4 ns at the slow corner.
 - Address setup loses it too. The capture register, the popcount and add and the collar mux must reach ``A_ADDR`` in one cycle, which leaves 8.573 - s - 0.26 - 0.36 - 0.19 + 0.71 = 8.47 - s for the logic before derating, 7.77 ns at s = 0.7 ns. The control pins have 1 ns less because of their positive setup.
 
-The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. The skew that the tree achieves is to be measured.
+The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. The tree achieves 0.87 to 1.46 ns at the slow corner and 0.39 to 0.62 ns at the fast corner over the nine macros (run record R09). The taps sit a few buffer levels above the flops, so the lead is larger than the aim, and it costs the address setup, which is still met with 0.70 ns to spare.
 
 Throughput
 ----------
@@ -572,7 +572,7 @@ The pad delays come from the kit's I/O Liberty views, for the output pads into 1
      - 0.88 ns
      - 0.75 ns
 
-The input pad's fall delay grows with the board's edge, from 0.68 ns for a sharp edge to 1.82 ns for a 2.4 ns edge at the slow corner. The output pad's Liberty limit on capacitance (2.1 pF at the slow corner) lies below the board load, while its tables reach 15 pF, so the sign-off configuration lists the pad pins and holds them to the tables. The estimates below assume about 0.2 ns for a clock mux and 0.3 to 0.5 ns of tree at the slow corner for registers next to their pads, half that at the fast corner (to be measured).
+The input pad's fall delay grows with the board's edge, from 0.68 ns for a sharp edge to 1.82 ns for a 2.4 ns edge at the slow corner. The output pad's Liberty limit on capacitance (2.1 pF at the slow corner) lies below the board load, while its tables reach 15 pF, so the sign-off configuration lists the pad pins and holds them to the tables. The estimates below assume about 0.2 ns for a clock mux and 0.3 to 0.5 ns of tree at the slow corner for registers next to their pads, half that at the fast corner. The release layout puts the ingress port registers 1.5 to 1.9 ns and the egress port registers 2.0 to 2.1 ns behind their clock pins at the slow corner, pad included, and every budget is met with the slack given in the pad list.
 
 .. list-table::
    :header-rows: 1
@@ -648,7 +648,7 @@ Asynchronous ports
 Scan ports
 ~~~~~~~~~~
 
-Every port has 10 ns in and 10 ns out of the 40 ns ``scan_clk`` period in ``shift`` and ``capture``. The longest scan-out path runs from a chain's last flop across the core to the north pads through ``u_scan_out_mux_i``, about 8 ns with the pad. The scan inputs arrive with no minimum delay against a core tree of about 0.8 ns at the fast corner (to be measured), so their hold needs about 0.4 ns of delay cells. ``scan_en`` reaches every scan flop and clock gate through a buffer tree, because the kit's cells drive a fanout of 8 at most.
+Every port has 10 ns in and 10 ns out of the 40 ns ``scan_clk`` period in ``shift`` and ``capture``. The longest scan-out path runs from a chain's last flop across the core to the north pads through ``u_scan_out_mux_i``, about 8 ns with the pad. The scan inputs arrive with no minimum delay against a core tree of about 0.8 ns at the fast corner (0.76 to 1.15 ns in the release layout), so their hold needs about 0.4 ns of delay cells. ``scan_en`` reaches every scan flop and clock gate through a buffer tree, because the kit's cells drive a fanout of 8 at most.
 
 Floorplan
 ---------
@@ -754,9 +754,9 @@ The static drop is judged at the typical corner, the default of the sign-off dro
    * - Metal5 straps over a 512x64 in BIST
      - 0.2 mV
    * - pad cells and bond pads
-     - to be measured
+     - not measured, since sign-off leaves the pads out
 
-That is about 4 mV with the pads left out. The drop therefore does not size the grid, and the rules and the routing do:
+That is about 4 mV with the pads left out. Sign-off measured 5.3 mV (0.44%) on ``VDD`` and 7.6 mV (0.63%) on ``VSS`` at 96.2 mW in the release layout, fed at the three pads of each rail (run record R09). The drop therefore does not size the grid, and the rules and the routing do:
 
 - TopMetal2 straps are 8 um wide, which puts them under the kit's rule for TopMetal2 lines wider than 5 um: 5 um from any line that runs beside them for over 50 um. ``VDD`` and ``VSS`` straps run side by side across the whole core, so they keep 6 um. The core ring (15 um, 6 um apart) follows the same rule, and the project's own check of that rule is to measure it in the final layout, the pad ring included.
 - TopMetal1 straps are 4 um wide, at the same pitch of 100 um for each net. Every Metal1 rail is then tapped within 50 um, and each 512x32 macro (417 um) has at least four TopMetal1 straps across it for its Metal5 straps. The via stacks from TopMetal1 to the rails block the tracks under each strap on Metal2 to Metal5, about 8% of the vertical tracks, which is the grid's main cost to routing and the reason it is not denser.
