@@ -1,5 +1,5 @@
 R07 and R08: reset scheme, core clock tree taps, egress hold and setup margin
-============================================================================
+=============================================================================
 
 R07 is one ``make signoff`` from a clean clone of commit 138d6a9 (8 threads, 56 minutes with the decks and the own checks). It was the first run with the reset synchronizers' bypass on a kit mux. R08 is a series of layouts in the project's build folder that fixed what R07 showed, each judged by ``signoff run --only slack,clocks,electrical,corners`` and, for the last ones, ``sdc`` and ``constrained``.
 

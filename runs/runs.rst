@@ -96,3 +96,43 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - M5Fil.c pairs by an own separation check: 0 (kit deck not run)
      - not read
      - r05_signoff_and_fixes.rst
+   * - R07
+     - 138d6a9
+     - GDS, one whole ``make signoff`` from a clean clone
+     - +0.034
+     - 0
+     - +0.091
+     - 0 router violations
+     - 0 (DRC with density and LVS clean)
+     - 670,720 um2
+     - r07_reset_scheme_and_core_tree.rst
+   * - R08
+     - a770f78
+     - final database in the build folder; slack, clocks, electrical, corners, sdc, constrained
+     - +0.700
+     - 0
+     - +0.121
+     - not read
+     - not run
+     - not read
+     - r07_reset_scheme_and_core_tree.rst
+   * - R09
+     - 9072e31
+     - GDS, one whole ``make signoff`` from a clean clone
+     - +0.700
+     - 0
+     - +0.121
+     - 0 router violations
+     - 0 (DRC with density and LVS clean)
+     - 658,250 um2
+     - r09_release.rst
+   * - R10
+     - 9945a39
+     - GDS, one whole ``make signoff`` from a clean clone, SIGNOFF PASS (release 1.0)
+     - +0.700
+     - 0
+     - +0.121
+     - 0 router violations
+     - 0 (DRC with density and LVS clean)
+     - 658,250 um2
+     - r09_release.rst

@@ -2,44 +2,57 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-![placed and routed xlt_chip](doc/xlt_chip.png)
+![final layout of xlt_chip, release 1.0](doc/xlt_chip.png)
 
-**Status: not signed off.** The last whole sign-off (run R05 in `runs/`, commit dc50e02) passed 24 checks. Its misses were the port skew of the SPI registers in the scan modes (fixed in commit 8a285dd, whose layout R06 passes slack and clocks), 224 Metal5 fill spacing markers in one pad-ring corner cell (fill fixed in commit a71c43f, not yet run through the kit's deck), and the reset scheme in the crossing check, which stays open in `signoff/pending`.
+**Status: signed off.** Release 1.0 is commit 9945a39. Its `make signoff` from a clean clone (run R10 in `runs/`) gave SIGNOFF PASS for `xlt_chip` in the func, shift, capture and bist modes at the slow and fast corners, and every own check of the project passed. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures name their run (records in `runs/`) and the commit it was made from.
+Figures are from the release run R10 (commit 9945a39), unless the row names another run. R09 (commit 9072e31) built the same layout and gives the same figures.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.519 ns (R05); +0.500 ns (R06) | R05 dc50e02; R06 8a285dd |
-| hold, slow and fast corners | slack >= 0 | +0.049 ns (R05); +0.046 ns (R06) | R05 dc50e02; R06 8a285dd |
-| cell-bus port budgets (6.4/1.0 ns in, 5.8/1.0 ns out) | met | met at both corners (sign-off slack) | R05, dc50e02 |
-| clock skew at port registers | 2% of the period or 300 ps (3% or 500 ps with macros) | met in func and bist; 1.254 ns against 1.2 ns in shift and capture (R05), met (R06) | R05 dc50e02; R06 8a285dd |
-| core cycles per accepted cell | <= 80 | 79.5 | R05, dc50e02 |
-| core cycles per copy | <= 40 | 39.75 | R05, dc50e02 |
-| header to first descriptor | <= 12 core cycles | 2, 4, 6, 8 (VP inline, VP list, VC inline, VC list) | latency test, CI on 13d4b08 |
-| size | about 31,000 cells (ceiling 62,000) | 31,858 logic cells; 33,045 synthesized with pads, macros and buffers | R02 and R05 |
-| starting utilization | 56% | 56.0% at the floorplan | CI on 13d4b08 |
-| core aspect | within 1:1.15 | 1:1.012 (core 1690 x 1671 um, die 2471 um square) | CI on 13d4b08 |
-| scan chains | 8, within 10% | 8 of 666 to 667 flops, 9 lockup latches | CI on 13d4b08 |
-| static IR drop per core rail | <= 3% | 0.68% (8.2 mV) at 98.6 mW | R05, dc50e02 |
-| memory BIST on every macro, netlist at 116.64 MHz | pass | pass on the synthesized and final netlists (gatesim, 22 of 22 runs) | R05, dc50e02 |
-| scan shift through all eight chains | pass | pass on the placed netlist | checks/scan_shift, CI flow of 922d3ac |
-| DRC with density, LVS | clean | LVS clean; DRC 224 M5Fil.c markers in one corner cell (R05); clean on the R04 GDS | R05 dc50e02, R04 94f6901 |
-| mutants | 85% and 70% | 27 of 30, 19 of 20 | CI on 13d4b08 |
-| coverage | 90% lines and branches | pass (99.4% lines, 98.2% branches in a scratch run of the same bench) | R05, dc50e02 |
+| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.700 ns | R10 |
+| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns | R10 |
+| ingress input budget (6.4 ns max, 1.0 ns min to `ing_clk`) | met | setup +2.892 ns (slow), hold +1.089 ns (fast) | R09 (`make port-timing`) |
+| egress output budget (5.8 ns setup, 1.0 ns hold to the forwarded clock) | met | setup +1.099 ns (slow), hold +0.136 ns (fast) | R09 (`make port-timing`) |
+| SPI input and output budget (40 ns) | met | `spi_mosi`/`spi_cs_n` +3.904 ns, `spi_miso` +1.515 ns (slow) | R09 (`make port-timing`) |
+| clock skew at port registers | sign-off's limits | met in every mode and corner | R10 |
+| clock slew at every tree pin | 0.5 ns (constraints) | 0.412 ns at the slow corner | R10, `checks/check_clock_tree.tcl` |
+| core cycles per accepted cell | <= 80 | 79.5 | R10 |
+| core cycles per copy | <= 40 | 39.75 | R10 |
+| header to first descriptor | <= 12 core cycles | 2, 4, 6, 8 (VP inline, VP list, VC inline, VC list) | latency test in CI |
+| size | about 31,000 cells (ceiling 62,000) | 31,748 cells without buffers and ties; 33,112 synthesized | R10 |
+| die and core area (frozen outline) | 6,106,000 and 2,824,000 um2 at most | 6,105,841 and 2,823,698 um2 (die 2471 um square, core 1690 x 1671 um) | R10 |
+| starting utilization | 56% | 56.0% at the floorplan | R10 |
+| core aspect | within 1:1.15 | 1:1.012 | R10 |
+| scan chains | 8, within 10% | 8 of 666 to 667 flops (0.15%), 5 lockup latches | R10 |
+| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.2 mW | R10 |
+| power, functional workload / BIST window | none | 96.2 mW / 59.7 mW | R10 / R09 layout |
+| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R10, `make bist-netlist` |
+| scan shift through all eight chains | pass | pass on the final netlist; a broken chain fails | R10, `make scan-shift` |
+| DRC with density, LVS | clean, no waiver | clean, clean | R10 |
+| electromigration, TopMetal2 spacing, signal layers | clean | clean | R10, own checks |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R10 |
+| coverage | 90% lines and branches | 99.4% lines, 98.5% branches | R10 |
+
+## Open and known weaknesses
+
+- Two mutants survive. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
+- The ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it, and the bench's `stall_limit` run shows no lost cell at that phase). A core clock slower than the ingress clock, which the specification does not allow, would lose words.
+- The Liberty model of the chip covers the functional mode only, and is up to 0.04 ns more pessimistic than the netlist at the egress hold.
+- The kit's extra DRC rules were not run (they take over an hour on one core at this size); the density rules were.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `xlt_chip` (pads) around `xlt_core` |
-| `model/`, `tb/` | reference model and the self-checking chip testbench (nine runs) |
+| `model/`, `tb/` | reference model and the self-checking chip testbench (12 runs) |
 | `tests/latency/` | the header-to-descriptor latency test |
 | `constraints/` | SDC by mode: `func`, `bist`, `shift`, `capture`, and the flow's own `flow.sdc` |
-| `flow/` | layout scripts, one per stage, and their settings |
-| `checks/` | the project's own checks (floorplan and scan targets, scan shift, four-state reset, clock tree, electromigration, TopMetal2 spacing, signal layers) |
+| `flow/` | layout scripts, one per stage, their settings, the views and the port timing report |
+| `checks/` | the project's own checks: floorplan and scan targets, placed design, reset reach, scan shift, netlist BIST, four-state reset, clock trees, electromigration, TopMetal2 spacing, signal layers, and the read-back of the hand-off views |
 | `signoff/` | sign-off configuration `xlt_chip.toml`, the specification's limits `xlt_chip.limits.toml`, and `pending` |
 | `doc/` | the plan (specification), the interface, the review table, the pad list, the BIST and scan note, integration notes |
 | `runs/` | the run table and run records |
@@ -47,14 +60,16 @@ Figures name their run (records in `runs/`) and the commit it was made from.
 
 ## Building
 
-The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, Yosys, the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`), and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. `build/` may be a link to a scratch disk.
+The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout, Magic, Verilator, Yosys, the team's synthesis, layout, simulation and equivalence tools (see `tools/README.rst`), and the sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. `build/` may be a link to a scratch disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, the latency test and the four-state reset check |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/views/` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
+| `make signoff` | the whole sign-off run and every own check, the read-back of the views included |
+| `make port-timing` | the slack of each port budget after `make signoff`, for the pad list |
+| `make picture` | the layout picture of `doc/xlt_chip.png` |
 
 The test command is `make ci`.
