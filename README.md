@@ -4,7 +4,7 @@ launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an 
 
 ![final layout of xlt_chip, release 1.0](doc/xlt_chip.png)
 
-**Status: signed off.** Release 1.0 is commit 9945a39. Its `make signoff` from a clean clone (run R10 in `runs/`) gave SIGNOFF PASS for `xlt_chip` in the func, shift, capture and bist modes at the slow and fast corners, and every own check of the project passed. `signoff/pending` is empty.
+**Status: signed off.** Release 1.0 is commit 9945a39. Its `make signoff` from a clean clone (run R10 in `runs/`) gave SIGNOFF PASS for `xlt_chip` in the func, shift, capture and bist modes at the slow and fast corners, and every own check of the project passed. `signoff/pending` is empty. The commits after 9945a39 change documents only.
 
 ## Targets and results
 
