@@ -531,6 +531,45 @@ The testbench's ``stall_limit`` run checks the figures above. It holds ``ing_clk
 
 ``ing_stall`` falls when all causes have gone, and the framer resumes at the first edge at which it samples it low.
 
+Release 1.1 margins
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 meets the interface with no word to spare, which a line card cannot ship with. Release 1.1 keeps ``FIFO_DEPTH`` at 8 and the outline, and changes three things in ``ing_port``:
+
+- The header queue holds 12 words instead of 8, so the ingress side stores 12 + 8 = 20 words.
+- The stall threshold is 10 words: the storage less the 8 uncounted words of the table above and 2 words kept spare (``SPARE_WORDS``).
+- A word leaves the queue only when the FIFO's own ``wr_full`` is low, so every released word is written. The ``wr_count`` test no longer decides the release, and the registered full flag can only hold a word back for a cycle.
+
+The figures at the adverse phase, where ingress and core edges coincide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - release 1.0
+     - release 1.1
+     - derivation
+   * - skid, words beyond e4
+     - 0
+     - 2
+     - storage 20 less threshold 10 less the 8 uncounted words
+   * - line rate, words below the threshold
+     - 0
+     - 2
+     - threshold 10 less the 8 words that line rate holds (4 in the queue, 4 in ``wr_count``)
+   * - line rate, edges apart
+     - 1
+     - 3
+     - threshold 10 less 7
+
+The skid margin holds at every phase, since the 8 uncounted words do not depend on it. The queue alone must hold the skid when the FIFO reads full. At the last edge that left the stall low the count was at most 10, of which ``wr_count`` was 8 if the FIFO was full, so the queue held at most 2 and receives at most 8 + 2 more: 12 words. Where ``wr_count`` read less, the queue releases into the FIFO until it reads full, and the same sum applies.
+
+Bytes at e5 and later are no longer ignored. A byte that finds the queue full, with no word leaving at that edge, is an overrun: the port drops it and the rest of its cell, discards the cell's unreleased header words, and toggles ``overrun_toggle``. The csr takes the toggle through a ``sync_2ff``, as it takes ``hec_error_toggle``, and sets ``IRQ_STATUS`` bit 6. A cell whose header was already released has entered the core and is aborted at the next ``ing_soc`` (``CNT_ABORT``). A count would have cost a 32-bit counter for an event that only a framer outside the bus rules can cause, so the interface gives an interrupt bit and leaves the count to the host.
+
+With ``wr_full`` honoured, a core clock slower than the ingress clock (outside this specification) loses no word that the port has taken: the queue fills, the threshold raises the stall, and the framer stops within its stated reaction. Throughput then follows the core clock.
+
+The bench's ``stall_limit`` run of release 1.1 shows both margins at the five phases, and a ``slow_core`` run shows no silent loss with the core clock slower than the ingress clock (see the testbench cases in the run record of release 1.1).
+
 Egress FIFOs and stall
 ~~~~~~~~~~~~~~~~~~~~~~
 
