@@ -159,17 +159,22 @@ $(FINAL)/gds.sha: $(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gd
 	$(call content_stamp,gds $(DIE_SIDE),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
 
 $(FINAL)/$(TOP).gds: $(FINAL)/gds.sha
+	$(call merge_gds,$(FINAL))
+
+# merge_gds(FOLDER): the GDS of FOLDER/$(TOP).def, sealed and filled
+define merge_gds
 	test -n "$(DIE_SIDE)"
-	$(PYTHON_EXE) flow/gds_merge.py $(FINAL)/$(TOP).def $(FINAL)/$(TOP)_merged.gds $(LAYER_MAP) $(GDS_LEFS) $(CELL_GDS) \
-	  2>&1 | tee $(FINAL)/gds_merge.log
-	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) \
+	$(PYTHON_EXE) flow/gds_merge.py $(1)/$(TOP).def $(1)/$(TOP)_merged.gds $(LAYER_MAP) $(GDS_LEFS) $(CELL_GDS) \
+	  2>&1 | tee $(1)/gds_merge.log
+	cd $(1) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) \
 	  -rd height=$(DIE_SIDE) -rd input=$(TOP)_merged.gds -rd output=$(TOP)_sealed.gds 2>&1 | tee sealring.log
-	cd $(FINAL) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP)_filled.gds \
+	cd $(1) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP)_filled.gds \
 	  -rd no_activ -rd no_metal $(TOP)_sealed.gds 2>&1 | tee filler.log
-	$(PYTHON_EXE) flow/gds_fill.py $(FINAL)/$(TOP)_filled.gds $(FINAL)/$(TOP)_fill_all.gds 2>&1 | tee $(FINAL)/gds_fill.log
-	$(PYTHON_EXE) flow/gds_check.py $(FINAL)/$(TOP)_fill_all.gds $(TOP)
-	mv $(FINAL)/$(TOP)_fill_all.gds $@
-	rm -f $(FINAL)/$(TOP)_merged.gds $(FINAL)/$(TOP)_sealed.gds $(FINAL)/$(TOP)_filled.gds
+	$(PYTHON_EXE) flow/gds_fill.py $(1)/$(TOP)_filled.gds $(1)/$(TOP)_fill_all.gds 2>&1 | tee $(1)/gds_fill.log
+	$(PYTHON_EXE) flow/gds_check.py $(1)/$(TOP)_fill_all.gds $(TOP)
+	mv $(1)/$(TOP)_fill_all.gds $(1)/$(TOP).gds
+	rm -f $(1)/$(TOP)_merged.gds $(1)/$(TOP)_sealed.gds $(1)/$(TOP)_filled.gds
+endef
 
 # TIMING REPORTS
 # Each mode's constraints at the slow and the fast corner, one corner a session, on the latest stage given.
@@ -227,10 +232,13 @@ $(VIEWS)/sdc/%.sdc: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.
 include checks/views.mk
 
 # CI
-# Sign-off's source checks, the flow through placement with its checks, the
-# equivalence of the placed netlist and the early sign-off of the placed DEF.
+# Sign-off's source checks of release 1.0 and of release 1.1's patched sources, the flow of release 1.0 through
+# placement with its checks, the equivalence of the placed netlist and the early sign-off of the placed DEF.
 ci:
 	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(CI_JOBS)
+	$(MAKE) eco1-src
+	signoff run signoff/xlt_chip_eco1.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_eco1 \
+	  -j $(CI_JOBS)
 	$(MAKE) ci-flow
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -251,9 +259,14 @@ ci-flow: check-placed check-floorplan
 check-placed: $(LAYOUT)/dplace.odb checks/check_placed.tcl
 	$(STAGE_ENV) IN=$(LAYOUT)/dplace $(PNR) -exit checks/check_placed.tcl 2>&1 | tee $(LAYOUT)/check_placed.log
 
-check-floorplan: $(LAYOUT)/floorplan.def $(LAYOUT)/dplace.def $(LAYOUT)/scan_chains.txt checks/check_floorplan.tcl
-	tclsh checks/check_floorplan.tcl $(LAYOUT)/floorplan.def $(LAYOUT)/dplace.def $(LAYOUT)/scan_chains.txt \
-	  2>&1 | tee $(LAYOUT)/check_floorplan.log
+CHECK_FLOORPLAN_DEF ?= $(LAYOUT)/floorplan.def
+CHECK_PLACED_DEF ?= $(LAYOUT)/dplace.def
+CHECK_CHAINS ?= $(LAYOUT)/scan_chains.txt
+CHECK_LOG_DIR ?= $(LAYOUT)
+
+check-floorplan: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) $(CHECK_CHAINS) checks/check_floorplan.tcl
+	tclsh checks/check_floorplan.tcl $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) $(CHECK_CHAINS) \
+	  2>&1 | tee $(CHECK_LOG_DIR)/check_floorplan.log
 
 # PICTURE AND EARLY SIGN-OFF
 # The README's picture is of the final layout (doc/xlt_chip.png is a copy of $(FINAL)/$(TOP).png).
@@ -295,11 +308,26 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECK_MODES := func shift bist capture
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
 
+# Release 1.0 and release 1.1 are signed off side by side, once release 1.0's final layout, which the ECO starts
+# from, is built.
+.PHONY: signoff-release
 signoff: gds views
+	$(MAKE) -j 2 -k signoff-release eco1-signoff
+	@echo "make signoff: sign-off and every own check passed for release 1.0 and release 1.1"
+
+signoff-release: gds views
 	@failed=""; \
 	signoff run signoff/xlt_chip.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
-	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) check-placed || failed="$$failed placed"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff-release: failed:$$failed" >&2; exit 1; fi; \
+	echo "make signoff-release: sign-off and every own check passed for release 1.0"
+
+# The own checks of a final layout: $(FINAL), $(VIEWS) and the chain report name it.
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
 	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
 	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) scan-shift-broken || failed="$$failed scan-shift-broken"; \
@@ -318,8 +346,10 @@ signoff: gds views
 	  || failed="$$failed em"; \
 	$(PYTHON) checks/check_signal_layers.py $(FINAL)/$(TOP).def $(CHECK_LEFS) || failed="$$failed signal-layers"; \
 	$(PYTHON_EXE) checks/check_tm2_spacing.py $(FINAL)/$(TOP).gds || failed="$$failed tm2-spacing"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed" >&2; exit 1; fi; \
-	echo "make signoff: sign-off and every own check passed"
+	if [ -n "$$failed" ]; then echo "own checks of $(FINAL): failed:$$failed" >&2; exit 1; fi; \
+	echo "own checks of $(FINAL): every check passed"
+
+include eco/eco1.mk
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -26,7 +26,8 @@ file mkdir $work_dir
 
 # FILE LIST
 # The kit's own cell, pad and SRAM models stand in for the instantiated cells and macros.
-set root [file dirname [file normalize $design_file]]
+# File names in design.json count from the project root, where make runs
+set root [pwd]
 set lines [list \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
