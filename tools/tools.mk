@@ -124,7 +124,8 @@ equivalence: eqcheck
 # FOUR-STATE RESET CHECK
 RESET_XCHECK_DIR := $(BUILD)/reset_xcheck
 RESET_XCHECK_DESIGN ?= design.json
+RESET_XCHECK_FILES ?= $(RTL_FILES)
 .PHONY: reset-xcheck
-reset-xcheck: $(RESET_XCHECK_DESIGN) $(RTL_FILES) checks/reset_xcheck.tcl checks/reset_xcheck_tb.sv
+reset-xcheck: $(RESET_XCHECK_DESIGN) $(RESET_XCHECK_FILES) checks/reset_xcheck.tcl checks/reset_xcheck_tb.sv
 	tclsh checks/reset_xcheck.tcl $(RESET_XCHECK_DESIGN) $(RESET_XCHECK_DIR) -- \
 	  $(SIM) -nospecify -f $(RESET_XCHECK_DIR)/files.f --top reset_xcheck_tb --seed 1
