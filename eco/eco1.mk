@@ -11,12 +11,14 @@ ECO1_FINAL := $(ECO1)/final
 ECO1_VIEWS := $(ECO1)/views
 ECO1_SYNTH := $(ECO1)/synth/$(TOP).v
 ECO1_SIGNOFF_OUT := $(BUILD)/signoff/eco1
+# Release 1.0's final database, named apart from FINAL, which the ECO's own checks set to the ECO's folder
+ECO1_START := $(BUILD)/final/$(TOP)
 ECO1_SOURCES := design.json $(RTL_FILES) $(wildcard tb/* model/*)
 ECO1_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_SRC)/design.json"))["files"]))')
 ECO1_LEFS := $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-.PHONY: eco1-src eco1-synth eco1-plan eco1 eco1-gds eco1-views eco1-signoff eco1-check-plan
+.PHONY: eco1-src eco1-synth eco1-plan eco1 eco1-gds eco1-views eco1-signoff eco1-check-plan eco1-own-checks
 
 # PATCHED SOURCES
 # The copy's design.json names its files by their path from the project's root.
@@ -36,26 +38,29 @@ eco1-synth: $(ECO1_SRC)/design.json
 # PLAN
 # The plan is also applied to release 1.0's synthesized netlist, and that patched netlist must be equivalent to
 # the patched RTL before the layout is touched.
-$(ECO1)/plan.sha: eco1-synth $(SYNTH_NETLIST) $(FINAL)/$(TOP).v eco/eco1.targets flow/eco_diff.py content-changed
-	$(call content_stamp,plan,$(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL)/$(TOP).v eco/eco1.targets flow/eco_diff.py)
+$(ECO1)/plan.sha: eco1-synth $(SYNTH_NETLIST) $(ECO1_START).v eco/eco1.targets flow/eco_diff.py content-changed
+	$(call content_stamp,plan,$(SYNTH_NETLIST) $(ECO1_SYNTH) $(ECO1_START).v eco/eco1.targets flow/eco_diff.py)
 
 $(ECO1)/plan.tcl: $(ECO1)/plan.sha
-	$(PYTHON) flow/eco_diff.py $(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL)/$(TOP).v eco/eco1.targets $@ $(ECO1)/patched.v \
+	$(PYTHON) flow/eco_diff.py $(SYNTH_NETLIST) $(ECO1_SYNTH) $(ECO1_START).v eco/eco1.targets $@ $(ECO1)/patched.v \
 	  eco1 $(ECO1_LEFS) | tee $(ECO1)/plan.log
 
 eco1-plan: $(ECO1)/plan.tcl
 
-eco1-check-plan: $(ECO1)/plan.tcl
+eco1-check-plan: $(ECO1)/plan.proved
+
+$(ECO1)/plan.proved: $(ECO1)/plan.tcl
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(ECO1_RTL_FILES)" EQ_NETLIST=$(ECO1)/patched.v \
-	  -o $(ECO1_SYNTH) equivalence
+	  EQ_DIR=$(realpath $(BUILD))/eco1/eqcheck -o $(ECO1_SYNTH) equivalence
+	touch $@
 
 # LAYOUT
-$(ECO1_LAYOUT)/eco1.sha: $(ECO1)/plan.tcl $(FINAL)/$(TOP).odb $(LAYOUT)/scan_chains.txt flow/eco1.tcl $(FLOW_COMMON) \
-  content-changed
-	$(call content_stamp,eco1,$(ECO1)/plan.tcl $(FINAL)/$(TOP).odb $(LAYOUT)/scan_chains.txt flow/eco1.tcl $(FLOW_COMMON))
+$(ECO1_LAYOUT)/eco1.sha: $(ECO1)/plan.proved $(ECO1)/plan.tcl $(ECO1_START).odb $(LAYOUT)/scan_chains.txt \
+  flow/eco1.tcl $(FLOW_COMMON) content-changed
+	$(call content_stamp,eco1,$(ECO1)/plan.tcl $(ECO1_START).odb $(LAYOUT)/scan_chains.txt flow/eco1.tcl $(FLOW_COMMON))
 
 $(ECO1_LAYOUT)/eco1.odb: $(ECO1_LAYOUT)/eco1.sha
-	$(STAGE_ENV) ECO_PLAN=$(ECO1)/plan.tcl SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt IN=$(FINAL)/$(TOP) \
+	$(STAGE_ENV) ECO_PLAN=$(ECO1)/plan.tcl SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt IN=$(ECO1_START) \
 	  OUT=$(ECO1_LAYOUT)/eco1 $(PNR) -exit flow/eco1.tcl 2>&1 | tee $(ECO1_LAYOUT)/eco1.log
 
 $(ECO1_LAYOUT)/eco1_scan_chains.txt: $(ECO1_LAYOUT)/eco1.odb ;
@@ -81,24 +86,31 @@ eco1: $(ECO1_FINAL)/$(TOP).odb
 
 $(ECO1_FINAL)/gds.sha: $(ECO1_FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl \
   content-changed
-	$(call content_stamp,gds $(DIE_SIDE),$(ECO1_FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py \
+	$(call content_stamp,gds $(DIE_SIDE) 1.0,$(ECO1_FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py \
 	  flow/gds_check.py flow/settings.tcl $(CELL_GDS))
 
+# The kit's extra rules ask for fill of 1 um and more
 $(ECO1_FINAL)/$(TOP).gds: $(ECO1_FINAL)/gds.sha
-	$(call merge_gds,$(ECO1_FINAL))
+	$(call merge_gds,$(ECO1_FINAL),1.0)
 
 eco1-gds: $(ECO1_FINAL)/$(TOP).gds
 
 # VIEWS AND OWN CHECKS
-# The release's rules serve, with the folders of the ECO and its final files taken as made.
+# The release's rules serve, with the folders of the ECO and its final files taken as made. RTL_FILES stays the
+# release's, since the release's own stages hang on it; release 1.0's floorplan is taken as made too.
 ECO1_MAKE = $(MAKE) --no-print-directory FINAL=$(ECO1_FINAL) VIEWS=$(ECO1_VIEWS) SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
   NETSIM_DIR=$(ECO1)/netsim NETSIM_CHAINS=$(ECO1_LAYOUT)/eco1_scan_chains.txt READ_VIEWS_DIR=$(ECO1)/read_views \
-  RESET_XCHECK_DIR=$(ECO1)/reset_xcheck RESET_XCHECK_DESIGN=$(ECO1_SRC)/design.json RTL_FILES="$(ECO1_RTL_FILES)" \
-  CHECK_PLACED_DEF=$(ECO1_FINAL)/$(TOP).def CHECK_CHAINS=$(ECO1_LAYOUT)/eco1_scan_chains.txt CHECK_LOG_DIR=$(ECO1) \
-  $(foreach file,odb def v gds,-o $(ECO1_FINAL)/$(TOP).$(file)) -o $(ECO1_LAYOUT)/eco1_scan_chains.txt
+  RESET_XCHECK_DIR=$(ECO1)/reset_xcheck RESET_XCHECK_DESIGN=$(ECO1_SRC)/design.json \
+  RESET_XCHECK_FILES="$(ECO1_RTL_FILES)" CHECK_PLACED_DEF=$(ECO1_FINAL)/$(TOP).def \
+  CHECK_CHAINS=$(ECO1_LAYOUT)/eco1_scan_chains.txt CHECK_LOG_DIR=$(ECO1) \
+  $(foreach file,odb def v gds,-o $(ECO1_FINAL)/$(TOP).$(file)) -o $(ECO1_LAYOUT)/eco1_scan_chains.txt \
+  -o $(LAYOUT)/floorplan.odb -o $(LAYOUT)/floorplan.def -o $(ECO1_LAYOUT)/eco1.odb -o $(ECO1_LAYOUT)/eco.odb
 
 eco1-views: eco1-gds
 	$(ECO1_MAKE) views
+
+eco1-own-checks: eco1-views
+	$(ECO1_MAKE) own-checks
 
 eco1-signoff: eco1-views
 	@failed=""; \

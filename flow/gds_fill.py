@@ -9,7 +9,10 @@ import klayout.db as db
 # and GatPoly fill, so that the two never come near each other.
 # Metal1 to Metal5 are filled here too. The kit's metal fill keeps 1.5 to 2 um
 # between its squares and leaves the routed core under 25% in 800 um windows.
+# An optional third argument sets the least fill width: release 1.1 passes 1.0 um, the extra rules' MxFil.a1,
+# which drops the 0.6 um Metal2 squares of release 1.0.
 gds_in, gds_out = sys.argv[1:3]
+least_fill_width = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -143,7 +146,8 @@ def grid_runs(region, step, runs):
 
 
 def metal_squares(number):
-    return METAL2_SQUARES if number == 10 else METAL_SQUARES
+    squares = METAL2_SQUARES if number == 10 else METAL_SQUARES
+    return tuple((square, pitch) for square, pitch in squares if square >= least_fill_width)
 
 
 def metal_runs(number):
