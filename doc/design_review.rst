@@ -159,3 +159,40 @@ The last column names what covers each case now: a run of the chip testbench (``
      - serious
      - A ``capture`` mode in the constraints and in the sign-off configuration, timing setup and hold between domains at both corners.
      - sign-off timing of the ``capture`` mode (``constraints/capture.sdc`` and its entry in ``signoff/xlt_chip.toml``) at the slow and fast corners, which passed in the release run R10
+
+Release 1.1 was reviewed in the same way before its sign-off, by a reviewer who had no part in it and read the requirements, the plan and the interface alone. These are the V cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 28 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The plan said an overrun discards "the cell's unreleased header words". Read as every header word still in the queue, a cell whose HEC byte was taken before the overrun would lose its header and the core would see a header that was never sent.
+     - serious, in the text
+     - The plan now says that only header words still waiting for their HEC byte are discarded, with a cell that then never enters the core, and that once the HEC byte is taken every word of the cell stays. The RTL releases the header at a good HEC byte and discards only words still pending.
+     - ``+test=slow_core`` of release 1.1: a framer that ignores ``ing_stall`` overruns in every part of cells, and every copy that leaves is compared with the model and every lost cell accounted for by bit 6 or ``CNT_ABORT``
+   * - V2
+     - The plan's port lists of ``ing_port`` and ``csr`` lacked ``fifo_wr_full`` and ``overrun_toggle``, and the interface did not name ``IRQ_ENABLE`` bit 6.
+     - minor
+     - Both added for release 1.1.
+     - sign-off's ``design`` check of ``xlt_chip_eco1`` on the patched RTL
+   * - V3
+     - An overrun a few core cycles before ``CTRL.ING_RST`` is set or ``DP_RUN`` cleared reaches the csr after the mask, so it is not flagged.
+     - minor
+     - The interface says so: the cell is cleared by that reset.
+     - not covered by a run: the window is derived from the synchronizer depth
+   * - V4
+     - A cell cut short by an overrun after its HEC byte holds its slot until the next ``ing_soc``, so a drain does not finish meanwhile.
+     - minor
+     - The interface says so, as for any cell that the framer cuts short.
+     - ``+test=slow_core`` (cells cut short and aborted at the next ``ing_soc``)
+   * - V5
+     - The plan's sum for the queue during a skid read 12 words where the bus rules allow 10, and the interface pointed to the wrong plan section.
+     - minor
+     - Both corrected.
+     - ``+test=stall,stall_limit`` of release 1.1: the framer sends to e6 with the core stopped, at five phases

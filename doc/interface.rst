@@ -3,7 +3,7 @@ Interface of launeddas-xlt
 
 launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
-It covers release 1.0 and release 1.1. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 and the ``ID`` value. Where the releases differ, the text names each.
+It covers release 1.0 and release 1.1. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Where the releases differ, the text names each.
 
 Ports
 -----
@@ -138,9 +138,9 @@ A byte is transferred at each rising edge of ``ing_clk`` with ``ing_valid`` high
 - ``ing_stall`` high asks the framer to stop. Call e0 the first rising edge of ``ing_clk`` at which the framer samples ``ing_stall`` high. The framer may still transfer bytes at e0 and at the four edges after it (e1 to e4), and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
 - ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells.
 - Release 1.0: bytes transferred at e5 or later, while ``ing_stall`` stays high, are ignored.
-- Release 1.1: bytes transferred at e5 or later are taken while the port has room. At every phase of ``ing_clk`` against ``core_clk`` the port has room for at least 2 bytes after e4, and at the line rate ``ing_stall`` stays low with room for at least 2 words to spare (the plan's Ingress stall section derives both). A byte that the framer sends with no room left, which only a framer outside these rules can do, is an overrun.
+- Release 1.1: bytes transferred at e5 or later are taken while the port has room. At every phase of ``ing_clk`` against ``core_clk`` the port has room for at least 2 bytes after e4, and at the line rate ``ing_stall`` stays low with room for at least 2 words to spare (the plan's section Release 1.1 margins derives both). A byte that the framer sends with no room left, which only a framer outside these rules can do, is an overrun.
 
-Overrun (release 1.1). The port has no room when its 12-word header queue is full and no word leaves it at that edge. A byte that would take a word of the queue (``ing_soc``, header bytes 1 to 3 and payload bytes, not the HEC byte) is then dropped, and so is the rest of its cell up to the next ``ing_soc``. ``IRQ_STATUS`` bit 6 is set. A cell whose HEC byte was taken before the overrun has entered the core. It is cut short and aborted when the next ``ing_soc`` is taken, and counted in ``CNT_ABORT`` (``IRQ_STATUS`` bit 5). A cell that overruns before its HEC byte never enters the core. An ``ing_soc`` byte that finds no room starts no cell, and the bytes after it are ignored up to the next ``ing_soc``. Overruns are not flagged while ``CTRL.ING_RST`` is 1 or ``CTRL.DP_RUN`` is 0. A word that the port has taken is never lost inside the chip, at any ratio of the clocks: it waits in the queue until the ingress FIFO has room. Every cell that the framer sends is therefore delivered, dropped for its HEC or a lookup miss, aborted, or marked by ``IRQ_STATUS`` bit 6.
+Overrun (release 1.1). The port has no room when its 12-word header queue is full and no word leaves it at that edge. A byte that would take a word of the queue (``ing_soc``, header bytes 1 to 3 and payload bytes, not the HEC byte) is then dropped, and so is the rest of its cell up to the next ``ing_soc``. ``IRQ_STATUS`` bit 6 is set. A cell whose HEC byte was taken before the overrun has entered the core. It is cut short and aborted when the next ``ing_soc`` is taken, and counted in ``CNT_ABORT`` (``IRQ_STATUS`` bit 5). A cell that overruns before its HEC byte never enters the core. An ``ing_soc`` byte that finds no room starts no cell, and the bytes after it are ignored up to the next ``ing_soc``. Overruns are not flagged while ``CTRL.ING_RST`` is 1 or ``CTRL.DP_RUN`` is 0, and one that comes less than 5 core cycles before either is written may go unflagged, since its cell is cleared by that reset. A cell cut short by an overrun after its HEC byte stays open, holding its slot and hiding its copies, until the next ``ing_soc`` is taken or ``CTRL.ING_RST`` is written, as any cell that the framer cuts short. A word that the port has taken is never lost inside the chip, at any ratio of the clocks: it waits in the queue until the ingress FIFO has room. Every cell that the framer sends is therefore delivered, dropped for its HEC or a lookup miss, aborted, or marked by ``IRQ_STATUS`` bit 6.
 
 The core accepts one cell per 80 core cycles, and a back-to-back cell at the ingress line rate takes 53 ingress cycles (79.5 core cycles). Back-to-back cells are therefore taken without a stall as long as each has at most one copy per egress port, the egress ports are not stalled and ``egr_clk`` is not slower than ``ing_clk``.
 
@@ -318,7 +318,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - one bit per ``IRQ_STATUS`` bit
+     - one bit per ``IRQ_STATUS`` bit (bit 6 in release 1.1 only)
    * - 0x05
      - ``TBL_ADDR``
      - RW

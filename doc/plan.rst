@@ -115,6 +115,8 @@ Ports::
 
 ``ing_port`` removes the HEC byte, so each good cell enters the FIFO as 52 words with ``soc`` on the first. ``eg_port`` inserts the regenerated HEC after the fourth header word.
 
+Release 1.1 adds ``fifo_wr_full`` (the FIFO's ``wr_full``) after ``fifo_wr_data`` and ``overrun_toggle`` after ``hec_error_toggle`` to ``ing_port``, and ``overrun_toggle`` after ``hec_error_toggle`` to ``csr``.
+
 SPI and registers::
 
   spi_slave (sclk, cs_n, mosi, miso, arst_n, test_mode,
@@ -539,6 +541,7 @@ Release 1.0 meets the interface with no word to spare, which a line card cannot 
 - The header queue holds 12 words instead of 8, so the ingress side stores 12 + 8 = 20 words.
 - The stall threshold is 10 words: the storage less the 8 uncounted words of the table above and 2 words kept spare (``SPARE_WORDS``).
 - A word leaves the queue only when the FIFO's own ``wr_full`` is low, so every released word is written. The ``wr_count`` test no longer decides the release, and the registered full flag can only hold a word back for a cycle.
+- A byte that finds no room is an overrun (below), and the csr flags it in ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6. ``ID`` reads 0x584C5402.
 
 The figures at the adverse phase, where ingress and core edges coincide:
 
@@ -562,9 +565,9 @@ The figures at the adverse phase, where ingress and core edges coincide:
      - 3
      - threshold 10 less 7
 
-The skid margin holds at every phase, since the 8 uncounted words do not depend on it. The queue alone must hold the skid when the FIFO reads full. At the last edge that left the stall low the count was at most 10, of which ``wr_count`` was 8 if the FIFO was full, so the queue held at most 2 and receives at most 8 + 2 more: 12 words. Where ``wr_count`` read less, the queue releases into the FIFO until it reads full, and the same sum applies.
+The skid margin holds at every phase, since the 8 uncounted words do not depend on it. The queue alone must hold the skid when the FIFO reads full. At the last edge that left the stall low the count was at most 10, of which ``wr_count`` was 8 if the FIFO was full, so the queue held at most 2. Within the bus rules it receives at most 8 more and peaks at 10 words, and the 2 bytes beyond e4 take it to 12, its size. Where ``wr_count`` read less, the queue releases into the FIFO until it reads full, and the same sum applies.
 
-Bytes at e5 and later are no longer ignored. A byte that finds the queue full, with no word leaving at that edge, is an overrun: the port drops it and the rest of its cell, discards the cell's unreleased header words, and toggles ``overrun_toggle``. The csr takes the toggle through a ``sync_2ff``, as it takes ``hec_error_toggle``, and sets ``IRQ_STATUS`` bit 6. A cell whose header was already released has entered the core and is aborted at the next ``ing_soc`` (``CNT_ABORT``). A count would have cost a 32-bit counter for an event that only a framer outside the bus rules can cause, so the interface gives an interrupt bit and leaves the count to the host.
+Bytes at e5 and later are no longer ignored. A byte that finds the queue full, with no word leaving at that edge, is an overrun: the port drops it and the rest of its cell, and toggles ``overrun_toggle``. Header words that still wait for their HEC byte are discarded with the cell, which then never enters the core. Once the HEC byte has been taken and found good, every word of the cell has been released and stays. The csr takes the toggle through a ``sync_2ff``, as it takes ``hec_error_toggle``, and sets ``IRQ_STATUS`` bit 6. A cell whose header was already released has entered the core and is aborted at the next ``ing_soc`` (``CNT_ABORT``). A count would have cost a 32-bit counter for an event that only a framer outside the bus rules can cause, so the interface gives an interrupt bit and leaves the count to the host.
 
 With ``wr_full`` honoured, a core clock slower than the ingress clock (outside this specification) loses no word that the port has taken: the queue fills, the threshold raises the stall, and the framer stops within its stated reaction. Throughput then follows the core clock.
 
@@ -771,6 +774,49 @@ Macro rows, from south to north:
 5. North row, pins down: ``u_cbuf0``, ``u_cbuf1``, with the gap at the centre for the egress A signals.
 
 Every macro is placed unrotated (R0 or MX), so that its pin edge faces the logic, and signals cross a macro only horizontally on Metal5. The SPI logic and the clock muxes sit next to the south pads, the ingress registers next to the west pads, and each egress port's output registers next to its own pads.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made as a functional ECO on release 1.0's final database, as a block that has been handed off is changed. ``rtl/``, ``tb/`` and the layout scripts of release 1.0 stay as they are, so ``make`` still builds and signs off release 1.0. The RTL and bench change is ``eco/eco1.patch``, which ``make eco1-src`` applies to a copy. The layout change is ``flow/eco1.tcl`` on the final database (``eco/eco1.mk`` has the steps):
+
+1. The patched RTL is synthesized with release 1.0's script. Synthesis of the whole design restructures logic whose function did not change, so the changed logic is named by its registers in ``eco/eco1.targets``: every register of ``ing_port``, the write side of the ingress FIFO, and ``irq`` and ``spi_rdata`` bits 0, 1 and 6 of the csr.
+2. ``flow/eco_diff.py`` takes the input cones of those registers and of the new registers from the new netlist. A gate whose structure the old netlist also has, and which the final layout still holds, serves as it is. The plan is applied to release 1.0's synthesized netlist too, and the patched netlist must be proved equivalent to the patched RTL before the layout is touched.
+3. On the final database, fill is taken out and the new cells are added and connected. The old cones are not removed by name, since the flow sized, cloned and buffered their gates: whatever logic is left without a load is swept. A new register takes its reset and scan enable from a sibling register of the same module and follows it in its scan chain. It joins the sibling's clock leaf while that has fewer than 8 sinks, and otherwise gets a new leaf cell like the sibling's, on a net of the same tree level.
+4. Every cell of release 1.0 is locked and kept from resizing. The new cells are spread among them by incremental global placement and legalized. Only the touched nets may be buffered for fanout and slew. The touched nets lose their wires and are routed again incrementally.
+5. The flow's ECO stage repairs timing on the extracted wires, and fill, seal ring, GDS and views follow as for release 1.0. The GDS's own fill drops the 0.6 um Metal2 squares of release 1.0, since the kit's extra rules ask for fill 1 um wide (M2Fil.a1).
+
+The ECO's size from the plan, written before the layout work, and the goals of ``signoff/xlt_chip_eco1.toml`` that follow from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - goal
+     - allowance
+   * - cells added
+     - 1,099 (1,048 gates, 51 registers)
+     - at most 1,400
+     - one clock leaf per 8 new registers, and repair buffers up to a quarter of the plan
+   * - cells removed
+     - 837 (833 gates, 4 registers)
+     - at most 960
+     - the flow's buffers and clones on the removed cones
+   * - cells resized
+     - 0
+     - at most 50
+     - the repair stage on the routed wires
+   * - cells moved
+     - 0
+     - 0
+     - every old cell is locked
+   * - nets rerouted
+     - the nets of the cells above
+     - at most 3,200
+     - about 2.5 nets per added or removed cell
+
+The sign-off configuration's ``[frozen]`` table keeps the ports, pin shapes, pin order and outline of release 1.0, and the place of every cell but the removed ones, which ``signoff/xlt_chip_eco1.removed.toml`` lists (written by ``flow/eco1.tcl``, and compared with the built copy by the ``rebuilt`` check).
 
 Power grid
 ----------
