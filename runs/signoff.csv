@@ -18,3 +18,22 @@ xlt_chip,setup_slack_ns,0.700145
 xlt_chip,synth_cells,33112
 xlt_chip,timed_endpoints,57863
 xlt_chip,wire_length_um,3.02479e+06
+xlt_chip_eco1,bench_bist_from_ns,26752
+xlt_chip_eco1,bench_bist_to_ns,422352
+xlt_chip_eco1,bench_cycles_per_cell,79.5
+xlt_chip_eco1,bench_cycles_per_copy,39.75
+xlt_chip_eco1,bench_traffic_from_ns,106742
+xlt_chip_eco1,bench_traffic_to_ns,232742
+xlt_chip_eco1,cell_area_um2,664571
+xlt_chip_eco1,core_area_um2,2.82372e+06
+xlt_chip_eco1,die_area_um2,6.10584e+06
+xlt_chip_eco1,excepted_endpoints,23288
+xlt_chip_eco1,exceptions,26
+xlt_chip_eco1,hold_slack_ns,0.121306
+xlt_chip_eco1,max_delays_ns,61.433
+xlt_chip_eco1,period_ns,8.573
+xlt_chip_eco1,power_mw,96.3963
+xlt_chip_eco1,setup_slack_ns,0.693108
+xlt_chip_eco1,synth_cells,33544
+xlt_chip_eco1,timed_endpoints,58333
+xlt_chip_eco1,wire_length_um,3.05372e+06
