@@ -32,7 +32,7 @@ Power-up and reset
 
 1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
-3. Read ``ID`` (0x584C5401) to check the SPI link.
+3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for release 1.1.
 4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
 5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
 6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
@@ -63,6 +63,7 @@ Stalls
 ------
 
 - The framer must stop within 4 bytes after it first samples ``ing_stall`` high. Bytes sent within that rule are never lost.
+- Release 1.1 has room for 2 more bytes beyond that rule, so one edge of board delay on ``ing_stall`` or a framer 2 bytes late loses nothing. A byte that still finds no room is dropped with the rest of its cell and sets ``IRQ_STATUS`` bit 6 (ingress overrun), which the host should enable in ``IRQ_ENABLE`` bit 6 and treat as a fault of the framer or the board. Release 1.0 ignores bytes sent after the rule and flags nothing.
 - After raising ``ega_stall`` or ``egb_stall``, the receiver must still take 5 bytes. Sending resumes within 6 edges after the stall falls.
 - A stall may last indefinitely. The cell buffer, common to both ports, then fills, ingress stalls, and the other egress port runs dry too. There is no quota per port.
 - A leaf list longer than about 35 leaves takes more than a cell time to walk and stalls ingress for the difference.

@@ -136,3 +136,34 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 (DRC with density and LVS clean)
      - 658,250 um2
      - r09_release.rst
+   * - R11
+     - 7b39658
+     - release 1.0's GDS, the kit's DRC with its extra rules (``--only drc``)
+     -
+     -
+     -
+     -
+     - 105,131 M2Fil.a1 (0.6 um Metal2 fill squares), every other rule clean
+     - 658,250 um2
+     - r11_release_1v1.rst
+   * - R12
+     - before d282048
+     - ECO development runs to the routed ECO database (scratch)
+     - -4.32 to +0.503 (router's extraction)
+     -
+     - -0.010 to +0.119
+     -
+     - 0 router violations in the last
+     -
+     - r11_release_1v1.rst
+   * - R13
+     - d282048, fill of 447eb62
+     - release 1.1 ECO to GDS, sign-off of ``xlt_chip_eco1`` without drc (30 checks pass), every own check
+     - +0.693
+     - 0
+     - +0.121
+     - 0 router violations
+     - LVS clean; drc in R14
+     - 664,571 um2
+     - r11_release_1v1.rst
+
