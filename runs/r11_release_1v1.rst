@@ -141,3 +141,27 @@ Release 1.0 against release 1.1:
      - 68 of 18,153
 
 The worst setup path of both releases is the ``ing_stall`` output against its 5.0 ns budget. In release 1.1 it has 7 ps less, because the ECO's clock leaves load the ingress tree above the register's tap (its clock arrives 3 ps later in the flow's own extraction) and its output net was routed again after the old stall counter's gates left it (3 ps). Hold, IR drop and power kept their figures; the 0.2 mW is the ECO's 47 more registers.
+
+R14: release run of both releases
+---------------------------------
+
+One ``make signoff`` at 8 threads from a clean clone of commit 68cedc0, with an empty build folder, took 103 minutes. It rebuilt release 1.0 to the same layout as R10, signed it off, ran the ECO on its final database and signed off release 1.1 beside it. The ECO's layout, its removed cells (the ``rebuilt`` check) and every figure equal R13's.
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   own checks of build/final: every check passed
+   PASS  frozen       6 of 6 items passed
+   PASS  rebuilt      1 of 1 items passed
+   PASS  drc          3 of 3 items passed, 4781 s
+           note: not counted: 831 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  goals        9 of 9 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   check_floorplan: ... 8 chains of 666/667/672/708 flops
+   scan shift: PASS, 8 chains of 2960 cycles
+   bist netlist: PASS, 9 macros in 46139 core cycles
+   own checks of build/eco1/final: every check passed
+   make signoff: sign-off and every own check passed for release 1.0 and release 1.1
+
+Release 1.1's drc ran the kit's main deck, its extra rules and the density rules (863 rules) and found nothing, with no waiver. Release 1.0's drc leaves the extra rules out, as its configuration has always done, so R11 stands for them. Release 1.0's figures in R14 equal R10's (setup +0.700 ns, hold +0.121 ns, 96.2 mW, IR drop 0.44% and 0.63%).

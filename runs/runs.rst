@@ -163,7 +163,17 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0
      - +0.121
      - 0 router violations
-     - LVS clean; drc in R14
+     - LVS clean; drc with the extra rules in R14
      - 664,571 um2
+     - r11_release_1v1.rst
+   * - R14
+     - 68cedc0
+     - GDS of both releases, one whole ``make signoff`` from a clean clone, SIGNOFF PASS for ``xlt_chip`` and ``xlt_chip_eco1``
+     - +0.700 (1.0), +0.693 (1.1)
+     - 0
+     - +0.121 (both)
+     - 0 router violations
+     - 0 (1.1: main deck, extra rules and density; 1.0: main deck and density), LVS clean
+     - 658,250 um2 (1.0), 664,571 um2 (1.1)
      - r11_release_1v1.rst
 

@@ -2,11 +2,15 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-![final layout of xlt_chip, release 1.0](doc/xlt_chip.png)
+There are two releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO).
 
-**Status: signed off.** Release 1.0 is commit 9945a39. Its `make signoff` from a clean clone (run R10 in `runs/`) gave SIGNOFF PASS for `xlt_chip` in the func, shift, capture and bist modes at the slow and fast corners, and every own check of the project passed. `signoff/pending` is empty. The commits after 9945a39 change documents only.
+![final layout of xlt_chip, release 1.1](doc/xlt_chip_eco1.png)
+
+**Status: signed off.** Release 1.0 is commit 9945a39 (run R10). Release 1.1 is commit 68cedc0: one `make signoff` from a clean clone of it (run R14 in `runs/`) rebuilt release 1.0 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and for `xlt_chip_eco1` (release 1.1, 32 checks, the frozen table against release 1.0 and DRC with the kit's extra rules and density among them), and every own check of the project passed on both final layouts. `signoff/pending` is empty. The commits after 68cedc0 change documents only.
 
 ## Targets and results
+
+### Release 1.0
 
 Figures are from the release run R10 (commit 9945a39), unless the row names another run. R09 (commit 9072e31) built the same layout and gives the same figures.
 
@@ -36,12 +40,40 @@ Figures are from the release run R10 (commit 9945a39), unless the row names anot
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R10 |
 | coverage | 90% lines and branches | 99.4% lines, 98.5% branches | R10 |
 
+### Release 1.1
+
+Figures are from the release run R14 (commit 68cedc0), unless the row names another run. Rows that release 1.1 does not change (clock rates, budgets at the other ports, outline, BIST length) are as for release 1.0 and are checked by the same sign-off and own checks.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.693 ns (release 1.0: +0.700) | R14 |
+| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns (release 1.0: +0.121) | R14 |
+| ingress skid margin, words beyond the framer's stated reaction | at least 2 | 2 by the plan's derivation; the bench sends to e6 at five phases with no loss (a scratch run to e7 lost cells) | plan, `+test=stall,stall_limit` |
+| ingress line-rate margin at coincident edges | at least 2 words | 2 by the derivation; the bench holds `core_clk` for 2 ingress periods at line rate at five phases with no stall (a scratch run holding 3 raised it) | plan, `+test=stall,stall_limit` |
+| a word taken is never lost (core clock slower than ingress) | no silent loss | none: every cell delivered within the bus rules, every loss flagged in `IRQ_STATUS` bit 6 or counted as an abort outside them | `+test=slow_core` |
+| ECO size: cells added, removed, resized, moved; nets rerouted | 1,400, 960, 50, 0; 3,200 (from the plan) | 1,335, 889, 0, 0; 2,995 | R14 |
+| frozen against release 1.0: ports, pin shapes, pin order, outline, place of every kept cell | unchanged | unchanged; the 889 removed cells are the only exceptions | R14 |
+| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | R14 |
+| size | about 31,000 cells (ceiling 62,000) | 32,097 cells without buffers and ties; 33,544 synthesized | R14 |
+| scan chains | 8, within 10% | 8 of 666 to 708 flops (6.3%), 5 lockup latches | R14 |
+| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.4 mW (release 1.0: 0.44%, 0.63% at 96.2 mW) | R14 |
+| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R14, `make eco1-own-checks` |
+| scan shift through all eight chains | pass | pass; a broken chain fails | R14 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (863 rules and density), LVS clean | R14 |
+| electromigration, TopMetal2 spacing, signal layers, reset reach, four-state reset, clock trees, views read-back | clean | clean | R14 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R14 |
+| coverage | 90% lines and branches | 99.4% lines, 98.6% branches | R14 |
+
+The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0 and 68 of 18,153 in release 1.1.
+
 ## Open and known weaknesses
 
 - Two mutants survive. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
-- The ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it, and the bench's `stall_limit` run shows no lost cell at that phase). A core clock slower than the ingress clock, which the specification does not allow, would lose words.
+- Release 1.0 only: the ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it), and a core clock slower than the ingress clock, which the specification does not allow, would lose words without a trace because `ing_port` does not see the FIFO's `wr_full`. Release 1.1 mends both.
+- Release 1.1 gives up 7 ps of setup slack on the `ing_stall` output, its worst path in both releases: the ECO's clock leaves load the ingress tree above the register's tap, and the output net was routed again (run record R13).
+- Release 1.1: an overrun within about 5 core cycles before `CTRL.ING_RST` or `DP_RUN` is written may go unflagged (its cell is cleared by that reset), and no bench run covers that window. The margin tests of `stall_limit` hold `core_clk` for a while, which the interface does not describe, to use up the line-rate margin.
 - The Liberty model of the chip covers the functional mode only, and is up to 0.04 ns more pessimistic than the netlist at the egress hold.
-- The kit's extra DRC rules were not run (they take over an hour on one core at this size); the density rules were.
+- Release 1.0's GDS breaks the kit's extra rule M2Fil.a1 with its 0.6 um Metal2 fill squares (run R11); its sign-off leaves the extra rules out, as the sign-off command does for a release of this size. Release 1.1's GDS is filled without them and runs the whole deck.
 
 ## Layout of the repository
 
@@ -53,7 +85,8 @@ Figures are from the release run R10 (commit 9945a39), unless the row names anot
 | `constraints/` | SDC by mode: `func`, `bist`, `shift`, `capture`, and the flow's own `flow.sdc` |
 | `flow/` | layout scripts, one per stage, their settings, the views and the port timing report |
 | `checks/` | the project's own checks: floorplan and scan targets, placed design, reset reach, scan shift, netlist BIST, four-state reset, clock trees, electromigration, TopMetal2 spacing, signal layers, and the read-back of the hand-off views |
-| `signoff/` | sign-off configuration `xlt_chip.toml`, the specification's limits `xlt_chip.limits.toml`, and `pending` |
+| `eco/` | release 1.1: the RTL and testbench patch, the registers that it changes, and its make rules |
+| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) and `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`), the specification's limits, and `pending` |
 | `doc/` | the plan (specification), the interface, the review table, the pad list, the BIST and scan note, integration notes |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
@@ -64,12 +97,14 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, the latency test and the four-state reset check |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks of both releases, release 1.0's flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed design, the latency test and the four-state reset check |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
-| `make signoff` | the whole sign-off run and every own check, the read-back of the views included |
+| `make signoff` | the whole sign-off run and every own check of release 1.0 and of release 1.1, side by side |
+| `make eco1-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and its equivalence proof, the ECO on release 1.0's final database, and its GDS |
+| `make eco1-signoff` | release 1.1's sign-off run and own checks alone |
 | `make port-timing` | the slack of each port budget after `make signoff`, for the pad list |
-| `make picture` | the layout picture of `doc/xlt_chip.png` |
+| `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture` |
 
 The test command is `make ci`.
