@@ -571,7 +571,7 @@ Bytes at e5 and later are no longer ignored. A byte that finds the queue full, w
 
 With ``wr_full`` honoured, a core clock slower than the ingress clock (outside this specification) loses no word that the port has taken: the queue fills, the threshold raises the stall, and the framer stops within its stated reaction. Throughput then follows the core clock.
 
-The bench's ``stall_limit`` run of release 1.1 shows both margins at the five phases, and a ``slow_core`` run shows no silent loss with the core clock slower than the ingress clock (see the testbench cases in the run record of release 1.1).
+The bench's ``stall_limit`` run of release 1.1 shows both margins at the five phases. Line rate must not raise the stall while ``core_clk`` is held for 2 ingress periods, which delays the read credits by up to 2 words, and no word may be lost while the framer sends to e6 with the core stopped. A ``slow_core`` run, with the core period 1.2 times the ingress period, delivers every cell within the bus rules and accounts for every cell lost to a framer that ignores the stall. Each case fails on release 1.0's RTL (run record of R11 to R14).
 
 Egress FIFOs and stall
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -51,6 +51,34 @@ These runs were made in the working tree before commit d282048 and decided the f
 
 A make call with ``FINAL`` set for the ECO's own checks later ran release 1.0's synthesis on the patched RTL, and the ECO on its own output, since the ECO rules named the start database through ``FINAL`` and the reset check's prerequisites through ``RTL_FILES``. Commits c4a039a and 447eb62 name the start database apart and give the reset check its own file list. The release build folder was restored from R10's files and rebuilt to the same content stamps.
 
+Bench cases of release 1.1
+--------------------------
+
+The patch adds these cases to the bench (``eco/eco1.patch``). The expected ``ID`` is 0x584C5402, and every run checks that ``IRQ_STATUS`` bit 6 stays 0 unless it provokes an overrun. ``+test=tables`` and ``+test=slots`` became one run, so that ``+test=slow_core`` fits the sign-off's limit of 12 runs.
+
+- ``stall_limit``, at each of the five phases: line rate with ``core_clk`` held for 2 ingress periods once in mid-payload, which delays the read credits by up to 2 words, and ``ing_stall`` must stay low; the core clock held for 40 ingress periods while the framer sends to e6; the long-walk skid at e4 and again at e6; and a check that e4 and e6 were really used.
+- ``slow_core`` (core period 1.2 times the ingress period): 40 cells within the bus rules, all delivered with no flag; then stretches of 2, 6 and 12 cells and 6 cells behind a 120-leaf walk with a framer that ignores ``ing_stall``. Every copy that leaves must match the model, a cell arrives with all its copies or none, bit 6 is set exactly when a cell was lost, ``CNT_ABORT`` grows by no more than the cells lost, and at least one cell must be lost.
+
+On release 1.1's RTL every run passed (``--only design,bench``: 18 of 18 items; coverage 99.43% lines, 98.56% branches). Each new case was also run on release 1.0's RTL, alone and with the ``ID`` and bit 6 checks taken out, and failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case on release 1.0
+     - failing output
+   * - line-rate margin
+     - ``ing_stall high at 5 edges of line-rate traffic with core_clk held 2 ingress periods`` at phase 0, at 4 edges at the other four phases
+   * - skid with the core stopped, to e6
+     - ``egress A tag 3: copy ... id 28, expected ... id 24``, then ``traffic did not drain, 2 copies still due``
+   * - long-walk skid, to e6
+     - ``egress A tag 0: copy ... id 28, expected ... id 26 ... bytes differ``, 12 errors
+   * - slow core within the bus rules
+     - ``traffic did not drain, 80 copies still due``, with ``CNT_ABORT`` 39 and nothing flagged
+   * - slow core, framer ignoring the stall
+     - ``traffic did not drain, 2 copies still due``; the cell after the stretch is lost with nothing flagged
+
+Scratch copies of the bench and RTL, not kept, showed how tight the margins are: holding ``core_clk`` for 3 ingress periods raises the stall at the coincident phase only, sending to e7 with the core stopped loses cells, and a port with 10 queue words and no spare words passes the long-walk skid but fails the stopped-core skid, since the walk stalls ingress through ``core_open`` first.
+
 R13: sign-off of the ECO layout
 -------------------------------
 
