@@ -68,12 +68,13 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 
 ## Open and known weaknesses
 
-- Two mutants survive. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
-- Release 1.0 only: the ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it), and a core clock slower than the ingress clock, which the specification does not allow, would lose words without a trace because `ing_port` does not see the FIFO's `wr_full`. Release 1.1 mends both.
+- Two mutants survive, the same in both releases. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
 - Release 1.1 gives up 7 ps of setup slack on the `ing_stall` output, its worst path in both releases: the ECO's clock leaves load the ingress tree above the register's tap, and the output net was routed again (run record R13).
 - Release 1.1: an overrun within about 5 core cycles before `CTRL.ING_RST` or `DP_RUN` is written may go unflagged (its cell is cleared by that reset), and no bench run covers that window. The margin tests of `stall_limit` hold `core_clk` for a while, which the interface does not describe, to use up the line-rate margin.
 - The Liberty model of the chip covers the functional mode only, and is up to 0.04 ns more pessimistic than the netlist at the egress hold.
 - Release 1.0's GDS breaks the kit's extra rule M2Fil.a1 with its 0.6 um Metal2 fill squares (run R11); its sign-off leaves the extra rules out, as the sign-off command does for a release of this size. Release 1.1's GDS is filled without them and runs the whole deck.
+
+Mended in release 1.1: release 1.0's ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it), and a core clock slower than the ingress clock, which the specification does not allow, would lose words without a trace there, because its `ing_port` does not see the FIFO's `wr_full`. Both stand for release 1.0, which is unchanged.
 
 ## Layout of the repository
 
