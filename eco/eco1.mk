@@ -51,7 +51,7 @@ eco1-check-plan: $(ECO1)/plan.proved
 
 $(ECO1)/plan.proved: $(ECO1)/plan.tcl
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(ECO1_RTL_FILES)" EQ_NETLIST=$(ECO1)/patched.v \
-	  EQ_DIR=$(realpath $(BUILD))/eco1/eqcheck -o $(ECO1_SYNTH) equivalence
+	  EQ_DIR=$(realpath $(BUILD))/eco1/equivalence -o $(ECO1_SYNTH) equivalence
 	touch $@
 
 # LAYOUT

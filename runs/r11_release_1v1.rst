@@ -32,7 +32,7 @@ These runs were made in the working tree before commit d282048 and decided the f
      - the changed registers are named in ``eco/eco1.targets``, and only their cones are taken from the new netlist
    * - plan check by equivalence of the patched netlist
      - inconclusive after 9.5 minutes, with ``ing_stall`` and ``full_mark[3]`` differing: registers that reset to 1 store their complement and were known by their Q nets, so they were not taken as targets
-     - registers are known by their instance names; the patched netlist is then equivalent to the patched RTL (eqcheck, 15 s)
+     - registers are known by their instance names; the patched netlist is then equivalent to the patched RTL (the equivalence checker, 15 s)
    * - removal of the plan's old gates by name
      - the final database lacked some of them, since the flow had sized, cloned and removed gates
      - old cones are swept where they are left without a load (885 cells), and an old gate serves the new cones only if the final netlist still has it

@@ -6,7 +6,7 @@ There are two releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.1](doc/xlt_chip_eco1.png)
 
-**Status: signed off.** Release 1.0 is commit 9945a39 (run R10). Release 1.1 is commit 68cedc0: one `make signoff` from a clean clone of it (run R14 in `runs/`) rebuilt release 1.0 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and for `xlt_chip_eco1` (release 1.1, 32 checks, the frozen table against release 1.0 and DRC with the kit's extra rules and density among them), and every own check of the project passed on both final layouts. `signoff/pending` is empty. The commits after 68cedc0 change documents only.
+**Status: signed off.** Release 1.0 is commit 9945a39 (run R10). Release 1.1 is commit 68cedc0: one `make signoff` from a clean clone of it (run R14 in `runs/`) rebuilt release 1.0 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and for `xlt_chip_eco1` (release 1.1, 32 checks, the frozen table against release 1.0 and DRC with the kit's extra rules and density among them), and every own check of the project passed on both final layouts. `signoff/pending` is empty. The commits after 68cedc0 change documents only, and the name of the scratch folder of the ECO plan's equivalence proof in `eco/eco1.mk`.
 
 ## Targets and results
 
