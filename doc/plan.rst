@@ -279,7 +279,7 @@ Forwarded clocks
 Clock gate
 ~~~~~~~~~~
 
-``mbist_ctrl`` runs on a clock gate of its own, the ``clk_gate`` instance ``u_clk_gate`` around the kit cell ``sg13g2_slgcp_1``, which takes ``core_clk`` from the core tree. The gate is open from a start until the controller's last compare has left, so the controller takes no clock in traffic. Its test enable is ``scan_en``, so the controller's flops shift with the chains. It is the only clock gate in the design.
+``mbist_ctrl`` runs on a clock gate of its own, the ``clk_gate`` instance ``u_clk_gate`` around the kit cell ``sg13g2_slgcp_1``, which takes ``core_clk`` from the core tree. The gate is open from a start until the controller's last compare has left, so the controller takes no clock in traffic. Its test enable is ``scan_en``, so the controller's flops shift with the chains. It is the only clock gate in releases 1.0 and 1.1 (release 1.2's are in Release 1.2 power).
 
 SRAM clock skew
 ~~~~~~~~~~~~~~~
@@ -817,6 +817,161 @@ The ECO's size from the plan, written before the layout work, and the goals of `
      - about 2.5 nets per added or removed cell
 
 The sign-off configuration's ``[frozen]`` table keeps the ports, pin shapes, pin order and outline of release 1.0, and the place of every cell but the removed ones, which ``signoff/xlt_chip_eco1.removed.toml`` lists (written by ``flow/eco1.tcl``, and compared with the built copy by the ``rebuilt`` check).
+
+Release 1.2 power
+-----------------
+
+Release 1.2 keeps release 1.1's function, package, outline and clock, and recovers power in a new layout. Its
+sources are release 1.1's with ``lp/lp.patch``, an RTL-only change that ``make lp-src`` applies to a copy, and
+``lp/lp.mk`` runs release 1.0's flow on them in ``build/lp``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run R15 is the sign-off power check on release 1.1's final layout (R14's, rebuilt exactly), at the typical corner,
+over the traffic of the functional workload and over the BIST window. The pads are 56.2 mW of the 96.4 mW, almost
+all of it the egress outputs switching the 10 pF board loads, so we judge the design by its power less the pad
+cells' share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (mW)
+     - workload
+     - BIST window
+   * - clock tree
+     - 8.59
+     - 8.69
+   * - registers (sequential)
+     - 24.72
+     - 25.08
+   * - logic (combinational)
+     - 1.70
+     - 0.35
+   * - SRAMs
+     - 5.18
+     - 6.51
+   * - pads
+     - 56.20
+     - 19.28
+   * - total
+     - 96.40
+     - 59.92
+   * - design (total less pads)
+     - 40.19
+     - 40.63
+
+The registers take 62% of the design's power, and nearly all of it is clock. A flop of the core draws 4.95 uW at
+116.64 MHz (the median of ``power/instances.tsv``), the same in the BIST window, where the datapath is held in
+reset, as in traffic. 4,601 of the 5,377 flops hold their state through an enable multiplexer. These are the
+largest banks, with their power in R15's workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flops
+     - mW
+   * - ``queue_mgr`` slot state (``g_slot``: ``copies_q``, ``writing_q``, ``aborted_q``, ``lookup_ref_q``)
+     - 1,752
+     - 8.67
+   * - ``csr`` event counters (``count_low``, ``count_high``)
+     - 256
+     - 1.24
+   * - egress readers' word buffers (``word_q``, ``next_w0_q``)
+     - 384
+     - 1.61
+   * - ``queue_mgr`` list heads, tails, hide marks and snapshots, and the pool
+     - 324
+     - 1.53
+   * - SRAM collars' read capture (``rdata``)
+     - 448
+     - 2.09
+   * - crossing FIFOs' storage and the ingress header queue
+     - 396
+     - 1.35
+   * - ``cell_writer`` assembly and write buffer
+     - 128
+     - 0.57
+   * - ``csr`` table, scratch and read registers
+     - 128
+     - 0.63
+
+Banks of at least 4 flops with an enable, less the port registers, the SPI domain and the BIST controller, hold
+4,397 flops and 20.5 mW. The SRAMs' enables are already set only in a cycle with an access: each collar drives
+``A_MEN`` from a datapath request or a granted host access (``mbist_collar``), in all nine macros. In a cycle
+without an access ``A_WEN`` follows the host's request and ``A_REN`` is its complement, and the macro's Liberty
+charges a clock energy for that (0.35 pJ with ``A_REN`` high and 0.55 to 2.1 pJ with ``A_WEN`` high, against 0
+with all three low).
+
+Measures
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - registers or nets
+     - estimated saving
+   * - clock gates on the register banks that hold through an enable
+     - every bank of 4 flops or more with an enable, except the port registers, the SPI domain, synchronizer
+       stages and the BIST controller (already gated)
+     - 17 to 19 mW of register power, less 0.6 to 1 mW for the gates
+   * - a smaller core tree
+     - the free tree drives about 1,000 flops and one gate for each bank, in place of 5,377 flops
+     - 3 to 5 mW of clock tree power
+   * - SRAM write and read enables low without an access
+     - ``A_WEN`` and ``A_REN`` of the functional port in every collar
+     - 0.2 to 0.4 mW
+   * - total
+     -
+     - 20 to 24 mW, which puts the design at 16 to 20 mW
+
+The estimates come from R15's figures. A gated flop keeps only its data and leakage power while its gate is closed.
+A closed gate draws 1.7 uW (R15's ``u_mbist_ctrl.u_clk_gate``), and an open one about twice that with its output
+net. The break-even is therefore about one flop at a low enable rate, and we set the smallest bank at 4 flops, which
+leaves room for the enable logic and the gate's wire and keeps the number of trees in hand. The tree estimate
+scales R15's clock power with the sinks of the free tree and adds the gated trees at their enable rates. Gating
+the egress output registers and the bus would save little and moves the port timing, so they stay as they are.
+Operand isolation and downsizing are not needed for the goal, and we leave them out.
+
+The goal in ``signoff/xlt_chip_lp.toml`` is the design's power, ``power_mw - pad_power_mw`` of the sign-off run, at
+most 32.15 mW, which is 20% below R15's 40.19 mW on the same workload, window and corner. Setup slack stays at
+least +0.5 ns and hold slack at least +0.1 ns in every mode and corner.
+
+Gates
+~~~~~
+
+Each bank gets one ``clk_gate`` instance (the kit's latch-based ``sg13g2_slgcp_1``), as the BIST controller has.
+Its enable is the bank's old enable, and the always block loses only that condition, so the next state in an
+enabled cycle is release 1.1's. Its test enable is ``scan_en``, so every gate is open while the chains shift, and
+in capture the gates follow their enables. Register names stay as in release 1.1, which lets the equivalence
+checker pair them and keeps the sign-off configuration's crossing entries. No path gains a cycle, and no timing
+exception is added.
+
+The gate's latch takes the enable while the clock is low, so the enable is timed to the gate's own clock pin,
+which the tree reaches earlier than the flops behind it. The enables are therefore taken from registers through a
+few gates, never from an SRAM output. Sign-off times these gating checks at both corners in every mode, beside the
+flops' own paths.
+
+Tree
+~~~~
+
+The placer puts each gate beside its flops, since the gate drives them all. The tree builder is given every gate's
+output as a net of its own, so that each gate gets a tree below it when it drives more than the fanout limit, and
+the core tree balances the gates' inputs against the free flops. ``flow/settings_lp.tcl`` sets
+``cts_sinks_through_gates``, so that the taps chosen after the tree (the SRAM clock lead, the clock muxes' test
+inputs and the early ``ing_stall`` register) count the flops behind the gates too. The SRAM clock lead window and
+the port register skew stay as in release 1.1, and the own clock-tree check judges them. We report the core
+tree's skew and buffer count beside release 1.1's.
+
+Function and test
+~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 runs unchanged on release 1.2's sources, with the latency test, and release 1.2's
+synthesized netlist is proved equal to release 1.1's RTL with the gates taken as enables (``make lp-equivalence``).
+The scan chains keep their count and balance, with the gated flops on them, and the four-state reset check covers
+the gates' latches.
 
 Power grid
 ----------

@@ -176,4 +176,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 (1.1: main deck, extra rules and density; 1.0: main deck and density), LVS clean
      - 658,250 um2 (1.0), 664,571 um2 (1.1)
      - r11_release_1v1.rst
-
+   * - R15
+     - 68cedc0
+     - sign-off power check on R14's release 1.1 layout: 96.40 mW (design 40.19 mW) in the workload, 59.92 mW (design 40.63 mW) in the BIST window, with the breakdown by group, module and register bank
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15_release_1v2.rst
