@@ -68,6 +68,8 @@ EQ_NETLIST ?= $(BUILD)/layout/dplace.v
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_CLOCKS := core_clk ing_clk egr_clk spi_sclk
 EQ_BUDGET_S := 1800
+# Set to compare a gated netlist with an RTL that holds the same registers through enables
+EQ_GATES_AS_ENABLES ?=
 
 .PHONY: eqcheck
 eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
@@ -98,6 +100,7 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  $(if $(EQ_GATES_AS_ENABLES),echo "clock_gates: as_enables";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
