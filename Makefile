@@ -18,8 +18,10 @@ include tools/tools.mk
 include checks/netsim.mk
 
 STAGE_ENV = THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt
-FLOW_COMMON = flow/common.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+  SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt FLOW_SETTINGS=$(FLOW_SETTINGS)
+# A release may add settings of its own (lp/lp.mk)
+FLOW_SETTINGS ?=
+FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 
 .PHONY: ci synth floorplan place ci-flow check-placed check-floorplan picture early
 .PHONY: all cts route eco final gds views signoff timing clean-layout
@@ -350,6 +352,7 @@ own-checks:
 	echo "own checks of $(FINAL): every check passed"
 
 include eco/eco1.mk
+include lp/lp.mk
 
 clean-layout:
 	rm -rf $(LAYOUT)

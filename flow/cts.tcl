@@ -133,6 +133,35 @@ proc clock_sinks {root_net} {
   return $sinks
 }
 
+# The sinks whose arrivals set the taps: with cts_sinks_through_gates, the registers behind
+# clock gates count too, since a gated tree is built to the same insertion as the free one.
+proc timed_sinks {root_net} {
+  if {!$::cts_sinks_through_gates} {
+    return [clock_sinks $root_net]
+  }
+  set sinks {}
+  set nets [list $root_net 0]
+  while {[llength $nets]} {
+    set nets [lassign $nets net inverted]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match {sg13g2_buf_*} [$master getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet] $inverted
+      } elseif {[string match {sg13g2_inv_*} [$master getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet] [expr {!$inverted}]
+      } elseif {[string match {sg13g2_*lgcp_*} [$master getName]]} {
+        if {[$iterm getMTerm] eq [$master findMTerm CLK] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend nets [[$inst findITerm GCLK] getNet] $inverted
+        }
+      } elseif {!$inverted && ![$master isBlock] && [get_property [get_pins [$iterm getName /]] is_register_clock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -209,7 +238,7 @@ estimate_parasitics -placement
 # test_mode is held at 0 while taps are chosen, since its arrivals through the
 # mux select pins would count as clock arrivals.
 set_case_analysis 0 [get_ports test_mode]
-set core_sinks [clock_sinks $core_root]
+set core_sinks [timed_sinks $core_root]
 set core_arrival [mean_arrival $core_sinks]
 puts [format "cts: core tree %d sinks, mean arrival %.3f ns" [llength $core_sinks] $core_arrival]
 
@@ -225,7 +254,7 @@ puts [format "cts: core tree %d sinks, mean arrival %.3f ns" [llength $core_sink
 # hold cells between the SPI and core domains.
 foreach mux $clock_muxes root $mux_roots {
   set cell [$block findInst u_core.$mux.u_cell]
-  set sinks [clock_sinks $root]
+  set sinks [timed_sinks $root]
   set domain_delay [expr {[mean_arrival $sinks] - [get_property [get_pins u_core.$mux.u_cell/A0] arrival_max_rise]}]
   set target [expr {$core_arrival - $domain_delay}]
   if {[dict exists $early_tapped_muxes $mux]} {
@@ -270,7 +299,7 @@ dict for {name iterms} $sram_pins {
 
 dict for {name pin} $early_pins {
   lassign $pin iterm root
-  set domain_arrival [mean_arrival [clock_sinks $root]]
+  set domain_arrival [mean_arrival [timed_sinks $root]]
   set arrival [hang_on_tree [string map {. _ $ _ [ _ ] _} $name] [list $iterm] $root \
     [expr {$domain_arrival - $early_register_skew}]]
   puts [format "cts: %s clocked at %.3f ns against %.3f ns for its domain" $name $arrival $domain_arrival]

@@ -124,6 +124,7 @@ set place_cell_padding 1          ;# sites on either side of each cell
 set cts_cluster_size 8            ;# the kit's fanout limit binds the tree too
 set cts_buffer_distance 300.0     ;# between buffers of the long root wires
 set cts_max_skew 0.15
+set cts_sinks_through_gates 0     ;# registers behind clock gates count for the taps
 set sram_clock_skew 1.0           ;# SRAM clock pins ahead of the registers at their pins, 0.25 of it lost in routing
 set sram_neighbour_levels 4       ;# cells between such a register and an SRAM pin
 set tap_buffer sg13g2_buf_8   ;# a tap drives the wire from its tree node to its pins
@@ -153,3 +154,9 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10             ;# percent kept below the kit's antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# RELEASE SETTINGS
+# A release sets values of its own on top of these, from the file that FLOW_SETTINGS names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
