@@ -68,6 +68,7 @@ EQ_NETLIST ?= $(BUILD)/layout/dplace.v
 EQ_DIR = $(realpath $(BUILD))/eqcheck
 EQ_CLOCKS := core_clk ing_clk egr_clk spi_sclk
 EQ_BUDGET_S := 1800
+EQ_CONSTANTS ?= scan_en: 0, test_mode: 0
 # Set to compare a gated netlist with an RTL that holds the same registers through enables
 EQ_GATES_AS_ENABLES ?=
 
@@ -99,7 +100,7 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma)$(space),$(foreach clock,$(EQ_CLOCKS),'$(clock)'))]"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  $(if $(EQ_CONSTANTS),echo "constants: {$(EQ_CONSTANTS)}";) \
 	  $(if $(EQ_GATES_AS_ENABLES),echo "clock_gates: as_enables";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
