@@ -162,6 +162,33 @@ proc timed_sinks {root_net} {
   return $sinks
 }
 
+# A gate output that the tree builder left with more loads than a leaf may drive
+# gets leaf cells of its own, each over a run of its loads in x.
+proc split_gated_net {gate_name net} {
+  set limit [expr {$::cts_cluster_size - 1}]
+  set loads [lsort -real -index 1 [lmap iterm [net_loads $net] {
+    list $iterm [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2]
+  }]]
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  if {$groups > $limit} {
+    error "cts: $gate_name drives [llength $loads] pins without a tree"
+  }
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set base [string map {\\ {} . _ $ _ [ _ ] _ / _} $gate_name]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {um [lindex $member 1]}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {um [lindex $member 2]}]] / [llength $members]}]
+    set pins [get_pins [lmap member $members {[lindex $member 0] getName /}]]
+    insert_buffer -buffer_cell $::tap_buffer -load_pins $pins -location [list $x $y] \
+      -buffer_name ${base}_leaf$group -net_name ${base}_leaf$group
+  }
+  return $groups
+}
+
 proc mean_arrival {iterms} {
   set total 0.0
   foreach iterm $iterms {
@@ -230,9 +257,41 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# GATES AT THEIR FLOPS
+# A gate drives the first cells of its tree from a single-strength output, so
+# it is moved to the middle of its flops before the trees are built.
+if {$cts_gates_at_flops} {
+  foreach net $gated_roots {
+    set gate [[$net getFirstOutput] getInst]
+    set loads [net_loads $net]
+    set xs [lsort -integer [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]]
+    set ys [lsort -integer [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]]
+    set middle [expr {[llength $loads] / 2}]
+    $gate setLocation [lindex $xs $middle] [lindex $ys $middle]
+    $gate setPlacementStatus PLACED
+  }
+  detailed_placement
+  puts "cts: [llength $gated_roots] gates moved to the middle of their flops"
+}
+
 set_max_fanout [expr {$cts_cluster_size - 1}] [current_design]
-clock_tree_synthesis -clk_nets [lmap net [concat [list $core_root] $mux_roots $gated_roots] { $net getName }] \
-  -sink_clustering_size [expr {$cts_cluster_size - 1}] -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+set cts_args [list -sink_clustering_size [expr {$cts_cluster_size - 1}] -distance_between_buffers $cts_buffer_distance \
+  -max_skew $cts_max_skew]
+
+# With many gates, their trees are built first. The domain trees then see the
+# delay behind each gate and balance its flops against the free ones, which a
+# single pass leaves a gate and a subtree late.
+if {$cts_gated_first && [llength $gated_roots]} {
+  clock_tree_synthesis -clk_nets [lmap net $gated_roots { $net getName }] {*}$cts_args
+  set split 0
+  foreach net $gated_roots {
+    incr split [split_gated_net [[[$net getFirstOutput] getInst] getName] $net]
+  }
+  puts "cts: [llength $gated_roots] gated trees, $split leaf cells added where a gate had none"
+  clock_tree_synthesis -clk_nets [lmap net [concat [list $core_root] $mux_roots] { $net getName }] {*}$cts_args
+} else {
+  clock_tree_synthesis -clk_nets [lmap net [concat [list $core_root] $mux_roots $gated_roots] { $net getName }] {*}$cts_args
+}
 estimate_parasitics -placement
 
 # test_mode is held at 0 while taps are chosen, since its arrivals through the

@@ -125,6 +125,8 @@ set cts_cluster_size 8            ;# the kit's fanout limit binds the tree too
 set cts_buffer_distance 300.0     ;# between buffers of the long root wires
 set cts_max_skew 0.15
 set cts_sinks_through_gates 0     ;# registers behind clock gates count for the taps
+set cts_gated_first 0             ;# trees behind clock gates built before the domain trees
+set cts_gates_at_flops 0          ;# clock gates moved to the middle of their flops before the trees
 set sram_clock_skew 1.0           ;# SRAM clock pins ahead of the registers at their pins, 0.25 of it lost in routing
 set sram_neighbour_levels 4       ;# cells between such a register and an SRAM pin
 set tap_buffer sg13g2_buf_8   ;# a tap drives the wire from its tree node to its pins
