@@ -157,11 +157,14 @@ $(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).sha
 
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).odb ;
 
+# A release whose GDS meets the kit's extra rules sets the least fill width (lp/lp.mk)
+GDS_LEAST_FILL_WIDTH ?=
+
 $(FINAL)/gds.sha: $(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl content-changed
-	$(call content_stamp,gds $(DIE_SIDE),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
+	$(call content_stamp,gds $(DIE_SIDE) $(GDS_LEAST_FILL_WIDTH),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
 
 $(FINAL)/$(TOP).gds: $(FINAL)/gds.sha
-	$(call merge_gds,$(FINAL))
+	$(call merge_gds,$(FINAL),$(GDS_LEAST_FILL_WIDTH))
 
 # merge_gds(FOLDER, LEAST_FILL_WIDTH): the GDS of FOLDER/$(TOP).def, sealed and filled
 define merge_gds
@@ -234,8 +237,10 @@ $(VIEWS)/sdc/%.sdc: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.
 include checks/views.mk
 
 # CI
-# Sign-off's source checks of release 1.0 and of release 1.1's patched sources, the flow of release 1.0 through
-# placement with its checks, the equivalence of the placed netlist and the early sign-off of the placed DEF.
+# Sign-off's source checks of the three releases, the flow of releases 1.0 and 1.2 through placement with its
+# checks, the equivalence of release 1.0's placed netlist and of release 1.2's synthesized netlist with release
+# 1.1's RTL, the early sign-off of release 1.0's placed DEF, and the latency test on the sources of releases 1.0 and
+# 1.2.
 ci:
 	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(CI_JOBS)
 	$(MAKE) eco1-src
@@ -246,6 +251,12 @@ ci:
 	$(MAKE) early
 	$(MAKE) latency
 	$(MAKE) reset-xcheck
+	$(MAKE) lp-src
+	signoff run signoff/xlt_chip_lp.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci_lp \
+	  -j $(CI_JOBS)
+	$(MAKE) lp-ci-flow
+	$(MAKE) lp-equivalence
+	$(MAKE) lp-latency
 
 # Header-to-descriptor latency against the specification's 12 core cycles
 .PHONY: latency
@@ -310,12 +321,12 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECK_MODES := func shift bist capture
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
 
-# Release 1.0 and release 1.1 are signed off side by side, once release 1.0's final layout, which the ECO starts
-# from, is built.
+# The three releases are signed off side by side. Release 1.2's layout is built beside release 1.0's, and release
+# 1.1's ECO starts from release 1.0's final layout.
 .PHONY: signoff-release
-signoff: gds views
-	$(MAKE) -j 2 -k signoff-release eco1-signoff
-	@echo "make signoff: sign-off and every own check passed for release 1.0 and release 1.1"
+signoff:
+	$(MAKE) -j 3 -k signoff-release eco1-signoff lp-signoff
+	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1 and 1.2"
 
 signoff-release: gds views
 	@failed=""; \

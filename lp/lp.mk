@@ -30,8 +30,10 @@ $(LP_DESIGN): eco/eco1.patch lp/lp.patch eco/design_paths.py $(LP_SOURCES)
 
 # RELEASE FLOW
 # Every rule of the release serves, in the build folder of release 1.2 and with its RTL and settings.
+# Its GDS is filled as release 1.1's, for the kit's extra rules.
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(LP_SETTINGS) \
-  SIGNOFF_OUT=$(LP_SIGNOFF_OUT) RESET_XCHECK_DESIGN=$(LP_DESIGN) RESET_XCHECK_FILES="$(LP_RTL_FILES)"
+  SIGNOFF_OUT=$(LP_SIGNOFF_OUT) RESET_XCHECK_DESIGN=$(LP_DESIGN) RESET_XCHECK_FILES="$(LP_RTL_FILES)" \
+  GDS_LEAST_FILL_WIDTH=1.0
 
 lp-synth: lp-src
 	$(LP_MAKE) synth
@@ -56,14 +58,31 @@ lp-latency: lp-src
 	LATENCY_BUILD=$(abspath $(LP))/latency $(LP_SRC)/tests/latency/run.sh
 
 # RELEASE 1.2 AGAINST RELEASE 1.1
-# Release 1.2's synthesized netlist is proved equal to release 1.1's RTL, the clock gates taken as enables.
-LP_EQ_DIR = $(realpath $(BUILD))/lp/equivalence_1v1
+# Release 1.2's collars hold the macro's write and read enables low in a cycle without an access, where release 1.1
+# left one of them high, so the chip is compared in two steps. Release 1.2's synthesized netlist is proved equal
+# to release 1.1's RTL with that change alone in its collar (lp/collar_enables.patch), the clock gates taken as
+# enables. The changed collar, seen through lp/collar_view.sv, which shows the write and read enables only in a
+# cycle with the memory enable, as the macro takes them, is proved equal to release 1.1's collar.
+LP_REF := $(LP)/reference
+LP_REF_COLLAR := $(LP_REF)/rtl/mbist_collar.sv
+LP_REF_FILES = $(patsubst %/mbist_collar.sv,$(LP_REF_COLLAR),$(ECO1_RTL_FILES))
 
-lp-equivalence: lp-synth eco1-src
-	$(MAKE) --no-print-directory SYNTH_DIR=$(LP)/synth RTL_FILES="$(ECO1_RTL_FILES)" EQ_NETLIST=$(LP)/synth/$(TOP).v \
-	  EQ_DIR=$(LP_EQ_DIR) EQ_GATES_AS_ENABLES=1 -o $(LP)/synth/$(TOP).v equivalence
+$(LP_REF_COLLAR): lp/collar_enables.patch $(ECO1_SRC)/design.json
+	rm -rf $(LP_REF) && mkdir -p $(LP_REF)/rtl
+	cp $(ECO1_SRC)/rtl/mbist_collar.sv $@
+	cd $(LP_REF) && patch -p1 --no-backup-if-mismatch -s < $(CURDIR)/lp/collar_enables.patch
 
-lp-signoff: lp-views
+lp-equivalence: lp-synth $(LP_REF_COLLAR)
+	$(MAKE) --no-print-directory SYNTH_DIR=$(LP)/synth RTL_FILES="$(LP_REF_FILES)" EQ_NETLIST=$(LP)/synth/$(TOP).v \
+	  EQ_DIR=$(realpath $(BUILD))/lp/equivalence EQ_GATES_AS_ENABLES=1 -o $(LP)/synth/$(TOP).v equivalence
+	$(MAKE) --no-print-directory TOP=collar_view SYNTH_DIR=$(LP)/collar_view SYNTH_SDC=lp/collar_view.sdc \
+	  RTL_FILES="$(LP_REF_COLLAR) lp/collar_view.sv" $(LP)/collar_view/collar_view.v
+	$(MAKE) --no-print-directory TOP=collar_view SYNTH_DIR=$(LP)/collar_view \
+	  RTL_FILES="$(ECO1_SRC)/rtl/mbist_collar.sv lp/collar_view.sv" EQ_NETLIST=$(LP)/collar_view/collar_view.v \
+	  EQ_DIR=$(realpath $(BUILD))/lp/collar_equivalence EQ_CLOCKS=clk EQ_CONSTANTS= \
+	  -o $(LP)/collar_view/collar_view.v equivalence
+
+lp-signoff: lp-views $(ECO1_FINAL)/$(TOP).def
 	@failed=""; \
 	signoff run signoff/xlt_chip_lp.toml --out $(LP_SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
 	$(LP_MAKE) check-placed || failed="$$failed placed"; \
