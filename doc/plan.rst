@@ -921,8 +921,9 @@ Measures
      - the free tree drives about 1,000 flops and one gate for each bank, in place of 5,377 flops
      - 3 to 5 mW of clock tree power
    * - SRAM write and read enables low without an access
-     - ``A_WEN`` and ``A_REN`` of the functional port in every collar
-     - 0.2 to 0.4 mW
+     - ``A_WEN`` and ``A_REN`` of the functional port in every collar (and, after design review L7, the BIST
+       port's)
+     - 0.2 to 0.4 mW (0.9 mW with the BIST port)
    * - total
      -
      - 20 to 24 mW, which puts the design at 16 to 20 mW
@@ -942,28 +943,84 @@ least +0.5 ns and hold slack at least +0.1 ns in every mode and corner.
 Gates
 ~~~~~
 
-Each bank gets one ``clk_gate`` instance (the kit's latch-based ``sg13g2_slgcp_1``), as the BIST controller has.
-Its enable is the bank's old enable, and the always block loses only that condition, so the next state in an
-enabled cycle is release 1.1's. Its test enable is ``scan_en``, so every gate is open while the chains shift, and
-in capture the gates follow their enables. Register names stay as in release 1.1, which lets the equivalence
-checker pair them and keeps the sign-off configuration's crossing entries. No path gains a cycle, and no timing
-exception is added.
+A bank is the flops that one gate clocks. Each gate is a ``clk_gate`` instance (the kit's latch-based
+``sg13g2_slgcp_1``), as the BIST controller has. Its enable is the bank's old enable, or the OR of the conditions of
+the registers it clocks, which keep their own conditions inside, so the next state in an enabled cycle is release
+1.1's and the bank holds exactly when release 1.1's holds. Its test enable is ``scan_en``, so every gate is open
+while the chains shift, and in capture the gates follow their enables. Register names stay as in release 1.1, which
+lets the equivalence checker pair them and keeps the sign-off configuration's crossing entries. No path gains a
+cycle, and no timing exception is added.
 
 The gate's latch takes the enable while the clock is low, so the enable is timed to the gate's own clock pin,
 which the tree reaches earlier than the flops behind it. The enables are therefore taken from registers through a
 few gates, never from an SRAM output. Sign-off times these gating checks at both corners in every mode, beside the
 flops' own paths.
 
+Release 1.2 has 43 new gates in front of 3,492 flops, beside the BIST controller's gate and its 27 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - flops
+     - banks
+   * - ``queue_mgr``
+     - 15
+     - 2,052
+     - slot state in 10 groups of 16 slots, heads, tails, hide marks, pool, free list
+   * - ``csr``
+     - 9
+     - 339
+     - the 8 event counters, and the host, table and read registers
+   * - ``egress_reader`` (each of 2)
+     - 2
+     - 192
+     - word buffer, first word of the next copy
+   * - SRAM collars (9)
+     - 9
+     - 448
+     - read capture ``rdata``
+   * - ``cell_writer``
+     - 3
+     - 171
+     - assembly, start, write buffer
+   * - ``lookup``
+     - 2
+     - 60
+     - header fields, step results
+   * - ``replicator``
+     - 1
+     - 38
+     - walk state
+
+These banks stay on the free clock, though they hold through an enable:
+
+- The ingress domain (header queue, HEC and tag, the ingress FIFO's storage), because its gated trees moved the
+  ingress tree's mean, and with it the early ``ing_stall`` register, later (design review L2).
+- The queue manager's drain registers and the egress readers' next and current copy fields. Their flops lie far
+  apart, so their trees took 1.2 to 1.8 ns behind the gate, and the core tree, which balances every gated tree,
+  reached its flops at 3.9 ns against 1.8 ns in release 1.1 (run R16 c), and at 2.4 ns once they were left out (R16 e). Together they are about 1.6 mW in R15.
+- The egress FIFOs' storage, which shares ``cdc_fifo`` with the ingress FIFO (0.7 mW).
+- The port registers, the SPI domain, the synchronizers, the reset synchronizers, and every bank under 4 flops
+  or with an enable true in most cycles.
+
+The collars hold both ports' write and read enables low in a cycle without an access: the functional port's when
+neither a datapath request nor a granted host access is there, and the BIST port's when ``A_BIST_MEN`` is low.
+
 Tree
 ~~~~
 
-The placer puts each gate beside its flops, since the gate drives them all. The tree builder is given every gate's
-output as a net of its own, so that each gate gets a tree below it when it drives more than the fanout limit, and
-the core tree balances the gates' inputs against the free flops. ``flow/settings_lp.tcl`` sets
-``cts_sinks_through_gates``, so that the taps chosen after the tree (the SRAM clock lead, the clock muxes' test
-inputs and the early ``ing_stall`` register) count the flops behind the gates too. The SRAM clock lead window and
-the port register skew stay as in release 1.1, and the own clock-tree check judges them. We report the core
-tree's skew and buffer count beside release 1.1's.
+Before the trees are built, each gate is moved to the middle of its flops, since its single-strength output
+drives the first cells of its tree. The trees behind the gates are then built first and the domain trees after
+them, so that the tree builder sees the delay behind each gate and balances the gated flops against the free ones.
+A single pass, as in release 1.1, left the gated flops a gate and a subtree late (0.5 to 1.8 ns in run R16 a).
+``flow/settings_lp.tcl`` turns these steps on and sets ``cts_sinks_through_gates``, so that the taps chosen after the
+tree (the SRAM clock lead, the clock muxes' test inputs and the early ``ing_stall`` register) count the flops
+behind the gates too. A gated net that the tree builder left with more loads than the fanout limit would get leaf
+cells of its own, and the flow reports how many (none in R16 and R17). The SRAM clock lead window and the port
+register skew stay as in release 1.1, and the own clock-tree check judges them. The shift paths between free and
+gated flops came out at the hold margin of 0.1 ns itself, so release 1.2 repairs hold to 0.13 ns.
 
 Function and test
 ~~~~~~~~~~~~~~~~~
