@@ -40,6 +40,18 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $signal_lay
 set_thread_count $::env(THREADS)
 check_antennas
 
+# ANTENNAS ON THE ROUTED WIRES
+# The repair above judges global routes. Where routed wires put a net past the
+# margin, it gets diodes or bridges, and the router finishes what changed.
+if {$antenna_repair_routed} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max -verbose 1
+  set_thread_count $::env(THREADS)
+  check_antennas
+}
+
 # FILL
 # Plain fill cells only: the kit's decap cells break its Metal1 spacing rule.
 filler_placement $fill_cells

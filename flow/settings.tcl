@@ -155,6 +155,7 @@ set clock_layer_min Metal3
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10             ;# percent kept below the kit's antenna ratios
+set antenna_repair_routed 0       ;# antenna repair again on the routed wires
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # RELEASE SETTINGS
