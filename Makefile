@@ -322,15 +322,17 @@ OWN_CHECK_MODES := func shift bist capture
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
 
 # The three releases are signed off side by side. Release 1.2's layout is built beside release 1.0's, and release
-# 1.1's ECO starts from release 1.0's final layout.
+# 1.1's ECO starts from release 1.0's final layout. Each sign-off run takes a third of the cores: three at 8 jobs
+# ran out of memory.
+SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
 signoff:
-	$(MAKE) -j 3 -k signoff-release eco1-signoff lp-signoff
+	$(MAKE) -j 3 -k SIGNOFF_JOBS=5 signoff-release eco1-signoff lp-signoff
 	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1 and 1.2"
 
 signoff-release: gds views
 	@failed=""; \
-	signoff run signoff/xlt_chip.toml --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/xlt_chip.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) check-placed || failed="$$failed placed"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed:$$failed" >&2; exit 1; fi; \

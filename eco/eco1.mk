@@ -114,7 +114,7 @@ eco1-own-checks: eco1-views
 
 eco1-signoff: eco1-views
 	@failed=""; \
-	signoff run signoff/xlt_chip_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/xlt_chip_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(ECO1_MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make eco1-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco1-signoff: sign-off and every own check passed for release 1.1"

@@ -84,7 +84,7 @@ lp-equivalence: lp-synth $(LP_REF_COLLAR)
 
 lp-signoff: lp-views $(ECO1_FINAL)/$(TOP).def
 	@failed=""; \
-	signoff run signoff/xlt_chip_lp.toml --out $(LP_SIGNOFF_OUT) -j $(THREADS) || failed="$$failed signoff"; \
+	signoff run signoff/xlt_chip_lp.toml --out $(LP_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(LP_MAKE) check-placed || failed="$$failed placed"; \
 	$(LP_MAKE) own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make lp-signoff: failed:$$failed" >&2; exit 1; fi; \
