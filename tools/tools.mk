@@ -71,6 +71,8 @@ EQ_BUDGET_S := 1800
 EQ_CONSTANTS ?= scan_en: 0, test_mode: 0
 # Set to compare a gated netlist with an RTL that holds the same registers through enables
 EQ_GATES_AS_ENABLES ?=
+# Set where a register's clock may tick at the edge that ends its clear, which sign-off's recovery check times
+EQ_RACE_HOLD ?=
 
 .PHONY: eqcheck
 eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
@@ -102,6 +104,7 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	  echo "control_rule: off"; \
 	  $(if $(EQ_CONSTANTS),echo "constants: {$(EQ_CONSTANTS)}";) \
 	  $(if $(EQ_GATES_AS_ENABLES),echo "clock_gates: as_enables";) \
+	  $(if $(EQ_RACE_HOLD),echo "race: hold";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
