@@ -62,7 +62,9 @@ lp-latency: lp-src
 # left one of them high, so the chip is compared in two steps. Release 1.2's synthesized netlist is proved equal
 # to release 1.1's RTL with that change alone in its collar (lp/collar_enables.patch), the clock gates taken as
 # enables. The changed collar, seen through lp/collar_view.sv, which shows the write and read enables only in a
-# cycle with the memory enable, as the macro takes them, is proved equal to release 1.1's collar.
+# cycle with the memory enable, as the macro takes them, is proved equal to release 1.1's collar. The gates are open
+# in reset, so a gated register ticks at the edge that releases its clear; the proof takes that edge as still in the
+# clear, as the recovery check of sign-off's timing makes it.
 LP_REF := $(LP)/reference
 LP_REF_COLLAR := $(LP_REF)/rtl/mbist_collar.sv
 LP_REF_FILES = $(patsubst %/mbist_collar.sv,$(LP_REF_COLLAR),$(ECO1_RTL_FILES))
@@ -74,7 +76,7 @@ $(LP_REF_COLLAR): lp/collar_enables.patch $(ECO1_SRC)/design.json
 
 lp-equivalence: lp-synth $(LP_REF_COLLAR)
 	$(MAKE) --no-print-directory SYNTH_DIR=$(LP)/synth RTL_FILES="$(LP_REF_FILES)" EQ_NETLIST=$(LP)/synth/$(TOP).v \
-	  EQ_DIR=$(realpath $(BUILD))/lp/equivalence EQ_GATES_AS_ENABLES=1 -o $(LP)/synth/$(TOP).v equivalence
+	  EQ_DIR=$(realpath $(BUILD))/lp/equivalence EQ_GATES_AS_ENABLES=1 EQ_RACE_HOLD=1 -o $(LP)/synth/$(TOP).v equivalence
 	$(MAKE) --no-print-directory TOP=collar_view SYNTH_DIR=$(LP)/collar_view SYNTH_SDC=lp/collar_view.sdc \
 	  RTL_FILES="$(LP_REF_COLLAR) lp/collar_view.sv" $(LP)/collar_view/collar_view.v
 	$(MAKE) --no-print-directory TOP=collar_view SYNTH_DIR=$(LP)/collar_view \
