@@ -11,8 +11,11 @@ import klayout.db as db
 # between its squares and leaves the routed core under 25% in 800 um windows.
 # An optional third argument sets the least fill width: release 1.1 passes 1.0 um, the extra rules' MxFil.a1,
 # which drops the 0.6 um Metal2 squares of release 1.0.
+# An optional fourth sets the space between Metal2 squares: release 1.2 passes 0.44 um, just over M2Fil.b, since its
+# logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of 0.6 um.
 gds_in, gds_out = sys.argv[1:3]
-least_fill_width = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
+least_fill_width = float(sys.argv[3]) if len(sys.argv) > 3 and sys.argv[3] else 0.0
+metal2_fill_space = float(sys.argv[4]) if len(sys.argv) > 4 else None
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -147,6 +150,8 @@ def grid_runs(region, step, runs):
 
 def metal_squares(number):
     squares = METAL2_SQUARES if number == 10 else METAL_SQUARES
+    if number == 10 and metal2_fill_space is not None:
+        squares = tuple((square, square + metal2_fill_space) for square, pitch in squares)
     return tuple((square, pitch) for square, pitch in squares if square >= least_fill_width)
 
 

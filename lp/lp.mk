@@ -30,10 +30,10 @@ $(LP_DESIGN): eco/eco1.patch lp/lp.patch eco/design_paths.py $(LP_SOURCES)
 
 # RELEASE FLOW
 # Every rule of the release serves, in the build folder of release 1.2 and with its RTL and settings.
-# Its GDS is filled as release 1.1's, for the kit's extra rules.
+# Its GDS is filled as release 1.1's, for the kit's extra rules, with the Metal2 squares closer together.
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(LP_SETTINGS) \
   SIGNOFF_OUT=$(LP_SIGNOFF_OUT) RESET_XCHECK_DESIGN=$(LP_DESIGN) RESET_XCHECK_FILES="$(LP_RTL_FILES)" \
-  GDS_LEAST_FILL_WIDTH=1.0
+  GDS_LEAST_FILL_WIDTH=1.0 GDS_METAL2_FILL_SPACE=0.44
 
 lp-synth: lp-src
 	$(LP_MAKE) synth
