@@ -37,3 +37,23 @@ xlt_chip_eco1,setup_slack_ns,0.693108
 xlt_chip_eco1,synth_cells,33544
 xlt_chip_eco1,timed_endpoints,58333
 xlt_chip_eco1,wire_length_um,3.05372e+06
+xlt_chip_lp,bench_bist_from_ns,26752
+xlt_chip_lp,bench_bist_to_ns,422352
+xlt_chip_lp,bench_cycles_per_cell,79.5
+xlt_chip_lp,bench_cycles_per_copy,39.75
+xlt_chip_lp,bench_traffic_from_ns,106742
+xlt_chip_lp,bench_traffic_to_ns,232742
+xlt_chip_lp,cell_area_um2,674813
+xlt_chip_lp,core_area_um2,2.82372e+06
+xlt_chip_lp,design_power_mw,16.4179
+xlt_chip_lp,die_area_um2,6.10584e+06
+xlt_chip_lp,excepted_endpoints,23460
+xlt_chip_lp,exceptions,26
+xlt_chip_lp,hold_slack_ns,0.108073
+xlt_chip_lp,max_delays_ns,61.433
+xlt_chip_lp,period_ns,8.573
+xlt_chip_lp,power_mw,72.6232
+xlt_chip_lp,setup_slack_ns,1.02015
+xlt_chip_lp,synth_cells,32337
+xlt_chip_lp,timed_endpoints,58219
+xlt_chip_lp,wire_length_um,3.04312e+06
