@@ -212,12 +212,12 @@ Release 1.2 was reviewed in the same way before its layout, by a reviewer who ha
      - Every gated net was built as a tree of its own and the gate's clock pin was balanced against the free flops, so gated flops arrived a gate and a subtree late. Release 1.1's one gated bank shows it (``u_mbist_ctrl`` about 0.9 ns behind the core tree's mean), and a gated ``rdata`` of a lookup collar would lose that on its path to the next macro's address.
      - serious
      - The gated trees are built first and the domain trees after them, so that the tree builder balances the gated flops against the free ones, and each gate is moved to the middle of its flops first (``flow/settings_lp.tcl``). Banks whose flops lie far apart, and whose trees therefore set the core tree's insertion, stay on the free clock.
-     - run R16 (gated flops within the skew limit of the free ones after the tree), and sign-off slack and clocks of ``xlt_chip_lp`` in R17
+     - run R16 (gated flops within the skew limit of the free ones after the tree), and sign-off slack and clocks of ``xlt_chip_lp`` in R18
    * - L2
      - About 250 of the 300 ``ing_clk`` flops would be gated, which moves the ingress tree's mean later and, with it, the early ``ing_stall`` register, the design's worst setup path.
      - serious
      - The ingress domain stays ungated (header queue and ingress FIFO storage, 0.6 mW in R15).
-     - cts log of R16 and R17 (``ing_stall`` tap and the ingress mean as in release 1.1), sign-off slack at ``ing_stall`` and port skew in R17
+     - cts log of R16 and R18 (``ing_stall`` tap and the ingress mean as in release 1.1), sign-off slack at ``ing_stall`` and port skew in R18
    * - L3
      - The idle write and read enables change the macros' pins, so a proof of release 1.2's netlist against release 1.1's RTL cannot pass.
      - serious
@@ -227,19 +227,19 @@ Release 1.2 was reviewed in the same way before its layout, by a reviewer who ha
      - A gated net of 9 to 12 flops might be left without a tree, so a single-strength gate would drive more than the fanout limit.
      - moderate
      - The flow gives such a net leaf cells of its own after the gated trees are built, and reports how many.
-     - cts log (no gated net was left without a tree in R16 and R17), sign-off electrical and clocks checks
+     - cts log (no gated net was left without a tree in R16 and R18), sign-off electrical and clocks checks
    * - L5
      - ``make signoff`` could start release 1.2's sign-off before release 1.1's final DEF, which its frozen table reads, exists.
      - moderate
      - ``lp-signoff`` depends on release 1.1's final DEF.
-     - the release run R17
+     - the release run R18
    * - L6
      - The plan counted banks by register name, which puts port registers and one-flop fields in the pool and leaves out that a gate may clock several registers with the OR of their conditions.
      - minor
      - A bank is the flops that one gate clocks, and the plan's section now lists the gates built and the flops behind each.
-     - the plan's table of gates, from the tree of R17
+     - the plan's table of gates, from the tree of R18
    * - L7
      - The BIST port's write enable stays high in traffic and its clock energy is charged on every cycle, more than the functional port's idle energy that the plan had.
      - minor
      - The BIST port's write and read enables are held low without a BIST access too.
-     - macro power in R17 against R15, ``+test=bist``, ``make bist-netlist`` and ``bist-netlist-fault``
+     - macro power in R18 against R15, ``+test=bist``, ``make bist-netlist`` and ``bist-netlist-fault``

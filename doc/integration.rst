@@ -32,7 +32,7 @@ Power-up and reset
 
 1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
-3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for release 1.1.
+3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 and 1.2.
 4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
 5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
 6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
@@ -72,6 +72,11 @@ Test-mode pins
 --------------
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor. For production test the tester drives ``test_mode`` = 1, uses ``core_clk`` as the scan clock (25 MHz at most), shifts with ``scan_en`` = 1, and captures with ``scan_en`` = 0. ``ing_data[i]`` is the scan input of chain i and ``ega_data[i]`` its output. ``rst_n`` must stay high while patterns shift.
+
+Release 1.2
+-----------
+
+Release 1.2 drops into release 1.1's place with no change on the board: the same pins, pad ring, outline, register map, ``ID`` and timing at every port. Its core draws 16.4 mW in traffic at the typical corner against release 1.1's 40.2 mW, with the pads' share unchanged (run R18), so the core supply's current falls by about 20 mA. Its hand-off views are made by the same rules in ``build/lp/views``.
 
 Hand-off views
 --------------

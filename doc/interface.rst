@@ -3,7 +3,7 @@ Interface of launeddas-xlt
 
 launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
-It covers release 1.0 and release 1.1. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Where the releases differ, the text names each.
+It covers release 1.0 and release 1.1. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Where the releases differ, the text names each, and what it says of release 1.1 holds for release 1.2.
 
 Ports
 -----
@@ -297,7 +297,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
    * - 0x00
      - ``ID``
      - RO
-     - 0x584C5401 (release 1.0), 0x584C5402 (release 1.1)
+     - 0x584C5401 (release 1.0), 0x584C5402 (releases 1.1 and 1.2)
      - device identifier
    * - 0x01
      - ``CTRL``

@@ -174,3 +174,164 @@ What the figures show:
 - The queue manager's per-slot state (1,752 flops) alone takes 8.67 mW.
 - The closed BIST clock gate draws 1.7 uW in traffic, a third of a flop.
 - The SRAMs take 5.18 mW in traffic, most of it in the two cell buffers, and 6.51 mW in BIST.
+
+R16: development layouts of release 1.2
+---------------------------------------
+
+Each layout ran from synthesis to the final database in the working tree at 8 threads, in 8 to 10 minutes, with ``make lp``. The figures after the tree are the flow's own, the router's slack is taken at the start of the ECO stage, and sign-off ran on some of them (``--only slack,clocks,power,electrical``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - RTL and flow
+     - core tree, mean arrival after the tree
+     - router slack, setup (slow) / hold (fast)
+     - sign-off
+   * - a
+     - first patch (85 gates), one tree pass as in release 1.1, then each gate's clock pin hung ahead of the free flops by its own tree's delay (a scratch step, not kept)
+     - 2.64 ns; the hung gates loaded the upper tree, which then left the SRAM taps 0.37 ns late to 0.59 ns early against the designed 1.0 ns lead
+     - +0.281 / +0.085 ns
+     - power not run: the tap names broke the extracted SPEF
+   * - b
+     - the same RTL, the gated trees built before the domain trees
+     - 4.09 ns, the gated and free flops balanced
+     - +0.201 / +0.082 ns
+     - 69.76 mW, design 13.56 mW
+   * - c
+     - the patch on which every bench run passed (86 gates with the BIST controller's), each gate moved to the middle of its flops
+     - 3.90 ns
+     - +0.252 / +0.082 ns
+     - setup -0.158 ns at ``spi_miso`` in shift and capture: in test mode the SPI port registers follow the core tree, 2 ns later than in release 1.1; hold +0.105 ns; 70.74 mW, design 14.54 mW
+   * - d
+     - the ingress domain, the drain registers and the readers' next-copy fields on the free clock (46 gates)
+     - 3.37 ns; the readers' current-copy gates (49 flops, 36 and 39 tree cells, 1.8 ns behind the gate) now set it
+     - +0.710 / +0.069 ns
+     -
+   * - e
+     - the readers' current-copy fields on the free clock too (44 gates)
+     - 2.36 ns
+     - +0.549 / +0.093 ns
+     - setup +0.752 ns, hold +0.09995 ns in shift at the fast corner (a scan input and free flops into gated slot state and tails), under the goal of 0.1 ns; 72.66 mW, design 16.46 mW
+   * - f
+     - hold repaired to 0.13 ns (``flow/settings_lp.tcl``)
+     - 2.36 ns
+     - +0.685 / +0.091 ns
+     - the whole sign-off and every own check: all passed but ``mutants``, which stopped before its first mutant because the bench's ``sweep`` run from a random start state failed on the RTL as the mutant tool reads it; the own EM check first ran before sign-off's drop analysis had written its currents and passed when run again
+   * - g
+     - every new gate open while its unit is in reset
+     - 2.51 ns
+     - +0.816 / +0.114 ns
+     - setup +1.020 ns, hold +0.108 ns, 72.62 mW, design 16.42 mW; bench, coverage and mutants pass (27 of 30 and 19 of 20 caught)
+
+A scratch session on layout b's placed database decided the tree's form. One pass over the core root and every gate's output left each gated bank a gate and a subtree behind the free flops. Building the gated trees first, and the domain trees in a second pass, gave both the same mean arrival (3.826 ns in that session, where the SRAM clock pins were still on the tree), because the tree builder balances against the delay it finds behind a gate.
+
+In layouts c to e the core tree's insertion followed the slowest gated tree, since the tree builder delays every other branch to match it. Banks whose flops lie far apart (the drain registers, 96 flops and 1.5 ns behind their gate; the readers' copy fields) were therefore left on the free clock, which cost about 1.6 mW of R15's power and brought the insertion from 3.9 to 2.4 ns, against 1.8 ns in release 1.1.
+
+Equivalence with release 1.1 (``make lp-equivalence``, on layout f's synthesized netlist):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... mode replace ... inputs held at constants: scan_en=0, test_mode=0 ...
+     clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops);
+     boxes, compared at their pins alone: 9
+   Verdict: EQUIVALENT (exit 0) ... (collar_view: release 1.1's collar against the one with the idle enables)
+
+The collar proof was seen to fail without the view: release 1.1's collar against the changed one, compared at their own pins, gave ``NOT-EQUIVALENT (exit 1)`` on exactly ``sram_bist_ren``, ``sram_bist_wen``, ``sram_ren`` and ``sram_wen``.
+
+The failure of layout f's mutant check was in the start state, not in a mutant. The bench's ``sweep`` run starts every register at a random value with ``rst_n`` already low, so a register's asynchronous reset takes effect in simulation only at an edge of its reset or its clock. A reset synchronizer that starts at 0 gives no such edge, and a gated bank whose gate starts closed then kept its random value: a slot held copies it never had, and egress B sent unexpected cells. The silicon resets such a flop while its reset is low, whatever its clock does, but the bench must pass as it is. Every new gate is therefore open while its unit is in reset (its enable is ORed with the reset's complement), which changes nothing outside reset and costs no power in traffic. The bench's own ``sweep`` run had passed on layout f's RTL by the draw of its start state.
+
+Layout g's mutant check keeps release 1.1's two survivors (``queue_mgr.sv`` line 526 in release 1.2's file, which is line 427 of release 1.1's, and the core reset synchronizer's test-mode bypass select) and adds two in the collars' idle enables:
+
+- ``u_vcctx1.ren`` stuck at 1 at ``A_REN``: the macro takes ``A_REN`` only with ``A_MEN``, and a write with ``A_REN`` high only changes ``A_DOUT``, which the collar captures only in the cycle after a read.
+- ``bist_we_q`` stuck at 0 in the BIST port's ``A_BIST_REN`` of ``u_cbuf0_collar``: the same write-through during a BIST write, which the BIST compare never reads.
+
+Neither changes any value at a pin, so no bench run can catch them, and the bench is release 1.1's.
+
+R17: a first release run
+------------------------
+
+One ``make signoff`` ran from a clean clone of commit 7e8603e at 8 threads. Its three layouts were built in about 12 minutes, and releases 1.0 and 1.1 came out exactly as in R14: their final DEFs have the same SHA-256 as R14's, so the flow changes behind release 1.2's settings leave them as they were. Release 1.2's layout is layout g of R16.
+
+Release 1.2's antenna check failed on one net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 321 s
+           fail nets: 1 nets break an antenna rule: net2709 on Metal3 at u_core.u_vpctx.u_macro/A_ADDR[8] (ratio 203.53, at most 200.00)
+
+The flow repairs antennas on the global routes with a margin of 10%, and its own check after detailed routing found no violation, while sign-off's check of the routed wires found this net 2% over. Release 1.2 therefore repairs antennas once more on the routed wires and routes what changed (``antenna_repair_routed`` in ``flow/settings_lp.tcl``, commit 46cc989). On layout h, the same RTL with that setting, the repair bridged 57 nets past the margin, the router finished with no violation, and sign-off's antenna check passed.
+
+The run then ran the machine out of memory, with its three sign-off runs at 8 jobs each and two more sign-off runs of layouts g and h beside them, and its results were lost. ``make signoff`` now gives each of its three runs 5 jobs (commit 5af0122). The BIST window power of layout g had been taken from R17's build before that: 60.20 mW, of which 40.92 mW is the design's own.
+
+R18: release run
+----------------
+
+One ``make signoff`` ran from a clean clone of commit 5af0122 at 8 threads with an empty build folder, in 84 minutes. Releases 1.0 and 1.1 were rebuilt to the layouts of R10 and R14 and signed off again:
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff-release: sign-off and every own check passed for release 1.0
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   make eco1-signoff: sign-off and every own check passed for release 1.1
+
+Release 1.2 (layout h of R16, the same RTL as g with the antenna repair on the routed wires) passed 29 checks and every own check, and failed two:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4274 s
+           fail rule/M2Fil.h: 1 of 'M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for xlt_chip_lp: run once with --record, and commit it
+   SIGNOFF FAIL xlt_chip_lp (not signed off): 29 passed; failed: drc, record; not applicable: rebuilt, levels, faults
+   own checks of build/lp/final: every check passed
+
+The kit's main deck and its 863 extra rules found nothing. The density deck found one 800 um Metal2 window at the core's centre under 25%. Release 1.2's fill has no 0.6 um Metal2 squares, as release 1.1's, and the gated design has less Metal2 in its middle. Its Metal2 fill squares now keep 0.44 um apart, just over M2Fil.b (0.42 um), in place of 0.6 um (commit 2e6c860, a fourth argument of ``flow/gds_fill.py`` that only release 1.2 passes, so the GDS of releases 1.0 and 1.1 stay as they were). The recorded figures of ``xlt_chip_lp`` were copied into ``runs/signoff.csv`` from R18's ``report.json`` (commit f1dfb3c).
+
+Release 1.2 before and after, against release 1.1 (R14, R15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (R18)
+   * - total power, workload
+     - 96.40 mW
+     - 72.62 mW
+   * - design power (total less pads), workload
+     - 40.19 mW
+     - 16.42 mW (59% less; goal at most 32.15 mW)
+   * - clock, registers, logic, SRAMs, pads
+     - 8.59, 24.72, 1.70, 5.18, 56.20 mW
+     - 5.21, 8.88, 1.64, 0.68, 56.21 mW
+   * - internal, switching, leakage
+     - 38.98, 57.40, 0.011 mW
+     - 18.92, 53.69, 0.012 mW
+   * - BIST window, total and design
+     - 59.92, 40.63 mW
+     - BIST_R18
+   * - setup, hold (every mode and corner)
+     - +0.693, +0.121 ns
+     - +1.020, +0.108 ns
+   * - static IR drop, VDD and VSS
+     - 0.44%, 0.63%
+     - 0.20%, 0.27%
+   * - core tree at the slow corner: flops' arrival spread, buffers and inverters, gates
+     - 0.945 ns, 909, 1
+     - 0.431 ns, 1,077, 44
+   * - core tree at the fast corner: flops' arrival spread
+     - 0.390 ns
+     - 0.161 ns
+   * - synthesized cells, logic cells, cell area
+     - 33,544, 32,097, 664,571 um2
+     - 32,337, 31,058, 674,813 um2
+   * - scan chains
+     - 8 of 666 to 708 flops, 5 lockup latches
+     - 8 of 672 to 673 flops, 7 lockup latches
+   * - mutants, coverage
+     - 28 of 30 and 20 of 20; 99.4% lines, 98.6% branches
+     - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
+
+The arrival spread is the own clock-tree check's (``checks/check_clock_tree.tcl``, func mode with the views' SPEF), and the cell counts are ``runs/clock_tree_count.tcl`` on the final DEFs. The registers' power fell by 16 mW, and the SRAMs' by 4.5 mW, most of it the clock energy that the macros' Liberty charges in every idle cycle with a write or read enable high. The rtl check leaves 72 of 18,153 compare points to 20,000 random cycles (SRAM address inputs behind the popcount adders, as in releases 1.0 and 1.1).

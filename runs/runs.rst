@@ -186,3 +186,33 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      -
      -
      - r15_release_1v2.rst
+   * - R16
+     - e87cfaf to 7e8603e
+     - release 1.2 development layouts a to h, synthesis to final database, some with sign-off's slack, clocks, power and mutant checks
+     - -0.158 (c) to +1.020 (g)
+     - 0
+     - +0.1 (e), +0.108 (g)
+     - 0 router violations
+     -
+     -
+     - r15_release_1v2.rst
+   * - R17
+     - 7e8603e
+     - a first release run: releases 1.0 and 1.1 rebuilt exactly as in R14; release 1.2's antenna check failed on one net; the run ran out of memory
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15_release_1v2.rst
+   * - R18
+     - 5af0122
+     - release run, one ``make signoff`` from a clean clone: SIGNOFF PASS for ``xlt_chip`` and ``xlt_chip_eco1``; ``xlt_chip_lp`` 29 passed, failed drc (one M2Fil.h window) and record; every own check of the three releases passed
+     - +0.700 (1.0), +0.693 (1.1), +1.020 (1.2)
+     - 0
+     - +0.121 (1.0, 1.1), +0.108 (1.2)
+     - 0 router violations
+     - 1.2: main deck and extra rules clean, one density window; LVS clean
+     - 674,813 um2 (1.2)
+     - r15_release_1v2.rst
