@@ -212,7 +212,7 @@ Release 1.2 was reviewed in the same way before its layout, by a reviewer who ha
      - Every gated net was built as a tree of its own and the gate's clock pin was balanced against the free flops, so gated flops arrived a gate and a subtree late. Release 1.1's one gated bank shows it (``u_mbist_ctrl`` about 0.9 ns behind the core tree's mean), and a gated ``rdata`` of a lookup collar would lose that on its path to the next macro's address.
      - serious
      - The gated trees are built first and the domain trees after them, so that the tree builder balances the gated flops against the free ones, and each gate is moved to the middle of its flops first (``flow/settings_lp.tcl``). Banks whose flops lie far apart, and whose trees therefore set the core tree's insertion, stay on the free clock.
-     - run R16 (gated flops within the skew limit of the free ones after the tree), and sign-off slack and clocks of ``xlt_chip_lp`` in R18
+     - run R16 (the tree's log and layouts b to g), the own clock-tree check in R18 (the core tree's flops, gated and free, at most 0.431 ns apart at the slow corner, against 0.945 ns in release 1.1), and sign-off slack and clocks of ``xlt_chip_lp`` in R18
    * - L2
      - About 250 of the 300 ``ing_clk`` flops would be gated, which moves the ingress tree's mean later and, with it, the early ``ing_stall`` register, the design's worst setup path.
      - serious

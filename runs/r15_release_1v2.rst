@@ -311,7 +311,7 @@ Release 1.2 before and after, against release 1.1 (R14, R15):
      - 18.92, 53.69, 0.012 mW
    * - BIST window, total and design
      - 59.92, 40.63 mW
-     - BIST_R18
+     - 60.20, 40.92 mW
    * - setup, hold (every mode and corner)
      - +0.693, +0.121 ns
      - +1.020, +0.108 ns
@@ -333,5 +333,7 @@ Release 1.2 before and after, against release 1.1 (R14, R15):
    * - mutants, coverage
      - 28 of 30 and 20 of 20; 99.4% lines, 98.6% branches
      - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
+
+The BIST window was taken on R18's layout as in R15 (``--only power`` with the BIST variables). It gains nothing, and draws 0.3 mW more: the datapath is held in reset through BIST, and every new gate is open in reset (R16, layout g), so the gated banks of the datapath take every edge there, as in release 1.1. The clock tree group rises from 8.69 to 18.24 mW in that window and the registers fall from 25.08 to 21.65 mW. Opening the gates in reset only outside BIST would recover it, and is left open.
 
 The arrival spread is the own clock-tree check's (``checks/check_clock_tree.tcl``, func mode with the views' SPEF), and the cell counts are ``runs/clock_tree_count.tcl`` on the final DEFs. The registers' power fell by 16 mW, and the SRAMs' by 4.5 mW, most of it the clock energy that the macros' Liberty charges in every idle cycle with a write or read enable high. The rtl check leaves 72 of 18,153 compare points to 20,000 random cycles (SRAM address inputs behind the popcount adders, as in releases 1.0 and 1.1).
