@@ -228,16 +228,9 @@ A scratch session on layout b's placed database decided the tree's form. One pas
 
 In layouts c to e the core tree's insertion followed the slowest gated tree, since the tree builder delays every other branch to match it. Banks whose flops lie far apart (the drain registers, 96 flops and 1.5 ns behind their gate; the readers' copy fields) were therefore left on the free clock, which cost about 1.6 mW of R15's power and brought the insertion from 3.9 to 2.4 ns, against 1.8 ns in release 1.1.
 
-Equivalence with release 1.1 (``make lp-equivalence``, on layout f's synthesized netlist):
+Equivalence with release 1.1 (``make lp-equivalence``): on layout f's RTL both proofs passed, release 1.2's netlist against release 1.1's RTL with the collars' idle enables (the clock gates taken as enables, nine SRAM boxes compared at their pins) and the changed collar against release 1.1's through the view. On layout g's RTL, whose gates are open in reset, the chip proof found a difference that it could not show at any pin: a gated register may tick at the very edge that releases its clear. The proof now takes that edge as still inside the clear, which sign-off's recovery and removal checks make true, and both proofs pass on the released sources (commit ab92e0b). The verdict lines are in ``tools/logs/release_1v2_equivalence.txt``.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0) ... mode replace ... inputs held at constants: scan_en=0, test_mode=0 ...
-     clock_gates: as_enables (a library clock gate may stand for the enable of its flip-flops);
-     boxes, compared at their pins alone: 9
-   Verdict: EQUIVALENT (exit 0) ... (collar_view: release 1.1's collar against the one with the idle enables)
-
-The collar proof was seen to fail without the view: release 1.1's collar against the changed one, compared at their own pins, gave ``NOT-EQUIVALENT (exit 1)`` on exactly ``sram_bist_ren``, ``sram_bist_wen``, ``sram_ren`` and ``sram_wen``.
+The collar proof was seen to fail without the view: release 1.1's collar against the changed one, compared at their own pins, differs on exactly ``sram_bist_ren``, ``sram_bist_wen``, ``sram_ren`` and ``sram_wen``.
 
 The failure of layout f's mutant check was in the start state, not in a mutant. The bench's ``sweep`` run starts every register at a random value with ``rst_n`` already low, so a register's asynchronous reset takes effect in simulation only at an edge of its reset or its clock. A reset synchronizer that starts at 0 gives no such edge, and a gated bank whose gate starts closed then kept its random value: a slot held copies it never had, and egress B sent unexpected cells. The silicon resets such a flop while its reset is low, whatever its clock does, but the bench must pass as it is. Every new gate is therefore open while its unit is in reset (its enable is ORed with the reset's complement), which changes nothing outside reset and costs no power in traffic. The bench's own ``sweep`` run had passed on layout f's RTL by the draw of its start state.
 

@@ -97,7 +97,7 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 - Release 1.2 has two more survivors, both in the collars' new idle enables: `A_REN` of one macro stuck at 1, and the BIST port's read enable of one collar taking its write enable's complement as 1. The macro takes its write and read enables only with its memory enable, and a write with the read enable high only changes `A_DOUT`, which the collar captures only in the cycle after a read, so neither changes a pin and no bench run can catch them (run record R16).
 - Release 1.2 keeps every new gate open while its unit is in reset, so that the bench's runs from a random start state reset the gated banks. The datapath is held in reset through BIST, so its gates are open there and the BIST window draws 60.20 mW against release 1.1's 59.92 mW. Opening them in reset only outside BIST would recover that.
 - Release 1.2 leaves the ingress domain, the egress FIFOs' storage, the drain registers and the egress readers' copy fields ungated, about 3 mW of release 1.1's power, to keep the ingress tree and the core tree's insertion near release 1.1's (the plan's section Release 1.2 power).
-- Release 1.2's proof against release 1.1 takes an edge that ends a register's clear as still inside the clear (the equivalence checker's `race: hold`), which sign-off's recovery and removal checks make true. Without that the checker reports only this race, since the gates are open in reset.
+- Release 1.2's proof against release 1.1 takes an edge that ends a register's clear as still inside the clear (an option of the equivalence job, `EQ_RACE_HOLD` in `tools/tools.mk`), which sign-off's recovery and removal checks make true. Without that the checker reports only this race, since the gates are open in reset.
 - Release 1.1 gives up 7 ps of setup slack on the `ing_stall` output, its worst path in both releases: the ECO's clock leaves load the ingress tree above the register's tap, and the output net was routed again (run record R13).
 - Release 1.1: an overrun within about 5 core cycles before `CTRL.ING_RST` or `DP_RUN` is written may go unflagged (its cell is cleared by that reset), and no bench run covers that window. The margin tests of `stall_limit` hold `core_clk` for a while, which the interface does not describe, to use up the line-rate margin.
 - The Liberty model of the chip covers the functional mode only, and is up to 0.04 ns more pessimistic than the netlist at the egress hold.
