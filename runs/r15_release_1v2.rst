@@ -330,3 +330,11 @@ Release 1.2 before and after, against release 1.1 (R14, R15):
 The BIST window was taken on R18's layout as in R15 (``--only power`` with the BIST variables). It gains nothing, and draws 0.3 mW more: the datapath is held in reset through BIST, and every new gate is open in reset (R16, layout g), so the gated banks of the datapath take every edge there, as in release 1.1. The clock tree group rises from 8.69 to 18.24 mW in that window and the registers fall from 25.08 to 21.65 mW. Opening the gates in reset only outside BIST would recover it, and is left open.
 
 The arrival spread is the own clock-tree check's (``checks/check_clock_tree.tcl``, func mode with the views' SPEF), and the cell counts are ``runs/clock_tree_count.tcl`` on the final DEFs. The registers' power fell by 16 mW, and the SRAMs' by 4.5 mW, most of it the clock energy that the macros' Liberty charges in every idle cycle with a write or read enable high. The rtl check leaves 72 of 18,153 compare points to 20,000 random cycles (SRAM address inputs behind the popcount adders, as in releases 1.0 and 1.1).
+
+R19: the kit's decks on release 1.2's refilled GDS
+--------------------------------------------------
+
+R18's final DEF of release 1.2 was merged again with the fill of commit 2e6c860 (``make FINAL=... GDS_LEAST_FILL_WIDTH=1.0 GDS_METAL2_FILL_SPACE=0.44``), which puts 399,796 Metal2 squares (1.337 mm2) where R18's GDS had 337,364 (1.148 mm2). A scratch KLayout measurement, not kept in the project, put Metal2 in the failing 800 um window (800 to 1600 um on both axes) at 26.82%, against 24.64% in R18's GDS.
+
+Sign-off's DRC then ran on that GDS alone, with a copy of ``signoff/xlt_chip_lp.toml`` that names it (``signoff run --only drc``). The kit's density deck found no marker (Metal2 at 39.58% on the die, within 35% to 60%), and so did five of the six parts of the extra rules. The main deck and the sixth part of the extra rules had not finished when these records were written, so the check has no verdict, and release 1.2 is not signed off until a whole ``make signoff`` passes.
+

@@ -216,3 +216,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 1.2: main deck and extra rules clean, one density window; LVS clean
      - 674,813 um2 (1.2)
      - r15_release_1v2.rst
+   * - R19
+     - 2e6c860
+     - the kit's DRC decks on release 1.2's refilled GDS: density clean (M2Fil.h mended), five of six parts of the extra rules clean, the main deck unfinished
+     -
+     -
+     -
+     -
+     - density clean; main deck not finished
+     -
+     - r15_release_1v2.rst

@@ -6,7 +6,7 @@ There are three releases. Release 1.0 is the design as first signed off. Release
 
 ![final layout of xlt_chip, release 1.2](doc/xlt_chip_lp.png)
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 open.** Release 1.0 is commit 9945a39 (run R10) and release 1.1 is commit 68cedc0 (run R14). Release 1.2's release run R18 (in `runs/`) was one `make signoff` from a clean clone of commit 5af0122. It rebuilt releases 1.0 and 1.1 to the layouts of R10 and R14 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and `xlt_chip_eco1` (release 1.1, 32 checks), with every own check of both passing. Release 1.2 (`xlt_chip_lp`) passed 29 checks, its power goal among them, and every own check, but is not signed off: the kit's density deck found one 800 um Metal2 window under 25% (M2Fil.h), and its recorded figures were not yet in `runs/signoff.csv`. Both are mended in later commits: release 1.2's Metal2 fill squares keep 0.44 um apart in place of 0.6 um (2e6c860), and the figures are recorded (f1dfb3c). A scratch measurement of that window reads 26.8% with the new fill against 24.6% in R18's GDS. The kit's decks on the new GDS alone (`signoff run --only drc`, run R19) had not finished when this was written. No whole `make signoff` has been run since, so release 1.2 stays open until one passes. `signoff/pending` is empty.
+**Status: releases 1.0 and 1.1 signed off; release 1.2 open.** Release 1.0 is commit 9945a39 (run R10) and release 1.1 is commit 68cedc0 (run R14). Release 1.2's release run R18 (in `runs/`) was one `make signoff` from a clean clone of commit 5af0122. It rebuilt releases 1.0 and 1.1 to the layouts of R10 and R14 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and `xlt_chip_eco1` (release 1.1, 32 checks), with every own check of both passing. Release 1.2 (`xlt_chip_lp`) passed 29 checks, its power goal among them, and every own check, but is not signed off: the kit's density deck found one 800 um Metal2 window under 25% (M2Fil.h), and its recorded figures were not yet in `runs/signoff.csv`. Both are mended in later commits: release 1.2's Metal2 fill squares keep 0.44 um apart in place of 0.6 um (2e6c860), and the figures are recorded (f1dfb3c). A scratch measurement of that window reads 26.8% with the new fill against 24.6% in R18's GDS. The kit's decks on the refilled GDS alone (`signoff run --only drc`, run R19) found no marker in the density deck and in five of the six parts of the extra rules; the main deck and the last part had not finished when this was written. No whole `make signoff` has been run since, so release 1.2 stays open until one passes. `signoff/pending` is empty.
 
 ## Targets and results
 
