@@ -951,6 +951,17 @@ while the chains shift, and in capture the gates follow their enables. Register 
 lets the equivalence checker pair them and keeps the sign-off configuration's crossing entries. No path gains a
 cycle, and no timing exception is added.
 
+Every gate is also open while its unit is in reset. The flops' clear is asynchronous and needs no clock in
+silicon, but a simulation that starts in reset with no reset edge, as the bench's runs from a random start state
+do, loads a reset value only at a clock edge, and a closed gate would leave its bank at its start value. BIST
+holds the datapath in reset (``dp_rst_n`` and the egress resets) from a reset edge for its whole run, so the gates
+of the datapath units (``cell_writer``, ``lookup``, ``replicator``, ``queue_mgr`` and both egress readers) stay
+shut in reset while ``bist_busy`` from ``mbist_ctrl`` is high. The core reset clears the controller (in such a
+simulation at its first clock edge, since its own gate is open whenever it is not idle), so ``bist_busy`` is low
+in every other reset. The queue manager's heads, tails and free
+list also take every edge until the free list is built, and these gates follow the same rule in reset. The
+collars and the csr are reset by the core reset, which BIST leaves high.
+
 The gate's latch takes the enable while the clock is low, so the enable is timed to the gate's own clock pin,
 which the tree reaches earlier than the flops behind it. The enables are therefore taken from registers through a
 few gates, never from an SRAM output. Sign-off times these gating checks at both corners in every mode, beside the
