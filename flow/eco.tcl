@@ -11,16 +11,18 @@ foreach {layers adjustment} $route_layer_adjustments {
 }
 
 # VIOLATIONS ON THE ROUTED WIRES
+# A release may ask for more hold slack than the routed wires left (eco_hold_trigger), since sign-off's
+# extraction and clock arrivals give some paths a few hundredths of a nanosecond less than this session.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage_timing eco_before
 set violations 0
 foreach corner [sta::corners] {
-  if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < 0} {
+  if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < $eco_hold_trigger} {
     incr violations
   }
 }
 if {$violations == 0} {
-  puts "eco: no setup or hold violation on the routed database, nothing to change"
+  puts "eco: no setup violation and no hold slack below $eco_hold_trigger ns on the routed database, nothing to change"
   write_stage
   exit
 }
@@ -39,7 +41,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+if {$eco_hold_margin eq ""} {
+  set eco_hold_margin $hold_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -83,6 +88,14 @@ detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $signal_lay
   -top_routing_layer $signal_layer_max -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas
+if {$antenna_repair_routed} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::env(OUT)_drc.rpt -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max -verbose 1
+  set_thread_count $::env(THREADS)
+  check_antennas
+}
 
 filler_placement $fill_cells
 global_connect

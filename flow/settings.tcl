@@ -156,6 +156,8 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10             ;# percent kept below the kit's antenna ratios
 set antenna_repair_routed 0       ;# antenna repair again on the routed wires
+set eco_hold_trigger 0.0          ;# the ECO stage acts where routed hold slack is below this, or setup below 0
+set eco_hold_margin {}            ;# and repairs hold to this margin (empty: hold_margin)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # RELEASE SETTINGS
