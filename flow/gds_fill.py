@@ -12,7 +12,8 @@ import klayout.db as db
 # An optional third argument sets the least fill width: release 1.1 passes 1.0 um, the extra rules' MxFil.a1,
 # which drops the 0.6 um Metal2 squares of release 1.0.
 # An optional fourth sets the space between Metal2 squares: release 1.2 passes 0.44 um, just over M2Fil.b, since its
-# logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of 0.6 um.
+# logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of 0.6 um. The squares then keep
+# 0.43 um from the layer's own shapes all the same (M2Fil.c).
 gds_in, gds_out = sys.argv[1:3]
 least_fill_width = float(sys.argv[3]) if len(sys.argv) > 3 and sys.argv[3] else 0.0
 metal2_fill_space = float(sys.argv[4]) if len(sys.argv) > 4 else None
@@ -95,6 +96,7 @@ for name, layer, zones in (("activ", ACTIV_FILL, activ_zones), ("gatpoly", GATPO
 METAL_LAYERS = {"metal1": 8, "metal2": 10, "metal3": 30, "metal4": 50, "metal5": 67}
 METAL_KEEP_OUT = 0.2                # plus the 0.3 um border of each footprint
 METAL2_KEEP_OUT = 0.13              # the same, just over MFil.c
+METAL2_TO_WIRES = 0.43              # least space from a Metal2 square to the layer's shapes, over M2Fil.c
 TRANS_KEEP_OUT = 0.8
 METAL_SQUARES = ((2.0, 2.6), (1.0, 1.6))
 METAL2_SQUARES = ((2.0, 2.6), (1.0, 1.6), (0.6, 1.2))
@@ -158,6 +160,9 @@ def metal_squares(number):
 def metal_runs(number):
     squares = metal_squares(number)
     keep_distance = METAL2_KEEP_OUT if number == 10 else METAL_KEEP_OUT
+    if number == 10 and metal2_fill_space is not None:
+        # The squares' border is half the space between them, so the keep-out makes up the rest of M2Fil.c
+        keep_distance = max(keep_distance, METAL2_TO_WIRES - metal2_fill_space / 2)
     blocks = pad_blocks if number in OPEN_LAYERS else metal_blocks
     runs = [[] for _ in squares]
     tile = um(METAL_TILE)
