@@ -43,17 +43,17 @@ xlt_chip_lp,bench_cycles_per_cell,79.5
 xlt_chip_lp,bench_cycles_per_copy,39.75
 xlt_chip_lp,bench_traffic_from_ns,106742
 xlt_chip_lp,bench_traffic_to_ns,232742
-xlt_chip_lp,cell_area_um2,674813
+xlt_chip_lp,cell_area_um2,695135
 xlt_chip_lp,core_area_um2,2.82372e+06
-xlt_chip_lp,design_power_mw,16.4179
+xlt_chip_lp,design_power_mw,16.615
 xlt_chip_lp,die_area_um2,6.10584e+06
-xlt_chip_lp,excepted_endpoints,23460
+xlt_chip_lp,excepted_endpoints,23452
 xlt_chip_lp,exceptions,26
-xlt_chip_lp,hold_slack_ns,0.108073
+xlt_chip_lp,hold_slack_ns,0.137233
 xlt_chip_lp,max_delays_ns,61.433
 xlt_chip_lp,period_ns,8.573
-xlt_chip_lp,power_mw,72.6232
-xlt_chip_lp,setup_slack_ns,1.02015
-xlt_chip_lp,synth_cells,32337
-xlt_chip_lp,timed_endpoints,58219
-xlt_chip_lp,wire_length_um,3.04312e+06
+xlt_chip_lp,power_mw,72.8188
+xlt_chip_lp,setup_slack_ns,0.671261
+xlt_chip_lp,synth_cells,32235
+xlt_chip_lp,timed_endpoints,58211
+xlt_chip_lp,wire_length_um,3.09333e+06
