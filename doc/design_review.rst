@@ -243,3 +243,25 @@ Release 1.2 was reviewed in the same way before its layout, by a reviewer who ha
      - minor
      - The BIST port's write and read enables are held low without a BIST access too.
      - macro power in R18 against R15, ``+test=bist``, ``make bist-netlist`` and ``bist-netlist-fault``
+
+Two more cases came from the release runs rather than from the review, and are answered in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 28 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - found by, and covered by
+   * - L8
+     - Every new gate is open in reset, and BIST holds the datapath in reset, so the gated banks of the datapath took every edge through the BIST window, which drew 60.20 mW against release 1.1's 59.92 mW.
+     - moderate
+     - The datapath's gates stay shut in reset while ``bist_busy`` is high (commit c593ae7).
+     - found by the BIST window power on R18's layout; covered by the BIST window power of the release run, the locked bench's ``bist`` and ``sweep`` runs, ``make lp-equivalence`` and the four-state reset check
+   * - L9
+     - The Metal2 fill squares of release 1.2, set 0.44 um apart, also came within 0.35 um of the layer's wires (M2Fil.c, 0.42 um).
+     - serious
+     - The squares keep 0.43 um from the wires whatever their spacing (commit 31285de).
+     - found by the kit's extra rules in release run R20; covered by the sign-off DRC of the release run

@@ -76,7 +76,7 @@ Test-mode pins
 Release 1.2
 -----------
 
-Release 1.2 drops into release 1.1's place with no change on the board: the same pins, pad ring, outline, register map, ``ID`` and timing at every port. Its core draws 16.4 mW in traffic at the typical corner against release 1.1's 40.2 mW, with the pads' share unchanged (run R18), so the core supply's current falls by about 20 mA. Its hand-off views are made by the same rules in ``build/lp/views``.
+Release 1.2 drops into release 1.1's place with no change on the board: the same pins, pad ring, outline, register map, ``ID`` and timing at every port. Its core draws 16.6 mW in traffic at the typical corner against release 1.1's 40.2 mW, with the pads' share unchanged, and 14.3 mW through BIST against 40.6 mW (run R21), so the core supply's current falls by about 20 mA. Its hand-off views are made by the same rules in ``build/lp/views``.
 
 Hand-off views
 --------------

@@ -778,8 +778,8 @@ With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the sca
    * - 0 to 7
      - ``ing_data[i]``
      - ``ega_data[i]``
-     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 4, 6 and 7) or 673 (chain 5)
+     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 3 and 5 to 7) or 673 (chain 4)
 
-A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 7 lockup latches, and the MISO register begins chain 2, whose bits come out after 671 cycles.
+A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 6 lockup latches, and the MISO register begins chain 3, whose bits come out after 671 cycles (the chains of run R21's layout).
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.

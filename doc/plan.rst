@@ -1029,9 +1029,11 @@ A single pass, as in release 1.1, left the gated flops a gate and a subtree late
 ``flow/settings_lp.tcl`` turns these steps on and sets ``cts_sinks_through_gates``, so that the taps chosen after the
 tree (the SRAM clock lead, the clock muxes' test inputs and the early ``ing_stall`` register) count the flops
 behind the gates too. A gated net that the tree builder left with more loads than the fanout limit would get leaf
-cells of its own, and the flow reports how many (none in R16 and R18). The SRAM clock lead window and the port
+cells of its own, and the flow reports how many (none in R16, R18 and R21). The SRAM clock lead window and the port
 register skew stay as in release 1.1, and the own clock-tree check judges them. The shift paths between free and
-gated flops came out at the hold margin of 0.1 ns itself, so release 1.2 repairs hold to 0.13 ns.
+gated flops came out at the hold margin of 0.1 ns itself, so release 1.2 repairs hold to 0.13 ns. On the routed
+wires sign-off read one scan input 0.034 ns below the flow's own timing, so the ECO stage repairs routed hold to
+0.16 ns (run record R20).
 
 Function and test
 ~~~~~~~~~~~~~~~~~

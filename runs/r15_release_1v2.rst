@@ -338,3 +338,102 @@ R18's final DEF of release 1.2 was merged again with the fill of commit 2e6c860 
 
 Sign-off's DRC then ran on that GDS alone, with a copy of ``signoff/xlt_chip_lp.toml`` that names it (``signoff run --only drc``). The kit's density deck found no marker (Metal2 at 39.58% on the die, within 35% to 60%), and so did five of the six parts of the extra rules. The main deck and the sixth part of the extra rules had not finished when these records were written, so the check has no verdict, and release 1.2 is not signed off until a whole ``make signoff`` passes.
 
+
+R20: release run of commit ba95c70
+----------------------------------
+
+One ``make signoff`` ran from a clean clone of commit ba95c70 at 8 threads with an empty build folder, in 81 minutes. Releases 1.0 and 1.1 came out with R10's and R14's final DEFs (the same SHA-256) and gave SIGNOFF PASS again, 30 and 32 checks, with every own check passing. Release 1.2 passed 30 checks, among them ``record`` and its goals, and every own check, and failed one:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4076 s
+           fail rule/M2Fil.c: 10702 of '5.18. M2Fil.c : Min. Metal2:filler space to Metal2 is 0.42 um' at (871.04, 1235.55) in xlt_chip, ...
+   SIGNOFF FAIL xlt_chip_lp (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+
+The density window of R18 passed, but the fill of commit 2e6c860 had moved the Metal2 squares closer to the layer's wires as well as to each other. ``flow/gds_fill.py`` centres each square in a footprint of its pitch, so a square keeps half the space between squares plus the keep-out from the wires: 0.3 + 0.13 = 0.43 um before, and 0.22 + 0.13 = 0.35 um with the squares 0.44 um apart. This was the sixth part of the extra rules, which R19 had not reached. Commit 31285de keeps 0.43 um from the wires whatever the space between squares. A scratch KLayout check, not kept in the project, counts the same 10,702 markers in R20's GDS, none in the GDS refilled by 31285de, and puts that GDS's worst 800 um Metal2 window at 26.75%.
+
+R20 is also the last release run of release 1.2 with its gates open in reset through BIST.
+
+BIST window and routed hold (scratch layouts of commits c593ae7 and 3f74a75)
+--------------------------------------------------------------------------
+
+The datapath's gates now stay shut in reset while BIST runs (commit c593ae7, the plan's section Release 1.2 power, Gates). ``bist_busy`` of ``mbist_ctrl`` enters each datapath gate's reset term, and the queue manager's free-list build term, which is also true in reset. The locked bench passed (18 of 18), and so did the latency test and both equivalence proofs, with the same verdict lines as before (``tools/logs/release_1v2_equivalence.txt``).
+
+The first layout of these sources passed setup with +0.671 ns, and its power was 72.79 mW over the workload and 33.58 mW over the BIST window. Hold failed in shift and capture at the fast corner:
+
+.. code-block:: text
+
+   fail hold/shift/fast_1p32V_m40C: -0.00527 ns (at least 0), ing_data[2] to u_core.u_queue_mgr.g_slot[106].copies_q[5]$_DFFE_PN0P_/SCD
+
+This is chain 2's scan input. The routing stage had repaired hold to 0.13 ns on the global routes. On the routed wires the flow read 0.029 ns for the same path, and the ECO stage did nothing, since it acted only on a negative slack. Sign-off reads 0.034 ns less than the flow on this path, of which 0.023 ns is the capture clock's later arrival. On the routed database 1 endpoint lay under 0.10 ns, 40 under 0.13 ns and 690 under 0.16 ns in the flow's view. The ECO stage now acts wherever a release's trigger asks, and repairs to the release's margin (``eco_hold_trigger`` and ``eco_hold_margin``, commit 3f74a75). Both are 0.16 ns for release 1.2 and are left at their old effect for releases 1.0 and 1.1. Release 1.2's ECO stage then inserted 2,080 delay cells at 684 endpoints and routed 3,863 nets again, with no routing or antenna violation. Sign-off read hold at +0.137 ns and setup at +0.671 ns, and power at 72.82 mW. Releases 1.0 and 1.1, built by the new flow, gave the same final DEFs as R20.
+
+The setup slack fell from +1.020 ns (R18) to +0.671 ns on the same path, the ``ing_stall`` output. The ingress domain's mean insertion came out 0.27 ns later in the tree's own estimate (2.342 against 2.073 ns), and the early tap of the ``ing_stall`` register followed it: the register is clocked 1.645 ns after ``ing_clk`` at sign-off, against 1.324 ns in R18.
+
+Sign-off's figures of this layout were recorded with ``--record`` (commit 400530c), since the cell area (+3%) and setup slack moved by more than the record check allows.
+
+R21: release run
+----------------
+
+One ``make signoff`` ran from a clean clone of commit 400530c at 8 threads with an empty build folder, in 74 minutes. The final DEFs of releases 1.0 and 1.1 have the SHA-256 of R10's and R14's, and release 1.2's that of the scratch layout above.
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make signoff-release: sign-off and every own check passed for release 1.0
+   SIGNOFF PASS xlt_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
+   make lp-signoff: sign-off and every own check passed for release 1.2
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   make eco1-signoff: sign-off and every own check passed for release 1.1
+   make signoff: sign-off and every own check passed for releases 1.0, 1.1 and 1.2
+
+The BIST window was then taken on R21's build as in R15 (``signoff run signoff/xlt_chip_lp.toml --only power`` with the BIST variables, ``--out build/lp/signoff/bist_window``). The core tree's figures are the own clock-tree check's in R21 (func mode, the views' SPEF) and ``runs/clock_tree_count.tcl`` on R21's final DEF.
+
+Release 1.2 before and after, against release 1.1 (R14, R15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (R21)
+   * - total power, workload
+     - 96.40 mW
+     - 72.82 mW
+   * - design power (total less pads), workload
+     - 40.19 mW
+     - 16.61 mW (59% less; goal at most 32.15 mW)
+   * - clock, registers, logic, SRAMs, pads
+     - 8.59, 24.72, 1.70, 5.18, 56.20 mW
+     - 5.35, 8.88, 1.71, 0.68, 56.20 mW
+   * - internal, switching, leakage
+     - 38.98, 57.40, 0.011 mW
+     - 18.95, 53.86, 0.012 mW
+   * - BIST window, total and design
+     - 59.92, 40.63 mW
+     - 33.59, 14.31 mW (65% less)
+   * - BIST window: clock, registers, logic, SRAMs, pads
+     - 8.69, 25.08, 0.35, 6.51, 19.28 mW
+     - 4.97, 8.30, 0.23, 0.81, 19.28 mW
+   * - setup, hold (every mode and corner)
+     - +0.693, +0.121 ns
+     - +0.671, +0.137 ns
+   * - static IR drop, VDD and VSS
+     - 0.44%, 0.63%
+     - 0.22%, 0.31%
+   * - core tree at the slow corner: flops' arrival spread, buffers and inverters, gates
+     - 0.945 ns, 909, 1
+     - 0.233 ns, 1,091, 44
+   * - core tree at the fast corner: flops' arrival spread
+     - 0.390 ns
+     - 0.102 ns
+   * - synthesized cells, logic cells, cell area
+     - 33,544, 32,097, 664,571 um2
+     - 32,235, 31,006, 695,135 um2
+   * - scan chains
+     - 8 of 666 to 708 flops, 5 lockup latches
+     - 8 of 672 to 673 flops, 6 lockup latches
+   * - mutants, coverage
+     - 28 of 30 and 20 of 20; 99.4% lines, 98.6% branches
+     - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
+
+Against R18, the BIST window fell from 60.20 to 33.59 mW: the clock tree group from 18.24 to 4.97 mW and the registers from 21.65 to 8.30 mW. The workload's power rose by 0.20 mW, 0.17 mW of it in the new layout before its ECO stage (72.79 mW, above) and 0.03 mW with the ECO's 2,080 hold delay cells. The cell area grew by 3.0%. The four mutant survivors are R18's, and the rtl check leaves 75 of 18,153 compare points to 20,000 random cycles (SRAM address inputs behind the popcount adders). The ingress tree's registers arrive from 1.492 to 1.904 ns at the slow corner, against 1.194 to 1.620 ns in R18, which is the ``ing_stall`` setup change described above.

@@ -226,3 +226,23 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - density clean; main deck not finished
      -
      - r15_release_1v2.rst
+   * - R20
+     - ba95c70
+     - release run, one ``make signoff`` from a clean clone: SIGNOFF PASS for ``xlt_chip`` and ``xlt_chip_eco1`` again; ``xlt_chip_lp`` 30 passed, failed drc (10,702 M2Fil.c markers of the closer Metal2 fill); every own check of the three releases passed
+     - +0.700 (1.0), +0.693 (1.1), +1.020 (1.2)
+     - 0
+     - +0.121 (1.0, 1.1), +0.108 (1.2)
+     - 0 router violations
+     - 1.2: M2Fil.c; LVS clean
+     - 674,813 um2 (1.2)
+     - r15_release_1v2.rst
+   * - R21
+     - 400530c
+     - release run, one ``make signoff`` from a clean clone in 74 minutes: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32) and ``xlt_chip_lp`` (31), every own check of the three releases passed; release 1.2 with its datapath gates shut through BIST and routed hold repaired to 0.16 ns
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2)
+     - 0 router violations
+     - 0 (1.1 and 1.2: main deck, extra rules and density; 1.0: main deck and density), LVS clean
+     - 695,135 um2 (1.2)
+     - r15_release_1v2.rst

@@ -2,11 +2,11 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-There are three releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.42 mW (the plan's section Release 1.2 power).
+There are three releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power).
 
 ![final layout of xlt_chip, release 1.2](doc/xlt_chip_lp.png)
 
-**Status: releases 1.0 and 1.1 signed off; release 1.2 open.** Release 1.0 is commit 9945a39 (run R10) and release 1.1 is commit 68cedc0 (run R14). Release 1.2's release run R18 (in `runs/`) was one `make signoff` from a clean clone of commit 5af0122. It rebuilt releases 1.0 and 1.1 to the layouts of R10 and R14 and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks) and `xlt_chip_eco1` (release 1.1, 32 checks), with every own check of both passing. Release 1.2 (`xlt_chip_lp`) passed 29 checks, its power goal among them, and every own check, but is not signed off: the kit's density deck found one 800 um Metal2 window under 25% (M2Fil.h), and its recorded figures were not yet in `runs/signoff.csv`. Both are mended in later commits: release 1.2's Metal2 fill squares keep 0.44 um apart in place of 0.6 um (2e6c860), and the figures are recorded (f1dfb3c). A scratch measurement of that window reads 26.8% with the new fill against 24.6% in R18's GDS. The kit's decks on the refilled GDS alone (`signoff run --only drc`, run R19) found no marker in the density deck and in five of the six parts of the extra rules; the main deck and the last part had not finished when this was written. No whole `make signoff` has been run since, so release 1.2 stays open until one passes. `signoff/pending` is empty.
+**Status: releases 1.0, 1.1 and 1.2 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14) and release 1.2 is commit 400530c (run R21). The release run R21 (in `runs/`) was one `make signoff` from a clean clone of commit 400530c with an empty build folder, in 74 minutes. It rebuilt releases 1.0 and 1.1 to the layouts of R10 and R14 (the same DEF SHA-256) and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks), `xlt_chip_eco1` (release 1.1, 32 checks) and `xlt_chip_lp` (release 1.2, 31 checks, with the kit's extra rules and its own power, setup and hold goals), and every own check of the three releases passed. Release 1.2's earlier release runs failed DRC on its Metal2 fill: one density window in R18, and 10,702 fill-to-wire spacings in R20 after the first mend; both are mended in the fill that R21 signs off (run record R18 to R21). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -66,36 +66,38 @@ Figures are from the release run R14 (commit 68cedc0), unless the row names anot
 
 ### Release 1.2
 
-Figures are from the release run R18 (commit 5af0122), and release 1.1's from R14 and R15 on the same workload, window and typical corner. Rows that release 1.2 does not change (clock rates, port budgets, outline, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R21 (commit 400530c), and release 1.1's from R14 and R15 on the same workload, window and typical corner. The BIST window of both was taken by sign-off's power check on the release run's build (R21 and R15). Rows that release 1.2 does not change (clock rates, port budgets, outline, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| design power, `power_mw - pad_power_mw`, functional workload | at most 32.15 mW (20% below release 1.1) | 16.42 mW (59% below) | 40.19 mW | R18, R15 |
-| total power, functional workload | none | 72.62 mW | 96.40 mW | R18, R15 |
-| clock / registers / logic / SRAMs / pads | none | 5.21 / 8.88 / 1.64 / 0.68 / 56.21 mW | 8.59 / 24.72 / 1.70 / 5.18 / 56.20 mW | R18, R15 |
-| internal / switching / leakage | none | 18.92 / 53.69 / 0.012 mW | 38.98 / 57.40 / 0.011 mW | R18, R15 |
-| total and design power, BIST window | none | 60.20 / 40.92 mW | 59.92 / 40.63 mW | R18, R15 |
-| setup, every mode and corner | slack >= +0.5 ns (own goal) | +1.020 ns | +0.693 ns | R18 |
-| hold, every mode and corner | slack >= +0.1 ns (own goal) | +0.108 ns | +0.121 ns | R18 |
-| static IR drop per core rail | <= 3% | VDD 0.20%, VSS 0.27% | VDD 0.44%, VSS 0.63% | R18 |
-| core clock tree at the slow corner: skew between its flops, buffers and inverters, gates | none | 0.431 ns, 1,077, 44 | 0.945 ns, 909, 1 | R18, own clock-tree check, `runs/clock_tree_count.tcl` |
-| frozen against release 1.1: ports, pin shapes, pin order, outline | unchanged | unchanged | | R18 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 32.15 mW (20% below release 1.1) | 16.61 mW (59% below) | 40.19 mW | R21, R15 |
+| total power, functional workload | none | 72.82 mW | 96.40 mW | R21, R15 |
+| clock / registers / logic / SRAMs / pads | none | 5.35 / 8.88 / 1.71 / 0.68 / 56.20 mW | 8.59 / 24.72 / 1.70 / 5.18 / 56.20 mW | R21, R15 |
+| internal / switching / leakage | none | 18.95 / 53.86 / 0.012 mW | 38.98 / 57.40 / 0.011 mW | R21, R15 |
+| total and design power, BIST window | none | 33.59 / 14.31 mW (design 65% below) | 59.92 / 40.63 mW | R21, R15 |
+| setup, every mode and corner | slack >= +0.5 ns (own goal) | +0.671 ns | +0.693 ns | R21 |
+| hold, every mode and corner | slack >= +0.1 ns (own goal) | +0.137 ns | +0.121 ns | R21 |
+| static IR drop per core rail | <= 3% | VDD 0.22%, VSS 0.31% | VDD 0.44%, VSS 0.63% | R21 |
+| core clock tree at the slow corner: skew between its flops, buffers and inverters, gates | none | 0.233 ns, 1,091, 44 | 0.945 ns, 909, 1 | R21, own clock-tree check, `runs/clock_tree_count.tcl` |
+| frozen against release 1.1: ports, pin shapes, pin order, outline | unchanged | unchanged | | R21 |
 | function against release 1.1 | equal at every pin | the netlist is proved equal to release 1.1's RTL with the collars' idle enables, the gates taken as enables, and the changed collar equal to release 1.1's wherever the macro takes the enables | | `make lp-equivalence` |
-| core cycles per accepted cell / per copy; header latency | <= 80 / <= 40; <= 12 | 79.5 / 39.75; 2, 4, 6, 8 | the same | R18, `make lp-latency` |
-| size | about 31,000 cells (ceiling 62,000) | 31,058 cells without buffers and ties; 32,337 synthesized; cell area 674,813 um2 | 32,097; 33,544; 664,571 um2 | R18 |
-| scan chains | 8, within 10% | 8 of 672 to 673 flops (0.15%), 7 lockup latches | 8 of 666 to 708 flops (6.3%) | R18 |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | main deck and extra rules clean; one Metal2 window under 25% (M2Fil.h) in R18, whose fill is mended since (see Status); LVS clean | clean, clean | R18 |
-| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset with the gates' latches, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R18, `make lp-own-checks` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | R18 |
-| coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.4%, 98.6% | R18 |
+| core cycles per accepted cell / per copy; header latency | <= 80 / <= 40; <= 12 | 79.5 / 39.75; 2, 4, 6, 8 | the same | R21, `make lp-latency` |
+| size | about 31,000 cells (ceiling 62,000) | 31,006 cells without buffers and ties; 32,235 synthesized; cell area 695,135 um2 | 32,097; 33,544; 664,571 um2 | R21 |
+| scan chains | 8, within 10% | 8 of 672 to 673 flops (0.15%), 6 lockup latches | 8 of 666 to 708 flops (6.3%) | R21 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, 863 extra rules and density); LVS clean | clean, clean | R21 |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset with the gates' latches, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R21, `make lp-own-checks` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | R21 |
+| coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.4%, 98.6% | R21 |
 
-The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 72 of 18,153 in release 1.2.
+The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
 ## Open and known weaknesses
 
 - Two mutants survive, the same in releases 1.0 and 1.1, and release 1.2 keeps them. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
 - Release 1.2 has two more survivors, both in the collars' new idle enables: `A_REN` of one macro stuck at 1, and the BIST port's read enable of one collar taking its write enable's complement as 1. The macro takes its write and read enables only with its memory enable, and a write with the read enable high only changes `A_DOUT`, which the collar captures only in the cycle after a read, so neither changes a pin and no bench run can catch them (run record R16).
-- Release 1.2 keeps every new gate open while its unit is in reset, so that the bench's runs from a random start state reset the gated banks. The datapath is held in reset through BIST, so its gates are open there and the BIST window draws 60.20 mW against release 1.1's 59.92 mW. Opening them in reset only outside BIST would recover that.
+- Release 1.2 keeps every new gate open while its unit is in reset, so that the bench's runs from a random start state reset the gated banks, and shuts the datapath's gates in reset only while BIST runs. The datapath also stays in reset after BIST and before the host first sets `DP_RUN`; its gated banks take every edge there, as in release 1.1, and no run measures that idle power.
+- Release 1.2's ECO stage repairs hold on the routed wires to 0.16 ns, since one scan input came out 0.034 ns worse at sign-off than in the flow's own timing. That added 2,080 delay cells, and the cell area is 695,135 um2 against 674,813 um2 in the earlier layout of R18 (run record R20 and R21).
+- Release 1.2's setup slack is +0.671 ns against +1.020 ns in its earlier layout of R18, on the same `ing_stall` output: the ingress tree's registers arrive about 0.3 ns later in R21's layout, and the early tap of the `ing_stall` register with them.
 - Release 1.2 leaves the ingress domain, the egress FIFOs' storage, the drain registers and the egress readers' copy fields ungated, about 3 mW of release 1.1's power, to keep the ingress tree and the core tree's insertion near release 1.1's (the plan's section Release 1.2 power).
 - Release 1.2's proof against release 1.1 takes an edge that ends a register's clear as still inside the clear (an option of the equivalence job, `EQ_RACE_HOLD` in `tools/tools.mk`), which sign-off's recovery and removal checks make true. Without that the checker reports only this race, since the gates are open in reset.
 - Release 1.1 gives up 7 ps of setup slack on the `ing_stall` output, its worst path in both releases: the ECO's clock leaves load the ingress tree above the register's tap, and the output net was routed again (run record R13).
