@@ -437,3 +437,5 @@ Release 1.2 before and after, against release 1.1 (R14, R15):
      - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
 
 Against R18, the BIST window fell from 60.20 to 33.59 mW: the clock tree group from 18.24 to 4.97 mW and the registers from 21.65 to 8.30 mW. The workload's power rose by 0.20 mW, 0.17 mW of it in the new layout before its ECO stage (72.79 mW, above) and 0.03 mW with the ECO's 2,080 hold delay cells. The cell area grew by 3.0%. The four mutant survivors are R18's, and the rtl check leaves 75 of 18,153 compare points to 20,000 random cycles (SRAM address inputs behind the popcount adders). The ingress tree's registers arrive from 1.492 to 1.904 ns at the slow corner, against 1.194 to 1.620 ns in R18, which is the ``ing_stall`` setup change described above.
+
+``make ci`` (through ``.ci/run``, with an empty ``HOME``) then passed on a clean clone of commit 613da82 in 16 minutes: the source checks of the three releases, the flow of releases 1.0 and 1.2 through placement with their checks, both equivalence jobs, the early sign-off, both latency tests and the four-state reset check.
