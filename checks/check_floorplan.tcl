@@ -33,6 +33,13 @@ set supply_sides {
 }
 set pads_per_side 17
 
+# A release with an outline of its own names the targets it changes
+if {[info exists floorplan_check_targets]} {
+  dict for {name value} $floorplan_check_targets {
+    set $name $value
+  }
+}
+
 set failures {}
 proc fail {message} {
   lappend ::failures $message
@@ -449,10 +456,13 @@ if {[dict size $lengths] > 0} {
   }
 }
 set scan_flops 0
+set spare_flops 0
 set plain_flops {}
 foreach cell $cells {
   set master [lindex [dict get [dict get $placed components] [lindex $cell 0]] 0]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[info exists spare_prefix] && [string match sg13g2_sdf* $master] && [string match ${spare_prefix}* [lindex $cell 0]]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
   } elseif {[string match sg13g2_df* $master]} {
     lappend plain_flops [lindex $cell 0]
@@ -466,9 +476,9 @@ if {$scan_flops != $chained} {
 }
 
 # RESULT
-puts [format "check_floorplan: die %.1f um square, core %.1f x %.1f um, aspect 1:%.3f, utilization %.1f%%, %d macros, %d chains of %s flops" \
+puts [format "check_floorplan: die %.1f um square, core %.1f x %.1f um, aspect 1:%.3f, utilization %.1f%%, %d macros, %d chains of %s flops%s" \
   $die_width $core_width $core_height $aspect $utilization [llength $macros] [dict size $lengths] \
-  [join [lsort -integer -unique [dict values $lengths]] /]]
+  [join [lsort -integer -unique [dict values $lengths]] /] [expr {$spare_flops > 0 ? ", $spare_flops spare flops off the chains" : ""}]]
 if {[llength $failures] > 0} {
   foreach failure [lrange $failures 0 49] {
     puts "check_floorplan: FAIL $failure"

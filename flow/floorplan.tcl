@@ -46,7 +46,14 @@ foreach row $macro_rows {
   set row_heights [expr {$row_heights + $height}]
 }
 set least_width [tcl::mathfunc::max {*}$row_widths]
-set least_height [expr {$row_heights + 2 * $macro_channel + $lookup_band + $middle_gap + $main_band_min}]
+if {[llength [lindex $macro_rows 0]] > 4} {
+  set least_height [expr {$row_heights + 2 * $macro_channel}]
+  foreach row $macro_rows {
+    set least_height [expr {$least_height + [lindex $row 4]}]
+  }
+} else {
+  set least_height [expr {$row_heights + 2 * $macro_channel + $lookup_band + $middle_gap + $main_band_min}]
+}
 
 # CORE AND DIE
 set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]

@@ -20,26 +20,45 @@ proc row_height_of {names} {
 }
 
 # ROW HEIGHTS
-# The south row sits one channel above the core edge and the north row one
-# channel below it. The lookup band lies between the south row and the lower
-# half of the middle double row, whose upper half follows after a small gap.
-lassign $macro_rows south lower upper north
-set south_y [snap_up [expr {$core_bottom + $macro_channel}] $row_height]
-set lower_y [snap_up [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]] + $lookup_band}] $row_height]
-set upper_y [snap_up [expr {$lower_y + [row_height_of [concat [lindex $lower 2] [lindex $lower 3]]] + $middle_gap}] $row_height]
-set north_height [row_height_of [concat [lindex $north 2] [lindex $north 3]]]
-set north_y [expr {floor(($core_top - $macro_channel - $north_height - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-set upper_top [expr {$upper_y + [row_height_of [concat [lindex $upper 2] [lindex $upper 3]]]}]
-set main_band [expr {$north_y - $upper_top}]
-if {$main_band < $main_band_min} {
-  error [format "macros: main band of %.1f um is under %.1f um" $main_band $main_band_min]
+# A row with a fifth field is stacked on the one below it, that many microns up, the first from one channel above
+# the core edge, and the top row must leave a channel below the core's top edge.
+if {[llength [lindex $macro_rows 0]] > 4} {
+  set row_ys {}
+  set y [expr {$core_bottom + $macro_channel}]
+  foreach macro_row $macro_rows {
+    set y [snap_up [expr {$y + [lindex $macro_row 4] - $core_bottom}] $row_height]
+    set y [expr {$core_bottom + $y}]
+    lappend row_ys $y
+    set y [expr {$y + [row_height_of [concat [lindex $macro_row 2] [lindex $macro_row 3]]]}]
+  }
+  if {$core_top - $y < $macro_channel - 1e-6} {
+    error [format "macros: the top row ends %.1f um below the core edge, under %.1f um" [expr {$core_top - $y}] $macro_channel]
+  }
+  puts [format "macros: %d rows from %.2f um, the top row %.2f um below the core edge" [llength $macro_rows] \
+    [lindex $row_ys 0] [expr {$core_top - $y}]]
+} else {
+  # The south row sits one channel above the core edge and the north row one
+  # channel below it. The lookup band lies between the south row and the lower
+  # half of the middle double row, whose upper half follows after a small gap.
+  lassign $macro_rows south lower upper north
+  set south_y [snap_up [expr {$core_bottom + $macro_channel}] $row_height]
+  set lower_y [snap_up [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]] + $lookup_band}] $row_height]
+  set upper_y [snap_up [expr {$lower_y + [row_height_of [concat [lindex $lower 2] [lindex $lower 3]]] + $middle_gap}] $row_height]
+  set north_height [row_height_of [concat [lindex $north 2] [lindex $north 3]]]
+  set north_y [expr {floor(($core_top - $macro_channel - $north_height - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+  set upper_top [expr {$upper_y + [row_height_of [concat [lindex $upper 2] [lindex $upper 3]]]}]
+  set main_band [expr {$north_y - $upper_top}]
+  if {$main_band < $main_band_min} {
+    error [format "macros: main band of %.1f um is under %.1f um" $main_band $main_band_min]
+  }
+  puts [format "macros: lookup band %.1f um, main band %.1f um" [expr {$lower_y - $south_y - [row_height_of [lindex $south 2]]}] $main_band]
+  set row_ys [list $south_y $lower_y $upper_y $north_y]
 }
-puts [format "macros: lookup band %.1f um, main band %.1f um" [expr {$lower_y - $south_y - [row_height_of [lindex $south 2]]}] $main_band]
 
 # PLACE
 set placed {}
 set neighbours {}
-foreach macro_row $macro_rows y [list $south_y $lower_y $upper_y $north_y] {
+foreach macro_row $macro_rows y $row_ys {
   lassign $macro_row row_name orient west_macros east_macros
   set x [expr {$core_left + $macro_channel}]
   set previous {}
@@ -123,6 +142,9 @@ foreach pair $neighbours {
   lassign $pair west east
   set west_box [$west getBBox]
   set east_box [$east getBBox]
+  if {[info exists logic_gap_min] && [um [expr {[$east_box xMin] - [$west_box xMax]}]] >= $logic_gap_min} {
+    continue
+  }
   lappend strips [list [um [$west_box xMax]] [um [expr {max([$west_box yMin], [$east_box yMin])}]] \
     [um [$east_box xMin]] [um [expr {min([$west_box yMax], [$east_box yMax])}]]]
 }
@@ -135,30 +157,65 @@ foreach strip $strips {
 # the gap of the north row, egress B on the east edge of the main band,
 # ingress on its west edge, and the SPI slave and clock muxes above the gap of
 # the south row. Other cells may share these regions.
-set centre [expr {($core_left + $core_right) / 2}]
-set south_top [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]]}]
-set size $unit_guide_size
-set guides [list \
-  ega_guide [list [expr {$centre - $size}] [expr {$north_y - $size}] [expr {$centre + $size}] [expr {$north_y - $macro_halo}]] \
-  egb_guide [list [expr {$core_right - $size}] [expr {$upper_top + $macro_halo}] $core_right [expr {$north_y - $macro_halo}]] \
-  ing_guide [list $core_left [expr {$upper_top + $macro_halo}] [expr {$core_left + $size}] [expr {$north_y - $macro_halo}]] \
-  spi_guide [list [expr {$centre - $size}] [expr {$south_top + $macro_halo}] [expr {$centre + $size}] [expr {$south_top + $size}]]]
+# Stacked rows take their guides from the settings, in microns from the core's lower left corner.
+if {[info exists unit_guide_boxes]} {
+  set guides {}
+  dict for {guide box} $unit_guide_boxes {
+    lassign $box left bottom right top
+    lappend guides $guide [list [expr {$core_left + $left}] [expr {$core_bottom + $bottom}] \
+      [expr {$core_left + $right}] [expr {$core_bottom + $top}]]
+  }
+} else {
+  set centre [expr {($core_left + $core_right) / 2}]
+  set south_top [expr {$south_y + [row_height_of [concat [lindex $south 2] [lindex $south 3]]]}]
+  set size $unit_guide_size
+  set guides [list \
+    ega_guide [list [expr {$centre - $size}] [expr {$north_y - $size}] [expr {$centre + $size}] [expr {$north_y - $macro_halo}]] \
+    egb_guide [list [expr {$core_right - $size}] [expr {$upper_top + $macro_halo}] $core_right [expr {$north_y - $macro_halo}]] \
+    ing_guide [list $core_left [expr {$upper_top + $macro_halo}] [expr {$core_left + $size}] [expr {$north_y - $macro_halo}]] \
+    spi_guide [list [expr {$centre - $size}] [expr {$south_top + $macro_halo}] [expr {$centre + $size}] [expr {$south_top + $size}]]]
+}
+# CAPTURE GUIDES
+# A collar's read capture registers may be held to a strip in front of its macro's pin edge, so that they and the
+# gated tree that clocks them stay at the macro's pins, however far apart the readers of the data lie.
+set members_of [dict create]
+if {[info exists capture_guide_depth]} {
+  foreach inst $placed {
+    if {![regexp {(u_[a-z0-9]+)[./]u_macro$} [$inst getName] -> name]} {
+      error "macros: no wrapper name in [$inst getName]"
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set bottom [expr {[um [$box yMax]] + $macro_halo}]
+      set top [expr {[um [$box yMax]] + $capture_guide_depth}]
+    } else {
+      set bottom [expr {[um [$box yMin]] - $capture_guide_depth}]
+      set top [expr {[um [$box yMin]] - $macro_halo}]
+    }
+    lappend guides ${name}_capture [list [um [$box xMin]] $bottom [um [$box xMax]] $top]
+    dict set members_of ${name}_capture [list "(^|\[./\])${name}_collar\[./\]rdata\\\\?\\\["]
+  }
+}
+dict for {guide units} $unit_guides {
+  dict set members_of $guide [lmap unit $units {string cat "(^|\[./\])" $unit "\[./\]"}]
+}
+
 foreach {guide box} $guides {
   set region [odb::dbRegion_create $block $guide]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
   set group [odb::dbGroup_create $region $guide]
   set members 0
-  foreach unit [dict get $unit_guides $guide] {
+  foreach pattern [dict get $members_of $guide] {
     foreach inst [$block getInsts] {
-      if {[regexp "(^|\[./\])${unit}\[./\]" [$inst getName]]} {
+      if {[regexp $pattern [$inst getName]]} {
         $group addInst $inst
         incr members
       }
     }
   }
   if {$members == 0} {
-    error "macros: no instance of [dict get $unit_guides $guide] for $guide"
+    error "macros: no instance for $guide"
   }
   puts "macros: $guide holds $members instances"
 }
