@@ -12,6 +12,12 @@ if {[info exists stage_corners]} {
   define_corners {*}$stage_corners
   foreach corner $stage_corners {
     foreach lib $corner_libs($corner) {
+      # Sign-off times the cells with the platform's copy of their library, whose pins have one capacitance where
+      # the kit's have a range (the late side then reads the larger). The ECO stage reads that copy too where the
+      # release times the routed wires as sign-off does.
+      if {[info exists stage_signoff_libs] && [llength $eco_signoff_timing] && [string match sg13g2_stdcell_* [file tail $lib]]} {
+        set lib $platform_dir/lib/[file tail $lib]
+      }
       read_liberty -corner $corner $lib
     }
   }

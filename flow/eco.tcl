@@ -1,4 +1,5 @@
 set stage_corners {slow fast}
+set stage_signoff_libs 1
 source [file join [file dirname [info script]] common.tcl]
 read_db $::env(IN).odb
 source $rc_script
@@ -10,10 +11,48 @@ foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# ROUTED PARASITICS
+# The session's own extraction reads the cut resistances that setRC.tcl leaves in the database (2 ohms against the
+# LEF's 20) and gives both corners one capacitance. A release may have the wires extracted as sign-off does instead
+# (eco_signoff_timing): by the open extractor on a DEF of the session, with the LEF's cuts, and read at each corner
+# with that corner's capacitance factor.
+proc read_routed_parasitics {base} {
+  if {![llength $::eco_signoff_timing]} {
+    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+    return
+  }
+  write_def $base.def
+  set script [open $base.tcl w]
+  foreach lef [concat [list $::tech_lef] $::lef_files] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $base.def]
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::rcx_rules]
+  puts $script [list write_spef $base.spef]
+  close $script
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $base.tcl >& $base.log
+
+  set file [open $base.spef]
+  set text [read $file]
+  close $file
+  regexp {\*C_UNIT ([0-9.eE+-]+) (\w+)} $text -> unit_value unit_name
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set scaled [expr {$unit_value * [dict get $::eco_signoff_timing $name]}]
+    set file [open $base.$name.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT [^\n]*} $text "*C_UNIT $scaled $unit_name"]
+    close $file
+    read_spef -corner $name $base.$name.spef
+    file delete $base.$name.spef
+  }
+  file delete $base.def
+}
+
 # VIOLATIONS ON THE ROUTED WIRES
 # A release may ask for more hold slack than the routed wires left (eco_hold_trigger), since sign-off's
 # extraction and clock arrivals give some paths a few hundredths of a nanosecond less than this session.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_routed_parasitics $::env(OUT)_before_rc
 report_stage_timing eco_before
 set violations 0
 foreach corner [sta::corners] {
@@ -100,7 +139,7 @@ if {$antenna_repair_routed} {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_routed_parasitics $::env(OUT)_rc
 report_stage_timing eco
 
 write_stage
