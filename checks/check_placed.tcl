@@ -42,15 +42,33 @@ foreach clock [all_clocks] {
     lappend clock_sources [get_full_name $source]
   }
 }
+# Spare cells have tied inputs and open outputs. Their pins are listed apart, and fail nothing.
+set spare_pattern [expr {[info exists spare_prefix] && $spare_prefix ne "" ? "${spare_prefix}*" : ""}]
 set unconstrained {}
+set spare_pins {}
 foreach line [split $setup_report "\n"] {
   set name [string trim $line]
   if {$name eq "" || [regexp {\s} $name] || $name in $clock_sources} {
     continue
   }
-  if {[llength [get_pins -quiet $name]] > 0 || [llength [get_ports -quiet $name]] > 0} {
+  if {$spare_pattern ne "" && [string match $spare_pattern $name]} {
+    lappend spare_pins $name
+  } elseif {[llength [get_pins -quiet $name]] > 0 || [llength [get_ports -quiet $name]] > 0} {
     lappend unconstrained $name
   }
+}
+set spare_endpoints 0
+if {$spare_pattern ne ""} {
+  foreach pin [sta::endpoints] {
+    if {[string match $spare_pattern [get_full_name $pin]]} {
+      incr spare_endpoints
+      lappend spare_pins [get_full_name $pin]
+    }
+  }
+}
+set spare_pins [lsort -unique $spare_pins]
+if {[llength $spare_pins] > 0} {
+  puts "check_placed: [llength $spare_pins] pins of spare cells untimed, such as [lrange $spare_pins 0 4]"
 }
 if {[llength $unconstrained] > 0} {
   lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lrange [lsort $unconstrained] 0 9]"
@@ -122,4 +140,5 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts "check_placed: PASS ([sta::endpoint_count] endpoints constrained, [llength $macros] macros legal, supplies connected)"
+puts "check_placed: PASS ([expr {[sta::endpoint_count] - $spare_endpoints}] endpoints constrained[expr {[llength $spare_pins] \
+  ? ", [llength $spare_pins] spare pins apart" : ""}], [llength $macros] macros legal, supplies connected)"

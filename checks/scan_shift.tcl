@@ -13,6 +13,7 @@ if {$separator < 0 || [llength $arguments] < 4 || $separator == [llength $argv] 
 set models [lassign $arguments netlist chain_report work_dir]
 set simulator [lrange $argv [expr {$separator + 1}] end]
 set check_dir [file dirname [file normalize [info script]]]
+source [file join $check_dir .. flow settings.tcl]
 set findings {}
 
 proc fail {message} {
@@ -195,10 +196,14 @@ proc pad_of {port pin} {
 # Each chain is followed from its scan-in pad to its output mux and compared with the report
 # element by element. A lockup latch must stand at every change of clock root, clocked like the
 # flop before it.
+# Spare flops stand on no chain.
 set scan_flops 0
+set spare_flops 0
 set other_flops {}
 foreach instance [array names cell] {
-  if {[string match sg13g2_sdf* $cell($instance)]} {
+  if {[info exists spare_prefix] && [string match sg13g2_sdf* $cell($instance)] && [string match ${spare_prefix}* $instance]} {
+    incr spare_flops
+  } elseif {[string match sg13g2_sdf* $cell($instance)]} {
     incr scan_flops
   } elseif {[regexp {^sg13g2_df} $cell($instance)]} {
     lappend other_flops $instance
@@ -303,7 +308,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 # A scan flop on no chain is counted here, where no broken chain already accounts for it.
-puts "scan shift: $traced_total flops on the traced chains, $scan_flops scan flops in the netlist"
+puts "scan shift: $traced_total flops on the traced chains, $scan_flops scan flops in the netlist and $spare_flops spare flops"
 if {$traced_total != $scan_flops && [llength $findings] == 0} {
   finding all "$scan_flops scan flops in the netlist, $traced_total on the chains"
 }

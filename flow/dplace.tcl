@@ -4,6 +4,12 @@ source $rc_script
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 
+# SPARE CELLS
+# The chains are stitched by now, so the spares stay off them, and the repair below leaves them alone.
+if {[info exists spare_cells] && [llength $spare_cells] > 0} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # REPAIR
 # Slew, capacitance and fanout repair also builds the buffer tree of the scan
 # enable, which reaches every flop.
