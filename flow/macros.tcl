@@ -175,47 +175,22 @@ if {[info exists unit_guide_boxes]} {
     ing_guide [list $core_left [expr {$upper_top + $macro_halo}] [expr {$core_left + $size}] [expr {$north_y - $macro_halo}]] \
     spi_guide [list [expr {$centre - $size}] [expr {$south_top + $macro_halo}] [expr {$centre + $size}] [expr {$south_top + $size}]]]
 }
-# CAPTURE GUIDES
-# A collar's read capture registers may be held to a strip in front of its macro's pin edge, so that they and the
-# gated tree that clocks them stay at the macro's pins, however far apart the readers of the data lie.
-set members_of [dict create]
-if {[info exists capture_guide_depth]} {
-  foreach inst $placed {
-    if {![regexp {(u_[a-z0-9]+)[./]u_macro$} [$inst getName] -> name]} {
-      error "macros: no wrapper name in [$inst getName]"
-    }
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "MX"} {
-      set bottom [expr {[um [$box yMax]] + $macro_halo}]
-      set top [expr {[um [$box yMax]] + $capture_guide_depth}]
-    } else {
-      set bottom [expr {[um [$box yMin]] - $capture_guide_depth}]
-      set top [expr {[um [$box yMin]] - $macro_halo}]
-    }
-    lappend guides ${name}_capture [list [um [$box xMin]] $bottom [um [$box xMax]] $top]
-    dict set members_of ${name}_capture [list "(^|\[./\])${name}_collar\[./\]rdata\\\\?\\\["]
-  }
-}
-dict for {guide units} $unit_guides {
-  dict set members_of $guide [lmap unit $units {string cat "(^|\[./\])" $unit "\[./\]"}]
-}
-
 foreach {guide box} $guides {
   set region [odb::dbRegion_create $block $guide]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
   set group [odb::dbGroup_create $region $guide]
   set members 0
-  foreach pattern [dict get $members_of $guide] {
+  foreach unit [dict get $unit_guides $guide] {
     foreach inst [$block getInsts] {
-      if {[regexp $pattern [$inst getName]]} {
+      if {[regexp "(^|\[./\])${unit}\[./\]" [$inst getName]]} {
         $group addInst $inst
         incr members
       }
     }
   }
   if {$members == 0} {
-    error "macros: no instance for $guide"
+    error "macros: no instance of [dict get $unit_guides $guide] for $guide"
   }
   puts "macros: $guide holds $members instances"
 }
