@@ -98,3 +98,41 @@ proc read_repair_constraints {} {
   set_false_path -setup -from [get_ports $::scan_inputs] -to [get_clocks {egr_clk spi_sclk}]
   set_false_path -setup -from [get_ports {spi_mosi spi_cs_n}] -to [get_clocks {ing_clk egr_clk}]
 }
+
+# ROUTED PARASITICS
+# A session's own extraction reads the cut resistances that setRC.tcl leaves in the database (2 ohms against the
+# LEF's 20) and gives both corners one capacitance. A release may have the wires extracted as sign-off does instead
+# (eco_signoff_timing): by the open extractor on a DEF of the session, with the LEF's cuts, and read at each corner
+# with that corner's capacitance factor.
+proc read_routed_parasitics {base} {
+  if {![llength $::eco_signoff_timing]} {
+    extract_parasitics -ext_model_file $::rcx_rules -for_timing
+    return
+  }
+  write_def $base.def
+  set script [open $base.tcl w]
+  foreach lef [concat [list $::tech_lef] $::lef_files] {
+    puts $script [list read_lef $lef]
+  }
+  puts $script [list read_def $base.def]
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script [list extract_parasitics -ext_model_file $::rcx_rules]
+  puts $script [list write_spef $base.spef]
+  close $script
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $base.tcl >& $base.log
+
+  set file [open $base.spef]
+  set text [read $file]
+  close $file
+  regexp {\*C_UNIT ([0-9.eE+-]+) (\w+)} $text -> unit_value unit_name
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    set scaled [expr {$unit_value * [dict get $::eco_signoff_timing $name]}]
+    set file [open $base.$name.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT [^\n]*} $text "*C_UNIT $scaled $unit_name"]
+    close $file
+    read_spef -corner $name $base.$name.spef
+    file delete $base.$name.spef
+  }
+  file delete $base.def
+}

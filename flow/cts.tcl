@@ -277,6 +277,9 @@ if {$cts_gates_at_flops} {
 set_max_fanout [expr {$cts_cluster_size - 1}] [current_design]
 set cts_args [list -sink_clustering_size [expr {$cts_cluster_size - 1}] -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew]
+if {$cts_sink_slew ne ""} {
+  lappend cts_args -max_sink_slew $cts_sink_slew
+}
 
 # With many gates, their trees are built first. The domain trees then see the
 # delay behind each gate and balance its flops against the free ones, which a

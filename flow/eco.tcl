@@ -11,50 +11,12 @@ foreach {layers adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# ROUTED PARASITICS
-# The session's own extraction reads the cut resistances that setRC.tcl leaves in the database (2 ohms against the
-# LEF's 20) and gives both corners one capacitance. A release may have the wires extracted as sign-off does instead
-# (eco_signoff_timing): by the open extractor on a DEF of the session, with the LEF's cuts, and read at each corner
-# with that corner's capacitance factor.
-proc read_routed_parasitics {base} {
-  if {![llength $::eco_signoff_timing]} {
-    extract_parasitics -ext_model_file $::rcx_rules -for_timing
-    return
-  }
-  write_def $base.def
-  set script [open $base.tcl w]
-  foreach lef [concat [list $::tech_lef] $::lef_files] {
-    puts $script [list read_lef $lef]
-  }
-  puts $script [list read_def $base.def]
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script [list extract_parasitics -ext_model_file $::rcx_rules]
-  puts $script [list write_spef $base.spef]
-  close $script
-  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit $base.tcl >& $base.log
-
-  set file [open $base.spef]
-  set text [read $file]
-  close $file
-  regexp {\*C_UNIT ([0-9.eE+-]+) (\w+)} $text -> unit_value unit_name
-  foreach corner [sta::corners] {
-    set name [$corner name]
-    set scaled [expr {$unit_value * [dict get $::eco_signoff_timing $name]}]
-    set file [open $base.$name.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT [^\n]*} $text "*C_UNIT $scaled $unit_name"]
-    close $file
-    read_spef -corner $name $base.$name.spef
-    file delete $base.$name.spef
-  }
-  file delete $base.def
-}
-
 # VIOLATIONS ON THE ROUTED WIRES
 # A release may ask for more hold slack than the routed wires left (eco_hold_trigger), since sign-off's
 # extraction and clock arrivals give some paths a few hundredths of a nanosecond less than this session.
 read_routed_parasitics $::env(OUT)_before_rc
 report_stage_timing eco_before
-set violations 0
+set violations $eco_repair_design
 foreach corner [sta::corners] {
   if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < $eco_hold_trigger} {
     incr violations
@@ -79,11 +41,65 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+if {$eco_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin 0
 if {$eco_hold_margin eq ""} {
   set eco_hold_margin $hold_margin
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# HOLD CELLS GIVEN BACK
+# A release may take delay cells off the ends of paths whose setup lies under eco_setup_aim, one at a time from
+# the end, while the hold at every corner stays a band over the margin. Earlier repairs, which saw estimated wires,
+# put more on some port paths than the routed wires need.
+proc worst_hold {pin} {
+  set worst Inf
+  foreach corner [sta::corners] {
+    foreach path [find_timing_paths -path_delay min -to $pin -corner [$corner name]] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set rewired {}
+if {$eco_setup_aim ne ""} {
+  set given_back 0
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_aim -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set endpoint [$block findITerm [get_full_name $pin]]
+    if {$endpoint eq "NULL"} {
+      continue
+    }
+    while {1} {
+      set net [$endpoint getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set cell [$driver getInst]
+      if {![string match hold* [$cell getName]] || [$cell isDoNotTouch]} {
+        break
+      }
+      set input_net [[$cell findITerm A] getNet]
+      $endpoint connect $input_net
+      if {[worst_hold $pin] < $eco_hold_margin + $eco_give_back_band} {
+        $endpoint connect $net
+        break
+      }
+      set locked [lsearch -all -inline -not -exact $locked $cell]
+      set rewired [lsearch -all -inline -not -exact $rewired $net]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      lappend rewired $input_net
+      incr given_back
+    }
+  }
+  puts "eco: $given_back hold cells taken off paths with setup under $eco_setup_aim ns"
+}
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -113,6 +129,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rewired {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {

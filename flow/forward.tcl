@@ -58,6 +58,33 @@ foreach name $balanced {
   [$block findInst $name] setDoNotTouch 1
 }
 
+# A release may also keep each balanced output as it is, from its register to its pad, since a buffer or a new
+# size that a later repair gives any cell or wire on the way changes the output's hold against its forwarded clock.
+if {$forward_keep_paths} {
+  set kept 0
+  foreach port [get_ports $forwarded_outputs] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set net [[[$iterm getInst] findITerm c2p] getNet]
+      }
+    }
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr kept
+      set inst [[$net getFirstOutput] getInst]
+      $inst setDoNotTouch 1
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $master]} {
+        break
+      }
+      set input [expr {[string match sg13g2_mux2* $master] ? "A0" : "A"}]
+      set net [[$inst findITerm $input] getNet]
+    }
+  }
+  puts "forward: $kept nets from the egress output registers to their pads kept as they are"
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

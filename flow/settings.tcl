@@ -124,6 +124,7 @@ set place_cell_padding 1          ;# sites on either side of each cell
 set cts_cluster_size 8            ;# the kit's fanout limit binds the tree too
 set cts_buffer_distance 300.0     ;# between buffers of the long root wires
 set cts_max_skew 0.15
+set cts_sink_slew {}              ;# slew limit at the registers for the tree builder (empty: from the constraints)
 set cts_sinks_through_gates 0     ;# registers behind clock gates count for the taps
 set cts_gated_first 0             ;# trees behind clock gates built before the domain trees
 set cts_gates_at_flops 0          ;# clock gates moved to the middle of their flops before the trees
@@ -142,6 +143,7 @@ set forward_short_cell sg13g2_dlygate4sd1_1
 set forward_short_delay 0.15      ;# fast-corner miss below which the short cell serves
 set forward_pad_driver sg13g2_buf_8
 set forward_hold_margin 0.3       ;# at placement, for what routing takes off (0.21 ns in R08)
+set forward_keep_paths 0          ;# the balanced outputs' cells and wires kept from their registers to their pads
 set scan_inputs {ing_data[*] ing_soc ing_tag[*] ing_valid}
 set setup_margin 0.6               ;# repair aims past the sign-off margin of 0.5 ns before extraction
 set hold_margin 0.1               ;# the SRAM inputs need it at both corners
@@ -158,6 +160,12 @@ set antenna_margin 10             ;# percent kept below the kit's antenna ratios
 set antenna_repair_routed 0       ;# antenna repair again on the routed wires
 set eco_hold_trigger 0.0          ;# the ECO stage acts where routed hold slack is below this, or setup below 0
 set eco_hold_margin {}            ;# and repairs hold to this margin (empty: hold_margin)
+set eco_repair_design 0           ;# slew, capacitance and fanout repaired again on the routed wires
+set eco_setup_aim {}              ;# hold cells taken off paths with less setup slack than this (empty: none)
+set eco_give_back_band 0.05       ;# while their hold stays this much over the margin
+set balance_hold_aim 0.15         ;# egress outputs' routed hold at the fast corner, where a release balances them
+set balance_hold_band 0.1         ;# and how far above that aim an output gives up delay cells
+set eco_signoff_timing {}         ;# capacitance factor of each corner, to time routed wires as sign-off does (empty: off)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # RELEASE SETTINGS
