@@ -1,4 +1,5 @@
 import json
+import os
 import re
 import sys
 from collections import Counter
@@ -109,10 +110,11 @@ def plan_clocks(path):
 
 
 def plan_outline(path):
-    """Width and height of the frozen die in um."""
+    """Width and height of the frozen die in um, from the plan's row that READ_VIEWS_DIE_ROW names."""
+    label = os.environ.get("READ_VIEWS_DIE_ROW", "die")
     for _, rows in list_tables(path):
         for row in rows:
-            if row[0] == "die" and re.fullmatch(r"[\d.]+ x [\d.]+ um", row[1]):
+            if row[0] == label and re.fullmatch(r"[\d.]+ x [\d.]+ um", row[1]):
                 width, height = (float(value) for value in re.findall(r"[\d.]+", row[1]))
                 return width, height
     sys.exit(f"read_views: {path} gives no frozen die")

@@ -71,16 +71,33 @@ switch $::env(VIEW) {
     foreach line [warnings [run_captured "SPEF" [list read_spef $spef]]] {
       fail "SPEF: $line"
     }
+    # Spare cells' outputs are open by design, and READ_VIEWS_SPARES names them.
     set report [run_captured "annotation" {report_parasitic_annotation -report_unannotated}]
+    set spares [expr {[info exists ::env(READ_VIEWS_SPARES)] ? $::env(READ_VIEWS_SPARES) : ""}]
+    set open_spares 0
+    set kind ""
+    foreach line [split $report "\n"] {
+      if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+        continue
+      }
+      if {$kind eq "unannotated" && $spares ne "" && [string match $spares [string trim $line]]} {
+        incr open_spares
+      }
+    }
     set unannotated {}
     foreach kind {unannotated {partially unannotated}} {
       if {![regexp "Found (\\d+) $kind drivers" $report -> count]} {
         set count "an unknown number of"
+      } elseif {$kind eq "unannotated"} {
+        set count [expr {$count - $open_spares}]
       }
       lappend unannotated "$count $kind"
       if {$count ne "0"} {
         fail "SPEF $corner leaves $count drivers $kind"
       }
+    }
+    if {$open_spares} {
+      lappend unannotated "$open_spares open spare outputs"
     }
 
     # A net with no driver pin escapes that report, so every net is looked up in the SPEF by name too.
