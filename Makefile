@@ -72,11 +72,14 @@ MACROS_INPUTS = $(LAYOUT)/scan_swap.odb flow/macros.tcl $(FLOW_COMMON)
 PDN_INPUTS = $(LAYOUT)/macros.odb flow/pdn.tcl $(FLOW_COMMON)
 PLACE_INPUTS = $(LAYOUT)/pdn.odb flow/place.tcl $(FLOW_COMMON)
 SCAN_STITCH_INPUTS = $(LAYOUT)/place.odb flow/hook.tcl $(wildcard flow/scan_stitch.tcl) $(FLOW_COMMON)
-DPLACE_INPUTS = $(LAYOUT)/scan_stitch.odb flow/dplace.tcl $(FLOW_COMMON)
+DPLACE_INPUTS = $(LAYOUT)/scan_stitch.odb flow/dplace.tcl $(wildcard flow/spares.tcl) $(FLOW_COMMON)
 CTS_INPUTS = $(LAYOUT)/dplace.odb flow/cts.tcl $(FLOW_COMMON)
 FORWARD_INPUTS = $(LAYOUT)/cts.odb flow/forward.tcl $(FLOW_COMMON)
 ROUTE_INPUTS = $(LAYOUT)/forward.odb flow/route.tcl $(FLOW_COMMON)
-ECO_INPUTS = $(LAYOUT)/route.odb flow/eco.tcl $(FLOW_COMMON)
+BALANCE_INPUTS = $(LAYOUT)/route.odb flow/balance.tcl $(FLOW_COMMON)
+# A release may balance its egress outputs on the routed wires before the ECO stage (ECO_FROM=balance)
+ECO_FROM ?= route
+ECO_INPUTS = $(LAYOUT)/$(ECO_FROM).odb flow/eco.tcl $(FLOW_COMMON)
 
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stage_stamp,scan_swap,$(SCAN_SWAP_INPUTS)))
@@ -88,6 +91,7 @@ $(eval $(call stage_stamp,dplace,$(DPLACE_INPUTS)))
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stage_stamp,forward,$(FORWARD_INPUTS)))
 $(eval $(call stage_stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,balance,$(BALANCE_INPUTS)))
 $(eval $(call stage_stamp,eco,$(ECO_INPUTS)))
 
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
@@ -122,9 +126,12 @@ $(LAYOUT)/forward.odb: $(LAYOUT)/forward.sha
 $(LAYOUT)/route.odb: $(LAYOUT)/route.sha
 	$(call run_stage,route,forward)
 
+$(LAYOUT)/balance.odb: $(LAYOUT)/balance.sha
+	$(call run_stage,balance,route)
+
 # The ECO stage on the routed database changes nothing where nothing fails.
 $(LAYOUT)/eco.odb: $(LAYOUT)/eco.sha
-	$(call run_stage,eco,route)
+	$(call run_stage,eco,$(ECO_FROM))
 
 $(LAYOUT)/%.def: $(LAYOUT)/%.odb ;
 
@@ -146,7 +153,8 @@ GDS_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
   $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
   $(foreach macro,$(SRAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
-DIE_SIDE = $(shell sed -n 's/^set frozen_die_side \([0-9.]*\).*/\1/p' flow/settings.tcl)
+# A release's own settings may set another die
+DIE_SIDE = $(shell sed -n 's/^set frozen_die_side \([0-9.]*\).*/\1/p' flow/settings.tcl $(FLOW_SETTINGS) | tail -1)
 
 $(FINAL)/$(TOP).sha: $(LAYOUT)/eco.odb flow/finish.tcl $(FLOW_COMMON) content-changed
 	$(call content_stamp,final,$(LAYOUT)/eco.odb flow/finish.tcl $(FLOW_COMMON))
@@ -239,10 +247,10 @@ $(VIEWS)/sdc/%.sdc: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.
 include checks/views.mk
 
 # CI
-# Sign-off's source checks of the three releases, the flow of releases 1.0 and 1.2 through placement with its
+# Sign-off's source checks of the four releases, the flow of releases 1.0, 1.2 and 1.3 through placement with its
 # checks, the equivalence of release 1.0's placed netlist and of release 1.2's synthesized netlist with release
 # 1.1's RTL, the early sign-off of release 1.0's placed DEF, and the latency test on the sources of releases 1.0 and
-# 1.2.
+# 1.2. Release 1.3 has release 1.2's sources, so their bench, mutants and coverage serve both.
 ci:
 	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(CI_JOBS)
 	$(MAKE) eco1-src
@@ -259,6 +267,8 @@ ci:
 	$(MAKE) lp-ci-flow
 	$(MAKE) lp-equivalence
 	$(MAKE) lp-latency
+	signoff run signoff/xlt_chip_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact -j $(CI_JOBS)
+	$(MAKE) compact-ci-flow
 
 # Header-to-descriptor latency against the specification's 12 core cycles
 .PHONY: latency
@@ -283,6 +293,23 @@ check-floorplan: $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) $(CHECK_CHAINS) chec
 	tclsh checks/check_floorplan.tcl $(CHECK_FLOORPLAN_DEF) $(CHECK_PLACED_DEF) $(CHECK_CHAINS) \
 	  2>&1 | tee $(CHECK_LOG_DIR)/check_floorplan.log
 
+# SPARE CELLS
+# The spares of a release that sets spare_cells, on its final DEF: count and mix, inputs on their own cluster's
+# ties, open outputs, no net shared with other cells, spread and macro halos. The second target plants one fault
+# in a copy in memory (a spare input moved onto a functional net, a spare removed) and passes only when the check
+# finds that fault and nothing else. A release without spares passes both.
+CHECK_SPARES_DEF ?= $(FINAL)/$(TOP).def
+.PHONY: check-spares check-spares-broken
+
+check-spares: $(CHECK_SPARES_DEF) checks/check_spares.tcl
+	DEF=$(CHECK_SPARES_DEF) FLOW_SETTINGS=$(FLOW_SETTINGS) THREADS=$(THREADS) $(PNR) -exit checks/check_spares.tcl
+
+check-spares-broken: $(CHECK_SPARES_DEF) checks/check_spares.tcl
+	for fault in input removed; do \
+	  DEF=$(CHECK_SPARES_DEF) SPARE_FAULT=$$fault FLOW_SETTINGS=$(FLOW_SETTINGS) THREADS=$(THREADS) \
+	    $(PNR) -exit checks/check_spares.tcl || exit 1; \
+	done
+
 # PICTURE AND EARLY SIGN-OFF
 # The README's picture is of the final layout (doc/xlt_chip.png is a copy of $(FINAL)/$(TOP).png).
 picture: $(FINAL)/$(TOP).png
@@ -294,6 +321,14 @@ $(FINAL)/$(TOP).png: $(FINAL)/$(TOP).def flow/picture.tcl
 $(LAYOUT)/placed.png: $(LAYOUT)/dplace.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen IN=$< OUT=$@ $(OPENROAD) -exit -no_init flow/picture.tcl 2>&1 | tee $(LAYOUT)/picture.log
 	test -s $@
+
+# FLOORPLAN JUDGEMENT
+# The placed layout's cell density, its timing at the slow corner with sign-off's functional constraints, before
+# and after a global route, and where that route overflows.
+.PHONY: judge
+judge: $(LAYOUT)/dplace.odb flow/judge.tcl
+	$(STAGE_ENV) IN=$(LAYOUT)/dplace OUT=$(LAYOUT)/judge MODE_SDC=constraints/func.sdc TIMING_CORNER=slow \
+	  $(PNR) -exit flow/judge.tcl 2>&1 | tee $(LAYOUT)/judge.log
 
 early: $(LAYOUT)/dplace.def
 	signoff run signoff/xlt_chip.toml --early $< --out $(BUILD)/signoff/early -j $(THREADS)
@@ -323,14 +358,14 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECK_MODES := func shift bist capture
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
 
-# The three releases are signed off side by side. Release 1.2's layout is built beside release 1.0's, and release
-# 1.1's ECO starts from release 1.0's final layout. Each sign-off run takes a third of the cores: three at 8 jobs
-# ran out of memory.
+# The four releases are signed off side by side. Releases 1.2 and 1.3 are laid out beside release 1.0, release
+# 1.1's ECO starts from release 1.0's final layout, and release 1.3 lays out release 1.2's synthesized netlist. Each
+# sign-off run takes a quarter of the cores: three at 8 jobs ran out of memory.
 SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
 signoff:
-	$(MAKE) -j 3 -k SIGNOFF_JOBS=5 signoff-release eco1-signoff lp-signoff
-	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1 and 1.2"
+	$(MAKE) -j 4 -k SIGNOFF_JOBS=3 signoff-release eco1-signoff lp-signoff compact-signoff
+	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2 and 1.3"
 
 signoff-release: gds views
 	@failed=""; \
@@ -351,6 +386,8 @@ own-checks:
 	$(MAKE) bist-netlist || failed="$$failed bist-netlist"; \
 	$(MAKE) bist-netlist-fault || failed="$$failed bist-netlist-fault"; \
 	$(MAKE) read-views || failed="$$failed read-views"; \
+	$(MAKE) check-spares || failed="$$failed spares"; \
+	$(MAKE) check-spares-broken || failed="$$failed spares-broken"; \
 	for mode in func bist; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \
@@ -368,6 +405,7 @@ own-checks:
 
 include eco/eco1.mk
 include lp/lp.mk
+include compact/compact.mk
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -44,7 +44,7 @@ lp: lp-src
 lp-gds: lp-src
 	$(LP_MAKE) gds
 
-lp-views: lp-src
+lp-views: lp-synth
 	$(LP_MAKE) gds views
 
 lp-ci-flow: lp-src
