@@ -265,3 +265,79 @@ Two more cases came from the release runs rather than from the review, and are a
      - serious
      - The squares keep 0.43 um from the wires whatever their spacing (commit 31285de).
      - found by the kit's extra rules in release run R20; covered by the sign-off DRC of the release run
+
+Release 1.3 was reviewed in the same way before its release run, by a reviewer who had no part in its layout and
+read the requirements, the plan's section Release 1.3 outline and the release's settings. These are the C cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 28 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Floorplan D was chosen while its routed setup, hold and power were not in the plan, and it overflowed more than
+       B and C at placement.
+     - serious
+     - The plan's table gives each floorplan's routed and sign-off figures, and the run records R23 and R24 give
+       the judge's maps and the routed reports.
+     - sign-off slack, power, routing and goals of ``xlt_chip_compact`` in R24 and in the release run R25
+   * - C2
+     - The ingress inputs' hold against the scan clock is met by delay cells on their functional paths, so the deeper
+       core tree costs their setup about twice its own growth.
+     - serious
+     - The ingress registers take the scan clock 0.7 ns ahead of the core mean in test mode, and the ECO stage gives
+       back delay cells where setup lies under 0.6 ns while hold keeps 0.05 ns over its margin in every corner.
+     - sign-off setup in ``func`` and hold in ``capture`` and ``shift`` (R24, R25), and the port skew of the clocks
+       check
+   * - C3
+     - Each directory sits at the east end of its row and the context that it addresses at the west end, so the
+       lookup's dependent reads cross the row, and the two VC contexts lie in different bands.
+     - serious
+     - Kept: each step has its whole cycle between capture registers, and the address pins kept more than the goal.
+     - sign-off setup at the lookup macros' address and enable pins, inside the setup figure of R24 and R25
+   * - C4
+     - The power goal leaves 0.49 mW over release 1.2, and the deeper tree spends most of it.
+     - serious
+     - The tree builder's skew limit and the open region next to the clock pad bring the core tree's mean to 2.99 ns
+       and the design power to 17.04 mW.
+     - sign-off power and goals in R24 and R25
+   * - C5
+     - The spare flops and gates have their clocks tied low, which sign-off's constrained and equivalence checks
+       might refuse, and CI did not run an early sign-off of release 1.3.
+     - serious
+     - CI runs release 1.3's early sign-off on its placed DEF, and the spares' check with its planted faults.
+     - early sign-off in CI (constrained passes with the spares), and equiv, structure and constrained in R24 and
+       R25
+   * - C6
+     - The routable density and the channels were asserted, not derived, and floorplans were compared at different
+       routing reserves.
+     - moderate
+     - The plan counts the signals that cross between bands against the vertical tracks of the gap and the
+       channels, and compares the floorplans at one reserve.
+     - the judge's congestion figures in R23 and R24, and no router error in R24 and R25
+   * - C7
+     - The ECO stage's margin of 5 ps seemed to rest on one path.
+     - moderate
+     - The plan gives the comparison over every fast-corner endpoint under 0.2 ns (-1.9 to +0.3 ps).
+     - run record R22, and sign-off hold of R24 and R25
+   * - C8
+     - The plan started at 63.9% without saying that it leaves the specification's 56%.
+     - moderate
+     - The plan states that 56% would need a die of 5,795,000 um2, over the goal, and gives the final utilization.
+     - the floorplan check against 63.9% in CI, and the placement figures of R25
+   * - C9
+     - Several figures disagreed with the records (placed against final density, cell counts, hold cells, the tree
+       mean, the source of the 150 ps slew limit).
+     - minor
+     - Corrected, each with its source.
+     - the plan's tables and R22 to R24
+   * - C10
+     - The power grid check was an expectation, not a calculation.
+     - minor
+     - The plan scales R21's measured drop by the ring's resistance and length, and names the electromigration
+       check.
+     - sign-off ir and the own electromigration check in R25

@@ -78,6 +78,24 @@ Release 1.2
 
 Release 1.2 drops into release 1.1's place with no change on the board: the same pins, pad ring, outline, register map, ``ID`` and timing at every port. Its core draws 16.6 mW in traffic at the typical corner against release 1.1's 40.2 mW, with the pads' share unchanged, and 14.3 mW through BIST against 40.6 mW (run R21), so the core supply's current falls by about 20 mA. Its hand-off views are made by the same rules in ``build/lp/views``.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 on a die of 2302.0 x 2302.0 um, against 2471.0 x 2471.0 um. The pins, their sides and
+their order, the register map, ``ID`` and the timing at every port are release 1.2's, so it needs no change on the
+board, and the package keeps its bond diagram with shorter bond wires. The bond pads sit on the new slot pitch that
+the pad list gives. Its core draws 17.0 mW in traffic at the typical corner (run R24).
+
+It holds 336 spare cells for a metal-only fix, in 24 clusters of 14 spread over the standard-cell rows, so that
+every row point outside the edge channels lies within 256 um of a cluster. Each cluster has two ``sg13g2_inv_2``,
+two ``sg13g2_nand2_1``, and one each of ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``, with its own
+``sg13g2_tiehi`` and ``sg13g2_tielo``. They are named ``spare_NN_CELL_COPY`` (``spare_07_nand2_1_1``), with the
+tie nets ``spare_NN_high`` and ``spare_NN_low``, so that ``get_cells spare_*`` finds them. Their inputs are tied
+(``RESET_B`` high, every other input low) and their outputs open, and they are on no scan chain. A fix must first
+take the mark that keeps repairs off a spare, and a spare flop or gate used in it needs its clock pin joined to the
+tree. Its hand-off views are made by the same rules in ``build/compact/views``.
+
 Hand-off views
 --------------
 

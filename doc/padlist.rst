@@ -725,6 +725,31 @@ Slots are counted from west to east.
      -
      -
 
+Die and bond pads
+-----------------
+
+Release 1.3 keeps every pad, its side and its slot, so the bond order and the package's bond diagram are release
+1.2's. Its die is smaller, and the slots spread evenly along each side of its core. Slot k of a side has its bond
+pad centred at the first slot's position plus (k - 1) times the pitch, along the side, counted from the die's lower
+left corner, within half a micron, since each pad cell's place is rounded to a whole micron (the final layouts
+of R21 and R24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - die
+     - west and east, slot 1 and pitch
+     - north and south, slot 1 and pitch
+   * - 1.0 to 1.2
+     - 2471.0 x 2471.0 um
+     - y = 449.82 um, 98.28 um
+     - x = 439.94 um, 99.42 um
+   * - 1.3
+     - 2302.0 x 2302.0 um
+     - y = 412.80 um, 92.28 um
+     - x = 411.50 um, 92.44 um
+
 Supplies
 --------
 

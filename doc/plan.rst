@@ -1043,6 +1043,311 @@ synthesized netlist is proved equal to release 1.1's RTL with the gates taken as
 The scan chains keep their count and balance, with the gated flops on them, and the four-state reset check covers
 the gates' latches.
 
+Release 1.3 outline
+-------------------
+
+Release 1.3 (``xlt_chip_compact``) is release 1.2's function, package, pins, pin order and pad sides on a smaller
+die, at least 13% below release 1.2's 6,106,000 um2, with spare cells for metal-only fixes. Its sources and its
+synthesized netlist are release 1.2's, and ``compact/compact.mk`` lays that netlist out again in ``build/compact``
+with ``flow/settings_compact.tcl`` on top of release 1.2's settings. The die goal is at most 5,300,000 um2, a
+square of 2,302 um.
+
+Die
+~~~
+
+Release 1.2's die is set by its core, not by its pads. The core was sized for the specification's 56% starting
+utilization at the first full synthesis. Release 1.2's placed layout holds 621,757 um2 of cells on 1,672,677 um2 of
+rows (37%), and its final layout 695,135 um2 (42%). The figures below size the new die.
+
+The specification's 56% sets the outline that releases 1.0 to 1.2 keep. Release 1.3's die goal cannot be met at
+it: 56% would need a core of 2,813,000 um2 (1,677 um square) and a die of 2,407 um, 5,795,000 um2. Release 1.3
+therefore starts at 63.9%, from the largest die that the goal allows, and the floorplan check holds it to that
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - SRAMs
+     - 1,069,392 um2
+     - five 512x64 of 784.48 x 191.34 um and four 512x32 of 416.64 x 191.34 um (their LEF)
+   * - halos
+     - 74,000 um2
+     - 5 um around each macro, where the flow cuts the rows
+   * - release 1.2's synthesized cells
+     - 506,138 um2
+     - the netlist at the floorplan (32,235 cells by sign-off's count), before the scan flops
+   * - release 1.2's final cells
+     - 695,135 um2
+     - R21: the scan flops, the tree and the repairs add 37%, with 2,988 delay cells of hold repair, 2,080 of them
+       from the ECO stage
+   * - ring
+     - 365 um a side
+     - 70 um for the seal ring, the 70 um bond pads, the 180 um pad cells, and 45 um for the core ring
+   * - smallest die the pads allow
+     - 2,000 um
+     - 17 pads of 80 um and two 180 um corners a side, with the bond pads and the seal ring. The floorplan spreads
+       the pads along the core's side, at least 81 um a slot, which needs a core of 1,377 um and a die of 2,107 um
+   * - release 1.3 die
+     - 2302.0 x 2302.0 um
+     - the goal's largest square, 5,299,204 um2
+   * - core
+     - 1,571.52 x 1,568.70 um, 2,465,243 um2
+     - the die less the ring, on the site and row grid; aspect 1:1.002
+   * - utilization at the floorplan
+     - 63.9%
+     - synthesized cells and macros over the core
+   * - standard-cell rows
+     - 1,314,428 um2
+     - the core less the macros and their halos
+   * - final utilization, standard-cell density
+     - 71.4%, 52.5%
+     - release 1.3's final cells, 689,877 um2 with the spares (R24), with the macros over the core, and over the rows
+
+Release 1.2's core ring is 15 um wide with 70 um between the core and the pad cells. Release 1.3 narrows it to
+12 um and brings it to 45 um from the core, which leaves 9 um between the ring and the pad cells and gives the core
+50 um more in each direction, 7% more area. The drop on a 12 um ring is 1.25 times that on a 15 um one, and the ring
+is 7% shorter (see Power grid below).
+
+The rows must carry the final cells at a density that Metal2 to Metal5 can route. Over a macro the router has
+Metal5 alone, and it runs horizontally, so every vertical wire between two bands must pass the gap between the
+macro columns (290 um) or a channel at the core's edge (40 um each). Metal2 and Metal4 run vertically on a 0.48 um
+pitch, so these 370 um hold about 770 tracks a layer. The wires that must cross from one band to the next are the
+buses that join macros in different bands to their logic: the lookup's reads between its bands (about 180 signals
+of address, data and request), the egress readers' header reads from the contexts and the leaf table (about 100),
+the host bus of the csr to every collar (9 address, 64 data and 2 control bits out, 64 bits back from each band),
+and the BIST controller's address, data and compare to every collar (about 90), some 700 signals in all. Each
+needs a vertical track on one of the two layers, which leaves room at a reserve of half the tracks but not at
+release 1.2's reserve of 0.65 on Metal2. Release 1.3's global route therefore keeps 0.5 of Metal2, 0.35 of Metal3
+and 0.1 above in reserve, against 0.65, 0.5 and 0.15, and the rows are held to a placement density of 0.80 against
+0.62, since the rows outside the channels must carry 55% of their area in cells with the one-site padding. The
+global routes of the floorplans below are compared at that reserve, and the routed layouts had no router error.
+
+Macros
+~~~~~~
+
+A 512x64 is 784.48 um wide, so two of them side by side with three 40 um channels need 1,689 um, and the new core
+is 1,572 um. Each row therefore holds one 512x64 and at most one 512x32, and five rows carry the five 512x64
+macros. The 512x64 macros are packed from the east edge and the 512x32 macros from the west edge, which leaves a
+gap of 290 um between the two columns from the south edge to the north edge. Cells fill that gap, and every
+vertical wire between the bands runs through it or through the two 40 um edge channels, since over a macro the
+router has Metal5 alone and it runs horizontally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, south to north
+     - west
+     - east
+     - orientation
+     - pins face
+   * - 1
+     -
+     - ``u_cbuf1``
+     - MX
+     - band C, north
+   * - 2
+     - ``u_link``
+     - ``u_cbuf0``
+     - R0
+     - band C, south
+   * - 3
+     - ``u_vcctx1``
+     - ``u_leaf``
+     - R0
+     - band B, south
+   * - 4
+     - ``u_vcctx0``
+     - ``u_vcdir``
+     - MX
+     - band A, north
+   * - 5
+     - ``u_vpctx``
+     - ``u_vpdir``
+     - R0
+     - band A, south
+
+The rows follow the data flow:
+
+- Band C (175 um, between rows 1 and 2) holds the link table and both cell-buffer macros. The egress readers read
+  the link table and both cell buffers in every copy, the queue manager writes the link table, and the cell writer
+  writes both cell buffers, so the two 64-bit read buses and the two write buses stay inside one band.
+- Row 1 holds ``u_cbuf1`` alone, so the south-west of the core, 747 x 408 um with band C, is open for cells. It
+  lies next to the ``core_clk`` pad, and the queue manager's slot state, the largest bank of gated flops, gathers
+  there, close to the root of the core tree.
+- Band B (175 um, below row 3) holds the second VC context and the leaf table, which the lookup, the replicator and
+  the egress readers read. Its west end holds the ingress port, next to the ``ing_clk`` pad, and its east end
+  egress port B, next to the ``egb_clk`` pad.
+- Band A (172 um, between rows 4 and 5, at the north) holds the lookup's first reads: the VP directory and VP
+  context, the VC directory and the first VC context. Rows 3 and 4 sit back to back, 5 um apart, since their
+  facing edges hold no pins.
+- Egress port A sits at the north end of the gap, next to the north pads, and the SPI slave and the egress and SPI
+  clock muxes at its south end, next to theirs. The ingress clock mux sits in the ingress port's guide.
+
+Every macro is placed R0 or MX, so its pin edge faces its band, and at least 100 um of core lies in front of every
+pin edge. The channels along the core's edge and between the macros of a row stay 40 um wide, and the gap between
+the columns is held at full density, since it is the path for the cells and the wires between the bands.
+
+Floorplans tried
+~~~~~~~~~~~~~~~~
+
+Each floorplan was judged after placement and a global route (``make compact-judge``), and the promising ones
+after the tree and routing, on the figures below (runs R23 and R24). The placed timing is at the slow corner with
+the functional sign-off constraints (derates, uncertainty, scan flops and gates in) and ideal clocks, before the
+tree and its repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - A
+     - B
+     - C
+     - D
+   * - core
+     - 1,521.6 x 1,515.8 um
+     - 1,571.5 x 1,568.7 um
+     - as B
+     - as B
+   * - rows
+     - as B, with release 1.2's 70 um ring gap
+     - D upside down: the lookup band at the south, the cell buffers and the open region at the north
+     - both cell buffers around the middle band, ``u_leaf`` and ``u_vcctx1`` on top
+     - the table above
+   * - standard-cell density, placed
+     - 53.7%
+     - 47.2%
+     - 46.9%
+     - 47.5%
+   * - overflowing routing cells, placed
+     - 598 (3,321 at release 1.2's reserve)
+     - 514
+     - 185
+     - 1,701
+   * - core tree mean at the slow corner
+     - not built
+     - 3.37 ns
+     - not measured
+     - 2.98 ns
+   * - routed setup in the flow, slow
+     - not routed
+     - +0.610 ns
+     - +0.006 ns
+     - +0.606 ns
+   * - sign-off: setup, hold, design power
+     - not routed
+     - +0.247 ns, +0.074 ns, 18.02 mW
+     - not run
+     - +0.607 ns, +0.109 ns, 17.04 mW
+
+Floorplan A kept release 1.2's ring and left the rows 54% full before the tree. Its global route overflowed in
+the gap and both edge channels. Floorplan B routed, but sign-off read its design power at 18.0 mW: its open region
+lay in the north-west, 2,100 um from the ``core_clk`` pad, and the gated banks that gathered there set the core
+tree's insertion at 3.4 ns, where release 1.2's was 2.4 ns. Floorplan C put both cell buffers around one band with
+the egress readers, which routed best at placement, but the ingress port's and egress port B's registers moved away
+from their pads and its routed setup came out at +0.006 ns. Floorplan D is B turned upside down, so that the open
+region and the gated banks lie next to the clock pad. Its placement overflowed more than B's, at the mouths of the
+gap, and routed with no router error. With the measures of the next section it meets every goal at sign-off, and
+it is release 1.3's.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps release 1.2's pitches and straps, and the core ring is 12 um wide in place of 15. Sign-off judges
+the static drop at the typical corner, at the workload's power. At release 1.2's current (16.6 mW in the design,
+14 mA a rail) it measured 0.22% on ``VDD`` and 0.31% on ``VSS`` in R21, most of it in the ring between the feeding
+pads. A 12 um ring has 1.25 times the resistance per length, and release 1.3's ring is 7% shorter, so its share
+grows by about 1.16 and the straps' share falls with their length. That puts the drop near 0.26% and 0.36%, over
+eight times inside the 3% limit, so the grid's pitch needs no change. The ring's current is a pad's share of a
+rail, about 5 mA, far inside the limit of a 12 um TopMetal line, and the own electromigration check judges every
+piece of the grid in the final layout.
+
+Clock tree and ports
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.2's gates and the gated-first tree. Its bands lie farther apart than release 1.2's main
+band, so some banks spread over several hundred microns, their gated trees take up to 1.4 ns, and the core tree
+delays its free flops to match them. The core tree's mean arrival at the slow corner is 2.99 ns, against 2.54 ns in
+release 1.2 (R21), and three settings of ``flow/settings_compact.tcl`` keep its cost in hand:
+
+- The tree builder keeps about 300 ps of its skew limit back for what legalizing and routing add, which took up
+  the whole of release 1.2's 150 ps and left only delay to match the gated branches. Release 1.3's limit is 0.35 ns.
+- In test mode the ingress registers take the scan clock 0.7 ns ahead of the core tree's mean, through the tap of
+  ``u_ing_clk_mux``. The tester's inputs may change at the clock edge, so every input's hold against the scan clock
+  is met by delay cells on the path that the framer's data also take, and each nanosecond of the tree costs the
+  functional setup of those inputs about two. Their port registers stay within 3% of the scan period of the mean,
+  the early ``ing_stall`` register's own 0.4 ns included.
+- The registers' clock pins are held to 0.19 ns of slew at the slow corner for the tree builder, since with the
+  limit from the constraints alone a few leaves came out 1 ps over the 150 ps that sign-off's clocks check allows
+  at the typical corner.
+
+The egress outputs are balanced against their forwarded clocks twice. The forward stage balances them at
+placement, as in release 1.2, and marks every cell and wire from each output register to its pad so that later
+repairs leave them alone. On the routed wires, a stage of its own (``flow/balance.tcl``) times them at the fast
+corner alone with sign-off's extraction and gives each output a hold of at least 0.15 ns, taking off any delay cell
+that it does not need. Every 0.24 ns of hold that a delay cell adds at the fast corner costs about 0.6 ns of setup at
+the slow one, so the second pass is what leaves the outputs their setup.
+
+Hold at its cause
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's ECO stage timed the routed wires with its own extraction, which reads the cuts at 2 ohms where the LEF
+and sign-off take 20, gives the fast corner the nominal capacitance where sign-off takes 0.88 of it, and reads 7%
+more wire capacitance than sign-off's extractor. It read the worst scan input 0.034 ns above sign-off (run R22).
+Release 1.3's ECO stage extracts the routed wires as sign-off does and reads the platform's cell library as sign-off
+does, and on release 1.2's routed layout that reading lay within -1.9 and +0.3 ps of sign-off's over all 2,684
+fast-corner endpoints with less than 0.2 ns of hold, and within 0.2 ps on the ten worst of each mode. The ECO stage
+therefore
+repairs hold to the goal of 0.1 ns and 5 ps more. It also repairs slew and capacitance on the routed wires, and takes
+delay cells back off the ends of paths whose setup lies under 0.6 ns while their hold stays 0.05 ns over its margin,
+since the repairs before routing, which see estimated wires, put more on some port paths than the routed wires need.
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the synthesized cells are spares, so that a later fix can be made in the metal layers alone. They are
+made after global placement, once the chains are stitched, in 24 clusters spread over the rows (every row point
+outside the channels within 320 um of a cluster), and named ``spare_NN_CELL_COPY``. Each cluster holds the cells
+that this logic's fixes would need, with a tie-high and a tie-low cell of its own for their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - for
+   * - ``sg13g2_inv_2``
+     - 2
+     - an inversion, or a buffer from two
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 1
+     - the netlist's commonest gates, and AND or OR with an inverter
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1
+     - a term added to an existing condition
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select or an override, or the hold path of a register with an enable
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity, compare and HEC terms
+   * - ``sg13g2_buf_2``
+     - 1
+     - a repeater on a long ECO wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the design's register, with its scan input and reset
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the design's clock gate
+
+Inputs are tied low but for ``RESET_B``, which is tied high, so a spare flop's clock is low and its reset off. The
+outputs are open. Every spare but the flops is marked so that no repair resizes or removes it. A marked flop would
+stop the tree builder, and no timed path reaches one, so no repair touches them either. The spares stay off the
+chains, and the checks of the placed design, the floorplan, the chains and the spares count them apart.
+
 Power grid
 ----------
 

@@ -246,3 +246,33 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 (1.1 and 1.2: main deck, extra rules and density; 1.0: main deck and density), LVS clean
      - 695,135 um2 (1.2)
      - r15_release_1v2.rst
+   * - R22
+     - 135d0ac
+     - release 1.2's routed layout of R21 timed term by term in the flow's ECO session and at sign-off; the ECO stage's timing with sign-off's extraction
+     - +0.671 (1.2)
+     - 0
+     - scan input -0.00527 at sign-off, +0.029 in the flow, -0.00506 corrected; ECO at 0.105 ns: +0.136
+     -
+     -
+     - 213 hold cells at 0.105 ns against 2,080 at 0.16 ns
+     - r22_release_1v3.rst
+   * - R23
+     - scratch builds of the flow before 5666324
+     - release 1.3 floorplans A, B and C judged at placement and global route; B and C routed, B signed off in part
+     - B: +0.247 (sign-off), C: +0.006 (flow)
+     - 0
+     - B: +0.074 (sign-off)
+     - A 3,321, B 514, C 185 overflowing routing cells at placement
+     - 0 router violations
+     - B: 700,567 um2
+     - r22_release_1v3.rst
+   * - R24
+     - scratch builds up to the commit of release 1.3's settings
+     - floorplan D with the tree, port and ECO measures; its final layout signed off in part and recorded
+     - +0.607
+     - 0
+     - +0.109
+     - 1,701 overflowing routing cells at placement, routed clean
+     - 0 router violations
+     - 689,877 um2 with 336 spares
+     - r22_release_1v3.rst

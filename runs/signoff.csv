@@ -18,6 +18,26 @@ xlt_chip,setup_slack_ns,0.700145
 xlt_chip,synth_cells,33112
 xlt_chip,timed_endpoints,57863
 xlt_chip,wire_length_um,3.02479e+06
+xlt_chip_compact,bench_bist_from_ns,26752
+xlt_chip_compact,bench_bist_to_ns,422352
+xlt_chip_compact,bench_cycles_per_cell,79.5
+xlt_chip_compact,bench_cycles_per_copy,39.75
+xlt_chip_compact,bench_traffic_from_ns,106742
+xlt_chip_compact,bench_traffic_to_ns,232742
+xlt_chip_compact,cell_area_um2,689877
+xlt_chip_compact,core_area_um2,2.46524e+06
+xlt_chip_compact,design_power_mw,17.0411
+xlt_chip_compact,die_area_um2,5.2992e+06
+xlt_chip_compact,excepted_endpoints,23452
+xlt_chip_compact,exceptions,26
+xlt_chip_compact,hold_slack_ns,0.108555
+xlt_chip_compact,max_delays_ns,61.433
+xlt_chip_compact,period_ns,8.573
+xlt_chip_compact,power_mw,73.2319
+xlt_chip_compact,setup_slack_ns,0.607091
+xlt_chip_compact,synth_cells,32235
+xlt_chip_compact,timed_endpoints,58223
+xlt_chip_compact,wire_length_um,2.96765e+06
 xlt_chip_eco1,bench_bist_from_ns,26752
 xlt_chip_eco1,bench_bist_to_ns,422352
 xlt_chip_eco1,bench_cycles_per_cell,79.5

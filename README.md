@@ -2,11 +2,11 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-There are three releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power).
+There are four releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline).
 
-![final layout of xlt_chip, release 1.2](doc/xlt_chip_lp.png)
+![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14) and release 1.2 is commit 400530c (run R21). The release run R21 (in `runs/`) was one `make signoff` from a clean clone of commit 400530c with an empty build folder, in 74 minutes. It rebuilt releases 1.0 and 1.1 to the layouts of R10 and R14 (the same DEF SHA-256) and gave SIGNOFF PASS for `xlt_chip` (release 1.0, 30 checks), `xlt_chip_eco1` (release 1.1, 32 checks) and `xlt_chip_lp` (release 1.2, 31 checks, with the kit's extra rules and its own power, setup and hold goals), and every own check of the three releases passed. Release 1.2's earlier release runs failed DRC on its Metal2 fill: one density window in R18, and 10,702 fill-to-wire spacings in R20 after the first mend; both are mended in the fill that R21 signs off (run record R18 to R21). `signoff/pending` is empty.
+**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 laid out, its release run to follow.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14) and release 1.2 is commit 400530c (run R21). Release 1.3's layout was signed off in part in run R24 (every check but the decks, IR drop, gate-level simulation, mutants and coverage), which its release run repeats in whole. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -89,10 +89,38 @@ Figures are from the release run R21 (commit 400530c), and release 1.1's from R1
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | R21 |
 | coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.4%, 98.6% | R21 |
 
+### Release 1.3
+
+Figures are from R24 (commit c7d317f), and release 1.2's from R21. Rows that release 1.3 does not change (function, clock rates, port budgets, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+
+| target | limit | release 1.3 | release 1.2 | run |
+|---|---|---|---|---|
+| die area | at most 5,300,000 um2 (13% below 6,106,000) | 5,299,204 um2, 2,302 um square | 6,105,841 um2 | R24 |
+| core area and aspect | within 1:1.15 | 2,465,243 um2 (1,571.5 x 1,568.7 um), 1:1.002 | 2,823,698 um2, 1:1.012 | R24 |
+| starting utilization | 63.9% (56% is the outline of releases 1.0 to 1.2, which the die goal cannot meet) | 63.9% at the floorplan | 55.8% | R24, floorplan check |
+| final utilization, standard-cell density | none | 71.4%, 52.5% | 62.5%, 41.6% | R24 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 17.1 mW | 17.04 mW | 16.61 mW | R24 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.607 ns | +0.671 ns | R24 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.109 ns | +0.137 ns | R24 |
+| static IR drop per core rail | <= 3% | not run yet | VDD 0.22%, VSS 0.31% | R24 |
+| hold cells of the ECO stage | none | 360 (about 3,500 um2), at a margin of 0.105 ns | 2,080 (about 20,000 um2), at 0.16 ns | R24, R21 |
+| core clock tree at the slow corner: mean arrival | none | 2.99 ns | 2.54 ns | R24, R21 |
+| spare cells | about 1%, spread, tied, off the chains | 336 in 24 clusters (1.04%), every row point within 256 um of a cluster | none | R24, `make check-spares` |
+| frozen against release 1.2: ports and pin order | unchanged | unchanged | | R24 |
+| size | about 31,000 cells | release 1.2's netlist; cell area 689,877 um2 with the spares | 695,135 um2 | R24 |
+| scan chains | 8, within 10% | 8, as release 1.2, stitched anew | 8 of 672 to 673 flops | R24 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | not run yet | clean, clean | R24 |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass but electromigration, which needs the sign-off run's drop analysis | pass | R24, `make compact-own-checks` |
+
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
 ## Open and known weaknesses
 
+- Release 1.3 starts at 63.9% utilization, not the specification's 56%, which would need a die of 5,795,000 um2 against the goal of 5,300,000 um2 (the plan's section Release 1.3 outline, review case C8).
+- Release 1.3's hold slack is +0.109 ns against the goal of +0.1 ns, on the `egb_valid` output, which the balance stage aims at 0.15 ns at the fast corner; the rerouting after it took 0.05 ns of that (R24). Its design power, 17.04 mW in R24, leaves 0.06 mW under the goal, and its core tree is 0.45 ns deeper than release 1.2's, because banks behind gates spread over the bands (R23, R24).
+- Release 1.3's lookup reads cross the rows: each directory sits at the east end of its row and the context that it addresses at the west end, and the two VC context banks lie in different bands (review case C3). Every such step keeps its cycle and meets the setup goal, but the wires are longer than release 1.2's.
+- Release 1.3's balance stage and the ECO stage's timing use the open extractor, as sign-off does, since the router's own extraction read 7% more wire capacitance and 2-ohm cuts (run record R22); the routing stage's own repair still sees those cuts.
+- The spares' flops and clock gates have their clocks tied low, so that nothing in them toggles; a fix that uses one must tie its clock pin to the tree.
 - Two mutants survive, the same in releases 1.0 and 1.1, and release 1.2 keeps them. One inverts a select bit in the release of slot 18's lookup reference (`rtl/queue_mgr.sv` line 427). That reference alone holds a slot for only one or two cycles, and no bench run could place a cell in slot 18 at that moment. The test-mode select of the core reset synchronizer's bypass stuck at 0 lets the core domain leave reset two cycles after `rst_n` in test mode; nothing in that domain acts in those cycles, so no pin shows it.
 - Release 1.2 has two more survivors, both in the collars' new idle enables: `A_REN` of one macro stuck at 1, and the BIST port's read enable of one collar taking its write enable's complement as 1. The macro takes its write and read enables only with its memory enable, and a write with the read enable high only changes `A_DOUT`, which the collar captures only in the cycle after a read, so neither changes a pin and no bench run can catch them (run record R16).
 - Release 1.2 keeps every new gate open while its unit is in reset, so that the bench's runs from a random start state reset the gated banks, and shuts the datapath's gates in reset only while BIST runs. The datapath also stays in reset after BIST and before the host first sets `DP_RUN`; its gated banks take every edge there, as in release 1.1, and no run measures that idle power.
@@ -119,7 +147,8 @@ Mended in release 1.1: release 1.0's ingress stall has no word to spare where in
 | `checks/` | the project's own checks: floorplan and scan targets, placed design, reset reach, scan shift, netlist BIST, four-state reset, clock trees, electromigration, TopMetal2 spacing, signal layers, and the read-back of the hand-off views |
 | `eco/` | release 1.1: the RTL and testbench patch, the registers that it changes, and its make rules |
 | `lp/` | release 1.2: the RTL patch on release 1.1's sources, its make rules, and the collar view and patch of its equivalence proof |
-| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) and `xlt_chip_lp.toml` (release 1.2), the specification's limits, and `pending` |
+| `compact/` | release 1.3: its make rules; its settings are `flow/settings_compact.tcl` |
+| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) `xlt_chip_lp.toml` (release 1.2) and `xlt_chip_compact.toml` (release 1.3), the specification's limits, and `pending` |
 | `doc/` | the plan (specification), the interface, the review table, the pad list, the BIST and scan note, integration notes |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
@@ -130,16 +159,17 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks of the three releases, the flow of releases 1.0 and 1.2 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of release 1.0's placed design, the latency test on releases 1.0 and 1.2, and the four-state reset check |
+| `make ci` | the test command: sign-off's lock and design checks of the four releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0 and 1.2, and the four-state reset check. It leaves the layouts after placement, the GDS, the views and the whole sign-off runs to `make signoff` |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
-| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1 and 1.2, side by side |
+| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1, 1.2 and 1.3, side by side |
 | `make eco1-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and its equivalence proof, the ECO on release 1.0's final database, and its GDS |
 | `make eco1-signoff` | release 1.1's sign-off run and own checks alone |
 | `make lp-gds`, `make lp-signoff` | release 1.2: the patched sources, release 1.0's flow on them in `build/lp` to the GDS; its sign-off run and own checks |
 | `make lp-equivalence`, `make lp-latency` | release 1.2's netlist against release 1.1's RTL, and the latency test on release 1.2's sources |
+| `make compact-judge`, `make compact-gds`, `make compact-signoff` | release 1.3: the judgement of its placed floorplan, release 1.2's netlist laid out in `build/compact` to the GDS, and its sign-off run and own checks |
 | `make port-timing` | the slack of each port budget after `make signoff`, for the pad list |
-| `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture`, and release 1.2's `doc/xlt_chip_lp.png` the same with `build/lp/final` |
+| `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture`, release 1.2's `doc/xlt_chip_lp.png` the same with `build/lp/final`, and release 1.3's `doc/xlt_chip_compact.png` with `build/compact/final` |
 
 The test command is `make ci`.
