@@ -169,14 +169,15 @@ $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).odb ;
 # Metal2 fill squares (lp/lp.mk)
 GDS_LEAST_FILL_WIDTH ?=
 GDS_METAL2_FILL_SPACE ?=
+GDS_FEOL_FILL ?=
 
 $(FINAL)/gds.sha: $(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl content-changed
-	$(call content_stamp,gds $(DIE_SIDE) $(GDS_LEAST_FILL_WIDTH) $(GDS_METAL2_FILL_SPACE),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
+	$(call content_stamp,gds $(DIE_SIDE) $(GDS_LEAST_FILL_WIDTH) $(GDS_METAL2_FILL_SPACE) $(GDS_FEOL_FILL),$(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl $(CELL_GDS))
 
 $(FINAL)/$(TOP).gds: $(FINAL)/gds.sha
-	$(call merge_gds,$(FINAL),$(GDS_LEAST_FILL_WIDTH),$(GDS_METAL2_FILL_SPACE))
+	$(call merge_gds,$(FINAL),$(GDS_LEAST_FILL_WIDTH),$(GDS_METAL2_FILL_SPACE),$(GDS_FEOL_FILL))
 
-# merge_gds(FOLDER, LEAST_FILL_WIDTH, METAL2_FILL_SPACE): the GDS of FOLDER/$(TOP).def, sealed and filled
+# merge_gds(FOLDER, LEAST_FILL_WIDTH, METAL2_FILL_SPACE, FEOL_FILL): the GDS of FOLDER/$(TOP).def, sealed and filled
 define merge_gds
 	test -n "$(DIE_SIDE)"
 	$(PYTHON_EXE) flow/gds_merge.py $(1)/$(TOP).def $(1)/$(TOP)_merged.gds $(LAYER_MAP) $(GDS_LEFS) $(CELL_GDS) \
@@ -185,7 +186,8 @@ define merge_gds
 	  -rd height=$(DIE_SIDE) -rd input=$(TOP)_merged.gds -rd output=$(TOP)_sealed.gds 2>&1 | tee sealring.log
 	cd $(1) && $(KLAYOUT_ENV) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(TOP)_filled.gds \
 	  -rd no_activ -rd no_metal $(TOP)_sealed.gds 2>&1 | tee filler.log
-	$(PYTHON_EXE) flow/gds_fill.py $(1)/$(TOP)_filled.gds $(1)/$(TOP)_fill_all.gds $(2) $(3) 2>&1 | tee $(1)/gds_fill.log
+	$(PYTHON_EXE) flow/gds_fill.py $(1)/$(TOP)_filled.gds $(1)/$(TOP)_fill_all.gds "$(2)" "$(3)" $(4) 2>&1 \
+	  | tee $(1)/gds_fill.log
 	$(PYTHON_EXE) flow/gds_check.py $(1)/$(TOP)_fill_all.gds $(TOP)
 	mv $(1)/$(TOP)_fill_all.gds $(1)/$(TOP).gds
 	rm -f $(1)/$(TOP)_merged.gds $(1)/$(TOP)_sealed.gds $(1)/$(TOP)_filled.gds

@@ -9,7 +9,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT) SYNTH_NETLIST=$(LP)
   RTL_FILES="$(LP_RTL_FILES)" FLOW_SETTINGS=$(COMPACT_SETTINGS) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) \
   RESET_XCHECK_DESIGN=$(LP_DESIGN) RESET_XCHECK_FILES="$(LP_RTL_FILES)" \
   GDS_LEAST_FILL_WIDTH=1.0 GDS_METAL2_FILL_SPACE=0.44 ECO_FROM=balance READ_VIEWS_DIE_ROW="release 1.3 die" \
-  READ_VIEWS_SPARES="spare_*"
+  READ_VIEWS_SPARES="spare_*" GDS_FEOL_FILL=46,54,4.5,4.1
 
 .PHONY: compact compact-judge compact-place compact-gds compact-views compact-ci-flow compact-own-checks compact-signoff
 

@@ -14,9 +14,13 @@ import klayout.db as db
 # An optional fourth sets the space between Metal2 squares: release 1.2 passes 0.44 um, just over M2Fil.b, since its
 # logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of 0.6 um. The squares then keep
 # 0.43 um from the layer's own shapes all the same (M2Fil.c).
+# An optional fifth gives the Activ and GatPoly stripe widths and square sizes (ACTIV,GATPOLY,ACTIV_SQUARE,
+# GATPOLY_SQUARE): release 1.3's denser core leaves less free area, and its GatPoly came out at 13.55% of the die
+# against the 15% of GFil.g with release 1.2's stripes, so it takes wider GatPoly stripes and larger Activ squares.
 gds_in, gds_out = sys.argv[1:3]
 least_fill_width = float(sys.argv[3]) if len(sys.argv) > 3 and sys.argv[3] else 0.0
-metal2_fill_space = float(sys.argv[4]) if len(sys.argv) > 4 else None
+metal2_fill_space = float(sys.argv[4]) if len(sys.argv) > 4 and sys.argv[4] else None
+stripes = [float(value) for value in sys.argv[5].split(",")] if len(sys.argv) > 5 and sys.argv[5] else None
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -28,6 +32,9 @@ ACTIV_STRIPE = 56.0
 GATPOLY_STRIPE = 44.0
 SQUARE = 4.0
 PITCH = 5.0                 # 1 um between squares of one fill
+SQUARES = {"activ": SQUARE, "gatpoly": SQUARE}
+if stripes:
+    ACTIV_STRIPE, GATPOLY_STRIPE, SQUARES["activ"], SQUARES["gatpoly"] = stripes
 
 layout = db.Layout()
 layout.read(gds_in)
@@ -68,16 +75,17 @@ while x < die.right:
     x += um(period)
 
 # FILL
-offset = um((PITCH - SQUARE) / 2)
 footprint = db.Box(0, 0, um(PITCH), um(PITCH))
 report = []
 for name, layer, zones in (("activ", ACTIV_FILL, activ_zones), ("gatpoly", GATPOLY_FILL, gatpoly_zones)):
+    square = SQUARES[name]
+    offset = um((PITCH - square) / 2)
     fill_cell = layout.create_cell(f"xlt_{name}_fill")
-    fill_cell.shapes(layout.layer(*layer)).insert(db.Box(offset, offset, offset + um(SQUARE), offset + um(SQUARE)))
+    fill_cell.shapes(layout.layer(*layer)).insert(db.Box(offset, offset, offset + um(square), offset + um(square)))
     region = free & zones
     top.fill_region(region, fill_cell.cell_index(), footprint, None)
     count = sum(inst.size() for inst in top.each_inst() if inst.cell_index == fill_cell.cell_index())
-    report.append(f"{name} {count} squares, {count * SQUARE * SQUARE / 1e6:.3f} mm2")
+    report.append(f"{name} {count} squares, {count * square * square / 1e6:.3f} mm2")
 
 # METAL FILL
 # Squares of 2 um and then 1 um in what is left, 0.6 um apart and 0.5 um from
