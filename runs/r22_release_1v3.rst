@@ -294,4 +294,87 @@ does.
 R25: release run
 ----------------
 
-The release run is one ``make signoff`` from a clean clone, with an empty build folder.
+R25 was one ``make signoff`` from a clean clone of commit 261e8ea with an empty build folder, all four releases side
+by side at three sign-off jobs each. It took 123 minutes, and its peak memory was 41.3 GB of 47. Releases 1.0, 1.1 and 1.2 came out with the
+final DEFs of R10, R14 and R21 (the same SHA-256), and release 1.3 with R24's (``a3beb0b2...``).
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS xlt_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL xlt_chip_compact (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+   FAIL  drc          3 of 4 items passed, 5055 s
+           fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1151.00, 1151.00) in xlt_chip
+   own checks of build/compact/final: every check passed
+
+Release 1.3 passed every other check, its own checks among them, and failed the kit's density deck on one rule:
+the GatPoly of the whole die came to 13.55%, against 15%, with Activ at 36.31% against its 35%. The fill script
+lays Activ and GatPoly squares in alternating stripes over the free area outside the cells, and release 1.3's denser
+core leaves less of it: its fill put 0.199 mm2 of GatPoly on the die, where release 1.2's larger die reached 15.37%.
+The GatPoly fill needed about 0.077 mm2 more, and Activ had only 0.069 mm2 to give. Commit 8a9b3c8 lets a release set
+the stripes and squares, and release 1.3 takes 46 um Activ stripes of 4.5 um squares (0.5 um apart, over AFil.b's
+0.42) and 54 um GatPoly stripes of 4.1 um squares (0.9 um apart, over GFil.c's 0.8). On R25's layout that fill puts
+0.291 mm2 of GatPoly and 0.281 mm2 of Activ squares down, against 0.199 and 0.300. The kit's density deck (``density.drc``), run by hand with sign-off's options and four threads on a GDS
+of R25's final layout with that fill, found no violation in 12 minutes: Activ 35.94%, GatPoly 15.30%, every metal as
+before. The main deck and the extra rules were not run on that GDS, and no sign-off run has judged it.
+
+Release 1.3 against release 1.2 (R25, and R21 for release 1.2; the judge's figures from R23 and R24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - die area
+     - 5,299,204 um2 (2,302 um square)
+     - 6,105,841 um2 (2,471 um square)
+   * - core area
+     - 2,465,243 um2 (1,571.5 x 1,568.7 um)
+     - 2,823,718 um2 (1,690.1 x 1,670.8 um)
+   * - utilization at the floorplan, final
+     - 63.9%, 71.4%
+     - 55.8%, 62.5%
+   * - standard-cell density, placed and final
+     - 47.5%, 52.5%
+     - 37.2%, 41.6%
+   * - overflowing routing cells at placement (the judge)
+     - 1,701
+     - 71
+   * - wire length
+     - 2,967,645 um
+     - 3,093,326 um
+   * - setup, worst mode and corner
+     - +0.607 ns
+     - +0.671 ns
+   * - hold, worst mode and corner
+     - +0.109 ns
+     - +0.137 ns
+   * - hold cells, all stages; added by the ECO stage
+     - 1,511; 360 (about 3,500 um2)
+     - 2,988; 2,080 (about 20,000 um2)
+   * - design power
+     - 17.04 mW
+     - 16.61 mW
+   * - clock / registers / logic / SRAMs / pads
+     - 5.43 / 8.91 / 2.03 / 0.68 / 56.19 mW
+     - 5.35 / 8.88 / 1.71 / 0.68 / 56.20 mW
+   * - static IR drop, VDD and VSS
+     - 0.14%, 0.26%
+     - 0.22%, 0.31%
+   * - core tree at the slow corner: mean arrival, skew between its flops
+     - 2.99 ns, 0.308 ns
+     - 2.54 ns, 0.233 ns
+   * - core tree buffers and inverters, gates
+     - 1,153, 44
+     - 1,091, 44
+   * - cells placed, cell area
+     - 40,998, 689,877 um2 with 336 spares (4,921 um2)
+     - 42,078, 695,135 um2
+   * - mutants, coverage
+     - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
+     - the same sources, the same figures
+
+Not run in R25 for release 1.3: DRC of the GDS with the new fill, which the next release run does.
+

@@ -276,3 +276,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 router violations
      - 689,877 um2 with 336 spares
      - r22_release_1v3.rst
+   * - R25
+     - 261e8ea
+     - release run, one ``make signoff`` from a clean clone: SIGNOFF PASS for ``xlt_chip`` (30 checks) and ``xlt_chip_eco1`` (32) and ``xlt_chip_lp`` (31); ``xlt_chip_compact`` failed DRC on GFil.g alone (GatPoly 13.55% of the die against 15%), every own check of the four releases passed
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3)
+     - 0 router violations
+     - 1.3: 1 (GFil.g), LVS clean; 1.0 to 1.2 as in R10, R14 and R21
+     - 689,877 um2 (1.3)
+     - r22_release_1v3.rst
