@@ -378,3 +378,10 @@ Release 1.3 against release 1.2 (R25, and R21 for release 1.2; the judge's figur
 
 Not run in R25 for release 1.3: DRC of the GDS with the new fill, which the next release run does.
 
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone of commit 8a9b3c8, the last commit that changes more than documents,
+passed in 19 minutes 23 seconds, release 1.3's placement, floorplan, placed-design and spares checks and its early
+sign-off among its steps.
