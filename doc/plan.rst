@@ -1348,6 +1348,17 @@ outputs are open. Every spare but the flops is marked so that no repair resizes 
 stop the tree builder, and no timed path reaches one, so no repair touches them either. The spares stay off the
 chains, and the checks of the placed design, the floorplan, the chains and the spares count them apart.
 
+GDS fill
+~~~~~~~~
+
+The kit asks for 15% GatPoly and 35% Activ over the whole die (GFil.g, AFil.g). The GDS fill lays Activ and
+GatPoly squares in alternating stripes over the free area outside the cells. Release 1.3's denser core leaves less
+free area than release 1.2's, and with release 1.2's stripes its GatPoly came to 13.55% (release run R25). Release
+1.3 therefore takes 46 um Activ stripes of 4.5 um squares and 54 um GatPoly stripes of 4.1 um squares
+(``GDS_FEOL_FILL``), which gave Activ 35.94% and GatPoly 15.30% in release run R26. Releases 1.0 to 1.2 keep their
+fill. The GatPoly margin is 0.3 points: a later change that takes free area from the fill needs the density deck
+again.
+
 Power grid
 ----------
 

@@ -376,7 +376,46 @@ Release 1.3 against release 1.2 (R25, and R21 for release 1.2; the judge's figur
      - 27 of 30 and 19 of 20; 99.5% lines, 98.5% branches
      - the same sources, the same figures
 
-Not run in R25 for release 1.3: DRC of the GDS with the new fill, which the next release run does.
+Not run in R25 for release 1.3: DRC of the GDS with the new fill, which R26 does.
+
+
+R26: release run
+----------------
+
+R26 was one ``make signoff`` from a clean clone of commit 8065196 (release 1.3's wider fill of 8a9b3c8 and the records of
+R25) with an empty build folder, all four releases side by side at three sign-off jobs each (``-j 4 SIGNOFF_JOBS=3``,
+THREADS=4 and ROUTE_THREADS=8). It took 126 minutes, and its peak memory was 42.8 GB of 47. Releases 1.0, 1.1 and 1.2
+came out with the final DEFs of R10, R14 and R21, and release 1.3 with the final DEF of R24 and R25 (``a3beb0b2...``);
+release 1.3's GDS (``29fcbedd...``) differs from R25's in its Activ and GatPoly fill alone.
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS xlt_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
+   own checks of build/final: every check passed
+   own checks of build/compact/final: every check passed
+   make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2 and 1.3
+
+Sign-off's DRC of release 1.3 ran the kit's main deck with its extra rules (863 KLayout rules) and its density deck in
+5,137 s and found no marker outside the kit's black boxes; the density deck read (excerpt of its log):
+
+.. code-block:: text
+
+   Activ      Density % = 35.94%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 15.30%  [Min = 15.00%]
+   Metal1     Density % = 39.53%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 37.60%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 55.78%  [Min = 35.00%,  Max = 60.00%]
+
+These are the figures of the hand run on R25's layout with the same fill. LVS compared 91,096 instances, 41,514 nets and
+56 ports and found them equal. Every other figure of release 1.3 is R25's, since the layout is the same: setup +0.607 ns,
+hold +0.109 ns (fast corner, ``func``), design power 17.04 mW, IR drop VDD 0.14% and VSS 0.26%, and the record check passed
+its 22 items against ``runs/signoff.csv``.
+
+The sign-off checks' own times for release 1.3 were DRC 5,137 s, LVS 2,103 s, mutants 5,916 s and gatesim 5,309 s,
+the four running side by side with those of the other releases.
 
 
 CI

@@ -286,3 +286,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 1.3: 1 (GFil.g), LVS clean; 1.0 to 1.2 as in R10, R14 and R21
      - 689,877 um2 (1.3)
      - r22_release_1v3.rst
+   * - R26
+     - 8065196
+     - release run, one ``make signoff`` from a clean clone in 126 minutes: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32), ``xlt_chip_lp`` (31) and ``xlt_chip_compact`` (31), every own check of the four releases passed; release 1.3 with its wider GatPoly fill
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3)
+     - 0 router violations
+     - 0 (main deck, extra rules and density on 1.1 to 1.3; main deck and density on 1.0), LVS clean
+     - 689,877 um2 (1.3)
+     - r22_release_1v3.rst

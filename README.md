@@ -6,7 +6,7 @@ There are four releases. Release 1.0 is the design as first signed off. Release 
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 not yet.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14) and release 1.2 is commit 400530c (run R21). The release run R25 (in `runs/`) was one `make signoff` from a clean clone of commit 261e8ea with an empty build folder, in 123 minutes. It rebuilt releases 1.0, 1.1 and 1.2 to the layouts of R10, R14 and R21 (the same DEF SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks) and `xlt_chip_lp` (31 checks), and every own check of the three releases passed. Release 1.3 (`xlt_chip_compact`) passed 30 of its 31 checks and every own check, and failed the kit's density deck on GatPoly (13.55% of the die against 15%). Commit 8a9b3c8 widens its GatPoly fill; the kit's density deck, run by hand on a GDS of R25's layout with that fill, finds no violation (Activ 35.94%, GatPoly 15.30%), and its release run is still to be done. `signoff/pending` is empty.
+**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R26 (in `runs/`) was one `make signoff` from a clean clone of commit 8065196 with an empty build folder, in 126 minutes. It rebuilt releases 1.0, 1.1 and 1.2 to the layouts of R10, R14 and R21 (the same DEF SHA-256) and release 1.3 to the layout of R24 and R25, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks) and `xlt_chip_compact` (31 checks); every own check of the four releases passed. Release 1.3's earlier release run R25 had failed the kit's density deck on GatPoly (13.55% of the die against 15%); commit 8a9b3c8 widened its GatPoly fill, and R26 read 15.30%. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -91,32 +91,32 @@ Figures are from the release run R21 (commit 400530c), and release 1.1's from R1
 
 ### Release 1.3
 
-Figures are from the release run R25 (commit 261e8ea), and release 1.2's from R21. R24 built the same layout. Rows that release 1.3 does not change (function, clock rates, port budgets, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R26 (commit 8065196), and release 1.2's from R21. R24 and R25 built the same layout (the same DEF SHA-256) and gave the same figures; R25's GDS had the narrower fill. Rows that release 1.3 does not change (function, clock rates, port budgets, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| die area | at most 5,300,000 um2 (13% below 6,106,000) | 5,299,204 um2, 2,302 um square | 6,105,841 um2 | R25 |
-| core area and aspect | within 1:1.15 | 2,465,243 um2 (1,571.5 x 1,568.7 um), 1:1.002 | 2,823,698 um2, 1:1.012 | R25 |
+| die area | at most 5,300,000 um2 (13% below 6,106,000) | 5,299,204 um2, 2,302 um square | 6,105,841 um2 | R26 |
+| core area and aspect | within 1:1.15 | 2,465,243 um2 (1,571.5 x 1,568.7 um), 1:1.002 | 2,823,698 um2, 1:1.012 | R26 |
 | starting utilization | 63.9% (56% is the outline of releases 1.0 to 1.2, which the die goal cannot meet) | 63.9% at the floorplan | 55.8% | R24, floorplan check |
-| final utilization, standard-cell density | none | 71.4%, 52.5% | 62.5%, 41.6% | R25 |
-| design power, `power_mw - pad_power_mw`, functional workload | at most 17.1 mW | 17.04 mW | 16.61 mW | R25 |
-| setup, every mode and corner | slack >= +0.5 ns | +0.607 ns | +0.671 ns | R25 |
-| hold, every mode and corner | slack >= +0.1 ns | +0.109 ns | +0.137 ns | R25 |
-| static IR drop per core rail | <= 3% | VDD 0.14%, VSS 0.26% | VDD 0.22%, VSS 0.31% | R25 |
+| final utilization, standard-cell density | none | 71.4%, 52.5% | 62.5%, 41.6% | R26 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 17.1 mW | 17.04 mW | 16.61 mW | R26 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.607 ns | +0.671 ns | R26 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.109 ns | +0.137 ns | R26 |
+| static IR drop per core rail | <= 3% | VDD 0.14%, VSS 0.26% | VDD 0.22%, VSS 0.31% | R26 |
 | hold cells of the ECO stage | none | 360 (about 3,500 um2), at a margin of 0.105 ns | 2,080 (about 20,000 um2), at 0.16 ns | R24, R21 |
 | core clock tree at the slow corner: mean arrival | none | 2.99 ns | 2.54 ns | R24, R21 |
-| spare cells | about 1%, spread, tied, off the chains | 336 in 24 clusters (1.04%), every row point within 256 um of a cluster | none | R25, `make check-spares` |
-| frozen against release 1.2: ports and pin order | unchanged | unchanged | | R25 |
-| size | about 31,000 cells | release 1.2's netlist; cell area 689,877 um2 with the spares | 695,135 um2 | R25 |
-| scan chains | 8, within 10% | 8 of 672 to 673 flops, stitched anew, with 24 spare flops off them | 8 of 672 to 673 flops | R25 |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | R25: one density rule fails (GatPoly 13.55% of the die, GFil.g asks 15%), every other rule clean; LVS clean. The wider GatPoly fill of 8a9b3c8 is not yet signed off | clean, clean | R25 |
-| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass | pass | R25, `make compact-own-checks` |
+| spare cells | about 1%, spread, tied, off the chains | 336 in 24 clusters (1.04%), every row point within 256 um of a cluster | none | R26, `make check-spares` |
+| frozen against release 1.2: ports and pin order | unchanged | unchanged | | R26 |
+| size | about 31,000 cells | release 1.2's netlist; cell area 689,877 um2 with the spares | 695,135 um2 | R26 |
+| scan chains | 8, within 10% | 8 of 672 to 673 flops, stitched anew, with 24 spare flops off them | 8 of 672 to 673 flops | R26 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean (GatPoly 15.30% and Activ 35.94% of the die), clean; R25, with the narrower fill, failed GFil.g at 13.55% | clean, clean | R26 |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass | pass | R26, `make compact-own-checks` |
 
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
 ## Open and known weaknesses
 
-- Release 1.3 is not signed off. Its release run R25 failed the kit's density deck on GFil.g alone: the die's GatPoly came to 13.55% against 15%, because its denser core leaves the fill less free area. Commit 8a9b3c8 widens release 1.3's GatPoly fill stripes and enlarges its Activ squares; the kit's density deck finds no violation on a GDS of R25's layout with that fill (Activ 35.94%, GatPoly 15.30%), but the main deck and the extra rules have not run on it, and no sign-off run has judged that GDS yet (run record R25).
+- Release 1.3's GatPoly covers 15.30% of the die against GFil.g's 15% (R26). Its denser core leaves the fill less free area: with release 1.2's fill it came to 13.55% (R25), and commit 8a9b3c8 gives release 1.3 wider GatPoly fill stripes and larger Activ squares (Activ 35.94% against 35%). A change that takes more of the free area, such as spare cells or fixes in new base layers, needs the density deck again.
 - Release 1.3 starts at 63.9% utilization, not the specification's 56%, which would need a die of 5,795,000 um2 against the goal of 5,300,000 um2 (the plan's section Release 1.3 outline, review case C8).
 - Release 1.3's hold slack is +0.109 ns against the goal of +0.1 ns, on the `egb_valid` output, which the balance stage aims at 0.15 ns at the fast corner; the rerouting after it took 0.05 ns of that (R24). Its design power, 17.04 mW in R24, leaves 0.06 mW under the goal, and its core tree is 0.45 ns deeper than release 1.2's, because banks behind gates spread over the bands (R23, R24).
 - Release 1.3's lookup reads cross the rows: each directory sits at the east end of its row and the context that it addresses at the west end, and the two VC context banks lie in different bands (review case C3). Every such step keeps its cycle and meets the setup goal, but the wires are longer than release 1.2's.
