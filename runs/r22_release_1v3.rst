@@ -424,3 +424,6 @@ CI
 ``.ci/run`` with an empty HOME on a clean clone of commit 8a9b3c8, the last commit that changes more than documents,
 passed in 19 minutes 23 seconds, release 1.3's placement, floorplan, placed-design and spares checks and its early
 sign-off among its steps.
+
+``.ci/run`` with an empty HOME on a clean clone of commit edd7ffe, which records R26, passed again in 22 minutes
+6 seconds.
