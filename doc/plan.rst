@@ -1359,6 +1359,174 @@ free area than release 1.2's, and with release 1.2's stripes its GatPoly came to
 fill. The GatPoly margin is 0.3 points: a later change that takes free area from the fill needs the density deck
 again.
 
+Release 1.4 ECO
+---------------
+
+Release 1.4 is a metal-only change on release 1.3's final routed database, with its spare cells. It shuts the
+datapath's clock gates for most of a held reset and gives the chip a new revision ID. Every cell, its place and
+orientation, and the Activ and GatPoly fill stay exactly those of release 1.3, and only Metal1 to Metal3 with
+Via1 and Via2 change. Release 1.3's sources, scripts and settings stay as they are, so ``make`` still rebuilds
+release 1.3 to the final DEF of R24 to R26. The RTL and bench change is ``eco2/eco2.patch`` on release 1.3's
+sources, applied to a copy by ``make eco2-src``. The layout change is a scripted stage on release 1.3's final
+database (``eco2/eco2.mk``, ``flow/eco2.tcl``, settings in ``flow/settings_eco2.tcl``).
+
+Why
+~~~
+
+In release 1.3 the 25 clock gates of the datapath (``cell_writer`` 3, ``lookup`` 2, ``queue_mgr`` 15,
+``replicator`` 1, the two egress readers 2 each) have the enable ``functional enable | (~dp_rst_n & ~bist_busy)``.
+They are open for as long as the datapath is in reset, except during BIST. After ``rst_n`` the datapath stays
+in reset until the host first writes ``CTRL.DP_RUN`` = 1, and a line card can wait there for a long time (a
+protection card before it is configured, a port kept down). Every gated bank then takes every core edge, as in
+release 1.1. The collars' capture gates and the csr's gates follow the core reset, which ends with ``rst_n``,
+and are not changed.
+
+Function
+~~~~~~~~
+
+A new register ``dp_gate_window_q`` in ``xlt_core`` ends the window. It is cleared by the core reset and takes
+``~dp_rst_n & ~bist_busy`` at every core edge. The gates' reset term becomes ``~dp_rst_n & ~gates_shut``, with
+``gates_shut = bist_busy | dp_gate_window_q``:
+
+- A datapath reset that starts outside BIST (``DP_RUN`` written 0, or the end of BIST while ``DP_RUN`` stays 0)
+  opens every datapath gate for exactly one core edge. The register samples the reset at that same edge, so the
+  gates follow only their functional enables from the next edge until the reset ends.
+- ``rst_n`` clears the register, so the gates are open while ``rst_n`` is low, and for the three core edges after
+  it rises: two while the core reset synchronizer releases, and the one at which the register takes the
+  datapath's reset, which ``DP_RUN`` = 0 holds. They are shut from the fourth edge on, through the wait for
+  ``DP_RUN``.
+- The register is clear again one edge after the datapath's reset ends, which is long before the next reset can
+  come, since ``DP_RUN`` changes only by an SPI frame.
+- While BIST runs, ``bist_busy`` shuts the gates as in release 1.3.
+
+``CTRL.ING_RST``, ``EGA_RST`` and ``EGB_RST`` reset the ingress port, the egress ports and their FIFOs, which
+have no gates. In the gated units they are synchronous aborts (``ing_abort`` in ``cell_writer``, ``port_reset``
+in the egress readers), which those units' functional enables carry, so their gates follow the functional
+enables through those resets, as in release 1.3.
+
+One edge is enough for every gated bank. Every register behind a datapath gate has an asynchronous clear on
+``dp_rst_n``, so in silicon the clear alone sets the reset values. The edge serves a simulation that starts in
+reset from a random state, where no edge of the clear occurs: one edge with the clear asserted takes every bank
+to its reset values. The shortest resets of the interface are far longer than the window. ``rst_n`` must be low
+for 100 ns, 11 core edges or more, and a datapath reset lasts at least from one write frame to the next, 48 SCLK
+periods or 4.8 us, about 560 core edges.
+
+The register gets a known value from power-up on through its asynchronous clear. Without it, a register that
+powered up at 1 would keep the gates shut through the first ``rst_n``, and a simulation from a random state would
+leave the banks at random values. The price is that the gates are open for as long as ``rst_n`` is held, since
+no signal that is known at power-up changes while ``rst_n`` is low. A board that holds ``rst_n`` for long draws
+release 1.3's reset power for that time. The wait for ``DP_RUN``, where a card sits idle, is covered.
+
+In the four-state simulation, ``rst_n`` is low from time 0. The core reset clears the window register at once,
+``bist_busy`` is 0 from the BIST controller's clear, and ``dp_rst_n`` is 0, so the reset term is 1 and known. Each
+gate's latch holds X until the clock first goes low, and then passes 1. The gated clocks are X until then, while
+the clears hold every bank at its reset values, so no control output is unknown after reset.
+
+``ID`` reads 0x584C5403, since a metal change gets a new revision.
+
+Cuts and spares
+~~~~~~~~~~~~~~~
+
+The synthesized netlist builds the reset term once, as ``_03467_ = dp_rst_n | bist_busy`` (``_30208_``, an
+``or2_2`` at 1,268.6, 1,534.7 um), whose inverter tree takes it to all 25 gates. The change puts the window
+register into that net at its root. Bit 0 of the read-back register ``spi_rdata`` takes the new ``ID`` bit at its
+D input. Each pin that the change moves, and the net it is on before and after, is listed in
+``flow/settings_eco2.tcl``, and the stage stops if the start layout differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare (cluster)
+     - cell
+     - function
+   * - ``spare_19_sdfrbpq_1_0``
+     - register
+     - ``dp_gate_window_q``: D from the inverter below, clock from the core tree's leaf ``clknet_leaf_96__00499_``
+       (7 sinks, 8 with it), clear from the core reset's net ``net4240`` (6 loads, 7 with it)
+   * - ``spare_19_inv_2_1``
+     - inverter
+     - ``~_03467_``, the register's D
+   * - ``spare_19_o21ai_1_0``
+     - NOR (B1 on the cluster's tie-high)
+     - ``~(old term | dp_gate_window_q)``
+   * - ``spare_19_inv_2_0``
+     - inverter
+     - drives ``_03467_`` again, now ``dp_rst_n | bist_busy | dp_gate_window_q``
+   * - ``spare_13_nor2_1_0``
+     - NOR
+     - the ID read selected while the read-back register loads: ``~(_06511_ | net1615)``, where ``_06511_`` is 0
+       when address bits 5:0 are 0 and ``net1615`` is the inverted load strobe
+   * - ``spare_13_a21oi_1_0``
+     - AND-OR-invert
+     - with ``net7310`` (address bits 7:6 are 0) and the old D ``_06493_``
+   * - ``spare_13_inv_2_0``
+     - inverter
+     - the new D of ``spi_rdata[0]``: old D, or 1 when ``ID`` is loaded
+
+Cluster 19 stands about 200 um west of ``_30208_``, the nearest with room, and cluster 13 beside the read-back
+logic of bit 0. The cluster's ``nor2_1`` abuts its ``a21oi_1``, whose tied pins leave the NOR's pins little
+room, so the window's NOR is the ``o21ai_1`` beside the register. Every net that gains or loses a pin had its wires
+on Metal1 to Metal3 in release 1.3, among them the clock leaf and the reset net, which were chosen for that from
+the nearest ones with fewer than 8 loads. Routing them again leaves Via3 and everything above as it is.
+
+No new net has many loads. ``_03467_`` keeps its inverter tree, and the inverter that now drives it sees the
+tree's first ``inv_8`` and two gates, as ``_30208_`` did. The longest new wires are the term to cluster 19 and back,
+about 0.4 mm each on Metal2 and Metal3, about 80 fF, which an ``inv_2`` drives with a slew far inside 0.5 ns. No
+spare buffer is needed.
+
+The new enable path runs from ``dp_gate_window_q`` through the NOR, the inverter and the tree to the gates'
+latches, and the old one from ``dp_rst_n`` and ``bist_busy`` gains the NOR, the inverter and 0.8 mm of wire.
+Both are timed against the latches' rising edge, with most of the 8.573 ns period to spare in release 1.3, and
+the sign-off timing of the ECO's layout gives the figures (run record R27). The register's clear is timed by the
+recovery and removal checks like every other register on the core reset.
+
+The register stays off the scan chains. Joining a chain would cut a chain net and tie its scan enable to the
+tree of ``scan_en``, three more nets, and the register is of little use to ATPG: in test mode every reset follows
+``rst_n``, so in a capture with ``rst_n`` high the register only ever takes 0. The chains keep their 672 to 673
+flops and their ATPG view of release 1.3. A stuck-at-1 on the register's output, which would shut the gates in
+reset, is then found by no scan pattern, only by the functional bench.
+
+Layers and size
+~~~~~~~~~~~~~~~
+
+Every spare pin is on Metal1, so the change needs Metal1 for pin access and Via1. Metal2 runs vertically and
+Metal3 horizontally, and Metal1 belongs to the cells, so Metal2, Via2 and Metal3 are the fewest that can carry a
+wire of a few hundred microns. The change routes on Metal2 and Metal3 only. Via3, Metal4, Via4, Metal5,
+TopVia1, TopMetal1, TopVia2 and TopMetal2, with the grid and the pad ring on them, never change, and sign-off's
+``[frozen]`` table holds them. The new masks are Metal1, Via1, Metal2, Via2 and Metal3, with their fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0 (7 spares connected)
+   * - nets rerouted
+     - 17: 7 new (window D, Q and NOR output, the old term, the ID select, the AND-OR output and the new D), and
+       10 whose pins change (``_03467_``, ``_06493_``, ``_06511_``, ``net7310``, ``net1615``, the clock leaf, the
+       reset net, and the tie nets ``spare_19_low``, ``spare_19_high`` and ``spare_13_low``)
+
+How the wires are held
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires of a net it routes, whatever their status, so it never sees the rest of the
+layout as wires. ``flow/eco2.tcl`` connects the spares on release 1.3's final database, takes the spares' marks
+off, and takes the wires off the 17 nets. ``flow/eco2_hold.py`` writes a scratch copy in which every other net is
+a special net whose segments, patches and vias are special wiring of the same shapes. The router routes the 17
+nets there on Metal2 and Metal3, and their wiring is spliced back into the edited DEF. The flow's final stage then
+checks placement, antennas and routing on the whole database, and fill, seal ring, GDS and views follow as for
+release 1.3.
+
+Power goals
+~~~~~~~~~~~
+
+The idle window is the bench's ``+test=idle``: power-up, BIST, then the datapath held in reset with ``DP_RUN``
+at 0 for a fixed time with SPI and ingress quiet. Sign-off's power check takes it at the typical corner as it
+takes the BIST window. Release 1.4's design power over that window must be at most half of release 1.3's, and
+over the BIST window no higher than release 1.3's, while traffic stays within 17.1 mW. ``make signoff`` takes both
+windows on releases 1.3 and 1.4 and compares them.
+
 Power grid
 ----------
 
