@@ -73,6 +73,10 @@ EQ_CONSTANTS ?= scan_en: 0, test_mode: 0
 EQ_GATES_AS_ENABLES ?=
 # Set where a register's clock may tick at the edge that ends its clear, which sign-off's recovery check times
 EQ_RACE_HOLD ?=
+# Set to hold inputs through the first ticks ("rst_n: 0"), where the candidate has registers that the reference
+# lacks and only their reset relates them
+EQ_RESET ?=
+EQ_RESET_CYCLES ?= 4
 
 .PHONY: eqcheck
 eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
@@ -105,6 +109,7 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 	  $(if $(EQ_CONSTANTS),echo "constants: {$(EQ_CONSTANTS)}";) \
 	  $(if $(EQ_GATES_AS_ENABLES),echo "clock_gates: as_enables";) \
 	  $(if $(EQ_RACE_HOLD),echo "race: hold";) \
+	  $(if $(EQ_RESET),echo "reset: {$(EQ_RESET)}"; echo "reset_cycles: $(EQ_RESET_CYCLES)";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
@@ -117,6 +122,8 @@ eqcheck: $(SYNTH_DIR)/$(TOP).v $(EQ_NETLIST)
 SIM := $(POPPY) sim --threads $(THREADS)
 SIM_VERILATE := $(POPPY) verilate
 SIM_NETLIST_FLAGS := -nospecify
+# SIM_DEFINE(NAME): a define for the simulator's compile
+SIM_DEFINE = -D $(1)
 # SIM_NETLIST_RUN(FILE_LIST, TOP, SEED): a zero-delay four-state run of a netlist bench
 SIM_NETLIST_RUN = $(SIM) $(SIM_NETLIST_FLAGS) -f $(1) --top $(2) --seed $(3)
 SIM_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
