@@ -32,7 +32,7 @@ Power-up and reset
 
 1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
-3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 and 1.2.
+3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 to 1.3, 0x584C5403 for release 1.4.
 4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
 5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
 6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
@@ -95,6 +95,38 @@ tie nets ``spare_NN_high`` and ``spare_NN_low``, so that ``get_cells spare_*`` f
 (``RESET_B`` high, every other input low) and their outputs open, and they are on no scan chain. A fix must first
 take the mark that keeps repairs off a spare, and a spare flop or gate used in it needs its clock pin joined to the
 tree. Its hand-off views are made by the same rules in ``build/compact/views``.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change of release 1.3: the same cells in the same places, and new masks for Metal1 to
+Metal3, Via1 and Via2 only. The pins, pad list, register map and timing at every port are release 1.3's, so it
+needs no change on the board. ``ID`` reads 0x584C5403. While the datapath is held in reset, as after ``rst_n``
+until the host sets ``DP_RUN``, the datapath's clock gates stay shut after the first core edge, so the core draws
+less there (run R27). A board that holds ``rst_n`` itself low keeps them open while it does. The test patterns
+must be generated from release 1.4's netlist, since the read-back of ``ID`` and the gates' reset term changed.
+
+The change uses 10 spares, so 326 are left. Cluster 19 gave its flop, ``o21ai_1``, ``mux2_1``, one
+``nand2_1`` and both ``inv_2``, cluster 13 its ``nor2_1``, ``a21oi_1`` and one ``inv_2``, and cluster 22 its
+``buf_2``. The other 21 clusters are whole, and the used flop is clocked by the core tree and cleared by the core
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - spares left in each
+   * - 19
+     - ``nand2_1`` 1, ``nor2_1``, ``a21oi_1``, ``xor2_1``, ``buf_2``, ``slgcp_1`` (6 of 12)
+   * - 13
+     - ``inv_2`` 1, ``nand2_1`` 2, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_2``, ``sdfrbpq_1``, ``slgcp_1``
+       (9 of 12)
+   * - 22
+     - every kind but ``buf_2`` (11 of 12)
+   * - the other 21
+     - all 12
+
+Its hand-off views are made by the same rules in ``build/eco2/views``.
 
 Hand-off views
 --------------

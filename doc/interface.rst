@@ -3,7 +3,7 @@ Interface of launeddas-xlt
 
 launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
-It covers release 1.0 and release 1.1. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Where the releases differ, the text names each, and what it says of release 1.1 holds for release 1.2.
+It covers releases 1.0 to 1.4. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Release 1.3 is release 1.2 on a smaller die, with the same package, pins and function. Release 1.4 is a metal-only change of release 1.3 that reads a new ``ID`` and keeps the datapath's clock gates shut through most of a held reset, which shows at no pin but in the supply current. Where the releases differ, the text names each, and what it says of release 1.1 holds for releases 1.2 to 1.4.
 
 Ports
 -----
@@ -297,7 +297,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
    * - 0x00
      - ``ID``
      - RO
-     - 0x584C5401 (release 1.0), 0x584C5402 (releases 1.1 and 1.2)
+     - 0x584C5401 (release 1.0), 0x584C5402 (releases 1.1 to 1.3), 0x584C5403 (release 1.4)
      - device identifier
    * - 0x01
      - ``CTRL``
@@ -499,6 +499,7 @@ Resets
 - ``rst_n`` asserts asynchronously, and every domain leaves reset within 4 cycles of its own clock after it rises. ``rst_n`` must be low for at least 100 ns with ``core_clk``, ``ing_clk`` and ``egr_clk`` running, and released while ``spi_cs_n`` is high.
 - After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list (about 540 core cycles), sets ``STATUS.DP_READY`` and opens ingress (``ing_stall`` falls).
 - While a port or the datapath behind it is in reset, the port accepts nothing: ``ing_stall`` is high, and ``ega_valid`` and ``egb_valid`` are low. A copy being sent when its port or the datapath is reset is cut short; the receiver sees the next cell's ``soc`` early.
+- Release 1.4: the datapath's clock gates pass only the first core edge of a datapath reset (``CTRL.DP_RUN`` written 0, or the end of BIST with ``DP_RUN`` at 0), and after ``rst_n`` only the edges while it is low and the three after it rises, so a datapath held in reset, as while the host has not yet set ``DP_RUN``, draws little core current. Releases 1.2 and 1.3 clock the gated registers at every edge of a held reset outside BIST. ``ING_RST``, ``EGA_RST`` and ``EGB_RST`` reset no gated register, and nothing at the pins differs.
 - A soft reset bit stays in force until it is written back. The first byte that the framer sends at the first edge at which it samples ``ing_stall`` low is taken.
 
 BIST

@@ -1397,7 +1397,15 @@ A new register ``dp_gate_window_q`` in ``xlt_core`` ends the window. It is clear
   ``DP_RUN``.
 - The register is clear again one edge after the datapath's reset ends, which is long before the next reset can
   come, since ``DP_RUN`` changes only by an SPI frame.
-- While BIST runs, ``bist_busy`` shuts the gates as in release 1.3.
+- While BIST runs, ``bist_busy`` shuts the gates as in release 1.3. A BIST start clears ``DP_RUN`` about 18
+  core edges before ``bist_busy`` rises. Release 1.3's gates were open for all of those edges, and release 1.4's
+  for the first, so the BIST window's power can only fall.
+
+A gate is shut in a held reset only if its functional enable is 0 there too. That holds for every datapath gate
+but the queue manager's head, tail and list gates, whose enables include the free-list build term
+``building = ~ready_q & (rst_n | ~bist_busy)``, which is 1 in any reset outside BIST. The term only ever opens
+those three gates, and release 1.4 makes it ``~ready_q & rst_n``: it opens them from the end of the reset until
+the free list is built, as before, and no longer in the reset. The bench's gate assertion found this case.
 
 ``CTRL.ING_RST``, ``EGA_RST`` and ``EGB_RST`` reset the ingress port, the egress ports and their FIFOs, which
 have no gates. In the gated units they are synchronous aborts (``ing_abort`` in ``cell_writer``, ``port_reset``
@@ -1428,30 +1436,40 @@ Cuts and spares
 ~~~~~~~~~~~~~~~
 
 The synthesized netlist builds the reset term once, as ``_03467_ = dp_rst_n | bist_busy`` (``_30208_``, an
-``or2_2`` at 1,268.6, 1,534.7 um), whose inverter tree takes it to all 25 gates. The change puts the window
-register into that net at its root. Bit 0 of the read-back register ``spi_rdata`` takes the new ``ID`` bit at its
-D input. Each pin that the change moves, and the net it is on before and after, is listed in
-``flow/settings_eco2.tcl``, and the stage stops if the start layout differs.
+``or2_2`` at 1,268.6, 1,534.7 um), whose inverter tree takes it to all 25 gates. The change rebuilds that term
+with the window in cluster 19 and drives ``_03467_`` from there, which leaves ``_30208_`` without a load. Bit 0 of
+the read-back register ``spi_rdata`` takes the new ``ID`` bit at its D input. ``_30208_`` stays in place with its
+inputs on their nets, whose wires reach Metal4 and Metal5, and its output is left open, like a spare's. Each pin that the change moves, and
+the net it is on before and after, is listed in ``flow/settings_eco2.tcl``, and the stage stops if the start
+layout differs.
 
 .. list-table::
    :header-rows: 1
 
    * - spare (cluster)
-     - cell
+     - used as
      - function
-   * - ``spare_19_sdfrbpq_1_0``
-     - register
-     - ``dp_gate_window_q``: D from the inverter below, clock from the core tree's leaf ``clknet_leaf_96__00499_``
-       (7 sinks, 8 with it), clear from the core reset's net ``net4240`` (6 loads, 7 with it)
-   * - ``spare_19_inv_2_1``
-     - inverter
-     - ``~_03467_``, the register's D
+   * - ``spare_22_buf_2_0``
+     - buffer
+     - ``bist_busy`` from ``_00735_``, 30 um from that net's ``nand2_1`` driver, onto the 0.5 mm wire to cluster 19
    * - ``spare_19_o21ai_1_0``
      - NOR (B1 on the cluster's tie-high)
-     - ``~(old term | dp_gate_window_q)``
+     - ``~(dp_rst_n | bist_busy)``, from ``net3596`` and the buffer: the register's D
+   * - ``spare_19_sdfrbpq_1_0``
+     - register
+     - ``dp_gate_window_q``, clocked by the core tree's leaf ``clknet_leaf_96__00499_`` (7 sinks, 8 with it) and
+       cleared by the core reset's net ``net4240`` (6 loads, 7 with it)
+   * - ``spare_19_mux2_1_0``
+     - AND with an inverted input (A1 on the tie-low)
+     - the term masked by the register: ``dp_gate_window_q ? 0 : ~(dp_rst_n | bist_busy)``
    * - ``spare_19_inv_2_0``
      - inverter
-     - drives ``_03467_`` again, now ``dp_rst_n | bist_busy | dp_gate_window_q``
+     - drives ``_03467_``, now ``dp_rst_n | bist_busy | dp_gate_window_q``
+   * - ``spare_19_inv_2_1``, ``spare_19_nand2_1_0``
+     - inverter and NAND
+     - the free-list build term ``_03506_`` (active low) ANDed with the reset from ``net3596``, in place of
+       ``_03506_`` at the B pins of the head, tail and list gates' enable gates ``_30254_``, ``_30250_`` and
+       ``_30249_``
    * - ``spare_13_nor2_1_0``
      - NOR
      - the ID read selected while the read-back register loads: ``~(_06511_ | net1615)``, where ``_06511_`` is 0
@@ -1461,30 +1479,38 @@ D input. Each pin that the change moves, and the net it is on before and after, 
      - with ``net7310`` (address bits 7:6 are 0) and the old D ``_06493_``
    * - ``spare_13_inv_2_0``
      - inverter
-     - the new D of ``spi_rdata[0]``: old D, or 1 when ``ID`` is loaded
+     - the new D of ``spi_rdata[0]``: the old D, or 1 when ``ID`` is loaded
 
-Cluster 19 stands about 200 um west of ``_30208_``, the nearest with room, and cluster 13 beside the read-back
-logic of bit 0. The cluster's ``nor2_1`` abuts its ``a21oi_1``, whose tied pins leave the NOR's pins little
-room, so the window's NOR is the ``o21ai_1`` beside the register. Every net that gains or loses a pin had its wires
-on Metal1 to Metal3 in release 1.3, among them the clock leaf and the reset net, which were chosen for that from
-the nearest ones with fewer than 8 loads. Routing them again leaves Via3 and everything above as it is.
+The datapath reset reaches ``_30208_`` at the end of a chain of 23 repeaters, 7.1 ns after the clock edge at the
+slow corner. ``net3596``, 13 repeaters earlier, lies 60 um from cluster 19 and carries the same reset 1.9 ns
+sooner. A first layout that put the window behind ``_30208_`` added 0.75 ns of cells and wire to the gates'
+enables, and the header gate of ``lookup`` then had 0.19 ns of setup slack. Taking the reset from ``net3596``
+leaves that path shorter than release 1.3's. BIST's busy signal comes from its first net, ``_00735_``, about
+0.4 mm away. Its driver is a ``nand2_1``, which took 1.0 ns to drive that wire and left a path from the BIST
+controller to the csr at 0.47 ns of setup slack, so the spare buffer of cluster 22 beside it drives the wire. Cluster 19 stands about 200 um west of ``_30208_``, the nearest with room,
+and cluster 13 beside the read-back logic of bit 0. The cluster's ``nor2_1`` abuts its ``a21oi_1``, whose tied
+pins leave the NOR's pins too little room to route, so the cluster's ``o21ai_1`` and ``mux2_1`` do its work.
+Every net that gains or loses a pin had its wires on Metal1 to Metal3 in release 1.3, among them the clock leaf
+and the reset net, which were chosen for that from the nearest ones with fewer than 8 loads. Routing them again
+leaves Via3 and everything above as it is.
 
 No new net has many loads. ``_03467_`` keeps its inverter tree, and the inverter that now drives it sees the
-tree's first ``inv_8`` and two gates, as ``_30208_`` did. The longest new wires are the term to cluster 19 and back,
-about 0.4 mm each on Metal2 and Metal3, about 80 fF, which an ``inv_2`` drives with a slew far inside 0.5 ns. No
-spare buffer is needed.
+tree's first ``inv_8`` and two gates, as ``_30208_`` did, over about 0.23 mm of wire. The longest new wire is
+the buffered busy signal to cluster 19, about 0.5 mm on Metal2 and Metal3, about 100 fF, which the ``buf_2``
+drives.
 
-The new enable path runs from ``dp_gate_window_q`` through the NOR, the inverter and the tree to the gates'
-latches, and the old one from ``dp_rst_n`` and ``bist_busy`` gains the NOR, the inverter and 0.8 mm of wire.
-Both are timed against the latches' rising edge, with most of the 8.573 ns period to spare in release 1.3, and
-the sign-off timing of the ECO's layout gives the figures (run record R27). The register's clear is timed by the
-recovery and removal checks like every other register on the core reset.
+The new enable paths run from ``dp_gate_window_q`` and from ``net3596`` through the cluster's cells and the
+tree to the gates' latches. They are timed against the latches' rising edge, like every other enable, and the
+register's clear is timed by the recovery and removal checks like every other register on the core reset. The
+sign-off timing of the ECO's layout gives the figures (run record R27).
 
 The register stays off the scan chains. Joining a chain would cut a chain net and tie its scan enable to the
 tree of ``scan_en``, three more nets, and the register is of little use to ATPG: in test mode every reset follows
 ``rst_n``, so in a capture with ``rst_n`` high the register only ever takes 0. The chains keep their 672 to 673
-flops and their ATPG view of release 1.3. A stuck-at-1 on the register's output, which would shut the gates in
-reset, is then found by no scan pattern, only by the functional bench.
+flops, in release 1.3's order. The test patterns must be generated again from release 1.4's netlist, since the
+read-back of ``ID`` bit 0 and the gates' reset term changed: a capture that loads ``spi_rdata`` from address 0
+now takes 1 into bit 0. A stuck-at-1 on the register's output, which would shut the gates in reset, is found by
+no scan pattern, only by the functional bench.
 
 Layers and size
 ~~~~~~~~~~~~~~~
@@ -1501,19 +1527,21 @@ TopVia1, TopMetal1, TopVia2 and TopMetal2, with the grid and the pad ring on the
    * - figure
      - plan
    * - cells added, removed, resized, moved
-     - 0, 0, 0, 0 (7 spares connected)
+     - 0, 0, 0, 0 (10 spares connected)
    * - nets rerouted
-     - 17: 7 new (window D, Q and NOR output, the old term, the ID select, the AND-OR output and the new D), and
-       10 whose pins change (``_03467_``, ``_06493_``, ``_06511_``, ``net7310``, ``net1615``, the clock leaf, the
-       reset net, and the tie nets ``spare_19_low``, ``spare_19_high`` and ``spare_13_low``)
+     - 23: 9 new (the register's D and Q, the masked term, the build term and its AND, the buffered busy
+       signal, the ID select, the AND-OR output and the new D), and 14 whose pins change (``_03467_``,
+       ``_03506_``, ``net3596``, ``_00735_``, ``_06493_``, ``_06511_``, ``net7310``, ``net1615``, the clock leaf,
+       the reset net, and the tie nets ``spare_19_low``, ``spare_19_high``, ``spare_13_low`` and
+       ``spare_22_low``)
 
 How the wires are held
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The router moves neighbouring wires of a net it routes, whatever their status, so it never sees the rest of the
 layout as wires. ``flow/eco2.tcl`` connects the spares on release 1.3's final database, takes the spares' marks
-off, and takes the wires off the 17 nets. ``flow/eco2_hold.py`` writes a scratch copy in which every other net is
-a special net whose segments, patches and vias are special wiring of the same shapes. The router routes the 17
+off, and takes the wires off the 23 nets. ``flow/eco2_hold.py`` writes a scratch copy in which every other net is
+a special net whose segments, patches and vias are special wiring of the same shapes. The router routes the 23
 nets there on Metal2 and Metal3, and their wiring is spliced back into the edited DEF. The flow's final stage then
 checks placement, antennas and routing on the whole database, and fill, seal ring, GDS and views follow as for
 release 1.3.
