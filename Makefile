@@ -249,10 +249,12 @@ $(VIEWS)/sdc/%.sdc: $(FINAL)/$(TOP).odb flow/views.tcl $(wildcard constraints/*.
 include checks/views.mk
 
 # CI
-# Sign-off's source checks of the four releases, the flow of releases 1.0, 1.2 and 1.3 through placement with its
+# Sign-off's source checks of the five releases, the flow of releases 1.0, 1.2 and 1.3 through placement with its
 # checks, the equivalence of release 1.0's placed netlist and of release 1.2's synthesized netlist with release
-# 1.1's RTL, the early sign-off of release 1.0's placed DEF, and the latency test on the sources of releases 1.0 and
-# 1.2. Release 1.3 has release 1.2's sources, so their bench, mutants and coverage serve both.
+# 1.1's RTL, the early sign-off of release 1.0's placed DEF, and the latency test on the sources of releases 1.0,
+# 1.2 and 1.4. Release 1.3 has release 1.2's sources, so their bench, mutants and coverage serve both. Release 1.4's
+# bench and clock-gate check run here; its mutants, coverage, layout, power windows and proof against release 1.3
+# are left to make signoff.
 ci:
 	signoff run signoff/xlt_chip.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(CI_JOBS)
 	$(MAKE) eco1-src
@@ -271,6 +273,10 @@ ci:
 	$(MAKE) lp-latency
 	signoff run signoff/xlt_chip_compact.toml --only lock,design --out $(BUILD)/signoff/ci_compact -j $(CI_JOBS)
 	$(MAKE) compact-ci-flow
+	$(MAKE) eco2-src
+	signoff run signoff/xlt_chip_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco2 -j $(CI_JOBS)
+	$(MAKE) eco2-latency
+	$(MAKE) eco2-gate-check
 
 # Header-to-descriptor latency against the specification's 12 core cycles
 .PHONY: latency
@@ -360,14 +366,16 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 OWN_CHECK_MODES := func shift bist capture
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out %sg13g2_tech.lef,$(GDS_LEFS))
 
-# The four releases are signed off side by side. Releases 1.2 and 1.3 are laid out beside release 1.0, release
-# 1.1's ECO starts from release 1.0's final layout, and release 1.3 lays out release 1.2's synthesized netlist. Each
-# sign-off run takes a quarter of the cores: three at 8 jobs ran out of memory.
+# The five releases are signed off side by side. Releases 1.2 and 1.3 are laid out beside release 1.0, release
+# 1.1's ECO starts from release 1.0's final layout, release 1.3 lays out release 1.2's synthesized netlist, and
+# release 1.4's ECO starts from release 1.3's final layout. Each sign-off run takes three jobs: three at 8 jobs ran
+# out of memory. Release 1.4's run starts about an hour after the others, once their memory has passed its peak
+# (42.8 GB of 47 in release run R26).
 SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
 signoff:
-	$(MAKE) -j 4 -k SIGNOFF_JOBS=3 signoff-release eco1-signoff lp-signoff compact-signoff
-	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2 and 1.3"
+	$(MAKE) -j 5 -k SIGNOFF_JOBS=3 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff
+	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3 and 1.4"
 
 signoff-release: gds views
 	@failed=""; \
@@ -408,6 +416,7 @@ own-checks:
 include eco/eco1.mk
 include lp/lp.mk
 include compact/compact.mk
+include eco2/eco2.mk
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -138,7 +138,10 @@ dict for {cluster insts} $clusters {
 # CONNECTIONS
 # Every input sits on a tie net of its own cluster, clocks on the low one and resets on the high one, no output
 # drives a load, and no pin shares a net with a cell outside the cluster or with a port, which also keeps the
-# spares off the scan chains.
+# spares off the scan chains. A spare that a metal-only change has taken (spares_used in the settings) is counted
+# apart, and must drive a load.
+set used [expr {[info exists spares_used] ? $spares_used : {}}]
+set used_count 0
 set checked_pins 0
 dict for {cluster insts} $clusters {
   set members [dict create]
@@ -156,6 +159,20 @@ dict for {cluster insts} $clusters {
     }
   }
   foreach inst $insts {
+    if {[$inst getName] in $used} {
+      incr used_count
+      set drives 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          set drives 1
+        }
+      }
+      if {!$drives} {
+        fail "[$inst getName] is listed as used but drives no load"
+      }
+      continue
+    }
     set is_tie [expr {[[$inst getMaster] getName] in $tie_masters}]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -281,6 +298,10 @@ if {$reach > $spare_reach} {
   fail [format "the row point at %s um is %.0f um from the nearest cluster, over %.0f um" $worst $reach $spare_reach]
 }
 
+if {$used_count != [llength $used]} {
+  fail "[llength $used] spares are listed as used, $used_count found"
+}
+
 # RESULT
 if {$fault ne ""} {
   foreach failure $failures {
@@ -302,5 +323,5 @@ if {[llength $failures] > 0} {
   }
   exit 1
 }
-puts [format "check_spares: PASS %d spares, %d clusters of %d, %d pins tied or open, reach %.0f um of %.0f" \
-  $total [dict size $clusters] $per_cluster $checked_pins $reach $spare_reach]
+puts [format "check_spares: PASS %d spares, %d clusters of %d, %d of them used, %d pins of the others tied or open,\
+  reach %.0f um of %.0f" $total [dict size $clusters] $per_cluster $used_count $checked_pins $reach $spare_reach]

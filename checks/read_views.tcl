@@ -71,7 +71,8 @@ switch $::env(VIEW) {
     foreach line [warnings [run_captured "SPEF" [list read_spef $spef]]] {
       fail "SPEF: $line"
     }
-    # Spare cells' outputs are open by design, and READ_VIEWS_SPARES names them.
+    # Spare cells' outputs, and those of cells that a metal-only change left without a load, are open by design.
+    # READ_VIEWS_SPARES names them by patterns.
     set report [run_captured "annotation" {report_parasitic_annotation -report_unannotated}]
     set spares [expr {[info exists ::env(READ_VIEWS_SPARES)] ? $::env(READ_VIEWS_SPARES) : ""}]
     set open_spares 0
@@ -80,8 +81,12 @@ switch $::env(VIEW) {
       if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
         continue
       }
-      if {$kind eq "unannotated" && $spares ne "" && [string match $spares [string trim $line]]} {
-        incr open_spares
+      if {$kind ne "unannotated"} continue
+      foreach pattern $spares {
+        if {[string match $pattern [string trim $line]]} {
+          incr open_spares
+          break
+        }
       }
     }
     set unannotated {}
