@@ -361,7 +361,7 @@ settings. These are the E cases.
      - serious
      - The build term is ANDed with the datapath reset, in the RTL and by two spares of cluster 19.
      - ``make eco2-gate-check`` (release 1.4 passes ``reset_alone``, ``idle`` and ``bist``, release 1.3 fails each),
-       ``make eco2-equivalence``, sign-off's equiv and the idle power window (R27)
+       ``make eco2-lockstep``, sign-off's equiv and the idle power window (R27)
    * - E2
      - With the window behind the term's or2, the header gate's enable had 0.19 ns of setup slack against the
        goal of 0.5 ns.

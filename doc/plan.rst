@@ -1432,6 +1432,12 @@ the clears hold every bank at its reset values, so no control output is unknown 
 
 ``ID`` reads 0x584C5403, since a metal change gets a new revision.
 
+Release 1.4's RTL must equal release 1.3's but for ``ID`` and the gates' enables in a held reset. Sign-off's equiv
+and rtl checks compare the ECO's netlist with release 1.4's RTL. Against release 1.3, ``make eco2-lockstep`` runs
+release 1.3's RTL, with the new ``ID`` alone, beside release 1.4's under every run of the bench and compares every
+output pin at both edges of every clock. A proof of the same claim by the equivalence checker stayed undecided,
+since the window register has no partner in release 1.3 (run record R27).
+
 Cuts and spares
 ~~~~~~~~~~~~~~~
 
@@ -1549,8 +1555,8 @@ release 1.3.
 Power goals
 ~~~~~~~~~~~
 
-The idle window is the bench's ``+test=idle``: power-up, BIST, then the datapath held in reset with ``DP_RUN``
-at 0 for a fixed time with SPI and ingress quiet. Sign-off's power check takes it at the typical corner as it
+The idle window is the bench's ``+test=idle``: BIST, then the datapath held in reset with ``DP_RUN`` at 0 for
+100 us with SPI and ingress quiet. The bench's run ``bist,idle`` gives both the BIST window and the idle window. Sign-off's power check takes it at the typical corner as it
 takes the BIST window. Release 1.4's design power over that window must be at most half of release 1.3's, and
 over the BIST window no higher than release 1.3's, while traffic stays within 17.1 mW. ``make signoff`` takes both
 windows on releases 1.3 and 1.4 and compares them.
