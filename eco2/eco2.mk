@@ -158,8 +158,8 @@ eco2-power-windows: eco2-views compact-views $(ECO2_BASELINE)
 	      -D power_from=$${window}_from_ns -D power_to=$${window}_to_ns -D power_mode=$$mode $$files \
 	      > $(ECO2_POWER)/$$name.log 2>&1 || touch $(ECO2_POWER)/$$name.failed; } & \
 	done; wait; \
-	failed="$$(cd $(ECO2_POWER) && ls *.failed 2>/dev/null | sed 's/.failed//' | tr '\n' ' ')"; \
-	grep -h "SIGNOFF\|power_mw=" $(foreach run,idle_1v4 idle_1v3 bist_1v4 bist_1v3,$(ECO2_POWER)/$(run).log); \
+	failed="$$(ls $(ECO2_POWER) | sed -n 's/\.failed$$//p' | tr '\n' ' ')"; \
+	grep -h "SIGNOFF\|power_mw=" $(foreach run,idle_1v4 idle_1v3 bist_1v4 bist_1v3,$(ECO2_POWER)/$(run).log) || true; \
 	$(PYTHON) checks/check_power_windows.py $(foreach run,idle_1v4 idle_1v3 bist_1v4 bist_1v3,$(ECO2_POWER)/$(run)/report.json) \
 	  || failed="$$failed goals"; \
 	if [ -n "$$failed" ]; then echo "make eco2-power-windows: failed: $$failed" >&2; exit 1; fi
