@@ -22,10 +22,12 @@ compact-judge: lp-synth
 compact: lp-synth
 	$(COMPACT_MAKE) final
 
-compact-gds: lp-synth
+# The GDS and views wait for the final layout, so that a make that also asks for compact (release 1.4 does) builds
+# its stages once and not in two sub-makes side by side.
+compact-gds: compact
 	$(COMPACT_MAKE) gds
 
-compact-views: lp-synth
+compact-views: compact
 	$(COMPACT_MAKE) gds views
 
 # The flow through placement with its checks, the spares' check with its planted faults on the placed DEF, and the
