@@ -64,3 +64,16 @@ Two netlist simulations run in ``make signoff`` on the final netlist, with the k
 - ``make scan-shift`` traces every chain through the netlist from its ``ing_data[i]`` pad to its ``ega_data[i]`` pad and compares it with the stitch report, clock domains and lockup latches included. It then shifts 0101, 0011 and random patterns through all eight chains and fails a chain that loses or changes a bit, or whose length differs from the report. ``make scan-shift-broken`` swaps two scan inputs of chain 3 in a copy of the netlist and passes only when that chain alone fails.
 
 The simulation changes the scan inputs 10 ns after the falling edge of the scan clock, so the falling-edge MISO register at the head of chain 0 counts a whole cycle. A tester that applies them 10 ns after the rising edge, as the pad list allows, sees that chain one cycle shorter than its length.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's eight chains of 672 to 673 flops, their order and their lockup latches, since a
+metal-only change cannot stitch a flop in without cutting chain nets. Its one new flop, the gate window register
+``dp_gate_window_q`` on spare ``spare_19_sdfrbpq_1_0``, is off the chains: its scan input is on the cluster's
+tie-low and its scan enable low, so in test mode it is a plain register on the core tree, cleared by the core
+reset, which follows ``rst_n`` there. In a capture with ``rst_n`` high it only takes 0, so it costs ATPG little,
+but a stuck-at-1 at its output, which would shut the datapath's gates in reset, is found only by the functional
+bench (``make eco2-gate-check``), not by a scan pattern. The test patterns must be generated again from release
+1.4's netlist: the read-back of ``ID`` bit 0 and the gates' reset term changed, and a capture that loads
+``spi_rdata`` from address 0 now takes 1 into bit 0 (the plan's section Release 1.4 ECO, review case E5).

@@ -276,3 +276,16 @@ eco2-lockstep: eco2-src lp-src $(ECO2_REF)/rtl/csr.sv
 	done; \
 	if [ -n "$$failed" ]; then echo "make eco2-lockstep: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco2-lockstep: every output of release 1.4 matched release 1.3's at every clock edge of every run"
+
+# PICTURE OF THE CHANGE
+# The cells, the spares used and the wires of the rerouted nets, drawn from the final DEF (doc/xlt_chip_eco2_change.png
+# is a copy). The layout picture itself is `make FINAL=build/eco2/final -o build/eco2/final/xlt_chip.def picture`.
+ECO2_SPARES_USED = $(shell sed -n '/^set spares_used {/,/^}/p' $(ECO2_SETTINGS) | grep -o 'spare_[0-9a-z_]*' | paste -sd,)
+ECO2_PICTURE_LEFS := $(filter-out %_tech.lef,$(GDS_LEFS))
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL)/$(TOP)_change.png
+
+$(ECO2_FINAL)/$(TOP)_change.png: $(ECO2_FINAL)/$(TOP).def $(ECO2_LAYOUT)/eco2_edit_nets.txt runs/eco2_change_picture.py
+	$(PYTHON_EXE) runs/eco2_change_picture.py $< $(ECO2_LAYOUT)/eco2_edit_nets.txt "$(ECO2_SPARES_USED)" $@ \
+	  $(ECO2_PICTURE_LEFS)
