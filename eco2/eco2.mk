@@ -89,7 +89,8 @@ ECO2_MAKE = $(COMPACT_MAKE) FINAL=$(ECO2_FINAL) VIEWS=$(ECO2_VIEWS) SIGNOFF_OUT=
   RESET_XCHECK_DIR=$(ECO2)/reset_xcheck RESET_XCHECK_DESIGN=$(ECO2_DESIGN) RESET_XCHECK_FILES="$(ECO2_RTL_FILES)" \
   CHECK_PLACED_DEF=$(ECO2_FINAL)/$(TOP).def CHECK_LOG_DIR=$(ECO2) READ_VIEWS_SPARES="spare_* _30208_*" \
   $(foreach file,odb def v,-o $(ECO2_FINAL)/$(TOP).$(file)) \
-  $(foreach stage,floorplan dplace,-o $(COMPACT)/layout/$(stage).odb -o $(COMPACT)/layout/$(stage).def)
+  $(foreach stage,floorplan dplace,-o $(COMPACT)/layout/$(stage).odb -o $(COMPACT)/layout/$(stage).def) \
+  -o $(COMPACT)/layout/scan_chains.txt
 
 .PHONY: eco2 eco2-gds eco2-views eco2-own-checks
 
