@@ -373,8 +373,10 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out
 # (42.8 GB of 47 in release run R26).
 SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
+# Four sign-off runs side by side peak near 43 GB (R26), so release 1.4's waits for release 1.0's, the shortest
+# (SIGNOFF_WAVES), while every layout is built at once.
 signoff:
-	$(MAKE) -j 5 -k SIGNOFF_JOBS=3 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff
+	$(MAKE) -j 5 -k SIGNOFF_JOBS=3 SIGNOFF_WAVES=1 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff
 	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3 and 1.4"
 
 signoff-release: gds views

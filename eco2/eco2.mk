@@ -177,7 +177,7 @@ eco2-masks: eco2-gds compact-gds
 # SIGN-OFF
 # The [frozen] check compares with release 1.3's final DEF, which compact-views builds.
 .PHONY: eco2-signoff
-eco2-signoff: eco2-views compact-views
+eco2-signoff: eco2-views compact-views $(if $(SIGNOFF_WAVES),| signoff-release)
 	@failed=""; \
 	signoff run signoff/xlt_chip_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(ECO2_MAKE) own-checks || failed="$$failed own-checks"; \
