@@ -21,6 +21,10 @@ STAGE_ENV = THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) NETLIST=$(SYNTH_NE
   SCAN_CHAIN_REPORT=$(LAYOUT)/scan_chains.txt FLOW_SETTINGS=$(FLOW_SETTINGS)
 # A release may add settings of its own (lp/lp.mk)
 FLOW_SETTINGS ?=
+# Files that the own checks' sub-makes take as made ("-o FILE ..."), since make does not pass -o down. A release
+# whose final layout has no stage of its own in $(BUILD) (release 1.4) names its final files and the stages that the
+# checks read, so that no sub-make lays out $(BUILD) again.
+OLD_FILES ?=
 FLOW_COMMON = flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS) $(wildcard constraints/*.sdc)
 
 .PHONY: ci synth floorplan place ci-flow check-placed check-floorplan picture early
@@ -373,8 +377,9 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out
 # (42.8 GB of 47 in release run R26).
 SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
-# Four sign-off runs side by side peak near 43 GB (R26), so release 1.4's waits for release 1.0's, the shortest
-# (SIGNOFF_WAVES), while every layout is built at once.
+# Four sign-off runs side by side peak near 43 GB (R26, R32), so release 1.2's waits for release 1.0's, the shortest
+# (SIGNOFF_WAVES), while every layout is built at once; release 1.4's, with its power windows after it, the longest,
+# starts in the first four.
 signoff:
 	$(MAKE) -j 5 -k SIGNOFF_JOBS=3 SIGNOFF_WAVES=1 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff
 	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3 and 1.4"
@@ -391,15 +396,15 @@ signoff-release: gds views
 .PHONY: own-checks
 own-checks:
 	@failed=""; \
-	$(MAKE) check-floorplan || failed="$$failed floorplan"; \
-	$(MAKE) reset-xcheck || failed="$$failed reset-xcheck"; \
-	$(MAKE) scan-shift || failed="$$failed scan-shift"; \
-	$(MAKE) scan-shift-broken || failed="$$failed scan-shift-broken"; \
-	$(MAKE) bist-netlist || failed="$$failed bist-netlist"; \
-	$(MAKE) bist-netlist-fault || failed="$$failed bist-netlist-fault"; \
-	$(MAKE) read-views || failed="$$failed read-views"; \
-	$(MAKE) check-spares || failed="$$failed spares"; \
-	$(MAKE) check-spares-broken || failed="$$failed spares-broken"; \
+	$(MAKE) $(OLD_FILES) check-floorplan || failed="$$failed floorplan"; \
+	$(MAKE) $(OLD_FILES) reset-xcheck || failed="$$failed reset-xcheck"; \
+	$(MAKE) $(OLD_FILES) scan-shift || failed="$$failed scan-shift"; \
+	$(MAKE) $(OLD_FILES) scan-shift-broken || failed="$$failed scan-shift-broken"; \
+	$(MAKE) $(OLD_FILES) bist-netlist || failed="$$failed bist-netlist"; \
+	$(MAKE) $(OLD_FILES) bist-netlist-fault || failed="$$failed bist-netlist-fault"; \
+	$(MAKE) $(OLD_FILES) read-views || failed="$$failed read-views"; \
+	$(MAKE) $(OLD_FILES) check-spares || failed="$$failed spares"; \
+	$(MAKE) $(OLD_FILES) check-spares-broken || failed="$$failed spares-broken"; \
 	for mode in func bist; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \

@@ -19,7 +19,7 @@ READ_VIEWS_CHECKS := $(READ_VIEWS_NETLIST) board liberty_slow liberty_fast liber
 .PHONY: read-views
 read-views: $(VIEW_FILES) $(READ_VIEWS_DOCS) $(READ_VIEWS_SCRIPTS)
 	@rm -rf $(READ_VIEWS_DIR) && mkdir -p $(READ_VIEWS_DIR)
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k -j $(THREADS) \
+	@$(MAKE) --no-print-directory $(OLD_FILES) -f $(firstword $(MAKEFILE_LIST)) -k -j $(THREADS) \
 	  $(foreach check,$(READ_VIEWS_CHECKS),$(READ_VIEWS_DIR)/$(check).ok) > $(READ_VIEWS_DIR)/make.log 2>&1 || true
 	@failed=""; \
 	for check in $(READ_VIEWS_CHECKS); do \

@@ -88,7 +88,12 @@ ECO2_MAKE = $(COMPACT_MAKE) FINAL=$(ECO2_FINAL) VIEWS=$(ECO2_VIEWS) SIGNOFF_OUT=
   FLOW_SETTINGS=$(ECO2_SETTINGS) NETSIM_DIR=$(ECO2)/netsim READ_VIEWS_DIR=$(ECO2)/read_views \
   RESET_XCHECK_DIR=$(ECO2)/reset_xcheck RESET_XCHECK_DESIGN=$(ECO2_DESIGN) RESET_XCHECK_FILES="$(ECO2_RTL_FILES)" \
   CHECK_PLACED_DEF=$(ECO2_FINAL)/$(TOP).def CHECK_LOG_DIR=$(ECO2) READ_VIEWS_SPARES="spare_* _30208_*" \
-  $(foreach file,odb def v,-o $(ECO2_FINAL)/$(TOP).$(file)) \
+  OLD_FILES="$(ECO2_MADE_FILES)" $(ECO2_MADE_FILES)
+# The ECO's final files are made by the rules above, and release 1.3's rules would lay them out again from release
+# 1.3's stages, whose stamps hold release 1.3's settings; so every make of release 1.4's GDS, views and own checks,
+# sub-makes included (OLD_FILES), takes them and the release 1.3 files that the checks read as made. Without that,
+# R32's own checks laid release 1.3 out again with release 1.4's settings and wrote it over release 1.4's final DEF.
+ECO2_MADE_FILES = $(foreach file,odb def v,-o $(ECO2_FINAL)/$(TOP).$(file)) \
   $(foreach stage,floorplan dplace,-o $(COMPACT)/layout/$(stage).odb -o $(COMPACT)/layout/$(stage).def) \
   -o $(COMPACT)/layout/scan_chains.txt
 
@@ -148,7 +153,7 @@ $(ECO2_BASELINE): $(ECO2_DESIGN) $(LP_DESIGN)
 	  new["files"] = json.load(open("$(LP_DESIGN)"))["files"]; json.dump(new, open("$@", "w"), indent=2)'
 
 .PHONY: eco2-power-windows
-eco2-power-windows: eco2-views compact-views $(ECO2_BASELINE)
+eco2-power-windows: eco2-views compact-views eco2-synth $(ECO2_BASELINE)
 	@mkdir -p $(ECO2_POWER) && rm -f $(ECO2_POWER)/*.failed; \
 	for run in "idle_1v4:$(ECO2_IDLE_RUN)" "idle_1v3:$(ECO2_IDLE_RUN) $(ECO2_OLD_ID)" \
 	  "bist_1v4:$(ECO2_BIST_RUN)" "bist_1v3:$(ECO2_BIST_RUN) $(ECO2_OLD_ID)"; do \
@@ -177,7 +182,7 @@ eco2-masks: eco2-gds compact-gds
 # SIGN-OFF
 # The [frozen] check compares with release 1.3's final DEF, which compact-views builds.
 .PHONY: eco2-signoff
-eco2-signoff: eco2-views compact-views $(if $(SIGNOFF_WAVES),| signoff-release)
+eco2-signoff: eco2-views compact-views eco2-synth
 	@failed=""; \
 	signoff run signoff/xlt_chip_eco2.toml --out $(ECO2_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(ECO2_MAKE) own-checks || failed="$$failed own-checks"; \

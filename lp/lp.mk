@@ -84,7 +84,7 @@ lp-equivalence: lp-synth $(LP_REF_COLLAR)
 	  EQ_DIR=$(realpath $(BUILD))/lp/collar_equivalence EQ_CLOCKS=clk EQ_CONSTANTS= \
 	  -o $(LP)/collar_view/collar_view.v equivalence
 
-lp-signoff: lp-views $(ECO1_FINAL)/$(TOP).def
+lp-signoff: lp-views $(ECO1_FINAL)/$(TOP).def $(if $(SIGNOFF_WAVES),| signoff-release)
 	@failed=""; \
 	signoff run signoff/xlt_chip_lp.toml --out $(LP_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(LP_MAKE) check-placed || failed="$$failed placed"; \

@@ -67,18 +67,18 @@ xlt_chip_eco2,bench_traffic_from_ns,106742
 xlt_chip_eco2,bench_traffic_to_ns,232742
 xlt_chip_eco2,cell_area_um2,689877
 xlt_chip_eco2,core_area_um2,2.46524e+06
-xlt_chip_eco2,design_power_mw,17.0411
+xlt_chip_eco2,design_power_mw,17.0495
 xlt_chip_eco2,die_area_um2,5.2992e+06
-xlt_chip_eco2,excepted_endpoints,23452
+xlt_chip_eco2,excepted_endpoints,23464
 xlt_chip_eco2,exceptions,26
-xlt_chip_eco2,hold_slack_ns,0.108555
+xlt_chip_eco2,hold_slack_ns,0.108552
 xlt_chip_eco2,max_delays_ns,61.433
 xlt_chip_eco2,period_ns,8.573
-xlt_chip_eco2,power_mw,73.2319
-xlt_chip_eco2,setup_slack_ns,0.607091
+xlt_chip_eco2,power_mw,73.2403
+xlt_chip_eco2,setup_slack_ns,0.607109
 xlt_chip_eco2,synth_cells,32248
-xlt_chip_eco2,timed_endpoints,58223
-xlt_chip_eco2,wire_length_um,2.96765e+06
+xlt_chip_eco2,timed_endpoints,58233
+xlt_chip_eco2,wire_length_um,2.96956e+06
 xlt_chip_lp,bench_bist_from_ns,26752
 xlt_chip_lp,bench_bist_to_ns,422352
 xlt_chip_lp,bench_cycles_per_cell,79.5
