@@ -296,3 +296,53 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 (main deck, extra rules and density on 1.1 to 1.3; main deck and density on 1.0), LVS clean
      - 689,877 um2 (1.3)
      - r22_release_1v3.rst
+   * - R27
+     - scratch builds up to ff0dcb3
+     - release 1.4's layouts A to D on release 1.3's final database, the lockstep run, the clock-gate check, the idle and BIST windows
+     - A: +0.19; B: +0.465 and +0.528; D: +0.607
+     - 0
+     - D: +0.10855
+     - held wiring, 23 nets routed
+     - 0 router violations (D)
+     - 689,877 um2, 10 spares used
+     - r27_release_1v4.rst
+   * - R28, R29
+     - 7b7cadb, ff0dcb3
+     - release runs stopped: R28 after 25 minutes (wrong bench run for the power windows, the undecided proof still in sign-off); R29 lost with its machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - r27_release_1v4.rst
+   * - R30
+     - 1e8f820
+     - release run stopped after 75 minutes: ``SIGNOFF PASS`` for ``xlt_chip``; releases 1.3 and 1.4 never signed off, since two sub-makes built release 1.3's layout side by side; own checks of release 1.4 tried on its build
+     - +0.700 (1.0)
+     - 0
+     - +0.121 (1.0)
+     -
+     -
+     -
+     - r27_release_1v4.rst
+   * - R31
+     - 79f6917
+     - release run stopped after 23 minutes: five sign-off runs side by side at 38 GB before DRC
+     -
+     -
+     -
+     -
+     -
+     -
+     - r27_release_1v4.rst
+   * - R32
+     - 93e6e04
+     - release run: ``SIGNOFF PASS`` for ``xlt_chip``, ``xlt_chip_eco1``, ``xlt_chip_lp`` and ``xlt_chip_compact`` with every own check; ``xlt_chip_eco2`` 27 passed, failed gatesim, size and equiv (no synthesis made) and record; its own checks laid release 1.3 out again and were stopped
+     - +0.607 (1.3, 1.4)
+     - 0
+     - +0.109 (1.3, 1.4)
+     - 0 router violations
+     - 0 on all five (1.0 without the extra rules), LVS clean
+     - 689,877 um2 (1.3, 1.4)
+     - r27_release_1v4.rst

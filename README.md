@@ -2,9 +2,11 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-There are four releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline).
+There are five releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline). Release 1.4 is a metal-only change on release 1.3's routed database with 10 of its spares: the datapath's clock gates now shut after the first core edge of a held reset, so the core draws XXIDLE mW instead of XXIDLE13 mW while it waits for `DP_RUN`, and `ID` reads 0x584C5403; every cell, its place and the Activ and GatPoly fill are release 1.3's, and only Metal1 to Metal3 with Via1 and Via2 change (the plan's section Release 1.4 ECO).
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
+
+![release 1.4's change on release 1.3: the 10 spares used (orange frames) and the 23 nets routed again (Metal2 red, Metal3 blue, Metal1 and vias green), from the final DEF of R30](doc/xlt_chip_eco2_change.png)
 
 **Status: releases 1.0, 1.1, 1.2 and 1.3 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R26 (in `runs/`) was one `make signoff` from a clean clone of commit 8065196 with an empty build folder, in 126 minutes. It rebuilt releases 1.0, 1.1 and 1.2 to the layouts of R10, R14 and R21 (the same DEF SHA-256) and release 1.3 to the layout of R24 and R25, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks) and `xlt_chip_compact` (31 checks); every own check of the four releases passed. Release 1.3's earlier release run R25 had failed the kit's density deck on GatPoly (13.55% of the die against 15%); commit 8a9b3c8 widened its GatPoly fill, and R26 read 15.30%. `signoff/pending` is empty.
 
@@ -112,9 +114,43 @@ Figures are from the release run R26 (commit 8065196), and release 1.2's from R2
 | DRC with density and the kit's extra rules, LVS | clean, no waiver | clean (GatPoly 15.30% and Activ 35.94% of the die), clean; R25, with the narrower fill, failed GFil.g at 13.55% | clean, clean | R26 |
 | memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass | pass | R26, `make compact-own-checks` |
 
+### Release 1.4
+
+Figures are from the release run R33 (commit XXCOMMIT), and release 1.3's from R26, or from R33's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench (the plan's section Release 1.4 ECO). Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+
+| target | limit | release 1.4 | release 1.3 | run |
+|---|---|---|---|---|
+| ECO size: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 23 (from the plan) | 0, 0, 0, 0; 23 (10 spares connected) | | R33 |
+| frozen against release 1.3: ports, pins, pin order, outline, base layers, Via3 to TopMetal2 | unchanged | unchanged (13 of 13 items) | | R33 |
+| masks changed against release 1.3's GDS | Metal1 to Metal3, Via1, Via2 at most | 7 of 58 GDS layers: Metal1, Via1, Metal2 and its fill, Via2, Metal3 and its fill | | R33, `make eco2-masks` |
+| design power, idle window (datapath held in reset with `DP_RUN` at 0, 100 us after BIST) | at most half of release 1.3's | XXIDLE | XXIDLE13 | R33, `make eco2-power-windows` |
+| design power, BIST window | no higher than release 1.3's | XXBIST | XXBIST13 | R33, `make eco2-power-windows` |
+| design power, functional workload | at most 17.1 mW | 17.05 mW | 17.04 mW | R33, R26 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.607 ns | +0.607 ns | R33, R26 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.109 ns | +0.109 ns | R33, R26 |
+| static IR drop per core rail | <= 3% | VDD 0.14%, VSS 0.26% | VDD 0.14%, VSS 0.26% | R33, R26 |
+| wire length | none | 2,969,564 um (Metal2 +773 um, Metal3 +1,146 um, Metal4 and Metal5 unchanged), 336,654 vias (+168) | 2,967,650 um | R33, R26 |
+| gates of the datapath in a held reset | open for the first core edge or edges, then shut until the reset ends | open while `rst_n` is low and for 3 core edges after it, and for 1 edge of a `DP_RUN` = 0 or a BIST end; shut from then on | open through the whole reset but BIST | `make eco2-gate-check` (release 1.3 fails each run) |
+| `ID` | 0x584C5403 | 0x584C5403 | 0x584C5402 | bench `+test=reset_alone`, `idle` |
+| function against release 1.3 apart from `ID` and the gates in a held reset | equal at every pin | all 12 bench runs side by side with release 1.3's RTL (new `ID` alone): no output differs at any clock edge; release 1.3 with its own `ID` differs at the `ID` read | | R33, `make eco2-lockstep` |
+| spares | used counted apart, the others tied | 10 used, 326 left, every other spare pin tied or open | 336 | R33, `make check-spares` |
+| scan chains | 8, within 10% | release 1.3's 8 chains of 672 to 673 flops; the window register is off them | the same | R33 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R33 |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset with the window register, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R33, `make eco2-own-checks` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | R33, R21 |
+| coverage | 90% lines and branches | 99.46% lines, 98.46% branches | 99.5%, 98.5% | R33, R21 |
+
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
 ## Open and known weaknesses
+
+- Release 1.4's gates stay open for as long as `rst_n` is held low, since nothing known at power-up changes while it is; a board that holds `rst_n` for long draws release 1.3's reset power for that time. The wait for `DP_RUN`, where a card sits idle, is covered (the plan's section Release 1.4 ECO).
+- Release 1.4's proof against release 1.3 by the equivalence checker stayed undecided (run record R27); the lockstep run of both RTLs under every bench run stands in, and it is only as strong as the bench's runs. Sign-off's equiv and rtl checks compare release 1.4's netlist with its own RTL.
+- Release 1.4's window register is off the scan chains: a stuck-at-1 at its output, which would shut the datapath's gates in reset, is found by no scan pattern, only by the functional bench. The ATPG patterns must be generated again from release 1.4's netlist, since `ID` bit 0's read-back and the gates' reset term changed (review case E5).
+- Release 1.4's clock-gate check reads the gates by their hierarchical names in the RTL, so it runs in `make eco2-gate-check` (part of `make signoff` and CI), not in sign-off's bench, whose builds do not keep those names.
+- Release 1.4's BIST window is below release 1.3's by XXBISTMARGIN: the gates are shut for the edges between a BIST start and `bist_busy`, about 18 edges of 46,139.
+- Release 1.4 leaves release 1.3's `or2` `_30208_` in place with its output open, as a dead cell that draws leakage and switches with its inputs; the views' read-back takes it as a spare-like open output.
+- Release 1.4's hold slack is release 1.3's +0.109 ns, on the same `egb_valid` output; the change's new paths are not the worst.
 
 - Release 1.3's GatPoly covers 15.30% of the die against GFil.g's 15% (R26). Its denser core leaves the fill less free area: with release 1.2's fill it came to 13.55% (R25), and commit 8a9b3c8 gives release 1.3 wider GatPoly fill stripes and larger Activ squares (Activ 35.94% against 35%). A change that takes more of the free area, such as spare cells or fixes in new base layers, needs the density deck again.
 - Release 1.3 starts at 63.9% utilization, not the specification's 56%, which would need a die of 5,795,000 um2 against the goal of 5,300,000 um2 (the plan's section Release 1.3 outline, review case C8).
@@ -149,7 +185,8 @@ Mended in release 1.1: release 1.0's ingress stall has no word to spare where in
 | `eco/` | release 1.1: the RTL and testbench patch, the registers that it changes, and its make rules |
 | `lp/` | release 1.2: the RTL patch on release 1.1's sources, its make rules, and the collar view and patch of its equivalence proof |
 | `compact/` | release 1.3: its make rules; its settings are `flow/settings_compact.tcl` |
-| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) `xlt_chip_lp.toml` (release 1.2) and `xlt_chip_compact.toml` (release 1.3), the specification's limits, and `pending` |
+| `eco2/` | release 1.4: the RTL and testbench patch on release 1.3's sources, the lockstep bench and its make rules; the layout change is `flow/eco2.tcl`, `flow/eco2_hold.py`, `flow/eco2_route.tcl` and `flow/eco2_read.tcl` with `flow/settings_eco2.tcl` |
+| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) `xlt_chip_lp.toml` (release 1.2), `xlt_chip_compact.toml` (release 1.3) and `xlt_chip_eco2.toml` (release 1.4), the specification's limits, and `pending` |
 | `doc/` | the plan (specification), the interface, the review table, the pad list, the BIST and scan note, integration notes |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
@@ -160,17 +197,22 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of the four releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0 and 1.2, and the four-state reset check. It leaves the layouts after placement, the GDS, the views and the whole sign-off runs to `make signoff` |
+| `make ci` | the test command: sign-off's lock and design checks of the five releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's bench and its clock-gate check (its mutants and coverage are left to `make signoff`), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0, 1.2 and 1.4, and the four-state reset check, in about 20 minutes. It leaves the layouts after placement, release 1.4's ECO, the GDS, the views, the whole sign-off runs, release 1.4's lockstep run, power windows and mask comparison to `make signoff` |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
-| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1, 1.2 and 1.3, side by side |
+| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1, 1.2, 1.3 and 1.4, side by side, with release 1.4's lockstep run, clock-gate check, mask comparison and power windows |
 | `make eco1-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and its equivalence proof, the ECO on release 1.0's final database, and its GDS |
 | `make eco1-signoff` | release 1.1's sign-off run and own checks alone |
 | `make lp-gds`, `make lp-signoff` | release 1.2: the patched sources, release 1.0's flow on them in `build/lp` to the GDS; its sign-off run and own checks |
 | `make lp-equivalence`, `make lp-latency` | release 1.2's netlist against release 1.1's RTL, and the latency test on release 1.2's sources |
 | `make compact-judge`, `make compact-gds`, `make compact-signoff` | release 1.3: the judgement of its placed floorplan, release 1.2's netlist laid out in `build/compact` to the GDS, and its sign-off run and own checks |
+| `make eco2-gds`, `make eco2-views`, `make eco2-signoff` | release 1.4: the patched sources, the ECO on release 1.3's final database (spares connected, the touched nets routed with every other wire held), its GDS and views; its sign-off run, own checks, lockstep run, clock-gate check, mask comparison and power windows |
+| `make eco2-lockstep`, `make eco2-gate-check` | release 1.3's and release 1.4's RTL side by side under every bench run; the clock-gate check of release 1.4 (which must pass) and release 1.3 (which must fail) |
+| `make eco2-power-windows`, `make eco2-masks` | the idle and BIST windows of releases 1.4 and 1.3 by sign-off's power check, and their goals; the layers in which release 1.4's GDS differs from release 1.3's |
+| `make eco2-equivalence` | the proof of release 1.4's RTL against release 1.3's with the new `ID`; undecided with the present checker, and not part of `make signoff` |
+| `make eco2-picture` | the picture of release 1.4's change, `doc/xlt_chip_eco2_change.png` |
 | `make port-timing` | the slack of each port budget after `make signoff`, for the pad list |
-| `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture`, release 1.2's `doc/xlt_chip_lp.png` the same with `build/lp/final`, and release 1.3's `doc/xlt_chip_compact.png` with `build/compact/final` |
+| `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture`, release 1.2's `doc/xlt_chip_lp.png` the same with `build/lp/final`, release 1.3's `doc/xlt_chip_compact.png` with `build/compact/final`, and release 1.4's `doc/xlt_chip_eco2.png` with `build/eco2/final` |
 
 The test command is `make ci`.
