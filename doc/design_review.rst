@@ -361,32 +361,32 @@ settings. These are the E cases.
      - serious
      - The build term is ANDed with the datapath reset, in the RTL and by two spares of cluster 19.
      - ``make eco2-gate-check`` (release 1.4 passes ``reset_alone``, ``idle`` and ``bist``, release 1.3 fails each),
-       ``make eco2-lockstep``, sign-off's equiv and the idle power window (R27)
+       ``make eco2-lockstep``, sign-off's equiv and the idle power window (R27, R33)
    * - E2
      - With the window behind the term's or2, the header gate's enable had 0.19 ns of setup slack against the
        goal of 0.5 ns.
      - serious
      - The term is rebuilt in cluster 19 from the datapath reset 13 repeaters earlier (``net3596``).
-     - sign-off timing of R27
+     - sign-off timing of R27 and R33 (+0.607 ns)
    * - E3
      - The plan no longer matched the settings, and the or2 left without a load would fail the views' read-back,
        which allows open outputs on spares alone.
      - moderate
      - The plan lists every spare and net of the settings, and the read-back takes a list of patterns, the or2
        among them for release 1.4.
-     - the plan's tables, ``read-views`` in ``make eco2-own-checks`` (R27)
+     - the plan's tables, ``read-views`` in ``make eco2-own-checks`` (R27, R33)
    * - E4
      - The ``[frozen]`` layers left out Via3, and the goal on rerouted nets was looser than the plan.
      - moderate
      - Via3 is held, and the goal is the plan's count.
-     - sign-off frozen and goals (R27), ``make eco2-masks``
+     - sign-off frozen and goals (R27, R33), ``make eco2-masks`` (R33)
    * - E5
      - A capture pattern that loads ``spi_rdata`` from address 0 expects 0 in bit 0 with release 1.3's view, and
        release 1.4 gives 1.
      - moderate
      - The plan says that the test patterns are generated again from release 1.4's netlist; the chains are
        unchanged.
-     - the plan's section Release 1.4 ECO; ``make scan-shift`` on release 1.4's netlist (R27)
+     - the plan's section Release 1.4 ECO; ``make scan-shift`` on release 1.4's netlist (R27, R33)
    * - E6
      - The interface's ``ID`` row named releases 1.0 to 1.2 only.
      - moderate
@@ -399,4 +399,4 @@ settings. These are the E cases.
      - minor
      - The plan states that release 1.4's gates are open for the first of those edges, so BIST-window power can
        only fall.
-     - ``make eco2-gate-check`` (``idle`` and ``bist``) and the BIST power window (R27)
+     - ``make eco2-gate-check`` (``idle`` and ``bist``) and the BIST power window (R27, R33)

@@ -103,7 +103,7 @@ Release 1.4 is a metal-only change of release 1.3: the same cells in the same pl
 Metal3, Via1 and Via2 only. The pins, pad list, register map and timing at every port are release 1.3's, so it
 needs no change on the board. ``ID`` reads 0x584C5403. While the datapath is held in reset, as after ``rst_n``
 until the host sets ``DP_RUN``, the datapath's clock gates stay shut after the first core edge, so the core draws
-less there (run R27). A board that holds ``rst_n`` itself low keeps them open while it does. The test patterns
+less there: 12.74 against 40.63 mW of design power in the idle window (run R33). A board that holds ``rst_n`` itself low keeps them open while it does. The test patterns
 must be generated from release 1.4's netlist, since the read-back of ``ID`` and the gates' reset term changed.
 
 The change uses 10 spares, so 326 are left. Cluster 19 gave its flop, ``o21ai_1``, ``mux2_1``, one

@@ -1508,7 +1508,8 @@ drives.
 The new enable paths run from ``dp_gate_window_q`` and from ``net3596`` through the cluster's cells and the
 tree to the gates' latches. They are timed against the latches' rising edge, like every other enable, and the
 register's clear is timed by the recovery and removal checks like every other register on the core reset. The
-sign-off timing of the ECO's layout gives the figures (run record R27).
+sign-off timing of the ECO's layout gives the figures: setup +0.607 ns and hold +0.109 ns in every mode and corner,
+release 1.3's own worst paths (run records R27 and R33).
 
 The register stays off the scan chains. Joining a chain would cut a chain net and tie its scan enable to the
 tree of ``scan_en``, three more nets, and the register is of little use to ATPG: in test mode every reset follows

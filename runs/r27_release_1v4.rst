@@ -221,3 +221,124 @@ written before the overwrite) passed in 32 s:
    compare_gds_layers: layer 30/22: 14 top entries removed, 6 added
    compare_gds_layers: 7 of 58 layers changed: 8/0 10/0 10/22 19/0 29/0 30/0 30/22
    compare_gds_layers: PASS
+
+R33: release run
+----------------
+
+R33 was one ``make signoff`` from a clean clone of commit b313a37 with an empty build folder: every layout built at
+once, then the sign-off runs of releases 1.0, 1.1, 1.3 and 1.4 side by side at three jobs each, and release 1.2's
+when release 1.0's had ended (``-j 5 SIGNOFF_JOBS=3``, THREADS=4, ROUTE_THREADS=8). It took 109 minutes, and its peak
+memory in use, sampled every 20 s, was 41.1 GB of 47 GB. Releases 1.0, 1.1 and 1.2 came out with R21's final DEFs (``ac8ad2ce...``,
+``9852b0a6...``, ``12c1b58d...``), release 1.3 with R24 to R26's (``a3beb0b2...``), and release 1.4 with
+R30's (``347feae6...``); release 1.4's GDS is ``b3ec3111...``.
+
+.. code-block:: text
+
+   SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_compact: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS xlt_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
+   make eco2-signoff: sign-off and every own check passed for release 1.4
+   make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3 and 1.4
+
+Release 1.4's own checks, lockstep run, clock-gate check, mask comparison and power windows (excerpts of the log):
+
+.. code-block:: text
+
+   check_spares: PASS 336 spares, 24 clusters of 14, 10 of them used, 976 pins of the others tied or open, reach 275 um of 320
+   check_em: PASS every segment and via of VDD, VSS is within the technology's DC current density
+   own checks of build/eco2/final: every check passed
+   eco2-lockstep: run_2_new_id: lockstep: 1386587 samples compared, 0 differences
+   eco2-lockstep: release 1.3 with its own ID differs, as it must: ERROR: eco2/lockstep.sv:71: lockstep: outputs differ after spi_sclk at 556402.5 ns
+   make eco2-gate-check: release 1.4 passes every run, and release 1.3 fails each on its gates
+   compare_gds_layers: 7 of 58 layers changed: 8/0 10/0 10/22 19/0 29/0 30/0 30/22
+   compare_gds_layers: PASS
+   check_power_windows: idle window, design power 12.739 mW (total 32.002, pads 19.263) against 40.628 mW (total 59.891, pads 19.263), 31.4%, at most 50%
+   check_power_windows: BIST window, design power 14.510 mW (total 33.774, pads 19.264) against 14.512 mW (total 33.776, pads 19.264), 100.0%, at most 100%
+   check_power_windows: PASS
+   make eco2-signoff: sign-off and every own check passed for release 1.4
+
+The twelve lockstep runs compared 126,478 to 1,386,587 samples each with no difference. Release 1.4's sign-off
+passed 31 checks: mutants 27 of 30 (90%) and 19 of 20 (95%), with the survivors at ``queue_mgr.sv`` line 533 (the
+slot 18 lookup release that survives in releases 1.0 to 1.3), ``reset_sync.sv`` line 30, ``sram_512x32.sv`` line 19
+and ``mbist_collar.sv`` line 98 (release 1.2's two collar survivors), coverage 99.46% of lines and 98.46% of
+branches, the rtl check with 73 of 18,156 compare points on random cycles, frozen 13 of 13 items, goals 11 of 11,
+record 22 of 22, and DRC with the kit's extra rules and density with no marker outside the kit's black boxes.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.3's figures are from R33's rebuild of its layout (the same DEF as R26), and the windows' from ``make
+eco2-power-windows`` in R33, at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup, every mode and corner (ns)
+     - +0.607091
+     - +0.607109
+   * - hold, every mode and corner (ns)
+     - +0.108555
+     - +0.108552
+   * - design power, idle window (mW)
+     - 40.628
+     - 12.739 (31.4%)
+   * - idle window: clock / registers / logic / SRAMs / pads (mW)
+     - 19.247 / 21.374 / 0.004 / 0.003 / 19.263
+     - 4.702 / 8.030 / 0.004 / 0.003 / 19.263
+   * - idle window: internal / switching / leakage (mW)
+     - 34.745 / 25.133 / 0.012
+     - 12.247 / 19.744 / 0.012
+   * - design power, BIST window (mW)
+     - 14.512
+     - 14.510
+   * - BIST window: clock / registers / logic / SRAMs / pads (mW)
+     - 5.088 / 8.324 / 0.290 / 0.809 / 19.264
+     - 5.087 / 8.324 / 0.290 / 0.809 / 19.264
+   * - design power, functional workload (mW)
+     - 17.041
+     - 17.050
+   * - functional workload: clock / registers / logic / SRAMs / pads (mW)
+     - 5.426 / 8.912 / 2.027 / 0.676 / 56.191
+     - 5.430 / 8.916 / 2.028 / 0.676 / 56.191
+   * - functional workload: internal / switching / leakage (mW)
+     - 18.982 / 54.238 / 0.012
+     - 18.986 / 54.242 / 0.012
+   * - static IR drop, VDD / VSS
+     - 0.14% / 0.26%
+     - 0.14% / 0.26%
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 (10 spares connected)
+   * - nets rerouted
+     -
+     - 23
+   * - wire length (um): total / Metal2 / Metal3 / Metal4 / Metal5
+     - 2,967,645 / 590,320 / 896,654 / 754,148 / 726,523
+     - 2,969,564 / 591,093 / 897,800 / 754,148 / 726,523
+   * - vias
+     - 336,486
+     - 336,654
+   * - timed / excepted endpoints
+     - 58,223 / 23,452
+     - 58,233 / 23,464
+   * - masks changed
+     -
+     - 7 of 58 GDS layers: Metal1 (8/0), Via1 (19/0), Metal2 (10/0) and its fill (10/22), Via2 (29/0), Metal3
+       (30/0) and its fill (30/22)
+
+In the idle window the datapath's gated banks no longer take the core edges: the clock tree's power falls by
+14.5 mW and the registers' by 13.3 mW. The 12.7 mW left was not broken down by unit here; by the plan's section
+Release 1.2 power it is the tree and registers that no datapath gate serves (the ingress domain, the egress FIFOs'
+storage, the drain registers and the readers' copy fields, the csr and the collars).
+
+CI
+--
+
+``.ci/run`` with an empty HOME on a clean clone passed in 18 minutes 28 seconds on commit 1e8f820 and in 16 minutes
+16 seconds on commit 93e6e04, with release 1.4's lock, design and bench checks, its latency test and its clock-gate
+check among its steps, beside the release runs R30 and R32.

@@ -346,3 +346,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 on all five (1.0 without the extra rules), LVS clean
      - 689,877 um2 (1.3, 1.4)
      - r27_release_1v4.rst
+   * - R33
+     - b313a37
+     - release run, one ``make signoff`` from a clean clone in 109 minutes: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32), ``xlt_chip_lp`` (31), ``xlt_chip_compact`` (31) and ``xlt_chip_eco2`` (31), every own check of the five releases passed; release 1.4's lockstep run, clock-gate check, mask comparison and power windows passed (idle 12.74 against 40.63 mW)
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3, 1.4)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3, 1.4)
+     - 0 router violations
+     - 0 on all five (1.0 without the extra rules), LVS clean
+     - 689,877 um2 (1.3, 1.4)
+     - r27_release_1v4.rst

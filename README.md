@@ -2,13 +2,13 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-There are five releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline). Release 1.4 is a metal-only change on release 1.3's routed database with 10 of its spares: the datapath's clock gates now shut after the first core edge of a held reset, so the core draws XXIDLE mW instead of XXIDLE13 mW while it waits for `DP_RUN`, and `ID` reads 0x584C5403; every cell, its place and the Activ and GatPoly fill are release 1.3's, and only Metal1 to Metal3 with Via1 and Via2 change (the plan's section Release 1.4 ECO).
+There are five releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline). Release 1.4 is a metal-only change on release 1.3's routed database with 10 of its spares: the datapath's clock gates now shut after the first core edge of a held reset, so the core draws 12.74 mW instead of 40.63 mW while it waits for `DP_RUN`, and `ID` reads 0x584C5403; every cell, its place and the Activ and GatPoly fill are release 1.3's, and only Metal1 to Metal3 with Via1 and Via2 change (the plan's section Release 1.4 ECO).
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
 ![release 1.4's change on release 1.3: the 10 spares used (orange frames) and the 23 nets routed again (Metal2 red, Metal3 blue, Metal1 and vias green), from the final DEF of R30](doc/xlt_chip_eco2_change.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R26 (in `runs/`) was one `make signoff` from a clean clone of commit 8065196 with an empty build folder, in 126 minutes. It rebuilt releases 1.0, 1.1 and 1.2 to the layouts of R10, R14 and R21 (the same DEF SHA-256) and release 1.3 to the layout of R24 and R25, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks) and `xlt_chip_compact` (31 checks); every own check of the four releases passed. Release 1.3's earlier release run R25 had failed the kit's density deck on GatPoly (13.55% of the die against 15%); commit 8a9b3c8 widened its GatPoly fill, and R26 read 15.30%. `signoff/pending` is empty.
+**Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26) and release 1.4 is commit b313a37 (run R33). The release run R33 (in `runs/`) was one `make signoff` from a clean clone of commit b313a37 with an empty build folder, in 109 minutes at a peak of 41.1 GB of memory. It rebuilt releases 1.0, 1.1 and 1.2 to the final DEFs of R21 and release 1.3 to that of R24 to R26 (the same SHA-256), built release 1.4 on it, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks), `xlt_chip_compact` (31 checks) and `xlt_chip_eco2` (31 checks); every own check of the five releases passed, and so did release 1.4's lockstep run, clock-gate check, mask comparison and power windows, with its idle window at 31.4% of release 1.3's. Release 1.4's earlier release runs R28 to R32 were stopped or failed on the make rules, not on the layout (run record R27 onward). `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -116,16 +116,21 @@ Figures are from the release run R26 (commit 8065196), and release 1.2's from R2
 
 ### Release 1.4
 
-Figures are from the release run R33 (commit XXCOMMIT), and release 1.3's from R26, or from R33's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench (the plan's section Release 1.4 ECO). Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R33 (commit b313a37), and release 1.3's from R26, or from R33's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench (the plan's section Release 1.4 ECO). Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
 | ECO size: cells added, removed, resized, moved; nets rerouted | 0, 0, 0, 0; 23 (from the plan) | 0, 0, 0, 0; 23 (10 spares connected) | | R33 |
 | frozen against release 1.3: ports, pins, pin order, outline, base layers, Via3 to TopMetal2 | unchanged | unchanged (13 of 13 items) | | R33 |
 | masks changed against release 1.3's GDS | Metal1 to Metal3, Via1, Via2 at most | 7 of 58 GDS layers: Metal1, Via1, Metal2 and its fill, Via2, Metal3 and its fill | | R33, `make eco2-masks` |
-| design power, idle window (datapath held in reset with `DP_RUN` at 0, 100 us after BIST) | at most half of release 1.3's | XXIDLE | XXIDLE13 | R33, `make eco2-power-windows` |
-| design power, BIST window | no higher than release 1.3's | XXBIST | XXBIST13 | R33, `make eco2-power-windows` |
+| design power, idle window (datapath held in reset with `DP_RUN` at 0, 100 us after BIST) | at most half of release 1.3's | 12.74 mW (31.4%) | 40.63 mW | R33, `make eco2-power-windows` |
+| design power, BIST window | no higher than release 1.3's | 14.510 mW | 14.512 mW | R33, `make eco2-power-windows` |
 | design power, functional workload | at most 17.1 mW | 17.05 mW | 17.04 mW | R33, R26 |
+| idle window: clock / registers / logic / SRAMs / pads | none | 4.70 / 8.03 / 0.004 / 0.003 / 19.26 mW | 19.25 / 21.37 / 0.004 / 0.003 / 19.26 mW | R33 |
+| idle window: internal / switching / leakage | none | 12.25 / 19.74 / 0.012 mW | 34.75 / 25.13 / 0.012 mW | R33 |
+| BIST window: clock / registers / logic / SRAMs / pads | none | 5.09 / 8.32 / 0.29 / 0.81 / 19.26 mW | 5.09 / 8.32 / 0.29 / 0.81 / 19.26 mW | R33 |
+| functional workload: clock / registers / logic / SRAMs / pads | none | 5.43 / 8.92 / 2.03 / 0.68 / 56.19 mW | 5.43 / 8.91 / 2.03 / 0.68 / 56.19 mW | R33 (release 1.3's layout rebuilt, as R26) |
+| functional workload: internal / switching / leakage | none | 18.99 / 54.24 / 0.012 mW | 18.98 / 54.24 / 0.012 mW | R33 |
 | setup, every mode and corner | slack >= +0.5 ns | +0.607 ns | +0.607 ns | R33, R26 |
 | hold, every mode and corner | slack >= +0.1 ns | +0.109 ns | +0.109 ns | R33, R26 |
 | static IR drop per core rail | <= 3% | VDD 0.14%, VSS 0.26% | VDD 0.14%, VSS 0.26% | R33, R26 |
@@ -148,7 +153,7 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 - Release 1.4's proof against release 1.3 by the equivalence checker stayed undecided (run record R27); the lockstep run of both RTLs under every bench run stands in, and it is only as strong as the bench's runs. Sign-off's equiv and rtl checks compare release 1.4's netlist with its own RTL.
 - Release 1.4's window register is off the scan chains: a stuck-at-1 at its output, which would shut the datapath's gates in reset, is found by no scan pattern, only by the functional bench. The ATPG patterns must be generated again from release 1.4's netlist, since `ID` bit 0's read-back and the gates' reset term changed (review case E5).
 - Release 1.4's clock-gate check reads the gates by their hierarchical names in the RTL, so it runs in `make eco2-gate-check` (part of `make signoff` and CI), not in sign-off's bench, whose builds do not keep those names.
-- Release 1.4's BIST window is below release 1.3's by XXBISTMARGIN: the gates are shut for the edges between a BIST start and `bist_busy`, about 18 edges of 46,139.
+- Release 1.4's BIST window is below release 1.3's by 2 uW (14.510 against 14.512 mW, R33): the gates are shut for the edges between a BIST start and `bist_busy`, about 18 edges of 46,139.
 - Release 1.4 leaves release 1.3's `or2` `_30208_` in place with its output open, as a dead cell that draws leakage and switches with its inputs; the views' read-back takes it as a spare-like open output.
 - Release 1.4's hold slack is release 1.3's +0.109 ns, on the same `egb_valid` output; the change's new paths are not the worst.
 
