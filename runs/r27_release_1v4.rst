@@ -342,3 +342,5 @@ CI
 ``.ci/run`` with an empty HOME on a clean clone passed in 18 minutes 28 seconds on commit 1e8f820 and in 16 minutes
 16 seconds on commit 93e6e04, with release 1.4's lock, design and bench checks, its latency test and its clock-gate
 check among its steps, beside the release runs R30 and R32.
+It passed again in 16 minutes 45 seconds on commit d222021, which records R33 and changes only documents after
+b313a37.
