@@ -281,6 +281,10 @@ ci:
 	signoff run signoff/xlt_chip_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco2 -j $(CI_JOBS)
 	$(MAKE) eco2-latency
 	$(MAKE) eco2-gate-check
+	$(MAKE) d2k-src
+	signoff run signoff/xlt_chip_2k.toml --only lock,design,bench --out $(BUILD)/signoff/ci_2k -j $(CI_JOBS)
+	$(MAKE) d2k-ci-flow
+	$(MAKE) d2k-latency
 
 # Header-to-descriptor latency against the specification's 12 core cycles
 .PHONY: latency
@@ -377,12 +381,13 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(filter-out
 # (42.8 GB of 47 in release run R26).
 SIGNOFF_JOBS ?= $(THREADS)
 .PHONY: signoff-release
-# Four sign-off runs side by side peak near 43 GB (R26, R32), so release 1.2's waits for release 1.0's, the shortest
-# (SIGNOFF_WAVES), while every layout is built at once; release 1.4's, with its power windows after it, the longest,
-# starts in the first four.
+# Four sign-off runs side by side peak near 43 GB (R26, R32), so release 1.2's waits for release 1.0's, the shortest,
+# and release 2.0's for release 1.3's (SIGNOFF_WAVES), while every layout is built at once; release 1.4's, with its
+# power windows after it, the longest, starts in the first four.
 signoff:
-	$(MAKE) -j 5 -k SIGNOFF_JOBS=3 SIGNOFF_WAVES=1 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff
-	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3 and 1.4"
+	$(MAKE) -j 6 -k SIGNOFF_JOBS=3 SIGNOFF_WAVES=1 signoff-release eco1-signoff lp-signoff compact-signoff eco2-signoff \
+	  d2k-signoff
+	@echo "make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0"
 
 signoff-release: gds views
 	@failed=""; \
@@ -424,6 +429,7 @@ include eco/eco1.mk
 include lp/lp.mk
 include compact/compact.mk
 include eco2/eco2.mk
+include d2k/d2k.mk
 
 clean-layout:
 	rm -rf $(LAYOUT)

@@ -36,8 +36,14 @@ set handle [open $netlist]
 set text [read $handle]
 close $handle
 set srams {}
+set march_cycles 0
 foreach {match type instance} [regexp -all -inline -line {^\s*(RM_IHPSG13_\w+)\s+\\?(\S+)\s*\(} $text] {
   lappend srams $instance
+  # March C- takes 10 operations on each word of a macro, one a cycle
+  if {![regexp {^RM_IHPSG13_1P_(\d+)x\d+_} $type -> words]} {
+    fail "cannot read the depth of $instance from its macro $type"
+  }
+  incr march_cycles [expr {10 * $words}]
 }
 if {[llength $srams] != 9} {
   fail "$netlist holds [llength $srams] SRAM instances, not 9"
@@ -139,7 +145,7 @@ close $handle
 
 # FILE LIST
 set lines $models
-lappend lines $work_dir/empty_models.v [file normalize $netlist] $check_dir/bist_netlist_tb.sv
+lappend lines $work_dir/empty_models.v [file normalize $netlist] $check_dir/bist_netlist_tb.sv "+march_cycles=$march_cycles"
 if {[llength $fault_targets] != 0} {
   lappend lines "+sram_fault=[join $fault_targets ,]" "+sram_fault_address=$fault_address" \
     "+sram_fault_bit=$fault_bit" "+sram_fault_value=$fault_value"

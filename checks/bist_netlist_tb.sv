@@ -11,14 +11,22 @@ module bist_netlist_tb;
                                            "u_core.u_cbuf1.u_macro"};
 
   // Cycle count from the rising spi_sclk edge that takes the last bit of the BIST_CTRL write to the
-  // core edge at which irq rises. The march is 9 x 5,120 cycles, and each macro adds 4 for its
-  // selection, settling and flush. The fixed 23 are the two request synchronizer stages, the edge
-  // detector, the 16-cycle wait for idle SRAMs, the start pulse, the controller leaving IDLE, done,
-  // the IRQ_STATUS bit and the irq register.
-  localparam int MARCH_CYCLES = 5120;
+  // core edge at which irq rises. The march takes 10 cycles a word of each macro (+march_cycles, from
+  // the netlist's macros; 9 x 5,120 with 512-word macros), and each macro adds 4 for its selection,
+  // settling and flush. The fixed 23 are the two request synchronizer stages, the edge detector, the
+  // 16-cycle wait for idle SRAMs, the start pulse, the controller leaving IDLE, done, the IRQ_STATUS
+  // bit and the irq register.
   localparam int MACRO_OVERHEAD = 4;
   localparam int FIXED_CYCLES = 23;
-  localparam int EXPECTED_CYCLES = MACROS * (MARCH_CYCLES + MACRO_OVERHEAD) + FIXED_CYCLES;
+
+  function automatic int march_length();
+    int cycles = MACROS * 5120;
+    void'($value$plusargs("march_cycles=%d", cycles));
+    return cycles;
+  endfunction
+
+  int march_cycles = march_length();
+  int expected_cycles = march_length() + MACROS * MACRO_OVERHEAD + FIXED_CYCLES;
 
   localparam logic [7:0] REG_IRQ_STATUS = 8'h03;
   localparam logic [7:0] REG_IRQ_ENABLE = 8'h04;
@@ -159,7 +167,7 @@ module bist_netlist_tb;
     automatic logic [8:0]  failed;
     automatic int          errors = 0;
     automatic int          failing = 0;
-    automatic int          limit = EXPECTED_CYCLES + EXPECTED_CYCLES / 2;
+    automatic int          limit = expected_cycles + expected_cycles / 2;
 
     $timeformat(-9, 3, " ns", 0);
     #(RESET_LOW);
@@ -206,8 +214,8 @@ module bist_netlist_tb;
       errors++;
     end else begin
       $display("bist netlist: cycles %0d from the BIST_CTRL write to irq, expected %0d (march %0d, selection and flush %0d, start and interrupt %0d)",
-               finished_at, EXPECTED_CYCLES, MACROS * MARCH_CYCLES, MACROS * MACRO_OVERHEAD, FIXED_CYCLES);
-      if (finished_at != EXPECTED_CYCLES)
+               finished_at, expected_cycles, march_cycles, MACROS * MACRO_OVERHEAD, FIXED_CYCLES);
+      if (finished_at != expected_cycles)
         errors++;
     end
     if (status[1:0] !== 2'b10 || status[2] !== (failing == 0) || $isunknown(status)) begin

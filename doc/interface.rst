@@ -3,7 +3,7 @@ Interface of launeddas-xlt
 
 launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
-It covers releases 1.0 to 1.4. Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Release 1.3 is release 1.2 on a smaller die, with the same package, pins and function. Release 1.4 is a metal-only change of release 1.3 that reads a new ``ID`` and keeps the datapath's clock gates shut through most of a held reset, which shows at no pin but in the supply current. Where the releases differ, the text names each, and what it says of release 1.1 holds for releases 1.2 to 1.4.
+It covers releases 1.0 to 1.4 and the derivative release 2.0 (section Derivative 2k). Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Release 1.3 is release 1.2 on a smaller die, with the same package, pins and function. Release 1.4 is a metal-only change of release 1.3 that reads a new ``ID`` and keeps the datapath's clock gates shut through most of a held reset, which shows at no pin but in the supply current. Where the releases differ, the text names each, and what it says of release 1.1 holds for releases 1.2 to 1.4.
 
 Ports
 -----
@@ -517,3 +517,82 @@ With ``test_mode`` = 1 every clock domain runs on ``core_clk``, and every intern
 - The SPI domain runs on ``core_clk`` and ``spi_cs_n`` no longer ends a frame. The slave takes one frame after each release of ``rst_n``, one bit at each rising edge of ``core_clk`` from the first.
 
 With ``scan_en`` = 1 the eight scan chains shift one bit per rising edge of ``core_clk``, from ``ing_data[i]`` to ``ega_data[i]``. Chain lengths are in the pad list.
+
+Derivative 2k
+-------------
+
+Release 2.0 (``xlt_chip_2k``) is a derivative with twice the VC connections and leaves, in the same package with the same pins, clocks, registers and function as release 1.4. Everything above holds for it, apart from the differences listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - release 1.4
+     - release 2.0
+   * - ``VPDIR``
+     - 512 x 64
+     - 512 x 64
+   * - ``VPCTX``
+     - 512 x 32
+     - 512 x 32
+   * - ``VCDIR``
+     - 512 x 64
+     - 1,024 x 64
+   * - ``VCCTX``
+     - 1,024 x 32 in two banks, 1,024 connections
+     - 2,048 x 32 in two banks of 1,024 by address bit 0, 2,048 connections
+   * - ``LEAF``
+     - 512 x 64, 512 leaves
+     - 1,024 x 64, 1,024 leaves
+   * - ``LINK``
+     - 512 x 32
+     - 512 x 32
+   * - ``CBUF``
+     - 1,024 x 64 in two banks, 146 cells
+     - unchanged
+
+Every pointer into an enlarged table is one bit wider, so the word layouts change as follows. Fields not named keep their bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - field
+     - release 1.4
+     - release 2.0
+   * - ``VPCTX``, VP-switched, not inline
+     - leaf head
+     - 8:0
+     - 9:0
+   * - ``VPCTX``, VC-switched
+     - VC directory base
+     - 8:0
+     - 9:0
+   * - ``VPCTX``, VC-switched
+     - VC directory size in groups of 32 VCIs, 0 to 2048
+     - 20:9
+     - 21:10
+   * - ``VCDIR``
+     - VC context base
+     - 41:32 (0 to 1023)
+     - 42:32 (0 to 2047)
+   * - ``VCDIR``
+     - reserved, written 0
+     - 63:42
+     - 63:43
+   * - ``VCCTX``, not inline
+     - leaf head
+     - 8:0
+     - 9:0
+   * - ``LEAF``
+     - next leaf
+     - 8:0
+     - 9:0
+
+Additions are mod 512 in ``VPCTX``, mod 1024 in ``VCDIR`` and ``LEAF`` and mod 2048 in ``VCCTX``. The VC directory address is the base plus ``VCI[15:5]`` mod 1024, and the VC context address is the base plus the count of set bitmap bits below ``VCI[4:0]``, mod 2048.
+
+A walk that reaches 1,024 leaves without a last flag stops there, keeps the 1,024 copies and counts ``CNT_WALK`` (``IRQ_STATUS`` bit 2). The latency limit of 12 core cycles holds at every address of every table.
+
+``TBL_ADDR`` bits 10:0 are the word address and bits 14:12 the table. ``VCCTX`` and ``CBUF`` pick their bank by address bit 0. The 512-word tables ignore address bits 10:9, and ``VCDIR``, ``LEAF`` and ``CBUF`` ignore bit 10. ``ID`` reads 0x584C5411 (derivative 1, revision 1).
+
+BIST runs March C- on each of the nine SRAMs in the same order, with 10 operations per word: 5,120 operations on each of ``VPDIR``, ``VPCTX``, ``LINK`` and the two ``CBUF`` banks, and 10,240 on each of ``VCDIR``, the two ``VCCTX`` banks and ``LEAF``, with 4 cycles of selection and flush each. With ``IRQ_ENABLE`` bit 3 set ``irq`` rises exactly 66,616 core cycles after the edge at which the start clears ``DP_RUN`` (46,136 in release 1.4). The failing-macro bits 24:16 of ``BIST_STATUS`` keep their order.

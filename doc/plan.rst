@@ -1562,6 +1562,209 @@ takes the BIST window. Release 1.4's design power over that window must be at mo
 over the BIST window no higher than release 1.3's, while traffic stays within 17.1 mW. ``make signoff`` takes both
 windows on releases 1.3 and 1.4 and compares them.
 
+Derivative 2k
+-------------
+
+Release 2.0 (``xlt_chip_2k``) is a derivative with 2,048 VC connections and 1,024 leaves, in the same 68-pin QFN
+with the same pins, pin order, clocks and function as release 1.4. The VC directory, both VC context banks and the
+leaf list become 1024-word macros, and every other table keeps its size. It is a new synthesis and a new layout on
+a die of its own. The interface's section Derivative 2k lists what a host sees differently: the word layouts, the
+address bits, the walk limit, the BIST length and ``ID``.
+
+Sources
+~~~~~~~
+
+The derivative's sources are release 1.4's (``rtl/`` with ``eco/eco1.patch``, ``lp/lp.patch`` and
+``eco2/eco2.patch``) with two more patches applied to a copy in ``build/d2k/src``: ``d2k/rtl.patch`` for the RTL
+and ``d2k/bench.patch`` for the testbench, the tables, the model and the latency test. ``d2k/design_2k.py`` adds the
+new wrappers and macros to the copy's ``design.json`` and takes its bench runs from ``d2k/bench_runs.txt``. No file
+of an earlier release changes, so their netlists and layouts rebuild as they were. The flow's settings are
+``flow/settings_2k.tcl``, on top of release 1.3's. The common scripts gained only what a release without macro rows
+needs (``macro_places``), which the earlier settings do not set.
+
+The RTL changes are widths, wrappers and the BIST sequence:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``xlt_core``
+     - ``u_vcdir`` and ``u_leaf`` become ``sram_1024x64``, ``u_vcctx0`` and ``u_vcctx1`` become ``sram_1024x32``
+       (new wrappers of ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and ``RM_IHPSG13_1P_1024x32_c2_bm_bist``), with 10-bit
+       address buses; the instance names stay
+   * - ``lookup``
+     - VC directory address 10 bits (base plus ``VCI[15:5]`` mod 1024), VC context address 11 bits, bank by bit 0,
+       leaf addresses 10 bits, the VPCTX size field at bits 21:10
+   * - ``replicator``
+     - leaf head, next pointer and walk address 10 bits, walk count 10 bits with its limit at 1,024 copies, header
+       pointer 11 bits
+   * - ``queue_mgr``
+     - the descriptor's header pointer in the link word grows to 11 bits; the link word still has 32 bits
+   * - ``egress_reader``
+     - header pointer 11 bits, VC context and leaf reads at the new widths
+   * - ``csr``
+     - ``TBL_ADDR`` bits 10:0, the table access at the new widths, ``ID`` 0x584C5411
+   * - ``mbist_ctrl``, ``mbist_collar``
+     - a 10-bit march address, with the last word of each macro at its own depth; the order and the failing-macro
+       bits stay
+
+The lookup's adders grow by one bit each and stay in the cycle that they are in, so the header latency stays at 2,
+4, 6 and 8 core cycles for the four kinds of connection at every address, and the throughput of 80 core cycles a
+cell and 40 a copy is unchanged.
+
+The 1024-word macros are slower to read. At the slow corner (0.19 ns clock slew, 10 fF) ``A_CLK`` to ``A_DOUT`` takes
+7.25 to 7.41 ns on the 1024x64 and 1024x32 against 6.42 to 6.56 ns on the 512-word macros, while their setup and
+hold figures are those of the section SRAM clock skew. The capture register's setup slack there becomes
+8.573 + s - 7.41 x 1.05 - 0.35 - 0.26 = 0.18 + s, so 0.88 ns at the aim of s = 0.7 ns, against 1.84 ns for a
+512-word macro. The own goal of +0.5 ns therefore needs the capture registers at the pin edge and the skew of at
+least 0.32 ns that the tree gives every macro (0.87 to 1.46 ns in release 1.0). The lower end of the skew window,
+set by input hold, stays at 0.65 ns. BIST takes 5,120 cycles on each 512-word macro and 10,240 on each 1024-word one,
+with 4 of selection and flush each, 66,596 in all, and ``irq`` rises exactly 66,616 core cycles after the edge at
+which the start clears ``DP_RUN`` (46,136 in release 1.4). The model and the bench take the new layouts, and the
+bench adds connections at the first and last entries of every enlarged table, walks of 1,024 and 1,025 leaves, the
+table access at every new address bit, the new ``ID``, and a planted fault in each of the four macro kinds.
+
+Size and die
+~~~~~~~~~~~~
+
+The wider pointers add some tens of flops and one adder bit each, so the logic is release 1.4's to within 1%. The
+macros grow by a third. The die follows from the specification's 56% starting utilization at the derivative's
+first full synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - SRAMs
+     - 1,418,005 um2
+     - three 512x64 (784.48 x 191.34 um), two 1024x64 (784.48 x 336.46 um), two 512x32 (416.64 x 191.34 um) and two
+       1024x32 (416.64 x 336.46 um), from their LEF; release 1.4 has 1,069,392 um2
+   * - synthesized cells
+     - 508,021 um2
+     - the derivative's first full synthesis at the floorplan (32,466 cells, run record R34), before the scan
+       flops; release 1.4's RTL gives 506,274 um2
+   * - core at 56%
+     - 3,439,332 um2
+     - cells and macros over 0.56, 1,854.6 um square
+   * - ring
+     - 365 um a side
+     - release 1.3's ring: seal ring, bond pads, pad cells and a 12 um core ring 45 um from the core
+   * - release 2.0 die
+     - 2586.0 x 2586.0 um
+     - the core, square, and the ring; 6,687,396 um2 against the limit of 7,000,000 um2
+   * - core
+     - 1,854.72 x 1,855.98 um, 3,442,317 um2, aspect 1:1.001, at (365.76, 366.66)
+     - on the site and row grid
+   * - pad pitch
+     - 109.10 um north and south, 109.18 um west and east
+     - 17 slots a side spread along the core's side, as in every release
+
+The floorplan check holds the starting utilization to 56% within one point. The pads keep release 1.4's order and
+sides, and their pitch follows from the larger core.
+
+Macros
+~~~~~~
+
+Release 1.3's lookup reads crossed macro rows (review case C3). The derivative places its macros so that every
+dependent read of the lookup runs inside one channel: VP directory to VP context, VP context to VC directory, VC
+directory to the VC context banks, and VC context and VP context to the leaf list. A macro has its pins on one
+edge, so all six lookup macros must face that channel. Their pin edges add up to 3,603 um, and the best split over
+two sides of a straight channel puts 1,985 um on one side, more than a core of 1,855 um holds. The channel therefore
+has an east bay: the VC directory and both VC context banks face it from the south, the VP directory and the VP
+context from the north, and the leaf list from above the bay, whose floor is the channel itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place (um from the core's lower left)
+     - orientation
+     - pins face
+   * - ``u_vcdir`` (1024x64)
+     - 40.32, 151.20
+     - MX
+     - the lookup channel, from the south
+   * - ``u_vcctx0``, ``u_vcctx1`` (1024x32)
+     - 940.80 and 1,397.76, 151.20
+     - MX
+     - the lookup channel, from the south
+   * - ``u_vpdir`` (512x64)
+     - 40.32, 737.10
+     - R0
+     - the lookup channel, from the north
+   * - ``u_vpctx`` (512x32)
+     - 865.44, 737.10
+     - R0
+     - the lookup channel, from the north
+   * - ``u_leaf`` (1024x64)
+     - 1,030.08, 1,031.94
+     - R0
+     - the channel's east bay, from above
+   * - ``u_link`` (512x32)
+     - 40.32, 971.46
+     - MX
+     - the main band, from below
+   * - ``u_cbuf0``, ``u_cbuf1`` (512x64)
+     - 40.32 and 865.44, 1,519.56
+     - R0
+     - the main band, from above
+
+The settings give each macro's offset from the west or east core edge and its height, and the flow rounds a west
+offset up and an east one down to the 0.48 um site and a height up to the 3.78 um row. The offsets are chosen so
+that every gap keeps 40 um and every pin edge 100 um after that rounding: 40.64 um between the macros of the VP
+and cell-buffer rows, 40.32 um between the VC context banks, 103.5 um in front of the leaf list where it lies over
+the VP context.
+
+The rest follows the data flow:
+
+- The lookup channel (250 um) and its bay (about 540 x 540 um) hold the lookup, the replicator's walk and the
+  popcount adders. The VC directory reads the VP context across the channel, the VC context banks read the VC
+  directory along it, and the leaf list's address pins (at the middle of its bottom edge) lie over the open bay.
+- The main band, between the VP directory's row and the cell buffer, holds the cell writer, the queue manager and
+  the egress readers. The cell buffer banks face it from the north and the link table from the south-west. The
+  ingress port sits at the band's west end next to its pads, and egress port B in the bay's east part next to its
+  pads, so the cell buffer lies between the ingress and the egress logic.
+- Egress port A sits in the north band (145 um) above the cell buffer, next to its pads, and the SPI slave, the
+  egress and SPI clock muxes and the reset synchronizers in the south band (151 um) below the VC directory, next to
+  their pads. The ingress clock mux stays in the ingress port's guide. The gap of 116 um between the VC directory
+  and the first VC context bank lies over the ``core_clk`` pad and joins the south band to the lookup channel.
+- The BIST controller and the csr's table access reach every collar through the same channels. Each macro's BIST
+  port (``A_BIST_*``) is its own set of pins on the same edge, selected inside the macro by ``A_BIST_EN``, so the
+  BIST buses meet no functional path and add no cycle to one.
+
+Every macro is placed R0 or MX with at least 100 um of core in front of its pin edge, and the channels along the
+core's edge and between the macros of a row stay at least 40 um wide, as in every release.
+
+Power grid, clock tree, spares and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.3's pitches, straps and 12 um core ring. The core is 18% wider than release 1.3's, so the
+ring between feeding pads is longer by that much, and the drop grows by about the same factor from release 1.3's
+0.14% on ``VDD`` and 0.26% on ``VSS``: still over ten times inside the limit of 3% a rail. The Metal5 straps cross
+every SRAM's supply pins at a pitch of 40 um; a 1024x64 in BIST draws about 10 mA, over at least six straps a net.
+
+The clock tree keeps release 1.3's gated-first tree, skew limit and slew aim. The spares are release 1.3's mix in 24
+clusters spread over the rows, tied and off the chains. The scan chains are stitched anew: eight chains within 10%
+that hold every flop, the idle-window register of release 1.4 included, since the derivative synthesizes it from
+the RTL.
+
+Power
+~~~~~
+
+The derivative's own power on the functional workload must stay at most 18.0 mW, against release 1.4's 17.05 mW.
+The larger core lengthens the clock tree and the wires by about a fifth, which we estimate at about 0.6 mW; the
+1024-word macros read at about 1.3 times the energy of the 512-word ones, but the SRAMs draw under 1 mW in traffic.
+The idle window (BIST, then the datapath held with ``DP_RUN`` at 0, as release 1.4 takes it) must stay at most
+14.0 mW, and the BIST window is recorded.
+
+Floorplans tried
+~~~~~~~~~~~~~~~~
+
+The floorplans are judged at placement and at a global route (run record R34 onward).
+
 Power grid
 ----------
 

@@ -202,14 +202,17 @@ proc mean_arrival {iterms} {
 # test inputs of the clock muxes and the forwarded clock pads are therefore taken
 # off their nets here and joined to the built trees further below.
 set sram_pins [dict create]
-foreach row $macro_rows {
-  foreach name [concat [lindex $row 2] [lindex $row 3]] {
-    set macro [find_macro $name]
-    foreach pin_name {A_CLK A_BIST_CLK} {
-      set iterm [$macro findITerm $pin_name]
-      dict lappend sram_pins $name $iterm
-      $iterm disconnect
-    }
+if {[info exists macro_places]} {
+  set macro_names [lmap place $macro_places {lindex $place 0}]
+} else {
+  set macro_names [concat {*}[lmap row $macro_rows {concat [lindex $row 2] [lindex $row 3]}]]
+}
+foreach name $macro_names {
+  set macro [find_macro $name]
+  foreach pin_name {A_CLK A_BIST_CLK} {
+    set iterm [$macro findITerm $pin_name]
+    dict lappend sram_pins $name $iterm
+    $iterm disconnect
   }
 }
 

@@ -33,7 +33,10 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set row_widths {}
 set row_heights 0.0
-foreach row $macro_rows {
+# A release may place its macros one by one (macro_places); the least core then holds each of them from the
+# edge that it is placed from.
+set macro_row_list [expr {[info exists macro_places] ? {} : $macro_rows}]
+foreach row $macro_row_list {
   lassign $row row_name orient west_macros east_macros
   set width $macro_channel
   set height 0.0
@@ -45,13 +48,23 @@ foreach row $macro_rows {
   lappend row_widths $width
   set row_heights [expr {$row_heights + $height}]
 }
-set least_width [tcl::mathfunc::max {*}$row_widths]
-if {[llength [lindex $macro_rows 0]] > 4} {
+if {[info exists macro_places]} {
+  set least_width 0.0
+  set least_height 0.0
+  foreach place $macro_places {
+    lassign $place name orient side x y
+    set master [[find_macro $name] getMaster]
+    set least_width [expr {max($least_width, $x + [um [$master getWidth]] + $macro_channel)}]
+    set least_height [expr {max($least_height, $y + [um [$master getHeight]] + $macro_channel)}]
+  }
+} elseif {[llength [lindex $macro_rows 0]] > 4} {
+  set least_width [tcl::mathfunc::max {*}$row_widths]
   set least_height [expr {$row_heights + 2 * $macro_channel}]
   foreach row $macro_rows {
     set least_height [expr {$least_height + [lindex $row 4]}]
   }
 } else {
+  set least_width [tcl::mathfunc::max {*}$row_widths]
   set least_height [expr {$row_heights + 2 * $macro_channel + $lookup_band + $middle_gap + $main_band_min}]
 }
 

@@ -19,10 +19,20 @@ proc row_height_of {names} {
   return $height
 }
 
+# PLACES
+# A release may place each macro by itself: its orientation, the core edge that it is measured from (west or east),
+# its distance from that edge and its height above the core's bottom edge, in microns.
+if {[info exists macro_places]} {
+  set macro_rows {}
+  set row_ys {}
+}
+
 # ROW HEIGHTS
 # A row with a fifth field is stacked on the one below it, that many microns up, the first from one channel above
 # the core edge, and the top row must leave a channel below the core's top edge.
-if {[llength [lindex $macro_rows 0]] > 4} {
+if {[info exists macro_places]} {
+  # placed one by one below
+} elseif {[llength [lindex $macro_rows 0]] > 4} {
   set row_ys {}
   set y [expr {$core_bottom + $macro_channel}]
   foreach macro_row $macro_rows {
@@ -90,6 +100,45 @@ foreach macro_row $macro_rows y $row_ys {
     }
     set previous $inst
     set x [expr {$x - $macro_channel}]
+  }
+}
+
+if {[info exists macro_places]} {
+  foreach place $macro_places {
+    lassign $place name orient side offset y
+    set inst [find_macro $name]
+    set width [um [[$inst getMaster] getWidth]]
+    if {$side eq "west"} {
+      set x [expr {$core_left + [snap_up $offset $site_width]}]
+    } elseif {$side eq "east"} {
+      set x [expr {$core_left + floor(($core_right - $offset - $width - $core_left) / $site_width + 1e-9) * $site_width}]
+    } else {
+      error "macros: $name is placed from the $side edge, not west or east"
+    }
+    set y [expr {$core_bottom + [snap_up $y $row_height]}]
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    lappend placed $inst
+  }
+  # Macros level with each other and less than a logic gap apart get a wire channel between them
+  foreach first $placed {
+    foreach second $placed {
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMax] <= [$b xMin] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        set between 0
+        foreach other $placed {
+          set c [$other getBBox]
+          if {[$c xMin] >= [$a xMax] && [$c xMax] <= [$b xMin] && [$c yMin] < [$a yMax] && [$a yMin] < [$c yMax]} {
+            set between 1
+          }
+        }
+        if {!$between} {
+          lappend neighbours [list $first $second]
+        }
+      }
+    }
   }
 }
 
