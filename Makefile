@@ -285,6 +285,7 @@ ci:
 	signoff run signoff/xlt_chip_2k.toml --only lock,design,bench --out $(BUILD)/signoff/ci_2k -j $(CI_JOBS)
 	$(MAKE) d2k-ci-flow
 	$(MAKE) d2k-latency
+	$(MAKE) d2k-bist-fault
 
 # Header-to-descriptor latency against the specification's 12 core cycles
 .PHONY: latency

@@ -117,6 +117,39 @@ d2k-signoff: d2k-views eco2-views $(if $(SIGNOFF_WAVES),| compact-signoff)
 	$(D2K_MAKE) check-placed || failed="$$failed placed"; \
 	$(D2K_MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory d2k-latency || failed="$$failed latency"; \
+	$(MAKE) --no-print-directory d2k-bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) --no-print-directory d2k-power-windows || failed="$$failed power-windows"; \
 	if [ -n "$$failed" ]; then echo "make d2k-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make d2k-signoff: sign-off and every own check passed for release 2.0"
+
+# BIST WITH PLANTED FAULTS
+# The bench's run bist_fault writes stuck-at and coupling faults into one macro of each kind through the SRAM
+# models' hierarchy, which sign-off's builds do not keep, so it is compiled only with SRAM_FAULT_CHECK and runs
+# here, four-state. The derivative's RTL must pass, with exactly the planted macros failing and the exact irq
+# count. Release 1.4's RTL, with its ID given, must fail on the count.
+D2K_FAULT_DIR := $(D2K)/bist_fault
+D2K_SIM_MODELS = $(filter-out %_512x64_c2_bm_bist.v %_512x32_c2_bm_bist.v,$(SIM_CELL_MODELS)) \
+  $(foreach macro,$(D2K_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+D2K_BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(D2K_DESIGN)"))["bench"]["files"]))')
+
+.PHONY: d2k-bist-fault
+d2k-bist-fault: d2k-src eco2-src
+	@rm -rf $(D2K_FAULT_DIR) && mkdir -p $(D2K_FAULT_DIR)
+	@printf '%s\n' $(D2K_SIM_MODELS) $(D2K_RTL_FILES) $(D2K_BENCH_FILES) > $(D2K_FAULT_DIR)/2v0.f
+	@printf '%s\n' $(D2K_SIM_MODELS) $(ECO2_RTL_FILES) $(D2K_BENCH_FILES) > $(D2K_FAULT_DIR)/1v4.f
+	@$(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,SRAM_FAULT_CHECK) -f $(D2K_FAULT_DIR)/2v0.f --top xlt_tb --seed 1 \
+	  +test=bist_fault > $(D2K_FAULT_DIR)/2v0.log 2>&1 & \
+	$(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,SRAM_FAULT_CHECK) -f $(D2K_FAULT_DIR)/1v4.f --top xlt_tb --seed 1 \
+	  +test=bist_fault +expect_id=584C5403 > $(D2K_FAULT_DIR)/1v4.log 2>&1 & \
+	wait; failed=""; \
+	if grep -q "BENCH PASS" $(D2K_FAULT_DIR)/2v0.log && ! grep -q "ERROR" $(D2K_FAULT_DIR)/2v0.log; then \
+	  echo "d2k-bist-fault: release 2.0: pass"; \
+	else \
+	  echo "d2k-bist-fault: release 2.0: FAIL"; grep -m5 "ERROR\|BENCH\|rror" $(D2K_FAULT_DIR)/2v0.log; failed="$$failed 2.0"; \
+	fi; \
+	if grep -q "BENCH FAIL" $(D2K_FAULT_DIR)/1v4.log && grep -q "66616" $(D2K_FAULT_DIR)/1v4.log; then \
+	  echo "d2k-bist-fault: release 1.4: fails as it must: $$(grep -m1 'ERROR' $(D2K_FAULT_DIR)/1v4.log | cut -c1-110)"; \
+	else \
+	  echo "d2k-bist-fault: release 1.4: the planted faults and the count found nothing"; failed="$$failed 1.4"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make d2k-bist-fault: failed:$$failed" >&2; exit 1; fi

@@ -400,3 +400,55 @@ settings. These are the E cases.
      - The plan states that release 1.4's gates are open for the first of those edges, so BIST-window power can
        only fall.
      - ``make eco2-gate-check`` (``idle`` and ``bist``) and the BIST power window (R27, R33)
+
+Release 2.0 was reviewed in the same way before its layout, by a reviewer who had no part in its plan, who read the
+specification, the interface, the plan's section Derivative 2k, the review table, the locked limits and the
+release's settings. These are the D cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 28 27
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - ``u_vcctx0`` placed 457 um from the east edge leaves 0.48 um to ``u_vcctx1`` after the flow rounds the
+       offsets to the site, with no wire channel and no room for the halos.
+     - serious
+     - The offset is 497 um (40 + 416.64 + 40 and a site), which leaves 40.32 um between the banks.
+     - the floorplan check in ``make d2k-ci-flow`` (R34)
+   * - D2
+     - The second macros of the VP row and the cell-buffer row at 864 um leave 39.2 um to the first, whose west
+       offset of 40 um rounds up to 40.32 um.
+     - moderate
+     - Both are placed at 865 um, which rounds to 865.44 um and leaves 40.64 um.
+     - the floorplan check (R34)
+   * - D3
+     - ``u_leaf`` at a height of 1,027 um rounds to 1,028.16 um and has 99.7 um of core in front of the part of its
+       pin edge that lies over ``u_vpctx``, under the floorplan check's 100 um.
+     - moderate
+     - ``u_leaf`` sits at 1,031 um, which rounds to 1,031.94 um and leaves 103.5 um.
+     - the floorplan check (R34)
+   * - D4
+     - The power estimate for the larger core was not derived, and release 1.3's floorplans B and D showed that the
+       distance of the gated banks from the ``core_clk`` pad moves the design power by about 1 mW; scaled, the
+       derivative would come to about 18.1 mW against the goal of 18.0 mW.
+     - moderate
+     - Both the floorplan and its upside-down twin (B), with the main band and the cell buffer next to the clock pad,
+       were laid out to the routed database and their power taken by sign-off's power check before the choice.
+     - R34 (A 17.19 mW, B 17.46 mW); sign-off power on the release run
+   * - D5
+     - The 1024-word macros read 0.86 ns later than the 512-word ones at the slow corner, which the plan's SRAM clock
+       skew derivation did not cover; the capture register's setup slack falls from 1.14 + s to 0.18 + s.
+     - minor
+     - The plan's section Derivative 2k derives the capture slack for the 1024-word macros.
+     - sign-off slack (R34)
+   * - D6
+     - Two unit guides reached past the core's edge, the macro area was written 1,418,003 um2, and the plan put the
+       ingress clock mux in the south band while the settings keep it in the ingress guide.
+     - minor
+     - The guides end at the core box, the area is 1,418,005 um2, and the plan names the mux's guide.
+     - ``flow/settings_2k.tcl``, the plan

@@ -589,10 +589,10 @@ Every pointer into an enlarged table is one bit wider, so the word layouts chang
      - 8:0
      - 9:0
 
-Additions are mod 512 in ``VPCTX``, mod 1024 in ``VCDIR`` and ``LEAF`` and mod 2048 in ``VCCTX``. The VC directory address is the base plus ``VCI[15:5]`` mod 1024, and the VC context address is the base plus the count of set bitmap bits below ``VCI[4:0]``, mod 2048.
+Additions are mod 512 into ``VPCTX``, mod 1024 into ``VCDIR`` and mod 2048 into ``VCCTX``. The VC directory address is the base plus ``VCI[15:5]`` mod 1024, and the VC context address is the base plus the count of set bitmap bits below ``VCI[4:0]``, mod 2048.
 
 A walk that reaches 1,024 leaves without a last flag stops there, keeps the 1,024 copies and counts ``CNT_WALK`` (``IRQ_STATUS`` bit 2). The latency limit of 12 core cycles holds at every address of every table.
 
-``TBL_ADDR`` bits 10:0 are the word address and bits 14:12 the table. ``VCCTX`` and ``CBUF`` pick their bank by address bit 0. The 512-word tables ignore address bits 10:9, and ``VCDIR``, ``LEAF`` and ``CBUF`` ignore bit 10. ``ID`` reads 0x584C5411 (derivative 1, revision 1).
+``TBL_ADDR`` bits 10:0 are the word address and bits 14:12 the table, and both read back as written, whatever the table. ``VCCTX`` and ``CBUF`` pick their bank by address bit 0. The 512-word tables ignore address bits 10:9, and ``VCDIR``, ``LEAF`` and ``CBUF`` ignore bit 10. The increment after a write counts over bits 10:0 and wraps from 2047 to 0, so a table whose last word is written next addresses the word that the incremented ignored bits select. ``ID`` reads 0x584C5411 (derivative 1, revision 1).
 
-BIST runs March C- on each of the nine SRAMs in the same order, with 10 operations per word: 5,120 operations on each of ``VPDIR``, ``VPCTX``, ``LINK`` and the two ``CBUF`` banks, and 10,240 on each of ``VCDIR``, the two ``VCCTX`` banks and ``LEAF``, with 4 cycles of selection and flush each. With ``IRQ_ENABLE`` bit 3 set ``irq`` rises exactly 66,616 core cycles after the edge at which the start clears ``DP_RUN`` (46,136 in release 1.4). The failing-macro bits 24:16 of ``BIST_STATUS`` keep their order.
+BIST runs March C- on each of the nine SRAMs in the same order, with 10 operations per word: 5,120 operations on each of ``VPDIR``, ``VPCTX``, ``LINK`` and the two ``CBUF`` banks, and 10,240 on each of ``VCDIR``, the two ``VCCTX`` banks and ``LEAF``, with 4 cycles of selection and flush each, about 66,620 core cycles from the write to the end. With ``IRQ_ENABLE`` bit 3 set ``irq`` rises exactly 66,616 core cycles after the edge at which the start clears ``DP_RUN`` (46,136 in release 1.4). The failing-macro bits 24:16 of ``BIST_STATUS`` keep their order, and a BIST start clears them, as in every release.

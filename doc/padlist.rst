@@ -728,11 +728,12 @@ Slots are counted from west to east.
 Die and bond pads
 -----------------
 
-Release 1.3 keeps every pad, its side and its slot, so the bond order and the package's bond diagram are release
-1.2's. Its die is smaller, and the slots spread evenly along each side of its core. Slot k of a side has its bond
+Releases 1.3 and 2.0 keep every pad, its side and its slot, so the bond order and the package's bond diagram are
+release 1.2's. Release 1.3's die is smaller and release 2.0's larger, and the slots spread evenly along each side of
+the core. Slot k of a side has its bond
 pad centred at the first slot's position plus (k - 1) times the pitch, along the side, counted from the die's lower
 left corner, within half a micron, since each pad cell's place is rounded to a whole micron (the final layouts
-of R21 and R24).
+of R21, R24 and R34).
 
 .. list-table::
    :header-rows: 1
@@ -749,6 +750,10 @@ of R21 and R24).
      - 2302.0 x 2302.0 um
      - y = 412.80 um, 92.28 um
      - x = 411.50 um, 92.44 um
+   * - 2.0
+     - 2586.0 x 2586.0 um
+     - y = 421.25 um, 109.18 um
+     - x = 420.31 um, 109.10 um
 
 Supplies
 --------
@@ -803,8 +808,8 @@ With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the sca
    * - 0 to 7
      - ``ing_data[i]``
      - ``ega_data[i]``
-     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 3 and 5 to 7) or 673 (chain 4)
+     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 3 and 5 to 7) or 673 (chain 4). Release 2.0: 673 (chain 1) or 674 (chains 0 and 2 to 7)
 
-A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 6 lockup latches, and the MISO register begins chain 3, whose bits come out after 671 cycles (the chains of run R21's layout).
+A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 6 lockup latches, and the MISO register begins chain 3, whose bits come out after 671 cycles (the chains of run R21's layout). Release 2.0's chains are stitched anew on its own floorplan, with 6 lockup latches, and hold every flop of its netlist, release 1.4's idle-window register among them. The MISO register begins chain 1, whose bits come out after 672 cycles (the chains of run R34's layout).
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.

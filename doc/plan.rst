@@ -1597,17 +1597,19 @@ The RTL changes are widths, wrappers and the BIST sequence:
      - VC directory address 10 bits (base plus ``VCI[15:5]`` mod 1024), VC context address 11 bits, bank by bit 0,
        leaf addresses 10 bits, the VPCTX size field at bits 21:10
    * - ``replicator``
-     - leaf head, next pointer and walk address 10 bits, walk count 10 bits with its limit at 1,024 copies, header
-       pointer 11 bits
+     - leaf head, next pointer and walk address 10 bits, walk count 10 bits, so the 1,024th leaf ends a walk that
+       has no last flag; header pointer 11 bits
    * - ``queue_mgr``
-     - the descriptor's header pointer in the link word grows to 11 bits; the link word still has 32 bits
+     - the descriptor in the link word: next descriptor 8:0 and slot 16:9 as before, header pointer 27:17 (was
+       26:17), kind 29:28 (was 28:27), keep the cell's VCI 30 (was 29), bit 31 zero
    * - ``egress_reader``
      - header pointer 11 bits, VC context and leaf reads at the new widths
    * - ``csr``
      - ``TBL_ADDR`` bits 10:0, the table access at the new widths, ``ID`` 0x584C5411
    * - ``mbist_ctrl``, ``mbist_collar``
-     - a 10-bit march address, with the last word of each macro at its own depth; the order and the failing-macro
-       bits stay
+     - a 10-bit march address, with the last word at 1023 for macros 2 to 5 (``VCDIR``, both ``VCCTX`` banks,
+       ``LEAF``) and at 511 for the others; the collar's address width is a parameter (``ADDR_BITS``, 10 for those
+       four); the order and the failing-macro bits stay
 
 The lookup's adders grow by one bit each and stay in the cycle that they are in, so the header latency stays at 2,
 4, 6 and 8 core cycles for the four kinds of connection at every address, and the throughput of 80 core cycles a

@@ -283,6 +283,9 @@ set cts_args [list -sink_clustering_size [expr {$cts_cluster_size - 1}] -distanc
 if {$cts_sink_slew ne ""} {
   lappend cts_args -max_sink_slew $cts_sink_slew
 }
+if {$cts_cluster_diameter ne ""} {
+  lappend cts_args -sink_clustering_max_diameter $cts_cluster_diameter
+}
 
 # With many gates, their trees are built first. The domain trees then see the
 # delay behind each gate and balance its flops against the free ones, which a

@@ -18,7 +18,7 @@ read_routed_parasitics $::env(OUT)_before_rc
 report_stage_timing eco_before
 set violations $eco_repair_design
 foreach corner [sta::corners] {
-  if {[sta::worst_slack_scene $corner max] < 0 || [sta::worst_slack_scene $corner min] < $eco_hold_trigger} {
+  if {[sta::worst_slack_scene $corner max] < $eco_setup_margin || [sta::worst_slack_scene $corner min] < $eco_hold_trigger} {
     incr violations
   }
 }
@@ -44,7 +44,7 @@ global_route -start_incremental
 if {$eco_repair_design} {
   repair_design
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 if {$eco_hold_margin eq ""} {
   set eco_hold_margin $hold_margin
 }

@@ -125,6 +125,7 @@ set cts_cluster_size 8            ;# the kit's fanout limit binds the tree too
 set cts_buffer_distance 300.0     ;# between buffers of the long root wires
 set cts_max_skew 0.15
 set cts_sink_slew {}              ;# slew limit at the registers for the tree builder (empty: from the constraints)
+set cts_cluster_diameter {}       ;# largest span of a leaf cluster in microns (empty: the tree builder's own)
 set cts_sinks_through_gates 0     ;# registers behind clock gates count for the taps
 set cts_gated_first 0             ;# trees behind clock gates built before the domain trees
 set cts_gates_at_flops 0          ;# clock gates moved to the middle of their flops before the trees
@@ -161,6 +162,7 @@ set antenna_repair_routed 0       ;# antenna repair again on the routed wires
 set eco_hold_trigger 0.0          ;# the ECO stage acts where routed hold slack is below this, or setup below 0
 set eco_hold_margin {}            ;# and repairs hold to this margin (empty: hold_margin)
 set eco_repair_design 0           ;# slew, capacitance and fanout repaired again on the routed wires
+set eco_setup_margin 0.0          ;# the ECO stage acts where routed setup slack is below this, and repairs setup to it
 set eco_setup_aim {}              ;# hold cells taken off paths with less setup slack than this (empty: none)
 set eco_give_back_band 0.05       ;# while their hold stays this much over the margin
 set balance_hold_aim 0.15         ;# egress outputs' routed hold at the fast corner, where a release balances them

@@ -24,7 +24,9 @@ set frozen_core_box {365.76 366.66 2220.48 2222.64}
 # the channel's east bay, so that every dependent read (VPDIR to VPCTX, VPCTX to VCDIR, VCDIR to VCCTX, VCCTX and
 # VPCTX to LEAF) runs inside the channel and crosses no macro. The link table lies back to back with the VP
 # directory, and the cell buffer banks along the north, with their pins down to the main band between the ingress
-# and egress logic. Each entry gives the orientation, the core edge that the offset counts from, the offset and
+# and egress logic. The VP row keeps a gap of 120 um for the wires between the lookup channel and the main band,
+# since Metal5 alone crosses a macro and runs horizontally: with 40 um there, long nets detoured through it and broke
+# the capacitance limit at sign-off (R34). Each entry gives the orientation, the core edge that the offset counts from, the offset and
 # the height above the core's bottom edge, in microns. West offsets round up to the site and heights to the row,
 # east offsets round down, so each offset keeps the 40 um channel and the 100 um in front of a pin edge after it.
 set macro_places {
@@ -32,7 +34,7 @@ set macro_places {
   {u_vcctx0 MX east 497.0 150.0}
   {u_vcctx1 MX east 40.0  150.0}
   {u_vpdir  R0 west 40.0  736.0}
-  {u_vpctx  R0 west 865.0 736.0}
+  {u_vpctx  R0 west 945.0 736.0}
   {u_leaf   R0 east 40.0  1031.0}
   {u_link   MX west 40.0  968.0}
   {u_cbuf0  R0 west 40.0  1516.0}
@@ -45,6 +47,17 @@ set unit_guide_boxes {
   ega_guide {560 1712 1260 1855}
   spi_guide {560 0 900 140}
 }
+
+# CLOCK TREE
+# A leaf cluster that spans a macro row puts its buffer on one side and sinks on the other, and its wire then runs
+# round the row's end: two leaf nets of 6 sinks within 234 um routed at 784 um and broke sign-off's clock slew limit
+# at 242 ps (R34). A span of 100 um is under every macro's height with its halos (201 um).
+set cts_cluster_diameter 100.0
+
+# ECO
+# The ECO stage repairs setup on the routed wires to the goal of 0.5 ns and 0.05 ns more, since the larger core's
+# routed paths came out at +0.44 ns where the placed ones had met 0.6 ns (R34)
+set eco_setup_margin 0.55
 
 # SPARE CELLS
 # Release 1.3's 24 clusters and mix, about 1% of the cells, over 1.92 mm2 of rows against release 1.3's 1.31 mm2,
