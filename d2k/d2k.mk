@@ -51,6 +51,8 @@ d2k-synth: $(D2K_DESIGN)
 # is filled as release 1.3's.
 D2K_SETTINGS := flow/settings_2k.tcl
 D2K_SIGNOFF_OUT := $(D2K)/signoff/full
+# The configuration's files, for a build folder other than build/
+D2K_SIGNOFF_FILES = -D release_design=$(D2K_DESIGN) -D release_synth=$(D2K_SYNTH) -D release_final=$(D2K)/final
 D2K_MAKE = $(MAKE) --no-print-directory BUILD=$(D2K) SYNTH_NETLIST=$(D2K_SYNTH) RTL_FILES="$(D2K_RTL_FILES)" \
   SRAM_MACROS="$(D2K_MACROS)" FLOW_SETTINGS=$(D2K_SETTINGS) SIGNOFF_OUT=$(D2K_SIGNOFF_OUT) \
   RESET_XCHECK_DESIGN=$(D2K_DESIGN) RESET_XCHECK_FILES="$(D2K_RTL_FILES)" \
@@ -82,7 +84,8 @@ d2k-views: d2k
 d2k-ci-flow: d2k-synth
 	$(D2K_MAKE) ci-flow
 	$(D2K_MAKE) CHECK_SPARES_DEF=$(D2K)/layout/dplace.def check-spares check-spares-broken
-	signoff run signoff/xlt_chip_2k.toml --early $(D2K)/layout/dplace.def --out $(BUILD)/signoff/early_2k -j $(THREADS)
+	signoff run signoff/xlt_chip_2k.toml --early $(D2K)/layout/dplace.def --out $(BUILD)/signoff/early_2k -j $(THREADS) \
+	  $(D2K_SIGNOFF_FILES)
 	$(D2K_MAKE) equivalence
 
 d2k-own-checks: d2k-views
@@ -99,7 +102,7 @@ d2k-power-windows: d2k-views
 	@mkdir -p $(D2K_POWER) && rm -f $(D2K_POWER)/*.failed; \
 	for window in idle bist; do \
 	  mode=bist; if [ $$window = idle ]; then mode=func; fi; \
-	  { signoff run signoff/xlt_chip_2k.toml --only power --out $(D2K_POWER)/$$window -j 2 \
+	  { signoff run signoff/xlt_chip_2k.toml --only power --out $(D2K_POWER)/$$window -j 2 $(D2K_SIGNOFF_FILES) \
 	      -D "power_run=test=bist,idle +nominal_spi" -D power_from=$${window}_from_ns -D power_to=$${window}_to_ns \
 	      -D power_mode=$$mode > $(D2K_POWER)/$$window.log 2>&1 || touch $(D2K_POWER)/$$window.failed; } & \
 	done; wait; \
@@ -113,7 +116,8 @@ d2k-power-windows: d2k-views
 # The package check compares the ports and their order with release 1.4's final layout.
 d2k-signoff: d2k-views eco2-views $(if $(SIGNOFF_WAVES),| compact-signoff)
 	@failed=""; \
-	signoff run signoff/xlt_chip_2k.toml --out $(D2K_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/xlt_chip_2k.toml --out $(D2K_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(D2K_SIGNOFF_FILES) \
+	  || failed="$$failed signoff"; \
 	$(D2K_MAKE) check-placed || failed="$$failed placed"; \
 	$(D2K_MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory d2k-latency || failed="$$failed latency"; \
@@ -153,3 +157,10 @@ d2k-bist-fault: d2k-src eco2-src
 	  echo "d2k-bist-fault: release 1.4: the planted faults and the count found nothing"; failed="$$failed 1.4"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "make d2k-bist-fault: failed:$$failed" >&2; exit 1; fi
+
+# PICTURE
+# The layout picture of release 2.0 (doc/xlt_chip_2k.png is a copy); the picture's script reads the derivative's
+# macro views through its settings.
+.PHONY: d2k-picture
+d2k-picture: d2k
+	$(D2K_MAKE) picture

@@ -1748,24 +1748,49 @@ ring between feeding pads is longer by that much, and the drop grows by about th
 0.14% on ``VDD`` and 0.26% on ``VSS``: still over ten times inside the limit of 3% a rail. The Metal5 straps cross
 every SRAM's supply pins at a pitch of 40 um; a 1024x64 in BIST draws about 10 mA, over at least six straps a net.
 
-The clock tree keeps release 1.3's gated-first tree, skew limit and slew aim. The spares are release 1.3's mix in 24
-clusters spread over the rows, tied and off the chains. The scan chains are stitched anew: eight chains within 10%
+The clock tree keeps release 1.3's gated-first tree, skew limit and slew aim, with leaf clusters of at most 100 um
+(Floorplans tried). The spares are release 1.3's mix in 24 clusters spread over the rows, about 1% of the cells,
+tied and off the chains. The rows cover 1.92 mm2 against release 1.3's 1.31 mm2, so every row point lies within
+440 um of a cluster, against 320 um. The scan chains are stitched anew: eight chains within 10%
 that hold every flop, the idle-window register of release 1.4 included, since the derivative synthesizes it from
 the RTL.
 
 Power
 ~~~~~
 
-The derivative's own power on the functional workload must stay at most 18.0 mW, against release 1.4's 17.05 mW.
-The larger core lengthens the clock tree and the wires by about a fifth, which we estimate at about 0.6 mW; the
-1024-word macros read at about 1.3 times the energy of the 512-word ones, but the SRAMs draw under 1 mW in traffic.
-The idle window (BIST, then the datapath held with ``DP_RUN`` at 0, as release 1.4 takes it) must stay at most
-14.0 mW, and the BIST window is recorded.
+The derivative's own power on the functional workload must stay at most 18.0 mW, against release 1.4's 17.05 mW
+(clock 5.43, registers 8.92, logic 2.03, SRAMs 0.68 mW in R33). The registers and logic are release 1.4's, so their
+9 to 11 mW stay. The clock tree's share follows its insertion delay and the distance of the gated banks from the
+``core_clk`` pad: release 1.3's floorplans B and D, 2,100 and 460 um from the pad with trees of 3.37 and 2.98 ns,
+differed by 1 mW. The derivative's main band lies about 1,200 um from the pad, which puts the clock between those
+two, about 5.4 to 5.9 mW, and the design near 17.1 to 17.6 mW. The 1024-word macros read at about 1.3 times the
+energy of the 512-word ones, under 0.3 mW more in traffic. The floorplans were therefore judged on sign-off's power
+figure before the choice (Floorplans tried). The idle window (BIST, then the datapath held with ``DP_RUN`` at 0, as
+release 1.4 takes it) must stay at most 14.0 mW: release 1.4's 12.74 mW with a clock share about a tenth larger is
+about 13.2 mW. The BIST window is recorded.
 
 Floorplans tried
 ~~~~~~~~~~~~~~~~
 
-The floorplans are judged at placement and at a global route (run record R34 onward).
+Four floorplans were placed, judged at a global route and taken to the routed database, where sign-off's power
+check and, from C on, its slack, electrical and clock checks judged them (run record R34):
+
+- A is the first version above, with 40 um between ``u_vpdir`` and ``u_vpctx``. The VP row is a wall for vertical
+  wires, since over a macro the router has Metal5 alone and it runs horizontally, and the nets between the lookup
+  channel and the main band that took the gap detoured through it and broke the capacitance limit.
+- B is A upside down, with the cell buffer and the main band next to the ``core_clk`` pad. Its tree came out
+  deeper (3.12 against 3.07 ns) and its design power higher (17.46 against 17.19 mW), since the queue manager's
+  gated banks spread over the main band either way and egress port A's FIFO then lies across the lookup rows.
+- C is A with a gap of 120 um in the VP row. It routed clean, with the shallowest tree (3.01 ns) and the lowest
+  power (16.94 mW), and is release 2.0's floorplan.
+- D is C with both gaps held as wire channels at 30% cell density. The tree's trunk left the gap over the clock
+  pad, and the tree deepened to 3.37 ns.
+
+Two closure measures followed on C. The ECO stage repairs routed setup to 0.55 ns (``eco_setup_margin``), the goal
+and 0.05 ns more, since the routed setup of the larger core came out at +0.44 ns. The tree builder's leaf clusters
+span at most 100 um (``cts_cluster_diameter``), less than a macro row and its halos (201 um), because a cluster
+across ``u_vpdir`` put its buffer above the macro and its sinks below, and its wire ran round the row's end and
+broke sign-off's clock slew limit of 150 ps.
 
 Power grid
 ----------

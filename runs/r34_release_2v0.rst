@@ -1,0 +1,147 @@
+R34 onward: release 2.0, the derivative with 1024-word tables
+=============================================================
+
+Release 2.0 (configuration ``xlt_chip_2k``) is release 1.4's function with 2,048 VC connections and 1,024 leaves in
+1024-word SRAMs, on a die of its own (the plan's section Derivative 2k). These records cover the first synthesis,
+the floorplans tried, the closure of the chosen one and the release run.
+
+R34: first synthesis, floorplans and closure in the working build
+-----------------------------------------------------------------
+
+R34 is the series of scratch builds of release 2.0 from commit c289031 to commit e43ce49, each in a build folder of
+its own, with the flow at 4 threads and the router at 4 or 8.
+
+Synthesis
+~~~~~~~~~
+
+The derivative's first full synthesis gave 32,466 cells and 5,391 registers against release 1.4's 32,273 and 5,378;
+the 13 new flops are the wider pointers, walk count and BIST address. At the floorplan the netlist holds
+508,021 um2 of cells and 1,418,005 um2 of macros, so the core at 56% is 3,439,332 um2 and the die 2,586 um square
+(6,687,396 um2 against the limit of 7,000,000 um2). Synthesis's worst path, with ideal clocks, is the VC directory's
+read into its collar at +0.448 ns: the 1024-word macros take 7.25 to 7.41 ns from clock to data at the slow
+corner, 0.86 ns more than the 512-word ones, and the SRAM clock lead of the tree pays for it.
+
+Floorplans
+~~~~~~~~~~
+
+Each floorplan was placed and judged (``make d2k-judge``: placed timing with ideal clocks and the functional
+sign-off constraints, a global route and its overflow), then taken through the tree, routing and the ECO stage,
+and its final DEF given to sign-off's power check (and, from C on, its slack, electrical and clocks checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - A
+     - B
+     - C
+     - D
+   * - macros
+     - the plan's first version: the lookup channel with its east bay, the VP row with a 40 um gap
+     - A upside down: the cell buffer at the south with a 205 um gap over the ``core_clk`` pad, the lookup rows at
+       the north
+     - A with a 120 um gap between ``u_vpdir`` and ``u_vpctx``
+     - C with both gaps over 100 um held as wire channels at 30% cell density
+   * - placed setup, ideal clocks
+     - -0.391 ns
+     - -4.142 ns
+     - -0.262 ns
+     - not judged
+   * - global route setup, ideal clocks; overflowing cells
+     - -1.605 ns; 262
+     - -8.698 ns; 532
+     - -0.305 ns; 448
+     - not judged
+   * - core tree mean at the slow corner
+     - 3.065 ns
+     - 3.124 ns
+     - 3.007 ns
+     - 3.368 ns
+   * - routed setup and hold in the flow
+     - +0.587, +0.129 ns
+     - +0.301, +0.144 ns
+     - +0.438, +0.143 ns
+     - +0.755, +0.134 ns
+   * - sign-off setup, hold
+     - +0.596, +0.129 ns
+     - not run
+     - +0.437, +0.143 ns
+     - +0.430, +0.134 ns
+   * - sign-off design power, workload
+     - 17.19 mW (clock 5.60)
+     - 17.46 mW (clock 5.84)
+     - 16.94 mW (clock 5.36)
+     - 17.06 mW (clock 5.49)
+   * - sign-off electrical and clocks
+     - 7 pins over the capacitance limit and 3 over the slew limit; 6 clock pins over 150 ps
+     - not run
+     - electrical clean; clocks not run
+     - electrical clean; clocks not run
+
+The placed timing with ideal clocks is led by the SRAM read captures, which the tree's SRAM clock lead pays for, and
+by long reset and SPI paths that repair mends, so the routed figures decided. B, with the gated banks next to the
+clock pad, had a deeper tree than A (3.12 against 3.07 ns) and 0.27 mW more power: the banks of the queue manager
+spread over the main band either way, and in B the egress readers and egress port A's FIFO lie 1.4 mm apart across
+the lookup rows. Its routed setup was the worst of the four. A's failures at sign-off had one cause: the VP row
+(``u_vpdir`` and ``u_vpctx``, y 737 to 928 um) is a wall for vertical wires, since over a macro the router has Metal5
+alone and it runs horizontally, and the 40 um gap between the two macros was the only way through it short of the
+core's edge. The nets that took it detoured: ``net4593`` spans 67 x 325 um and routed at 1,737 um, and drove
+437 fF against the limit of 300 fF. C widens the gap to 120 um, which cleared every capacitance and slew miss and
+gave the lowest power. D held the gaps as wire channels, which pushed the tree's trunk out of the gap over the clock
+pad and deepened the tree by 0.36 ns.
+
+Closure on C
+~~~~~~~~~~~~
+
+C's routed setup, +0.437 ns on a path from ``u_ega_reader.port_reset_q`` to ``u_queue_mgr.remove_b_lane_q[2]``, lay
+under the goal of 0.5 ns, while the ECO stage, which times the routed wires as sign-off does (within 1 ps here),
+repaired setup only to 0 ns. The ECO stage now takes a setup margin from the settings (``eco_setup_margin``, 0 for
+the earlier releases), 0.55 ns for release 2.0, and with it C's routed setup came to +0.718 ns at sign-off.
+
+Sign-off's clock check then found 6 register clock pins of C over 150 ps at the typical corner, the worst
+``u_core.u_ing_fifo.storage[3][0]`` at 241.8 ps. Their leaf net ``clknet_leaf_12__00522_`` has 6 sinks in a box of
+23 x 234 um and routed at 784 um: the tree builder had put the leaf buffer above ``u_vpdir`` and the sinks below
+it, so the wire ran round the row's end. In A the same happened to 6 pins of the replicator's ``leaf_addr_q`` at
+199 ps. A leaf cluster now spans at most 100 um (``cts_cluster_diameter``, unset for the earlier releases), under
+the 201 um that a macro and its halos take, so no cluster straddles a macro row. That took the core tree's mean to
+3.119 ns and the routed setup to +0.536 ns, with the ECO stage at its margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C, sign-off
+     - as placed first
+     - with the ECO setup margin
+     - with the cluster span (release 2.0)
+   * - setup, hold
+     - +0.437, +0.143 ns
+     - +0.718, +0.143 ns
+     - +0.536, +0.138 ns
+   * - electrical; clocks
+     - clean; not run
+     - clean; 6 pins over 150 ps
+     - clean; clean
+   * - design power, workload
+     - 16.94 mW
+     - 16.94 mW
+     - 16.95 mW
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+- The spares' check failed on the first placement: "the row point at 1271 2179 um is 433 um from the nearest
+  cluster, over 320 um". Release 1.3's 24 clusters, about 1% of the cells, cover 1.92 mm2 of rows here against
+  1.31 mm2, so the reach is set to 440 um for release 2.0 and the count and mix stay release 1.3's.
+- ``checks/check_power_windows.py --idle-max 14.0`` was given a report of 20 mW in the idle window and failed with
+  "idle window 20.000 mW is over 14.0 mW"; with 10 mW it passed.
+- ``make d2k-bist-fault`` fails on release 1.4's RTL, as it must: "irq rose 46136 core cycles after the BIST
+  start, not 66616".
+- The netlist BIST check now takes the march length from the netlist's macros; on release 1.4's final netlist it
+  gave 46,139 cycles as before, and on release 2.0's it expects 66,619.
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+The common scripts changed in three places that the earlier releases do not reach (``macro_places``,
+``eco_setup_margin`` at 0, ``cts_cluster_diameter`` unset). Release 1.0's and release 1.3's final DEFs, built from
+scratch with the changed scripts, have the SHA-256 of R33's (``ac8ad2ce...`` and ``a3beb0b2...``).
