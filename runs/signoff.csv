@@ -18,6 +18,28 @@ xlt_chip,setup_slack_ns,0.700145
 xlt_chip,synth_cells,33112
 xlt_chip,timed_endpoints,57863
 xlt_chip,wire_length_um,3.02479e+06
+xlt_chip_2k,bench_bist_from_ns,26752
+xlt_chip_2k,bench_bist_to_ns,597952
+xlt_chip_2k,bench_cycles_per_cell,79.5
+xlt_chip_2k,bench_cycles_per_copy,39.75
+xlt_chip_2k,bench_idle_from_ns,2.11827e+06
+xlt_chip_2k,bench_idle_to_ns,2.21827e+06
+xlt_chip_2k,bench_traffic_from_ns,106742
+xlt_chip_2k,bench_traffic_to_ns,232742
+xlt_chip_2k,cell_area_um2,692607
+xlt_chip_2k,core_area_um2,3.44232e+06
+xlt_chip_2k,design_power_mw,16.9495
+xlt_chip_2k,die_area_um2,6.6874e+06
+xlt_chip_2k,excepted_endpoints,23520
+xlt_chip_2k,exceptions,26
+xlt_chip_2k,hold_slack_ns,0.137551
+xlt_chip_2k,max_delays_ns,61.433
+xlt_chip_2k,period_ns,8.573
+xlt_chip_2k,power_mw,73.1386
+xlt_chip_2k,setup_slack_ns,0.53568
+xlt_chip_2k,synth_cells,32441
+xlt_chip_2k,timed_endpoints,58395
+xlt_chip_2k,wire_length_um,2.85452e+06
 xlt_chip_compact,bench_bist_from_ns,26752
 xlt_chip_compact,bench_bist_to_ns,422352
 xlt_chip_compact,bench_cycles_per_cell,79.5
