@@ -145,3 +145,78 @@ Earlier releases
 The common scripts changed in three places that the earlier releases do not reach (``macro_places``,
 ``eco_setup_margin`` at 0, ``cts_cluster_diameter`` unset). Release 1.0's and release 1.3's final DEFs, built from
 scratch with the changed scripts, have the SHA-256 of R33's (``ac8ad2ce...`` and ``a3beb0b2...``).
+
+Sign-off of the closed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run on floorplan C closed (commit e43ce49's settings, 49 minutes at ``-j 5``, with
+``--record``) gave::
+
+    PASS  slack        84 of 84 items passed, 767 s
+    PASS  clocks       32 of 32 items passed, 1846 s
+    PASS  ir           2 of 2 items passed, 1911 s
+    PASS  drc          3 of 3 items passed, 2940 s
+    SIGNOFF PASS xlt_chip_2k: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures are release 2.0's rows of ``runs/signoff.csv``. In the same build, ``make d2k-own-checks`` passed every
+own check: floorplan at 56.0% with 8 chains of 673 to 674 flops, reset reach, the four-state reset, scan shift
+through all eight chains (2,824 cycles) and the broken chain found, the netlist BIST in 66,619 core cycles with the
+planted fault in ``u_vcctx1`` found alone, the views' read-back, the spares (reach 377 um of 440), clock-tree slew in
+every mode and corner (worst 0.357 ns against 0.5 ns), TopMetal2 spacing and signal layers; the EM check ran after
+the IR step and passed. ``make d2k-power-windows`` gave::
+
+    check_power_windows: idle window, design power 12.786 mW (total 32.050, pads 19.264), at most 14.0 mW
+    check_power_windows: BIST window, design power 14.701 mW (total 33.966, pads 19.265)
+    check_power_windows: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (R33)
+     - release 2.0 (R34)
+   * - synthesized cells (sign-off's count), logic cells
+     - 32,248
+     - 32,441, 31,185
+   * - final cell area with the spares
+     - 689,877 um2
+     - 692,607 um2
+   * - macro area
+     - 1,069,392 um2
+     - 1,418,005 um2
+   * - die, core
+     - 5,299,204 um2 (2,302 um square), 2,465,243 um2
+     - 6,687,396 um2 (2,586 um square), 3,442,323 um2
+   * - starting utilization
+     - 63.9%
+     - 56.0%
+   * - setup, hold (every mode and corner)
+     - +0.607, +0.109 ns
+     - +0.536, +0.138 ns
+   * - design power, workload: clock / registers / logic / SRAMs
+     - 17.05 mW: 5.43 / 8.92 / 2.03 / 0.68
+     - 16.95 mW: 5.44 / 8.96 / 1.83 / 0.73
+   * - design power, idle window: clock / registers / logic / SRAMs
+     - 12.74 mW: 4.70 / 8.03 / 0.004 / 0.003
+     - 12.79 mW: 4.68 / 8.10 / 0.004 / 0.004
+   * - design power, BIST window: clock / registers / logic / SRAMs
+     - 14.51 mW: 5.09 / 8.32 / 0.29 / 0.81
+     - 14.70 mW: 4.99 / 8.39 / 0.23 / 1.10
+   * - static IR drop, VDD and VSS
+     - 0.14%, 0.26%
+     - 0.18%, 0.33%
+   * - wire length, vias
+     - 2,969,564 um, 336,654
+     - 2,854,515 um, 324,974
+   * - core tree: mean arrival at the slow corner, buffers and inverters, gates
+     - 2.99 ns (R24), 1,153, 44
+     - 3.12 ns, 1,314, 44
+   * - BIST, netlist, to ``irq`` from the write
+     - 46,139 core cycles
+     - 66,619 core cycles
+
+The wire is shorter than release 1.4's on the larger die: release 1.3's denser rows made the router detour more, and
+release 2.0's channels leave the horizontal layers room. The SRAMs draw 0.05 mW more in traffic and 0.29 mW more in
+BIST, where the 1024-word macros are marched twice as long. Not run in R34: the eqcheck proof of the final netlist
+(sign-off's equiv and rtl checks compare it with its RTL), the lockstep run against release 1.4 (the derivative's
+function differs at every enlarged table by design).

@@ -356,3 +356,34 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 on all five (1.0 without the extra rules), LVS clean
      - 689,877 um2 (1.3, 1.4)
      - r27_release_1v4.rst
+   * - R34 A
+     - c289031
+     - release 2.0, floorplan A, whole sign-off run: FAIL on electrical (7 pins over 300 fF, 3 over the slew limit) and clocks (6 pins over 150 ps), record not yet written
+     - +0.596
+     - 0
+     - +0.129
+     - 262 cells at placement, 0 router violations
+     - 0, LVS clean
+     - not measured
+     - r34_release_2v0.rst
+   * - R34 B, C, D
+     - c289031
+     - release 2.0, floorplans B (A upside down), C (120 um VP gap) and D (gaps as wire channels) to the routed database, sign-off power, slack and electrical
+     - B not timed by sign-off, C +0.437, D +0.430
+     - 0
+     - C +0.143, D +0.134
+     - B 532, C 448 cells at placement; 0 router violations
+     - not run
+     - not measured
+     - r34_release_2v0.rst
+   * - R34 C, closed
+     - e43ce49
+     - release 2.0, floorplan C with the ECO setup margin and the leaf cluster span, whole sign-off run with ``--record``: SIGNOFF PASS for ``xlt_chip_2k`` (30 checks), own checks, latency, planted-fault BIST and power windows (idle 12.79 mW) passed
+     - +0.536
+     - 0
+     - +0.138
+     - 0 router violations
+     - 0 with the extra rules and density, LVS clean
+     - 692,607 um2
+     - r34_release_2v0.rst
+

@@ -2,11 +2,9 @@
 
 launeddas-xlt is the ATM VP/VC header translator and multicast replicator of an SDH access cross-connect line card. It takes ATM cells from one 8-bit UTOPIA-style cell bus (an STM-4's worth, 1.41 Mcells/s), checks the HEC, looks each header up in a two-level popcount-compressed table (VP directory, VP context, VC directory, VC context), stores the cell once and sends one rewritten copy per leaf of its connection on two egress cell buses. A host programs it over an SPI slave. It is built in IHP SG13G2 with a 116.64 MHz core clock, about 31,000 cells, nine single-port SRAMs, memory BIST and full scan, in a 68-pin QFN.
 
-There are five releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline). Release 1.4 is a metal-only change on release 1.3's routed database with 10 of its spares: the datapath's clock gates now shut after the first core edge of a held reset, so the core draws 12.74 mW instead of 40.63 mW while it waits for `DP_RUN`, and `ID` reads 0x584C5403; every cell, its place and the Activ and GatPoly fill are release 1.3's, and only Metal1 to Metal3 with Via1 and Via2 change (the plan's section Release 1.4 ECO).
+There are six releases. Release 1.0 is the design as first signed off. Release 1.1 is a functional ECO on release 1.0's final layout that gives the ingress port 2 words of margin beyond the framer's stated reaction and at the line rate, makes it honour the ingress FIFO's full flag, and flags a byte that finds no room in `IRQ_STATUS` bit 6 (`doc/interface.rst`, the plan's sections Release 1.1 margins and Release 1.1 ECO). Release 1.2 is a new layout of release 1.1's function at the same outline, pins and clock, with 43 clock gates in front of 3,492 flops and the SRAMs' write and read enables held low between accesses, which takes the design's own power from 40.19 to 16.61 mW in traffic and from 40.63 to 14.31 mW through BIST (the plan's section Release 1.2 power). Release 1.3 lays release 1.2's synthesized netlist out on a die of 2,302 um square, 13% below the 6,106,000 um2 of releases 1.0 to 1.2, with the same package, pins and pin order, and 336 spare cells for metal-only fixes (the plan's section Release 1.3 outline). Release 1.4 is a metal-only change on release 1.3's routed database with 10 of its spares: the datapath's clock gates now shut after the first core edge of a held reset, so the core draws 12.74 mW instead of 40.63 mW while it waits for `DP_RUN`, and `ID` reads 0x584C5403; every cell, its place and the Activ and GatPoly fill are release 1.3's, and only Metal1 to Metal3 with Via1 and Via2 change (the plan's section Release 1.4 ECO). Release 2.0 (`xlt_chip_2k`) is a derivative of release 1.4 with 2,048 VC connections and 1,024 leaves: the VC directory, both VC context banks and the leaf list are 1024-word SRAMs, every pointer into them is a bit wider, a walk stops at 1,024 copies, BIST takes 66,616 core cycles to `irq` and `ID` reads 0x584C5411. It is a new synthesis and layout on a die of 2,586 um square, from the specification's 56% starting utilization, in the same package with the same pins and pin order, with its six lookup SRAMs facing one channel (`doc/interface.rst` and the plan, sections Derivative 2k).
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
-
-![release 1.4's change on release 1.3: the 10 spares used (orange frames) and the 23 nets routed again (Metal2 red, Metal3 blue, Metal1 and vias green), from the final DEF of R30](doc/xlt_chip_eco2_change.png)
 
 **Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26) and release 1.4 is commit b313a37 (run R33). The release run R33 (in `runs/`) was one `make signoff` from a clean clone of commit b313a37 with an empty build folder, in 109 minutes at a peak of 41.1 GB of memory. It rebuilt releases 1.0, 1.1 and 1.2 to the final DEFs of R21 and release 1.3 to that of R24 to R26 (the same SHA-256), built release 1.4 on it, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks), `xlt_chip_compact` (31 checks) and `xlt_chip_eco2` (31 checks); every own check of the five releases passed, and so did release 1.4's lockstep run, clock-gate check, mask comparison and power windows, with its idle window at 31.4% of release 1.3's. Release 1.4's earlier release runs R28 to R32 were stopped or failed on the make rules, not on the layout (run record R27 onward). `signoff/pending` is empty.
 
@@ -116,6 +114,8 @@ Figures are from the release run R26 (commit 8065196), and release 1.2's from R2
 
 ### Release 1.4
 
+![release 1.4's change on release 1.3: the 10 spares used (orange frames) and the 23 nets routed again (Metal2 red, Metal3 blue, Metal1 and vias green), from the final DEF of R30](doc/xlt_chip_eco2_change.png)
+
 Figures are from the release run R33 (commit b313a37), and release 1.3's from R26, or from R33's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench (the plan's section Release 1.4 ECO). Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.4 | release 1.3 | run |
@@ -145,9 +145,54 @@ Figures are from the release run R33 (commit b313a37), and release 1.3's from R2
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | R33, R21 |
 | coverage | 90% lines and branches | 99.46% lines, 98.46% branches | 99.5%, 98.5% | R33, R21 |
 
+### Release 2.0
+
+![final layout of xlt_chip_2k, release 2.0, from R34's build](doc/xlt_chip_2k.png)
+
+Figures are from R34's whole sign-off run on the layout of commit 2fd6fec, unless the row names another run, and release 1.4's from R33 (its layout is release 1.3's, so rows of the layout give release 1.3's figures of R26 and R33). Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`, as release 1.4's were. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
+
+| target | limit | release 2.0 | release 1.4 | run |
+|---|---|---|---|---|
+| VC connections, leaves, walk limit | 2,048, 1,024, 1,024 copies | 2,048, 1,024, 1,024 | 1,024, 512, 512 | bench `+test=mix`, `full,walk`, `edges` |
+| die area, square | at most 7,000,000 um2 | 6,687,396 um2, 2,586 um square | 5,299,204 um2, 2,302 um square | R34 |
+| core area and aspect | within 1:1.15 | 3,442,317 um2 (1,854.7 x 1,856.0 um), 1:1.001 | 2,465,243 um2, 1:1.002 | R34 |
+| starting utilization | 56% within one point | 56.0% at the floorplan | 63.9% | R34, floorplan check |
+| macro area | none | 1,418,005 um2 (three 512x64, two 1024x64, two 512x32, two 1024x32) | 1,069,392 um2 | plan |
+| size | about 31,000 cells (ceiling 62,000) | 31,185 logic cells without buffers and ties, 32,441 cells by sign-off's count; 32,466 synthesized, 508,021 um2; final cell area 692,607 um2 with the spares | 32,248; 506,274 um2; 689,877 um2 | R34, R34 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.536 ns | +0.607 ns | R34, R33 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.138 ns | +0.109 ns | R34, R33 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 16.95 mW | 17.05 mW | R34, R33 |
+| functional workload: clock / registers / logic / SRAMs / pads | none | 5.44 / 8.96 / 1.83 / 0.73 / 56.19 mW | 5.43 / 8.92 / 2.03 / 0.68 / 56.19 mW | R34, R33 |
+| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 12.79 mW | 12.74 mW | R34, R33 |
+| idle window: clock / registers / logic / SRAMs / pads | none | 4.68 / 8.10 / 0.004 / 0.004 / 19.26 mW | 4.70 / 8.03 / 0.004 / 0.003 / 19.26 mW | R34, R33 |
+| design power, BIST window | recorded | 14.70 mW | 14.51 mW | R34, R33 |
+| BIST window: clock / registers / logic / SRAMs / pads | none | 4.99 / 8.39 / 0.23 / 1.10 / 19.27 mW | 5.09 / 8.32 / 0.29 / 0.81 / 19.26 mW | R34, R33 |
+| static IR drop per core rail | <= 3% | VDD 0.18%, VSS 0.33% | VDD 0.14%, VSS 0.26% | R34, R33 |
+| wire length | none | 2,854,515 um (Metal2 526,804, Metal3 871,574, Metal4 699,309, Metal5 756,829 um), 324,974 vias | 2,969,564 um | R34, R33 |
+| core clock tree at the slow corner: mean arrival, buffers and inverters, gates | none | 3.12 ns, 1,314, 44 | 2.99 ns, 1,153, 44 | R34, `runs/clock_tree_count.tcl` |
+| SRAM clock lead over the registers at their pins | 0.65 ns at least (plan) | 0.94 to 1.04 ns | 0.87 to 1.46 ns (R09) | R34 |
+| header to first descriptor, lowest and highest addresses | <= 12 core cycles | 2, 4, 6, 8 at both | 2, 4, 6, 8 | `make d2k-latency` |
+| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R34 |
+| memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R34, `make d2k-own-checks` |
+| BIST on the RTL with planted faults in each macro kind | each fails its macro alone, `irq` at 66,616 | pass (stuck-at 1, stuck-at 0 and coupling, three passes); release 1.4's RTL fails on the count | | `make d2k-bist-fault` |
+| `ID` | 0x584C5411 | 0x584C5411 | 0x584C5403 | bench `+test=spi`, `reset_alone` |
+| frozen against release 1.4: ports and pin order | unchanged | unchanged | | R34 |
+| scan chains | 8, within 10%, every flop | 8 of 673 to 674 flops (0.15%), 5,391 flops with the idle-window register, 6 lockup latches | 8 of 672 to 673, window register off the chains | R34 |
+| spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), every row point within 377 um of a cluster | 336 (326 left) | R34, `make check-spares` |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R34 |
+| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R34, `make d2k-own-checks` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | R34 |
+| coverage | 90% lines and branches | 99.46% lines, 98.47% branches | 99.46%, 98.46% | R34 |
+
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
 ## Open and known weaknesses
+
+- Release 2.0's setup slack is +0.536 ns against the goal of +0.5 ns, on paths that the ECO stage repairs to 0.55 ns on the routed wires (run record R34). Its hold is +0.138 ns.
+- Release 2.0's leaf list faces the lookup channel's east bay with its address pins and the eastern two thirds of its pin edge. The western third, which holds `A_DOUT[0]` to about `A_DOUT[21]` with the next pointer, faces a 103.5 um passage over the VP context that opens into the bay and into the main band, not the channel itself (the plan's section Derivative 2k).
+- Release 2.0's bench run `bist_fault`, which plants stuck-at and coupling faults in one macro of each kind, reaches into the kit's SRAM models by their hierarchical names, so it runs on the RTL alone in `make d2k-bist-fault` (part of `make signoff` and CI), not in sign-off's bench. A March element run in the wrong direction is found only by its coupling pass: with fault-free memories no pin shows it, and a mutant draw with another seed left it alive.
+- Release 2.0's bench has 12 runs of about 1 to 15 s, 42 s in all against sign-off's advice of 40 s; `mix` loads 2,903 table words and takes 13 to 18 s with the machine loaded. It does not cover the table address's increment with ignored bits set, nor VC directory sizes between 1,025 and 2,047 groups.
+- Release 2.0 is a new netlist, so its ATPG patterns must be generated from it. Every flop is on the chains, release 1.4's idle-window register among them.
 
 - Release 1.4's gates stay open for as long as `rst_n` is held low, since nothing known at power-up changes while it is; a board that holds `rst_n` for long draws release 1.3's reset power for that time. The wait for `DP_RUN`, where a card sits idle, is covered (the plan's section Release 1.4 ECO).
 - Release 1.4's proof against release 1.3 by the equivalence checker stayed undecided (run record R27); the lockstep run of both RTLs under every bench run stands in, and it is only as strong as the bench's runs. Sign-off's equiv and rtl checks compare release 1.4's netlist with its own RTL.
@@ -191,7 +236,8 @@ Mended in release 1.1: release 1.0's ingress stall has no word to spare where in
 | `lp/` | release 1.2: the RTL patch on release 1.1's sources, its make rules, and the collar view and patch of its equivalence proof |
 | `compact/` | release 1.3: its make rules; its settings are `flow/settings_compact.tcl` |
 | `eco2/` | release 1.4: the RTL and testbench patch on release 1.3's sources, the lockstep bench and its make rules; the layout change is `flow/eco2.tcl`, `flow/eco2_hold.py`, `flow/eco2_route.tcl` and `flow/eco2_read.tcl` with `flow/settings_eco2.tcl` |
-| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) `xlt_chip_lp.toml` (release 1.2), `xlt_chip_compact.toml` (release 1.3) and `xlt_chip_eco2.toml` (release 1.4), the specification's limits, and `pending` |
+| `d2k/` | release 2.0: the RTL patch and the bench patch on release 1.4's sources, the bench's run list, the step that completes the copy's `design.json`, and its make rules; its settings are `flow/settings_2k.tcl` |
+| `signoff/` | sign-off configurations `xlt_chip.toml` (release 1.0) `xlt_chip_eco1.toml` (release 1.1, with the cells that its ECO removes in `xlt_chip_eco1.removed.toml`) `xlt_chip_lp.toml` (release 1.2), `xlt_chip_compact.toml` (release 1.3), `xlt_chip_eco2.toml` (release 1.4) and `xlt_chip_2k.toml` (release 2.0), the specification's limits, and `pending` |
 | `doc/` | the plan (specification), the interface, the review table, the pad list, the BIST and scan note, integration notes |
 | `runs/` | the run table and run records |
 | `tools/` | everything that names the team's synthesis, layout, simulation and equivalence tools, with their versions and which tool runs each step |
@@ -202,11 +248,11 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of the five releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's bench and its clock-gate check (its mutants and coverage are left to `make signoff`), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0, 1.2 and 1.4, and the four-state reset check, in about 20 minutes. It leaves the layouts after placement, release 1.4's ECO, the GDS, the views, the whole sign-off runs, release 1.4's lockstep run, power windows and mask comparison to `make signoff` |
+| `make ci` | the test command: sign-off's lock and design checks of the five releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's bench and its clock-gate check (its mutants and coverage are left to `make signoff`), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0, 1.2 and 1.4, the four-state reset check, and release 2.0's lock, design and bench checks, its flow through placement with the early sign-off and the placed netlist's proof against its RTL, its latency test and its planted-fault BIST, in about 20 minutes (21 minutes 19 seconds for a clean clone of commit e43ce49 on a loaded machine, R34). It leaves the layouts after placement, release 1.4's ECO, the GDS, the views, the whole sign-off runs, release 1.4's lockstep run, power windows and mask comparison to `make signoff` |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
-| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1, 1.2, 1.3 and 1.4, side by side, with release 1.4's lockstep run, clock-gate check, mask comparison and power windows |
+| `make signoff` | the whole sign-off run and every own check of releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0, side by side in waves (release 1.2's waits for release 1.0's, and release 2.0's for release 1.3's), with release 1.4's lockstep run, clock-gate check, mask comparison and power windows, and release 2.0's latency test, planted-fault BIST and power windows |
 | `make eco1-gds` | release 1.1: the patched sources, their synthesis, the ECO plan and its equivalence proof, the ECO on release 1.0's final database, and its GDS |
 | `make eco1-signoff` | release 1.1's sign-off run and own checks alone |
 | `make lp-gds`, `make lp-signoff` | release 1.2: the patched sources, release 1.0's flow on them in `build/lp` to the GDS; its sign-off run and own checks |
@@ -217,6 +263,8 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 | `make eco2-power-windows`, `make eco2-masks` | the idle and BIST windows of releases 1.4 and 1.3 by sign-off's power check, and their goals; the layers in which release 1.4's GDS differs from release 1.3's |
 | `make eco2-equivalence` | the proof of release 1.4's RTL against release 1.3's with the new `ID`; undecided with the present checker, and not part of `make signoff` |
 | `make eco2-picture` | the picture of release 1.4's change, `doc/xlt_chip_eco2_change.png` |
+| `make d2k-judge`, `make d2k-gds`, `make d2k-views`, `make d2k-signoff` | release 2.0: the patched sources, their synthesis and the judgement of the placed floorplan, the layout in `build/d2k` to the GDS and the views, and its sign-off run, own checks, latency test, planted-fault BIST and power windows |
+| `make d2k-ci-flow`, `make d2k-latency`, `make d2k-bist-fault`, `make d2k-power-windows`, `make d2k-picture` | release 2.0's flow through placement with its checks, early sign-off and the placed netlist's proof against its RTL; the latency test at the lowest and highest table addresses; the bench's planted faults in each macro kind (release 1.4's RTL must fail); the idle and BIST windows and the idle goal; the layout picture, `doc/xlt_chip_2k.png` |
 | `make port-timing` | the slack of each port budget after `make signoff`, for the pad list |
 | `make picture` | the layout picture of release 1.0, `doc/xlt_chip.png`; release 1.1's `doc/xlt_chip_eco1.png` is `make FINAL=build/eco1/final -o build/eco1/final/xlt_chip.def picture`, release 1.2's `doc/xlt_chip_lp.png` the same with `build/lp/final`, release 1.3's `doc/xlt_chip_compact.png` with `build/compact/final`, and release 1.4's `doc/xlt_chip_eco2.png` with `build/eco2/final` |
 
