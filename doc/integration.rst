@@ -32,7 +32,7 @@ Power-up and reset
 
 1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
-3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 to 1.3, 0x584C5403 for release 1.4.
+3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 to 1.3, 0x584C5403 for release 1.4, 0x584C5411 for release 2.0.
 4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
 5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
 6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
@@ -127,6 +127,25 @@ reset.
      - all 12
 
 Its hand-off views are made by the same rules in ``build/eco2/views``.
+
+Release 2.0
+-----------
+
+Release 2.0 (``xlt_chip_2k``) takes release 1.4's place in the same 68-pin QFN with the same pins, pad order and
+sides, clocks, port budgets and register map. A host that knows it by ``ID`` 0x584C5411 can provision 2,048 VC
+connections and 1,024 leaves, with the word layouts and table addresses of the interface's section Derivative 2k:
+the VP context's VC directory size moves to bits 21:10, the VC directory's VC context base to bits 42:32, every
+leaf pointer is 10 bits wide, and ``TBL_ADDR`` carries 11 address bits. Tables written for release 1.4 must be
+converted to these layouts, so the driver selects the layout by ``ID``. A walk without a last flag now stops at
+1,024 copies, and BIST takes 66,616 core cycles from the start to ``irq``, about 571 us, against 46,136.
+
+The die is 2586.0 x 2586.0 um against release 1.4's 2302.0 x 2302.0 um, and the bond pads spread along the larger
+core at a pitch of 109.18 um on the west and east sides and 109.10 um on the north and south sides, in the same
+slots (``doc/padlist.rst``, Die and bond pads). The package's bond wires are therefore shorter, but the bond
+diagram and the board footprint are unchanged. The core draws 16.95 mW in traffic, 12.79 mW in the idle window and
+14.70 mW through BIST at the typical corner (run R34). The 336 spares are release 1.3's mix in 24 clusters, all
+unused. The test patterns must be generated from release 2.0's netlist, whose chains hold every flop. Its hand-off
+views are made by the same rules in ``build/d2k/views``.
 
 Hand-off views
 --------------

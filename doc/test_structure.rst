@@ -77,3 +77,19 @@ but a stuck-at-1 at its output, which would shut the datapath's gates in reset, 
 bench (``make eco2-gate-check``), not by a scan pattern. The test patterns must be generated again from release
 1.4's netlist: the read-back of ``ID`` bit 0 and the gates' reset term changed, and a capture that loads
 ``spi_rdata`` from address 0 now takes 1 into bit 0 (the plan's section Release 1.4 ECO, review case E5).
+
+Release 2.0
+-----------
+
+Release 2.0 has its own netlist and chains. The BIST sequence keeps its order and its four cycles of selection and
+flush a macro, and marches the four 1024-word macros (``u_vcdir``, ``u_vcctx0``, ``u_vcctx1``, ``u_leaf``) over
+10,240 cycles each: 66,560 cycles of march, 66,619 from the last SPI bit of the ``BIST_CTRL`` write to ``irq``
+(about 571 us), and 66,616 from the rise of ``ing_stall``. The collars take a 10-bit BIST address there
+(``ADDR_BITS``). ``make bist-netlist`` takes the march length from the macros of the netlist, and
+``make d2k-bist-fault`` runs the bench's planted stuck-at and coupling faults in one macro of each kind on the RTL.
+
+The eight chains are stitched anew on release 2.0's floorplan: 673 to 674 flops (0.15%), every flop of the netlist
+with release 1.4's idle-window register, and 6 lockup latches. The falling-edge MISO register begins chain 1
+(the chains of run R34's layout). ``make scan-shift`` and ``make scan-shift-broken`` run on its final netlist as on
+every release.
+
