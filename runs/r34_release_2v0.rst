@@ -126,6 +126,55 @@ the 201 um that a macro and its halos take, so no cluster straddles a macro row.
      - 16.94 mW
      - 16.95 mW
 
+Bench at the new sizes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench (``d2k/bench.patch``, 12 runs in ``d2k/bench_runs.txt``) passed sign-off's bench check on the derivative's
+RTL, 18 of 18 items, at 79.5 core cycles a cell and 39.75 a copy. Its new cases, and where each fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - what it checks
+     - on release 1.4's RTL
+   * - ``spi``
+     - the new ``ID``; every table written at word 0, at each address bit alone, at its last word and across the top
+       bit by the increment; the ignored bits of the 512-word and 1024-word tables
+     - "register 0x00 reads 0x584c5403, expected 0x584c5411"; with that ID given, "TBL_ADDR after a write: register
+       0x05 reads 0x000002c0" and "table 2 word 0 reads 025a02002a00fdff, expected 025a00002800ffff"
+   * - ``edges``
+     - connections at the first and last entries of every enlarged table (VC directory 1023 and 0, VC context 2047 in
+       bank 1, 0 and 1, leaves 1022, 1023 and 0) and at the words where one address bit too few would land; every
+       word read back, 44 cells checked by the model
+     - "table 2 word 0 reads 0000040100000100, written 0000000100000100", and with the read-back taken out, "egress A
+       tag 1: copy 0c 90 0c f8 0e id 1, expected 06 50 06 b8 5a"
+   * - ``walk``
+     - a list of exactly 1,024 leaves (all copies, no ``CNT_WALK``), then the same ring without a last flag (1,024
+       copies, ``CNT_WALK``, ``IRQ_STATUS`` bit 2)
+     - "egress B tag 2: copy 60 f8 20 55 3f id 2, expected 00 f8 00 55 c4 id 2"
+   * - ``full``, ``drain``
+     - the looped list's walk limit at 1,024 copies
+     - "walk limit: traffic did not drain, 512 copies still due"; "DRAIN_DONE with 512 copies of older cells still
+       to be sent"
+   * - ``mix``
+     - all 2,048 VC contexts and the VC directory with wraps, 342 leaves
+     - "table 3 word 5 reads 0000000097fb9d37, written 000000009633911d"
+   * - ``bist``, ``bist_fault``
+     - the exact ``irq`` count of 66,616; stuck-at 1, stuck-at 0 and coupling faults in one macro of each kind
+     - "irq rose 46136 core cycles after the BIST start, not 66616"
+   * - latency test
+     - 2, 4, 6 and 8 core cycles for the four kinds at the lowest and the highest addresses, with decoy words at
+       the address with the top bit inverted
+     - "first vc_inline cell 0: no descriptor was written", "LATENCY FAIL: 29 errors"
+
+Release 1.4's bench fails every run on the derivative's RTL (for example ``spi``: "reads 0x584c5411, expected
+0x584c5403", ``bist``: "irq rose 66616 ... not 46136"). Two scratch copies of the RTL with a March element run in the
+wrong direction gave ``BIST_STATUS`` 0x00880002 and 0x00440002 in ``bist_fault``'s coupling pass against 0x00cc0002.
+Sign-off's mutants caught 28 of 30 and 19 of 20 (release 1.4's thresholds are 26 and 14); the survivors are the two
+that the README lists for release 1.0 (slot 18's lookup reference, the core reset bypass in test mode) and release
+1.2's collar read enable. Coverage is 99.46% of lines and 98.47% of branches.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -211,6 +260,9 @@ the IR step and passed. ``make d2k-power-windows`` gave::
    * - core tree: mean arrival at the slow corner, buffers and inverters, gates
      - 2.99 ns (R24), 1,153, 44
      - 3.12 ns, 1,314, 44
+   * - sign-off's clock latency, clock skew (SRAM taps and early port registers included), port skew
+     - 2.99, 2.25, 1.15 ns
+     - 3.10, 2.30, 1.16 ns
    * - BIST, netlist, to ``irq`` from the write
      - 46,139 core cycles
      - 66,619 core cycles

@@ -170,6 +170,7 @@ Figures are from R34's whole sign-off run on the layout of commit 2fd6fec, unles
 | static IR drop per core rail | <= 3% | VDD 0.18%, VSS 0.33% | VDD 0.14%, VSS 0.26% | R34, R33 |
 | wire length | none | 2,854,515 um (Metal2 526,804, Metal3 871,574, Metal4 699,309, Metal5 756,829 um), 324,974 vias | 2,969,564 um | R34, R33 |
 | core clock tree at the slow corner: mean arrival, buffers and inverters, gates | none | 3.12 ns, 1,314, 44 | 2.99 ns, 1,153, 44 | R34, `runs/clock_tree_count.tcl` |
+| sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 3.10, 2.30, 1.16 ns | 2.99, 2.25, 1.15 ns | R34, R33 |
 | SRAM clock lead over the registers at their pins | 0.65 ns at least (plan) | 0.94 to 1.04 ns | 0.87 to 1.46 ns (R09) | R34 |
 | header to first descriptor, lowest and highest addresses | <= 12 core cycles | 2, 4, 6, 8 at both | 2, 4, 6, 8 | `make d2k-latency` |
 | core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R34 |
