@@ -272,3 +272,28 @@ release 2.0's channels leave the horizontal layers room. The SRAMs draw 0.05 mW 
 BIST, where the 1024-word macros are marched twice as long. Not run in R34: the eqcheck proof of the final netlist
 (sign-off's equiv and rtl checks compare it with its RTL), the lockstep run against release 1.4 (the derivative's
 function differs at every enlarged table by design).
+
+R35: release run
+----------------
+
+R35 was one ``make signoff`` from a clean clone of commit 2fd6fec with an empty build folder, started at 14:21 and
+ended at 16:15 (114 minutes). Memory, sampled every 20 s, peaked at 41.9 GB 23 minutes in, while the sign-off runs
+of releases 1.0, 1.1, 1.3 and 1.4 went side by side; release 1.2's started when release 1.0's had ended, and
+release 2.0's at 15:16, when release 1.3's had ended. It ended with::
+
+    SIGNOFF PASS xlt_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_compact: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_eco1: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS xlt_chip_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_2k: 31 passed; not applicable: rebuilt, levels, faults
+    own checks of build/d2k/final: every check passed
+    check_power_windows: idle window, design power 12.786 mW (total 32.050, pads 19.264), at most 14.0 mW
+    make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0
+
+The final DEFs of releases 1.0 to 1.4 have the SHA-256 of R33's (``ac8ad2ce...``, ``9852b0a6...``, ``12c1b58d...``,
+``a3beb0b2...``, ``347feae6...``), and release 2.0's that of R34 (``5771115f...``), so every figure of R34's table
+stands. Release 2.0's record check passed its 22 rows of ``runs/signoff.csv``. Its netlist BIST took 66,619 core
+cycles, its scan shift 2,824 cycles through the eight chains, and its latency test passed at the lowest and highest
+addresses of every table. Release 1.4's windows came out as in R33 (idle 12.739 mW, 31.4% of release 1.3's).
+

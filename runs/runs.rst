@@ -386,4 +386,14 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 with the extra rules and density, LVS clean
      - 692,607 um2
      - r34_release_2v0.rst
+   * - R35
+     - 2fd6fec
+     - release run, one ``make signoff`` from a clean clone in 114 minutes at a peak of 41.9 GB: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32), ``xlt_chip_lp`` (31), ``xlt_chip_compact`` (31), ``xlt_chip_eco2`` (31) and ``xlt_chip_2k`` (31), every own check of the six releases passed; release 1.4's lockstep run, clock-gate check, masks and windows, and release 2.0's latency test, planted-fault BIST and windows (idle 12.79 mW) passed
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3, 1.4), +0.536 (2.0)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3, 1.4), +0.138 (2.0)
+     - 0 router violations
+     - 0 on all six (1.0 without the extra rules), LVS clean
+     - 689,877 um2 (1.3, 1.4), 692,607 um2 (2.0)
+     - r34_release_2v0.rst
 

@@ -6,7 +6,7 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26) and release 1.4 is commit b313a37 (run R33). The release run R33 (in `runs/`) was one `make signoff` from a clean clone of commit b313a37 with an empty build folder, in 109 minutes at a peak of 41.1 GB of memory. It rebuilt releases 1.0, 1.1 and 1.2 to the final DEFs of R21 and release 1.3 to that of R24 to R26 (the same SHA-256), built release 1.4 on it, and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks), `xlt_chip_compact` (31 checks) and `xlt_chip_eco2` (31 checks); every own check of the five releases passed, and so did release 1.4's lockstep run, clock-gate check, mask comparison and power windows, with its idle window at 31.4% of release 1.3's. Release 1.4's earlier release runs R28 to R32 were stopped or failed on the make rules, not on the layout (run record R27 onward). `signoff/pending` is empty.
+**Status: releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0 signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26), release 1.4 is commit b313a37 (run R33) and release 2.0 is commit 2fd6fec (run R35). The release run R35 (in `runs/`) was one `make signoff` from a clean clone of commit 2fd6fec with an empty build folder, in 114 minutes at a peak of 41.9 GB of memory. It rebuilt releases 1.0 to 1.4 to the final DEFs of R33 and release 2.0 to that of R34 (the same SHA-256), and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32 checks), `xlt_chip_lp` (31 checks), `xlt_chip_compact` (31 checks), `xlt_chip_eco2` (31 checks) and `xlt_chip_2k` (31 checks); every own check of the six releases passed, and so did release 1.4's lockstep run, clock-gate check, mask comparison and power windows, and release 2.0's latency test at the highest table addresses, planted-fault BIST and power windows, with its idle window at 12.79 mW against its goal of 14.0 mW. `signoff/pending` is empty.
 
 ## Targets and results
 
@@ -149,41 +149,41 @@ Figures are from the release run R33 (commit b313a37), and release 1.3's from R2
 
 ![final layout of xlt_chip_2k, release 2.0, from R34's build](doc/xlt_chip_2k.png)
 
-Figures are from R34's whole sign-off run on the layout of commit 2fd6fec, unless the row names another run, and release 1.4's from R33 (its layout is release 1.3's, so rows of the layout give release 1.3's figures of R26 and R33). Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`, as release 1.4's were. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
+Figures are from the release run R35 (commit 2fd6fec), which built R34's final DEF again (the same SHA-256) and gave the same figures, unless the row names another run, and release 1.4's from R33 (its layout is release 1.3's, so rows of the layout give release 1.3's figures of R26 and R33). Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`, as release 1.4's were. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
 
 | target | limit | release 2.0 | release 1.4 | run |
 |---|---|---|---|---|
 | VC connections, leaves, walk limit | 2,048, 1,024, 1,024 copies | 2,048, 1,024, 1,024 | 1,024, 512, 512 | bench `+test=mix`, `full,walk`, `edges` |
-| die area, square | at most 7,000,000 um2 | 6,687,396 um2, 2,586 um square | 5,299,204 um2, 2,302 um square | R34 |
-| core area and aspect | within 1:1.15 | 3,442,317 um2 (1,854.7 x 1,856.0 um), 1:1.001 | 2,465,243 um2, 1:1.002 | R34 |
-| starting utilization | 56% within one point | 56.0% at the floorplan | 63.9% | R34, floorplan check |
+| die area, square | at most 7,000,000 um2 | 6,687,396 um2, 2,586 um square | 5,299,204 um2, 2,302 um square | R35 |
+| core area and aspect | within 1:1.15 | 3,442,317 um2 (1,854.7 x 1,856.0 um), 1:1.001 | 2,465,243 um2, 1:1.002 | R35 |
+| starting utilization | 56% within one point | 56.0% at the floorplan | 63.9% | R35, floorplan check |
 | macro area | none | 1,418,005 um2 (three 512x64, two 1024x64, two 512x32, two 1024x32) | 1,069,392 um2 | plan |
-| size | about 31,000 cells (ceiling 62,000) | 31,185 logic cells without buffers and ties, 32,441 cells by sign-off's count; 32,466 synthesized, 508,021 um2; final cell area 692,607 um2 with the spares | 32,248; 506,274 um2; 689,877 um2 | R34, R34 |
-| setup, every mode and corner | slack >= +0.5 ns | +0.536 ns | +0.607 ns | R34, R33 |
-| hold, every mode and corner | slack >= +0.1 ns | +0.138 ns | +0.109 ns | R34, R33 |
-| design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 16.95 mW | 17.05 mW | R34, R33 |
-| functional workload: clock / registers / logic / SRAMs / pads | none | 5.44 / 8.96 / 1.83 / 0.73 / 56.19 mW | 5.43 / 8.92 / 2.03 / 0.68 / 56.19 mW | R34, R33 |
-| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 12.79 mW | 12.74 mW | R34, R33 |
-| idle window: clock / registers / logic / SRAMs / pads | none | 4.68 / 8.10 / 0.004 / 0.004 / 19.26 mW | 4.70 / 8.03 / 0.004 / 0.003 / 19.26 mW | R34, R33 |
-| design power, BIST window | recorded | 14.70 mW | 14.51 mW | R34, R33 |
-| BIST window: clock / registers / logic / SRAMs / pads | none | 4.99 / 8.39 / 0.23 / 1.10 / 19.27 mW | 5.09 / 8.32 / 0.29 / 0.81 / 19.26 mW | R34, R33 |
-| static IR drop per core rail | <= 3% | VDD 0.18%, VSS 0.33% | VDD 0.14%, VSS 0.26% | R34, R33 |
-| wire length | none | 2,854,515 um (Metal2 526,804, Metal3 871,574, Metal4 699,309, Metal5 756,829 um), 324,974 vias | 2,969,564 um | R34, R33 |
+| size | about 31,000 cells (ceiling 62,000) | 31,185 logic cells without buffers and ties, 32,441 cells by sign-off's count; 32,466 synthesized, 508,021 um2; final cell area 692,607 um2 with the spares | 32,248; 506,274 um2; 689,877 um2 | R35, R34 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.536 ns | +0.607 ns | R35, R33 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.138 ns | +0.109 ns | R35, R33 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 16.95 mW | 17.05 mW | R35, R33 |
+| functional workload: clock / registers / logic / SRAMs / pads | none | 5.44 / 8.96 / 1.83 / 0.73 / 56.19 mW | 5.43 / 8.92 / 2.03 / 0.68 / 56.19 mW | R35, R33 |
+| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 12.79 mW | 12.74 mW | R35, R33 |
+| idle window: clock / registers / logic / SRAMs / pads | none | 4.68 / 8.10 / 0.004 / 0.004 / 19.26 mW | 4.70 / 8.03 / 0.004 / 0.003 / 19.26 mW | R35, R33 |
+| design power, BIST window | recorded | 14.70 mW | 14.51 mW | R35, R33 |
+| BIST window: clock / registers / logic / SRAMs / pads | none | 4.99 / 8.39 / 0.23 / 1.10 / 19.27 mW | 5.09 / 8.32 / 0.29 / 0.81 / 19.26 mW | R35, R33 |
+| static IR drop per core rail | <= 3% | VDD 0.18%, VSS 0.33% | VDD 0.14%, VSS 0.26% | R35, R33 |
+| wire length | none | 2,854,515 um (Metal2 526,804, Metal3 871,574, Metal4 699,309, Metal5 756,829 um), 324,974 vias | 2,969,564 um | R35, R33 |
 | core clock tree at the slow corner: mean arrival, buffers and inverters, gates | none | 3.12 ns, 1,314, 44 | 2.99 ns, 1,153, 44 | R34, `runs/clock_tree_count.tcl` |
-| sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 3.10, 2.30, 1.16 ns | 2.99, 2.25, 1.15 ns | R34, R33 |
+| sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 3.10, 2.30, 1.16 ns | 2.99, 2.25, 1.15 ns | R35, R33 |
 | SRAM clock lead over the registers at their pins | 0.65 ns at least (plan) | 0.94 to 1.04 ns | 0.87 to 1.46 ns (R09) | R34 |
 | header to first descriptor, lowest and highest addresses | <= 12 core cycles | 2, 4, 6, 8 at both | 2, 4, 6, 8 | `make d2k-latency` |
-| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R34 |
-| memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R34, `make d2k-own-checks` |
+| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R35 |
+| memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R35, `make d2k-own-checks` |
 | BIST on the RTL with planted faults in each macro kind | each fails its macro alone, `irq` at 66,616 | pass (stuck-at 1, stuck-at 0 and coupling, three passes); release 1.4's RTL fails on the count | | `make d2k-bist-fault` |
 | `ID` | 0x584C5411 | 0x584C5411 | 0x584C5403 | bench `+test=spi`, `reset_alone` |
-| frozen against release 1.4: ports and pin order | unchanged | unchanged | | R34 |
-| scan chains | 8, within 10%, every flop | 8 of 673 to 674 flops (0.15%), 5,391 flops with the idle-window register, 6 lockup latches | 8 of 672 to 673, window register off the chains | R34 |
-| spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), every row point within 377 um of a cluster | 336 (326 left) | R34, `make check-spares` |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R34 |
-| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R34, `make d2k-own-checks` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | R34 |
-| coverage | 90% lines and branches | 99.46% lines, 98.47% branches | 99.46%, 98.46% | R34 |
+| frozen against release 1.4: ports and pin order | unchanged | unchanged | | R35 |
+| scan chains | 8, within 10%, every flop | 8 of 673 to 674 flops (0.15%), 5,391 flops with the idle-window register, 6 lockup latches | 8 of 672 to 673, window register off the chains | R35 |
+| spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), every row point within 377 um of a cluster | 336 (326 left) | R35, `make check-spares` |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R35 |
+| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R35, `make d2k-own-checks` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 19 of 20 | R35 |
+| coverage | 90% lines and branches | 99.46% lines, 98.47% branches | 99.46%, 98.46% | R35 |
 
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
