@@ -297,3 +297,7 @@ stands. Release 2.0's record check passed its 22 rows of ``runs/signoff.csv``. I
 cycles, its scan shift 2,824 cycles through the eight chains, and its latency test passed at the lowest and highest
 addresses of every table. Release 1.4's windows came out as in R33 (idle 12.739 mW, 31.4% of release 1.3's).
 
+CI (``.ci/run`` with an empty ``HOME``, which runs ``make ci``) passed on a clean clone of commit ec10617, the release
+commit with documents added, in 13 minutes 42 seconds with the machine otherwise idle; on commit e43ce49, beside
+R34's sign-off runs, it had taken 21 minutes 19 seconds.
+

@@ -249,7 +249,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of the five releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's bench and its clock-gate check (its mutants and coverage are left to `make signoff`), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0, 1.2 and 1.4, the four-state reset check, and release 2.0's lock, design and bench checks, its flow through placement with the early sign-off and the placed netlist's proof against its RTL, its latency test and its planted-fault BIST, in about 20 minutes (21 minutes 19 seconds for a clean clone of commit e43ce49 on a loaded machine, R34). It leaves the layouts after placement, release 1.4's ECO, the GDS, the views, the whole sign-off runs, release 1.4's lockstep run, power windows and mask comparison to `make signoff` |
+| `make ci` | the test command: sign-off's lock and design checks of the five releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's bench and its clock-gate check (its mutants and coverage are left to `make signoff`), the flow of releases 1.0, 1.2 and 1.3 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL and of release 1.2's netlist with release 1.1's RTL, the early sign-off of the placed designs of releases 1.0 and 1.3, the spares' check with its planted faults, the latency test on releases 1.0, 1.2 and 1.4, the four-state reset check, and release 2.0's lock, design and bench checks, its flow through placement with the early sign-off and the placed netlist's proof against its RTL, its latency test and its planted-fault BIST, in about 20 minutes (13 minutes 42 seconds for a clean clone of commit ec10617 after R35, and 21 minutes 19 seconds for commit e43ce49 on a loaded machine in R34). It leaves the layouts after placement, release 1.4's ECO, the GDS, the views, the whole sign-off runs, release 1.4's lockstep run, power windows and mask comparison to `make signoff` |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
