@@ -269,7 +269,7 @@ the IR step and passed. ``make d2k-power-windows`` gave::
 
 The wire is shorter than release 1.4's on the larger die: release 1.3's denser rows made the router detour more, and
 release 2.0's channels leave the horizontal layers room. The SRAMs draw 0.05 mW more in traffic and 0.29 mW more in
-BIST, where the 1024-word macros are marched twice as long. Not run in R34: the eqcheck proof of the final netlist
+BIST, where the 1024-word macros are marched twice as long. Not run in R34: a proof of the final netlist by the equivalence checker
 (sign-off's equiv and rtl checks compare it with its RTL), the lockstep run against release 1.4 (the derivative's
 function differs at every enlarged table by design).
 
