@@ -133,7 +133,7 @@ Ingress bus
 A byte is transferred at each rising edge of ``ing_clk`` with ``ing_valid`` high. ``ing_soc`` is high on byte 0 of a cell, and ``ing_tag`` is taken from byte 0. The framer may leave gaps (``ing_valid`` low) anywhere.
 
 - A cell whose HEC is wrong is dropped whole and counted in ``CNT_HEC``. There is no correction. HEC errors are not counted while ``CTRL.ING_RST`` is 1 or ``CTRL.DP_RUN`` is 0.
-- A cell cut short by the next ``ing_soc`` after its HEC byte is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``. A cell cut short within its first five bytes never enters the core and is not counted.
+- A cell cut short by the next ``ing_soc`` after its HEC byte is aborted. Its copies are never sent, and it is counted in ``CNT_ABORT``. A walk already under way runs to its end, and its copies are discarded. A cell cut short before its HEC byte (within its first four bytes) never enters the core and is not counted.
 - Bytes after the 53rd and before the next ``ing_soc``, and bytes with no ``ing_soc`` seen since reset, are ignored.
 - ``ing_stall`` high asks the framer to stop. Call e0 the first rising edge of ``ing_clk`` at which the framer samples ``ing_stall`` high. The framer may still transfer bytes at e0 and at the four edges after it (e1 to e4), and it may resume at any edge at which it samples ``ing_stall`` low. No byte sent within these rules is lost.
 - ``ing_stall`` is high while the ingress port or the core datapath is in reset, while the datapath is not released (``CTRL.DP_RUN`` = 0), and while the cell buffer, the descriptor pool or the leaf walk cannot take more cells.
@@ -151,8 +151,8 @@ Each egress port sends one byte at each rising edge of its forwarded clock with 
 
 - Byte 0 carries ``soc``. The header carries the new VPI and VCI of the copy (the VCI of the cell for a VP-switched connection), the PT and CLP of the cell, and a new HEC.
 - ``tag`` is the egress tributary of the copy, from its queue.
-- The port sends copies back to back when it has them. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
-- ``stall`` is asynchronous. Once ``stall`` is high at the pin before a rising edge of the forwarded clock, the port presents at most 4 more bytes after that edge. Once it is low again, sending resumes within 6 edges. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
+- The port sends copies back to back when it has them, but each copy that it discards can leave a few idle bytes between the copies around it. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
+- ``stall`` is asynchronous. Once ``stall`` is high at the pin before a rising edge of the forwarded clock, the port presents at most 4 more bytes after that edge. Once it is low again at the pin before a rising edge, the port presents its next byte within 6 edges, counting that edge as the first, and the receiver takes it at the edge that follows. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
 
 Connection tables
 -----------------
@@ -284,7 +284,7 @@ The SPI slave uses mode 0. The host changes ``spi_mosi`` and ``spi_cs_n`` after 
 Registers
 ---------
 
-Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the SPI address byte. Reads of unused addresses return 0, and writes to them are ignored. RO bits ignore writes. W1C bits are cleared by writing 1.
+Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the SPI address byte. Reads of unused addresses return 0, and writes to them are ignored. RO bits ignore writes. W1C bits are cleared by writing 1. WO registers read 0. Bits that no field names read 0 and ignore writes, and ``TBL_ADDR`` bit 31 reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +338,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
      - ``TBL_STATUS``
      - RO
      - 0
-     - bit 0 busy, bit 1 refused (sticky until the next access)
+     - bit 0 busy, bit 1 refused (sticky until the next table access)
    * - 0x09
      - ``BIST_CTRL``
      - WO
@@ -383,12 +383,12 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
      - ``CNT_COPY_A``
      - RO
      - 0
-     - copies sent whole on egress A
+     - copies sent on egress A, counted when their last byte enters the port's FIFO, so a copy that a reset then cuts short there counts here and not in ``CNT_DISCARD``
    * - 0x15
      - ``CNT_COPY_B``
      - RO
      - 0
-     - copies sent whole on egress B
+     - copies sent on egress B, counted as in ``CNT_COPY_A``
    * - 0x16
      - ``CNT_DISCARD``
      - RO
@@ -472,7 +472,7 @@ A copy in a queue holds only a pointer to the context or leaf that gives its new
 2. writes ``DRAIN`` and waits for ``STATUS.DRAIN_DONE`` (or its interrupt),
 3. reuses the old entries.
 
-``DRAIN_DONE`` is set when every cell whose lookup started before the ``DRAIN`` write has had every copy sent or discarded. It is cleared by the next ``DRAIN`` write and by a datapath reset. Traffic is not stopped by a drain.
+``DRAIN_DONE`` is set when every cell whose lookup started before the ``DRAIN`` write has had every copy sent or discarded. It is cleared by the next drain request and by a datapath reset. Traffic is not stopped by a drain.
 
 Resets
 ------
@@ -484,10 +484,10 @@ Resets
      - what it clears
      - shortest
    * - ``rst_n`` low
-     - everything, registers included; the datapath stays held until ``CTRL.DP_RUN`` is written 1
+     - everything but the table contents, registers included; the datapath stays held until ``CTRL.DP_RUN`` is written 1
      - 100 ns
    * - ``CTRL.DP_RUN`` = 0
-     - the core datapath (lookup, walk, queues, slots, descriptors) and all three FIFOs; registers, counters and tables are kept
+     - the core datapath (lookup, walk, queues, slots, descriptors) and all three FIFOs; registers, counters and tables are kept; copies not yet counted as sent and a cell being written are dropped uncounted
      - one SPI frame
    * - ``CTRL.ING_RST`` = 1
      - the ingress port and the ingress FIFO; a cell being written is aborted
@@ -497,7 +497,7 @@ Resets
      - one SPI frame
 
 - ``rst_n`` asserts asynchronously, and every domain leaves reset within 4 cycles of its own clock after it rises. ``rst_n`` must be low for at least 100 ns with ``core_clk``, ``ing_clk`` and ``egr_clk`` running, and released while ``spi_cs_n`` is high.
-- After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list (about 540 core cycles), sets ``STATUS.DP_READY`` and opens ingress (``ing_stall`` falls).
+- After ``rst_n`` the datapath is held. The host loads the tables, then writes ``CTRL.DP_RUN`` = 1. The datapath then builds its descriptor free list. It sets ``STATUS.DP_READY`` at most 546 core cycles after the rising edge of ``spi_sclk`` that takes the last bit of the write, and opens ingress (``ing_stall`` falls) at most 554 core cycles after that edge.
 - While a port or the datapath behind it is in reset, the port accepts nothing: ``ing_stall`` is high, and ``ega_valid`` and ``egb_valid`` are low. A copy being sent when its port or the datapath is reset is cut short; the receiver sees the next cell's ``soc`` early.
 - Release 1.4: the datapath's clock gates pass only the first core edge of a datapath reset (``CTRL.DP_RUN`` written 0, or the end of BIST with ``DP_RUN`` at 0), and after ``rst_n`` only the edges while it is low and the three after it rises, so a datapath held in reset, as while the host has not yet set ``DP_RUN``, draws little core current. Releases 1.2 and 1.3 clock the gated registers at every edge of a held reset outside BIST. ``ING_RST``, ``EGA_RST`` and ``EGB_RST`` reset no gated register, and nothing at the pins differs.
 - A soft reset bit stays in force until it is written back. The first byte that the framer sends at the first edge at which it samples ``ing_stall`` low is taken.
@@ -514,7 +514,7 @@ With ``test_mode`` = 1 every clock domain runs on ``core_clk``, and every intern
 
 - The soft-reset bits (``CTRL.DP_RUN`` = 0, ``ING_RST``, ``EGA_RST``, ``EGB_RST``) are held off the reset network. They reset no domain and hold no port, so with ``DP_RUN`` = 0 the datapath still builds its free list after ``rst_n`` and opens ingress.
 - Their synchronous effects stay. The egress reader of a port whose bit is 1 discards every copy to that port, and while ``ING_RST`` is 1 the cell writer takes no cell, so ingress stalls once the ingress FIFO is full. The registers show the logic as it runs, so with ``DP_RUN`` = 0 ``STATUS.DP_READY``, ``FREE_SLOTS`` and ``FREE_DESC`` report a running datapath.
-- The SPI domain runs on ``core_clk`` and ``spi_cs_n`` no longer ends a frame. The slave takes one frame after each release of ``rst_n``, one bit at each rising edge of ``core_clk`` from the first.
+- The SPI domain runs on ``core_clk`` and ignores ``spi_cs_n``. The slave takes one frame after each release of ``rst_n``, one bit at each rising edge of ``core_clk`` from the first.
 
 With ``scan_en`` = 1 the eight scan chains shift one bit per rising edge of ``core_clk``, from ``ing_data[i]`` to ``ega_data[i]``. Chain lengths are in the pad list.
 

@@ -791,7 +791,7 @@ Stalls
 
 The framer must stop within 4 bytes after the first rising edge of ``ing_clk`` at which it samples ``ing_stall`` high, and it may resume at any edge at which it samples it low. ``ing_stall`` comes from a register clocked by ``ing_clk`` next to its pad, so the framer samples it at the edge after the one that launched it. At our pin it is valid from 7.86 ns after a rising edge of ``ing_clk`` (at the ``ing_clk`` pin) until 1.0 ns after the next one. We take every byte sent within these rules, at every ``FIFO_DEPTH``.
 
-``ega_stall`` and ``egb_stall`` are asynchronous and pass through a 2-flop synchronizer. After a stall rises at our pin the port launches at most 4 more bytes. A byte launched just before the stall arrived reaches the receiver at the next forwarded edge, so the receiver must be able to take 5 bytes after it raises stall. After the stall falls, sending resumes within 6 edges. A stall may last indefinitely. The cell buffer, common to both ports, then fills and ingress stalls, so the other egress port runs dry as well.
+``ega_stall`` and ``egb_stall`` are asynchronous and pass through a 2-flop synchronizer. After a stall rises at our pin the port launches at most 4 more bytes. A byte launched just before the stall arrived reaches the receiver at the next forwarded edge, so the receiver must be able to take 5 bytes after it raises stall. Once the stall is low at our pin before a rising edge of the forwarded clock, the port launches its next byte within 6 edges, counting that edge as the first. A stall may last indefinitely. The cell buffer, common to both ports, then fills and ingress stalls, so the other egress port runs dry as well.
 
 Test mode
 ---------

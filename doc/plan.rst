@@ -377,7 +377,7 @@ SRAM use per cell time, with two leaves:
 Every SRAM is idle for at least 58 cycles of each cell time, far more than the one cycle in 16 that host table access needs.
 
 - The cell writer pops the 52 words of a good cell at one per core cycle, 52 of the 79.5 cycles, so it catches up after a pause.
-- The lookup needs at most 10 cycles for a header (see Lookup latency), and the walk two cycles per leaf, because the next pointer comes from read data. A list of more than about 35 leaves takes longer than a cell time and stalls ingress for the rest.
+- The lookup needs at most 10 cycles for a header (see Lookup latency), and a long walk about 3.7 cycles per leaf, the rate at which the descriptor pool refills (see Datapath, Walk and enqueue). A list of more than about 20 leaves takes longer than a cell time and stalls ingress for the rest.
 - Each egress reader writes the 52 words of a copy into its FIFO at one per core cycle, which leaves 27.5 cycles per copy for the dequeue, the header fetch and any wait for a busy cell-buffer bank.
 
 Lookup latency
@@ -1958,7 +1958,7 @@ The VP directory read also waits until no walk is running and a spare descriptor
 Walk and enqueue
 ~~~~~~~~~~~~~~~~
 
-The first leaf read is issued with the context word and each next read with the leaf word, before the last flag is decoded. A leaf read is only issued while the pool holds a spare for its enqueue two cycles later: two spares at a leaf word (one is taken by that leaf), one when the walk resumes after a pause. The walk therefore runs at two cycles per leaf while spares last and otherwise pauses, since only the walk takes spares. The 512th leaf without a last flag ends the walk with ``ev_walk_error``.
+The first leaf read is issued with the context word and each next read with the leaf word, before the last flag is decoded. A leaf read is only issued while the pool holds a spare for its enqueue two cycles later: two spares at a leaf word (one is taken by that leaf), one when the walk resumes after a pause. The walk therefore runs at two cycles per leaf while spares last and otherwise pauses, since only the walk takes spares. The pool's refill sets the pace of a long walk at about 3.7 cycles per leaf, because each refill waits until the previous one has returned and gives way to every reserved enqueue cycle and dequeue request (below). The 512th leaf without a last flag ends the walk with ``ev_walk_error``.
 
 The link table is reserved, straight from flops, in every cycle in which a context word or a walk's leaf word arrives, since each of these may enqueue. The other users of the table therefore never wait on read data. A reserved cycle that does not enqueue becomes a read of a spare tail, which nobody waits for. These cycles are never adjacent.
 
@@ -1981,7 +1981,7 @@ Ingress opening
 The cell writer pops every visible word of a cell once it has taken its slot, and it stops only at the start of a new cell, which needs a free slot and an idle lookup. After ``core_open`` falls, at most 14 words can still enter the ingress FIFO (see Ingress stall), fewer than a cell. The rule keeps ``core_open`` high only while the next cell can start, so whatever the framer still sends can always be taken:
 
 - With two slots free, the cell being received has a slot and the next has one. When a cell takes the second to last slot, ``core_open`` falls within four cycles, at the start of that cell, and the framer stops inside it.
-- The lookup takes the next header only when the walk and the pool allow (``lookup_hold``). A walk longer than about 30 leaves, or an empty pool, holds the header, and ``core_open`` falls at the first byte of that cell.
+- The lookup takes the next header only when the walk and the pool allow (``lookup_hold``). A walk longer than about 20 leaves, or an empty pool, holds the header, and ``core_open`` falls at the first byte of that cell.
 - Slot and spare counts alone do not close ingress for the cell being received, since these may only recover when that cell is complete. The framer may stop inside a cell, and the cell then waits for ``core_open`` to rise again. It does so without the waiting cell: its copies are hidden, so the readers send every older copy, which frees slots and returns descriptors, and a walk needs at most the descriptors that older cells and its own completed cell give back.
 
 Egress readers
@@ -2042,4 +2042,4 @@ Events
    * - ``ev_abort``
      - when a cell being written meets an early ``soc`` or the ingress soft reset
 
-A cell aborted before its lookup ends cancels the lookup, which then counts no miss.
+A cell aborted before its lookup ends cancels the lookup, which then counts no miss. A walk already under way runs to its end, and its copies are discarded.

@@ -87,7 +87,7 @@ output_ns = [-1.0, 5.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_ega_*/pad", "u_pad_egb_*/pad", "u_pad_ing_stall/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
-reason = "the output pads' Liberty limit (2.1 pF) lies below the 10 pF board load; their delay tables reach 30 pF"
+reason = "the output pads' Liberty limit (2.1 pF) lies below the 10 pF board load; their delay tables reach 15 pF"
 
 [[allow]]
 what = "latch"
