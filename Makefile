@@ -415,7 +415,7 @@ own-checks:
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \
 	done; \
-	for mode in $(OWN_CHECK_MODES); do for corner in slow fast; do \
+	for mode in $(OWN_CHECK_MODES); do for corner in slow typ fast; do \
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
 	    THREADS=$(THREADS) $(PNR) -exit checks/check_clock_tree.tcl || failed="$$failed clock-tree/$$mode/$$corner"; \
 	done; done; \
