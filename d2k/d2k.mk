@@ -1,14 +1,14 @@
 # RELEASE 2.0: THE DERIVATIVE WITH 2,048 VC CONNECTIONS AND 1,024 LEAVES
-# Release 1.4's sources (rtl/ with eco/eco1.patch, lp/lp.patch and eco2/eco2.patch) take d2k/rtl.patch, the RTL
-# change with the 1024-word wrappers, and d2k/bench.patch, the bench, model and latency test at the new sizes, in a
-# copy. d2k/design_2k.py adds the new wrappers and macros to the copy's design.json and takes its bench runs from
+# Release 1.4's sources (rtl/ with eco/eco1.patch, lp/lp.patch, eco2/eco2.patch and eco2/mend.patch) take
+# d2k/rtl.patch, the RTL change with the 1024-word wrappers, and d2k/bench.patch, the bench, model and latency test at
+# the new sizes, in a copy. d2k/design_2k.py adds the new wrappers and macros to the copy's design.json and takes its bench runs from
 # d2k/bench_runs.txt. The copy is synthesized and laid out by the common flow in a build folder of its own, with
 # flow/settings_2k.tcl on top of release 1.3's settings.
 D2K := $(BUILD)/d2k
 D2K_SRC := $(D2K)/src
 D2K_DESIGN := $(D2K)/design.json
 D2K_SOURCES := design.json $(RTL_FILES) $(wildcard tb/* model/* tests/latency/*)
-D2K_PATCHES := eco/eco1.patch lp/lp.patch eco2/eco2.patch $(wildcard d2k/rtl.patch d2k/bench.patch)
+D2K_PATCHES := eco/eco1.patch lp/lp.patch eco2/eco2.patch eco2/mend.patch $(wildcard d2k/rtl.patch d2k/bench.patch)
 D2K_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(D2K_DESIGN)"))["files"]))')
 D2K_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_1024x32_c2_bm_bist
@@ -91,6 +91,11 @@ d2k-ci-flow: d2k-synth
 d2k-own-checks: d2k-views
 	$(D2K_MAKE) own-checks
 
+# No register outside a soft reset takes a value from one that it clears (checks/check_soft_resets.py)
+.PHONY: d2k-soft-resets
+d2k-soft-resets: d2k-src
+	$(PYTHON) checks/check_soft_resets.py $(D2K_DESIGN) $(D2K)/soft_resets
+
 # POWER WINDOWS
 # Sign-off's power check over the idle window (+test=idle: BIST, then the datapath held with DP_RUN at 0) and the
 # BIST window of the bench's run bist,idle, at the typical corner. The idle window must stay within its goal.
@@ -123,6 +128,7 @@ d2k-signoff: d2k-views eco2-views $(if $(SIGNOFF_WAVES),| compact-signoff)
 	$(MAKE) --no-print-directory d2k-latency || failed="$$failed latency"; \
 	$(MAKE) --no-print-directory d2k-bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) --no-print-directory d2k-power-windows || failed="$$failed power-windows"; \
+	$(MAKE) --no-print-directory d2k-soft-resets || failed="$$failed soft-resets"; \
 	if [ -n "$$failed" ]; then echo "make d2k-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make d2k-signoff: sign-off and every own check passed for release 2.0"
 
@@ -144,7 +150,7 @@ d2k-bist-fault: d2k-src eco2-src
 	@$(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,SRAM_FAULT_CHECK) -f $(D2K_FAULT_DIR)/2v0.f --top xlt_tb --seed 1 \
 	  +test=bist_fault > $(D2K_FAULT_DIR)/2v0.log 2>&1 & \
 	$(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,SRAM_FAULT_CHECK) -f $(D2K_FAULT_DIR)/1v4.f --top xlt_tb --seed 1 \
-	  +test=bist_fault +expect_id=584C5403 > $(D2K_FAULT_DIR)/1v4.log 2>&1 & \
+	  +test=bist_fault +expect_id=584C5404 > $(D2K_FAULT_DIR)/1v4.log 2>&1 & \
 	wait; failed=""; \
 	if grep -q "BENCH PASS" $(D2K_FAULT_DIR)/2v0.log && ! grep -q "ERROR" $(D2K_FAULT_DIR)/2v0.log; then \
 	  echo "d2k-bist-fault: release 2.0: pass"; \

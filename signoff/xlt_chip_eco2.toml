@@ -1,4 +1,4 @@
-# Release 1.4: a metal-only ECO on release 1.3's routed database, with its spare cells (eco2/eco2.mk)
+# Release 1.4: release 1.3 with the gate window and the mends, laid out again at release 1.3's outline (eco2/eco2.mk)
 include = "signoff/xlt_chip_eco2.limits.toml"
 design = "$release_design"
 patience = 3
@@ -161,34 +161,12 @@ scheme = "qualified"
 from = ["u_core.u_csr.spi_rdata"]
 reason = "held by the csr from the request until the next one, and loaded into the shift register only after the synchronized acknowledge"
 
-# ECO
-# Against release 1.3's final layout: the ports, pins, pin order and outline are kept, every cell with its place and
-# orientation and the front-end fill (base_layers), and every metal and via layer that the change does not need.
+# PACKAGE AND OUTLINE
+# Against release 1.3's final layout: the ports, pins, pin order and outline are kept, so that release 1.4 fits
+# release 1.3's package, bond diagram and line card.
 [frozen]
 start = "build/compact/final/xlt_chip.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-
-# ECO size, from the plan (doc/plan.rst, Release 1.4 ECO)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 23
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # POWER AND MARGINS
 # The design's own power, the pad cells' share taken off, as release 1.3's goal on the same workload, window and
