@@ -244,4 +244,52 @@ foreach {guide box} $guides {
   puts "macros: $guide holds $members instances"
 }
 
+# COLLAR GUIDES
+# A release may hold the collars of some macros (collar_guides) in front of their pin edges, collar_guide_depth
+# microns deep and as wide as the macro, so that their capture registers stay at the pins however the rest is
+# placed.
+if {[info exists collar_guides]} {
+  foreach macro_name $collar_guides {
+    set inst [$block findInst u_core.$macro_name.u_macro]
+    if {$inst eq "NULL"} {
+      error "macros: no macro u_core.$macro_name.u_macro for its collar guide"
+    }
+    set wrapper u_core.$macro_name
+    set pins_low Inf
+    set pins_high -Inf
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set pins_low [expr {min($pins_low, [$pin_box yMin])}]
+      set pins_high [expr {max($pins_high, [$pin_box yMax])}]
+    }
+    set macro_box [$inst getBBox]
+    set depth [dbu $collar_guide_depth]
+    if {$pins_high - [$macro_box yMin] < [$macro_box yMax] - $pins_low} {
+      set box [list [$macro_box xMin] [expr {[$macro_box yMin] - $depth}] [$macro_box xMax] [$macro_box yMin]]
+    } else {
+      set box [list [$macro_box xMin] [$macro_box yMax] [$macro_box xMax] [expr {[$macro_box yMax] + $depth}]]
+    }
+    set guide "[lindex [split $wrapper .] end]_collar_guide"
+    set region [odb::dbRegion_create $block $guide]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $guide]
+    set members 0
+    set prefix "${wrapper}_collar."
+    foreach other [$block getInsts] {
+      if {[string first $prefix [$other getName]] == 0} {
+        $group addInst $other
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "macros: no instance of ${wrapper}_collar for $guide"
+    }
+    puts "macros: $guide holds $members instances in [lmap value $box {um $value}]"
+  }
+}
+
 write_stage

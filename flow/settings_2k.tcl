@@ -41,6 +41,13 @@ set macro_places {
   {u_cbuf1  R0 west 865.0 1516.0}
 }
 set logic_gap_min 100.0
+
+# The link table's collar stays in the 100 um in front of its pin edge. Left free, its capture registers went to
+# the queue manager's logic south of the VP directory, and the read path from the pins on the link's north edge
+# ran round both macros, took five buffers at the ECO stage and left +0.35 ns of setup (R36). Guides for all nine
+# collars lengthened the lookup's paths instead, to -0.54 ns after the ECO stage (R36).
+set collar_guides {u_link}
+set collar_guide_depth 90.0
 set unit_guide_boxes {
   ing_guide {0 1170 300 1505}
   egb_guide {1560 490 1854 1020}
