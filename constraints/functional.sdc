@@ -55,8 +55,10 @@ foreach domain {ing_clk egr_clk spi_sclk} {
 
 # ASYNCHRONOUS PORTS
 # rst_n is asynchronous and every running domain releases it through its own reset synchronizer. One core period
-# bounds its paths, to the synchronizers and through their clear to every flop, and it has no hold relation to
-# any clock.
+# bounds its paths to the clear pins that it reaches without a register, the synchronizers' stages and the SPI
+# domain, and it has no hold relation to any clock. The timer does not follow a clear through a register, so the
+# paths on from the synchronizers are untimed, and checks/check_soft_resets.py holds the registers outside a soft
+# reset to masks on its CTRL bit instead.
 set_max_delay 8.573 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -32,7 +32,7 @@ Power-up and reset
 
 1. Bring up ``VDD`` and ``IOVDD`` and start ``core_clk``, ``ing_clk`` and ``egr_clk``. Hold ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Hold ``rst_n`` low for at least 100 ns with those clocks running, and release it while ``spi_cs_n`` is high.
-3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 to 1.3, 0x584C5403 for release 1.4, 0x584C5411 for release 2.0.
+3. Read ``ID`` to check the SPI link: 0x584C5401 for release 1.0, 0x584C5402 for releases 1.1 to 1.3, 0x584C5404 for release 1.4, 0x584C5412 for release 2.0.
 4. Run BIST now if it is wanted (see Memory BIST), because it overwrites every table.
 5. Load the VP directory, VP context, VC directory, VC context and leaf tables through ``TBL_ADDR``, ``TBL_DATA_HI`` and ``TBL_DATA_LO``. The link table and the cell buffer are the datapath's own and are not loaded.
 6. Write ``CTRL.DP_RUN`` = 1. The datapath builds its descriptor free list, sets ``STATUS.DP_READY`` and lowers ``ing_stall``.
@@ -99,32 +99,23 @@ tree. Its hand-off views are made by the same rules in ``build/compact/views``.
 Release 1.4
 -----------
 
-Release 1.4 is a metal-only change of release 1.3: the same cells in the same places, and new masks for Metal1 to
-Metal3, Via1 and Via2 only. The pins, pad list, register map and timing at every port are release 1.3's, so it
-needs no change on the board. ``ID`` reads 0x584C5403. While the datapath is held in reset, as after ``rst_n``
-until the host sets ``DP_RUN``, the datapath's clock gates stay shut after the first core edge, so the core draws
-less there: 12.74 against 40.63 mW of design power in the idle window (run R33). A board that holds ``rst_n`` itself low keeps them open while it does. The test patterns
-must be generated from release 1.4's netlist, since the read-back of ``ID`` and the gates' reset term changed.
+Release 1.4 is release 1.3's function with three mends, laid out again on release 1.3's die. The pins, pad list,
+register map and timing at every port are release 1.3's, so it needs no change on the board. ``ID`` reads
+0x584C5404. While the datapath is held in reset, as after ``rst_n`` until the host sets ``DP_RUN``, the datapath's
+clock gates stay shut after the first core edge, so the core draws less there than release 1.3 does (the README
+gives the idle window). A board that holds ``rst_n`` itself low keeps them open while it does. The mends change
+what a host sees in three cases, which releases 1.0 to 1.3 get wrong:
 
-The change uses 10 spares, so 326 are left. Cluster 19 gave its flop, ``o21ai_1``, ``mux2_1``, one
-``nand2_1`` and both ``inv_2``, cluster 13 its ``nor2_1``, ``a21oi_1`` and one ``inv_2``, and cluster 22 its
-``buf_2``. The other 21 clusters are whole, and the used flop is clocked by the core tree and cleared by the core
-reset.
+- A cell that the framer cuts short while its lookup waits behind a walk frees its cell-buffer slot. Earlier
+  releases lose that slot for good, and ``FREE_SLOTS`` then reads less than 146 at idle until ``DP_RUN`` = 0 or
+  ``rst_n``, so a framer that cuts cells behind multicast traffic can stop ingress.
+- A ``DRAIN`` written while ``DP_RUN`` is 0, or one that a datapath reset cuts short, completes once the datapath
+  runs again. Earlier releases never set ``DRAIN_DONE`` for it.
+- Writing ``DP_RUN`` = 0 or starting BIST never steps a counter or raises a miss, walk-error or abort interrupt
+  by itself, and a host table access at that moment is not lost.
 
-.. list-table::
-   :header-rows: 1
-
-   * - clusters
-     - spares left in each
-   * - 19
-     - ``nand2_1`` 1, ``nor2_1``, ``a21oi_1``, ``xor2_1``, ``buf_2``, ``slgcp_1`` (6 of 12)
-   * - 13
-     - ``inv_2`` 1, ``nand2_1`` 2, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_2``, ``sdfrbpq_1``, ``slgcp_1``
-       (9 of 12)
-   * - 22
-     - every kind but ``buf_2`` (11 of 12)
-   * - the other 21
-     - all 12
+It has release 1.3's 336 spare cells in the same 24 clusters, all unused. The test patterns must be generated
+from release 1.4's netlist.
 
 Its hand-off views are made by the same rules in ``build/eco2/views``.
 
@@ -132,11 +123,11 @@ Release 2.0
 -----------
 
 Release 2.0 (``xlt_chip_2k``) takes release 1.4's place in the same 68-pin QFN with the same pins, pad order and
-sides, clocks, port budgets and register map. A host that knows it by ``ID`` 0x584C5411 can provision 2,048 VC
+sides, clocks, port budgets and register map. A host that knows it by ``ID`` 0x584C5412 can provision 2,048 VC
 connections and 1,024 leaves, with the word layouts and table addresses of the interface's section Derivative 2k:
 the VP context's VC directory size moves to bits 21:10, the VC directory's VC context base to bits 42:32, every
 leaf pointer is 10 bits wide, and ``TBL_ADDR`` carries 11 address bits. Tables written for release 1.4 must be
-converted to these layouts, so the driver selects the layout by ``ID``. A walk without a last flag now stops at
+converted to these layouts, so the driver selects the layout by ``ID``. It has release 1.4's three mends. A walk without a last flag now stops at
 1,024 copies, and BIST takes 66,616 core cycles from the start to ``irq``, about 571 us, against 46,136.
 
 The die is 2586.0 x 2586.0 um against release 1.4's 2302.0 x 2302.0 um, and the bond pads spread along the larger

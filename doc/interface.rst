@@ -3,7 +3,7 @@ Interface of launeddas-xlt
 
 launeddas-xlt takes ATM cells from one 8-bit cell bus, looks up each header in a two-level compressed table, stores the cell once and sends one rewritten copy per leaf of the connection on two egress cell buses. A host programs it over an SPI slave. This note gives what can be seen at the pins and in the registers, in enough detail to verify the chip from it. Internal structure is in the Plan of launeddas-xlt.
 
-It covers releases 1.0 to 1.4 and the derivative release 2.0 (section Derivative 2k). Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Release 1.3 is release 1.2 on a smaller die, with the same package, pins and function. Release 1.4 is a metal-only change of release 1.3 that reads a new ``ID`` and keeps the datapath's clock gates shut through most of a held reset, which shows at no pin but in the supply current. Where the releases differ, the text names each, and what it says of release 1.1 holds for releases 1.2 to 1.4.
+It covers releases 1.0 to 1.4 and the derivative release 2.0 (section Derivative 2k). Release 1.1 is a functional ECO of release 1.0 that changes only the ingress port's room for bytes sent after a stall, what happens to a byte that finds no room, ``IRQ_STATUS`` bit 6 with its enable in ``IRQ_ENABLE`` bit 6, and the ``ID`` value. Release 1.2 is a new layout with release 1.1's function, cycle for cycle at every pin this document defines, and reads release 1.1's ``ID``; what it changes inside the chip (clock gates and SRAM enables) shows at no pin. Release 1.3 is release 1.2 on a smaller die, with the same package, pins and function. Release 1.4 is release 1.3 with a new ``ID``, the datapath's clock gates shut through most of a held reset, which shows at no pin but in the supply current, and three mends that releases 1.0 to 1.3 lack: a cell aborted while its lookup waits frees its slot, a drain requested or cut short while the datapath is held in reset completes once it runs, and no counter or interrupt takes an event from the datapath as a soft reset clears it. Where the releases differ, the text names each, and what it says of release 1.1 holds for releases 1.2 to 1.4.
 
 Ports
 -----
@@ -297,7 +297,7 @@ Registers are 32 bits wide and are numbered 0x00 to 0x3F, the number being the S
    * - 0x00
      - ``ID``
      - RO
-     - 0x584C5401 (release 1.0), 0x584C5402 (releases 1.1 to 1.3), 0x584C5403 (release 1.4)
+     - 0x584C5401 (release 1.0), 0x584C5402 (releases 1.1 to 1.3), 0x584C5404 (release 1.4)
      - device identifier
    * - 0x01
      - ``CTRL``
@@ -472,7 +472,7 @@ A copy in a queue holds only a pointer to the context or leaf that gives its new
 2. writes ``DRAIN`` and waits for ``STATUS.DRAIN_DONE`` (or its interrupt),
 3. reuses the old entries.
 
-``DRAIN_DONE`` is set when every cell whose lookup started before the ``DRAIN`` write has had every copy sent or discarded. It is cleared by the next drain request and by a datapath reset. Traffic is not stopped by a drain.
+``DRAIN_DONE`` is set when every cell whose lookup started before the ``DRAIN`` write has had every copy sent or discarded. It is cleared by the next drain request and by a datapath reset. A drain that is requested while the datapath is held in reset, or that a datapath reset cuts short, completes once the datapath runs again (releases 1.4 and 2.0). Traffic is not stopped by a drain.
 
 Resets
 ------
@@ -593,6 +593,6 @@ Additions are mod 512 into ``VPCTX``, mod 1024 into ``VCDIR`` and mod 2048 into 
 
 A walk that reaches 1,024 leaves without a last flag stops there, keeps the 1,024 copies and counts ``CNT_WALK`` (``IRQ_STATUS`` bit 2). The latency limit of 12 core cycles holds at every address of every table.
 
-``TBL_ADDR`` bits 10:0 are the word address and bits 14:12 the table, and both read back as written, whatever the table. ``VCCTX`` and ``CBUF`` pick their bank by address bit 0. The 512-word tables ignore address bits 10:9, and ``VCDIR``, ``LEAF`` and ``CBUF`` ignore bit 10. The increment after a write counts over bits 10:0 and wraps from 2047 to 0, so a table whose last word is written next addresses the word that the incremented ignored bits select. ``ID`` reads 0x584C5411 (derivative 1, revision 1).
+``TBL_ADDR`` bits 10:0 are the word address and bits 14:12 the table, and both read back as written, whatever the table. ``VCCTX`` and ``CBUF`` pick their bank by address bit 0. The 512-word tables ignore address bits 10:9, and ``VCDIR``, ``LEAF`` and ``CBUF`` ignore bit 10. The increment after a write counts over bits 10:0 and wraps from 2047 to 0, so a table whose last word is written next addresses the word that the incremented ignored bits select. ``ID`` reads 0x584C5412 (derivative 1, revision 2).
 
 BIST runs March C- on each of the nine SRAMs in the same order, with 10 operations per word: 5,120 operations on each of ``VPDIR``, ``VPCTX``, ``LINK`` and the two ``CBUF`` banks, and 10,240 on each of ``VCDIR``, the two ``VCCTX`` banks and ``LEAF``, with 4 cycles of selection and flush each, about 66,620 core cycles from the write to the end. With ``IRQ_ENABLE`` bit 3 set ``irq`` rises exactly 66,616 core cycles after the edge at which the start clears ``DP_RUN`` (46,136 in release 1.4). The failing-macro bits 24:16 of ``BIST_STATUS`` keep their order, and a BIST start clears them, as in every release.

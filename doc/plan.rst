@@ -683,7 +683,7 @@ In mode 0 each path has half a period, 50 ns, of which the host takes 40 ns. ``s
 Asynchronous ports
 ~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` is released through each domain's ``reset_sync``, so it needs no clocked timing. Its assertion is bounded to one core period from the pin through the synchronizers' clear arcs to every flop's clear, to keep the reset tree far inside the shortest reset of 100 ns. The falling edge through the pad (1.12 ns), the synchronizer and a reset tree of a few levels come to an estimated 5 to 6 ns.
+- ``rst_n`` is released through each domain's ``reset_sync``, so it needs no clocked timing. Its assertion is bounded to one core period from the pin to the clear pins that it reaches without passing a register: the synchronizers' stages and the SPI domain's registers. The timer does not follow a clear through a register's clear arc, so the paths on from the synchronizers' outputs are not timed. The shortest reset of 100 ns is long enough for any reset tree of a few levels, and the registers outside a soft reset are masked against it (section Mends in releases 1.4 and 2.0). The falling edge through the pad takes 1.12 ns.
 - ``irq`` is a level for the host with no relation to our clocks, bounded to one core period from its register in ``csr``. About 0.36 ns of clock to Q, 1 ns of wire from the centre of the core and 4.50 ns of pad make 5.9 ns.
 - ``ega_stall`` and ``egb_stall`` are bounded to one egress period into their synchronizers, so that the reaction in bytes holds. The pad and the wire take under 2 ns.
 
@@ -1359,16 +1359,14 @@ free area than release 1.2's, and with release 1.2's stripes its GatPoly came to
 fill. The GatPoly margin is 0.3 points: a later change that takes free area from the fill needs the density deck
 again.
 
-Release 1.4 ECO
----------------
+Release 1.4
+-----------
 
-Release 1.4 is a metal-only change on release 1.3's final routed database, with its spare cells. It shuts the
-datapath's clock gates for most of a held reset and gives the chip a new revision ID. Every cell, its place and
-orientation, and the Activ and GatPoly fill stay exactly those of release 1.3, and only Metal1 to Metal3 with
-Via1 and Via2 change. Release 1.3's sources, scripts and settings stay as they are, so ``make`` still rebuilds
-release 1.3 to the final DEF of R24 to R26. The RTL and bench change is ``eco2/eco2.patch`` on release 1.3's
-sources, applied to a copy by ``make eco2-src``. The layout change is a scripted stage on release 1.3's final
-database (``eco2/eco2.mk``, ``flow/eco2.tcl``, settings in ``flow/settings_eco2.tcl``).
+Release 1.4 is release 1.3's function with the datapath's clock gates shut for most of a held reset (below) and
+the mends of the section Mends in releases 1.4 and 2.0. It is synthesized anew and laid out by the common flow
+with release 1.3's settings, so its die, core, macros, pins, pin order, grid and spare clusters are release 1.3's.
+The RTL and bench changes are ``eco2/eco2.patch`` (the gate window) and ``eco2/mend.patch`` (the mends and
+``ID``) on release 1.3's sources, applied to a copy by ``make eco2-src`` (``eco2/eco2.mk``).
 
 Why
 ~~~
@@ -1430,128 +1428,7 @@ In the four-state simulation, ``rst_n`` is low from time 0. The core reset clear
 gate's latch holds X until the clock first goes low, and then passes 1. The gated clocks are X until then, while
 the clears hold every bank at its reset values, so no control output is unknown after reset.
 
-``ID`` reads 0x584C5403, since a metal change gets a new revision.
-
-Release 1.4's RTL must equal release 1.3's but for ``ID`` and the gates' enables in a held reset. Sign-off's equiv
-and rtl checks compare the ECO's netlist with release 1.4's RTL. Against release 1.3, ``make eco2-lockstep`` runs
-release 1.3's RTL, with the new ``ID`` alone, beside release 1.4's under every run of the bench and compares every
-output pin at both edges of every clock. A proof of the same claim by the equivalence checker stayed undecided,
-since the window register has no partner in release 1.3 (run record R27).
-
-Cuts and spares
-~~~~~~~~~~~~~~~
-
-The synthesized netlist builds the reset term once, as ``_03467_ = dp_rst_n | bist_busy`` (``_30208_``, an
-``or2_2`` at 1,268.6, 1,534.7 um), whose inverter tree takes it to all 25 gates. The change rebuilds that term
-with the window in cluster 19 and drives ``_03467_`` from there, which leaves ``_30208_`` without a load. Bit 0 of
-the read-back register ``spi_rdata`` takes the new ``ID`` bit at its D input. ``_30208_`` stays in place with its
-inputs on their nets, whose wires reach Metal4 and Metal5, and its output is left open, like a spare's. Each pin that the change moves, and
-the net it is on before and after, is listed in ``flow/settings_eco2.tcl``, and the stage stops if the start
-layout differs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - spare (cluster)
-     - used as
-     - function
-   * - ``spare_22_buf_2_0``
-     - buffer
-     - ``bist_busy`` from ``_00735_``, 30 um from that net's ``nand2_1`` driver, onto the 0.5 mm wire to cluster 19
-   * - ``spare_19_o21ai_1_0``
-     - NOR (B1 on the cluster's tie-high)
-     - ``~(dp_rst_n | bist_busy)``, from ``net3596`` and the buffer: the register's D
-   * - ``spare_19_sdfrbpq_1_0``
-     - register
-     - ``dp_gate_window_q``, clocked by the core tree's leaf ``clknet_leaf_96__00499_`` (7 sinks, 8 with it) and
-       cleared by the core reset's net ``net4240`` (6 loads, 7 with it)
-   * - ``spare_19_mux2_1_0``
-     - AND with an inverted input (A1 on the tie-low)
-     - the term masked by the register: ``dp_gate_window_q ? 0 : ~(dp_rst_n | bist_busy)``
-   * - ``spare_19_inv_2_0``
-     - inverter
-     - drives ``_03467_``, now ``dp_rst_n | bist_busy | dp_gate_window_q``
-   * - ``spare_19_inv_2_1``, ``spare_19_nand2_1_0``
-     - inverter and NAND
-     - the free-list build term ``_03506_`` (active low) ANDed with the reset from ``net3596``, in place of
-       ``_03506_`` at the B pins of the head, tail and list gates' enable gates ``_30254_``, ``_30250_`` and
-       ``_30249_``
-   * - ``spare_13_nor2_1_0``
-     - NOR
-     - the ID read selected while the read-back register loads: ``~(_06511_ | net1615)``, where ``_06511_`` is 0
-       when address bits 5:0 are 0 and ``net1615`` is the inverted load strobe
-   * - ``spare_13_a21oi_1_0``
-     - AND-OR-invert
-     - with ``net7310`` (address bits 7:6 are 0) and the old D ``_06493_``
-   * - ``spare_13_inv_2_0``
-     - inverter
-     - the new D of ``spi_rdata[0]``: the old D, or 1 when ``ID`` is loaded
-
-The datapath reset reaches ``_30208_`` at the end of a chain of 23 repeaters, 7.1 ns after the clock edge at the
-slow corner. ``net3596``, 13 repeaters earlier, lies 60 um from cluster 19 and carries the same reset 1.9 ns
-sooner. A first layout that put the window behind ``_30208_`` added 0.75 ns of cells and wire to the gates'
-enables, and the header gate of ``lookup`` then had 0.19 ns of setup slack. Taking the reset from ``net3596``
-leaves that path shorter than release 1.3's. BIST's busy signal comes from its first net, ``_00735_``, about
-0.4 mm away. Its driver is a ``nand2_1``, which took 1.0 ns to drive that wire and left a path from the BIST
-controller to the csr at 0.47 ns of setup slack, so the spare buffer of cluster 22 beside it drives the wire. Cluster 19 stands about 200 um west of ``_30208_``, the nearest with room,
-and cluster 13 beside the read-back logic of bit 0. The cluster's ``nor2_1`` abuts its ``a21oi_1``, whose tied
-pins leave the NOR's pins too little room to route, so the cluster's ``o21ai_1`` and ``mux2_1`` do its work.
-Every net that gains or loses a pin had its wires on Metal1 to Metal3 in release 1.3, among them the clock leaf
-and the reset net, which were chosen for that from the nearest ones with fewer than 8 loads. Routing them again
-leaves Via3 and everything above as it is.
-
-No new net has many loads. ``_03467_`` keeps its inverter tree, and the inverter that now drives it sees the
-tree's first ``inv_8`` and two gates, as ``_30208_`` did, over about 0.23 mm of wire. The longest new wire is
-the buffered busy signal to cluster 19, about 0.5 mm on Metal2 and Metal3, about 100 fF, which the ``buf_2``
-drives.
-
-The new enable paths run from ``dp_gate_window_q`` and from ``net3596`` through the cluster's cells and the
-tree to the gates' latches. They are timed against the latches' rising edge, like every other enable, and the
-register's clear is timed by the recovery and removal checks like every other register on the core reset. The
-sign-off timing of the ECO's layout gives the figures: setup +0.607 ns and hold +0.109 ns in every mode and corner,
-release 1.3's own worst paths (run records R27 and R33).
-
-The register stays off the scan chains. Joining a chain would cut a chain net and tie its scan enable to the
-tree of ``scan_en``, three more nets, and the register is of little use to ATPG: in test mode every reset follows
-``rst_n``, so in a capture with ``rst_n`` high the register only ever takes 0. The chains keep their 672 to 673
-flops, in release 1.3's order. The test patterns must be generated again from release 1.4's netlist, since the
-read-back of ``ID`` bit 0 and the gates' reset term changed: a capture that loads ``spi_rdata`` from address 0
-now takes 1 into bit 0. A stuck-at-1 on the register's output, which would shut the gates in reset, is found by
-no scan pattern, only by the functional bench.
-
-Layers and size
-~~~~~~~~~~~~~~~
-
-Every spare pin is on Metal1, so the change needs Metal1 for pin access and Via1. Metal2 runs vertically and
-Metal3 horizontally, and Metal1 belongs to the cells, so Metal2, Via2 and Metal3 are the fewest that can carry a
-wire of a few hundred microns. The change routes on Metal2 and Metal3 only. Via3, Metal4, Via4, Metal5,
-TopVia1, TopMetal1, TopVia2 and TopMetal2, with the grid and the pad ring on them, never change, and sign-off's
-``[frozen]`` table holds them. The new masks are Metal1, Via1, Metal2, Via2 and Metal3, with their fill.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - plan
-   * - cells added, removed, resized, moved
-     - 0, 0, 0, 0 (10 spares connected)
-   * - nets rerouted
-     - 23: 9 new (the register's D and Q, the masked term, the build term and its AND, the buffered busy
-       signal, the ID select, the AND-OR output and the new D), and 14 whose pins change (``_03467_``,
-       ``_03506_``, ``net3596``, ``_00735_``, ``_06493_``, ``_06511_``, ``net7310``, ``net1615``, the clock leaf,
-       the reset net, and the tie nets ``spare_19_low``, ``spare_19_high``, ``spare_13_low`` and
-       ``spare_22_low``)
-
-How the wires are held
-~~~~~~~~~~~~~~~~~~~~~~
-
-The router moves neighbouring wires of a net it routes, whatever their status, so it never sees the rest of the
-layout as wires. ``flow/eco2.tcl`` connects the spares on release 1.3's final database, takes the spares' marks
-off, and takes the wires off the 23 nets. ``flow/eco2_hold.py`` writes a scratch copy in which every other net is
-a special net whose segments, patches and vias are special wiring of the same shapes. The router routes the 23
-nets there on Metal2 and Metal3, and their wiring is spliced back into the edited DEF. The flow's final stage then
-checks placement, antennas and routing on the whole database, and fill, seal ring, GDS and views follow as for
-release 1.3.
+``ID`` reads 0x584C5404.
 
 Power goals
 ~~~~~~~~~~~
@@ -1574,8 +1451,8 @@ address bits, the walk limit, the BIST length and ``ID``.
 Sources
 ~~~~~~~
 
-The derivative's sources are release 1.4's (``rtl/`` with ``eco/eco1.patch``, ``lp/lp.patch`` and
-``eco2/eco2.patch``) with two more patches applied to a copy in ``build/d2k/src``: ``d2k/rtl.patch`` for the RTL
+The derivative's sources are release 1.4's (``rtl/`` with ``eco/eco1.patch``, ``lp/lp.patch``, ``eco2/eco2.patch``
+and ``eco2/mend.patch``) with two more patches applied to a copy in ``build/d2k/src``: ``d2k/rtl.patch`` for the RTL
 and ``d2k/bench.patch`` for the testbench, the tables, the model and the latency test. ``d2k/design_2k.py`` adds the
 new wrappers and macros to the copy's ``design.json`` and takes its bench runs from ``d2k/bench_runs.txt``. No file
 of an earlier release changes, so their netlists and layouts rebuild as they were. The flow's settings are
@@ -1605,7 +1482,7 @@ The RTL changes are widths, wrappers and the BIST sequence:
    * - ``egress_reader``
      - header pointer 11 bits, VC context and leaf reads at the new widths
    * - ``csr``
-     - ``TBL_ADDR`` bits 10:0, the table access at the new widths, ``ID`` 0x584C5411
+     - ``TBL_ADDR`` bits 10:0, the table access at the new widths, ``ID`` 0x584C5412
    * - ``mbist_ctrl``, ``mbist_collar``
      - a 10-bit march address, with the last word at 1023 for macros 2 to 5 (``VCDIR``, both ``VCCTX`` banks,
        ``LEAF``) and at 511 for the others; the collar's address width is a parameter (``ADDR_BITS``, 10 for those
@@ -1791,6 +1668,88 @@ and 0.05 ns more, since the routed setup of the larger core came out at +0.44 ns
 span at most 100 um (``cts_cluster_diameter``), less than a macro row and its halos (201 um), because a cluster
 across ``u_vpdir`` put its buffer above the macro and its sinks below, and its wire ran round the row's end and
 broke sign-off's clock slew limit of 150 ps.
+
+Mends in releases 1.4 and 2.0
+-----------------------------
+
+Releases 1.4 and 2.0 mend three faults that every earlier release has, and releases 1.0 to 1.3 keep them. The
+RTL change is ``eco2/mend.patch`` on release 1.4's sources, which release 2.0's patches follow, and the bench has
+a case for each that fails without it (run record R36). ``ID`` reads 0x584C5404 in release 1.4 and 0x584C5412 in
+release 2.0.
+
+Lookup release
+~~~~~~~~~~~~~~
+
+The queue manager takes one lookup release a cycle (``lk_release`` with ``lk_release_slot``). The slot follows
+the leaf word, since a walk releases its slot at its last leaf word. A lookup cancelled while it waits behind a
+walk or for a spare (``wait_cancel``) can end in the cycle of a leaf word. Its release then went to the walk's
+slot, or was lost when that leaf was the walk's last, and the cancelled cell's lookup flag stayed set, so its slot
+never came free again. The replicator now holds a cancel that meets a leaf word for one cycle
+(``release_late_q``) and releases it then with the lookup's slot. The cycle is always free:
+
+- Leaf words never come in adjacent cycles, since each leaf read is issued by the leaf word or the resume before
+  it, two cycles ahead of its data.
+- No lookup ends in the cycle after another. The next cell's lookup starts at its first header byte, which the
+  cell writer takes one cycle after the abort at the earliest, and a lookup takes several cycles.
+- The lookup's slot (``ctx_slot``) changes only with that first header byte, so it still names the cancelled cell.
+
+Drain in a held reset
+~~~~~~~~~~~~~~~~~~~~~
+
+``drain_req`` was a pulse in the cycle after the ``DRAIN`` write, and the queue manager is held in reset while
+``DP_RUN`` is 0, so a request written then was lost, as was one whose drain a datapath reset cut short. The csr now
+holds a request (``drain_pending``) from the write until ``DRAIN_DONE`` is set, and sends it to the queue manager
+once the datapath runs with its free list built (``dp_ready``), and again after every datapath reset
+(``drain_sent`` is cleared by the reset). After a reset nothing is queued, so such a drain completes within a few
+cycles of ``DP_READY``.
+
+Soft resets and the registers outside them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft reset clears its domains through the reset synchronizers' asynchronous clear. The clear spreads over the
+reset trees within the core cycle after the ``CTRL`` bit changes (7.1 ns at the slow corner to the end of the
+datapath's longest repeater chain), and the timer does not follow a clear through a register's clear arc, so no
+check times a path from a register that the clear takes to one that it does not. In releases 1.0 to 1.3 such
+paths reach the csr's event register (``count_event_q``, which steps the counters and sets ``IRQ_STATUS`` bits 1,
+2 and 5), its drain edge detector and ``STATUS.DP_READY``, the nine collars' host grant and capture enable and the
+macros' enables, addresses and data through the datapath's requests, and, under ``EGA_RST`` or ``EGB_RST``, the
+egress readers and the queue manager through the FIFO's write-side flags. A counter could then step for a false
+event or miss a real one, an interrupt could be raised, and a host table access could be granted in the cycle in
+which the macro took the datapath's request.
+
+Releases 1.4 and 2.0 take every such signal through a mask on the reset's own ``CTRL`` bit, as the HEC and overrun
+events already were. The bit changes at a clock edge on a timed path, so the mask is in place from the edge that
+starts the clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - masked with
+     - in
+   * - ``ev_cell``, ``ev_abort``, ``ev_miss``, ``ev_walk_error``, ``ev_copy_a``, ``ev_copy_b``, ``ev_discard``,
+       ``dp_ready``, ``drain_done``
+     - ``DP_RUN``
+     - ``csr``
+   * - the nine collars' ``f_req``
+     - ``DP_RUN``
+     - ``xlt_core``
+   * - each egress FIFO's ``wr_full`` and ``wr_count``
+     - not ``EGA_RST``, not ``EGB_RST``
+     - ``xlt_core``
+
+``checks/check_soft_resets.py`` proves the rule on the RTL. For each soft reset it ties the ``CTRL`` bit to its
+held value and ``test_mode`` and ``scan_en`` to 0, cuts every register into an input (its output) and an output
+(its next state through its own clear and its clock gate's enable), and shows by simplification, or else by a
+SAT proof on a miter of two copies that differ only in the cleared registers, that no register or macro input
+outside the reset depends on a register inside it on the same clock. One register is allowed:
+``dp_gate_window_q`` samples the datapath reset itself and drives only the enables of gates whose banks that
+reset clears. The first stages of the HEC and overrun synchronizers take toggles of the ingress clock, a
+crossing that sign-off's crossing check judges. Release 1.3's RTL fails the check at 103 registers and macro
+inputs, and releases 1.4 and 2.0 pass (``make eco2-soft-resets`` and ``make d2k-soft-resets``, in CI).
+
+The masks change nothing in a zero-delay simulation, where the clear is instant. The bench's case ``late_clear``
+holds the datapath's clear off past the next core edge and checks that no datapath event is registered at it.
 
 Power grid
 ----------

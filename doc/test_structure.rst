@@ -68,15 +68,10 @@ The simulation changes the scan inputs 10 ns after the falling edge of the scan 
 Release 1.4
 -----------
 
-Release 1.4 keeps release 1.3's eight chains of 672 to 673 flops, their order and their lockup latches, since a
-metal-only change cannot stitch a flop in without cutting chain nets. Its one new flop, the gate window register
-``dp_gate_window_q`` on spare ``spare_19_sdfrbpq_1_0``, is off the chains: its scan input is on the cluster's
-tie-low and its scan enable low, so in test mode it is a plain register on the core tree, cleared by the core
-reset, which follows ``rst_n`` there. In a capture with ``rst_n`` high it only takes 0, so it costs ATPG little,
-but a stuck-at-1 at its output, which would shut the datapath's gates in reset, is found only by the functional
-bench (``make eco2-gate-check``), not by a scan pattern. The test patterns must be generated again from release
-1.4's netlist: the read-back of ``ID`` bit 0 and the gates' reset term changed, and a capture that loads
-``spi_rdata`` from address 0 now takes 1 into bit 0 (the plan's section Release 1.4 ECO, review case E5).
+Release 1.4 is laid out by the same flow, with chains of its own: eight chains of 672 to 673 flops with 11 lockup
+latches, which hold all 5,381 of its flops but the spares', the gate window register ``dp_gate_window_q`` and the mends'
+registers ``release_late_q``, ``drain_pending`` and ``drain_sent`` among them. The test patterns must be generated
+from release 1.4's netlist.
 
 Release 2.0
 -----------
