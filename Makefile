@@ -282,12 +282,14 @@ ci:
 	$(MAKE) eco2-ci-flow
 	$(MAKE) eco2-latency
 	$(MAKE) eco2-gate-check
+	$(MAKE) eco2-datapath-check
 	$(MAKE) eco2-soft-resets
 	$(MAKE) d2k-src
 	signoff run signoff/xlt_chip_2k.toml --only lock,design,bench --out $(BUILD)/signoff/ci_2k -j $(CI_JOBS)
 	$(MAKE) d2k-ci-flow
 	$(MAKE) d2k-latency
 	$(MAKE) d2k-bist-fault
+	$(MAKE) d2k-datapath-check
 	$(MAKE) d2k-soft-resets
 
 # Header-to-descriptor latency against the specification's 12 core cycles

@@ -129,6 +129,7 @@ d2k-signoff: d2k-views eco2-views $(if $(SIGNOFF_WAVES),| compact-signoff)
 	$(MAKE) --no-print-directory d2k-bist-fault || failed="$$failed bist-fault"; \
 	$(MAKE) --no-print-directory d2k-power-windows || failed="$$failed power-windows"; \
 	$(MAKE) --no-print-directory d2k-soft-resets || failed="$$failed soft-resets"; \
+	$(MAKE) --no-print-directory d2k-datapath-check || failed="$$failed datapath-check"; \
 	if [ -n "$$failed" ]; then echo "make d2k-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make d2k-signoff: sign-off and every own check passed for release 2.0"
 
@@ -170,3 +171,28 @@ d2k-bist-fault: d2k-src eco2-src
 .PHONY: d2k-picture
 d2k-picture: d2k
 	$(D2K_MAKE) picture
+
+# DATAPATH CHECK
+# The bench's late-clear model and the counts of lookups cancelled in the cycle of a leaf word, compiled with
+# DATAPATH_CHECK as for release 1.4 (eco2/eco2.mk); release 2.0's RTL must pass each run.
+D2K_DATAPATH_RUNS := late_clear cut_walk,cut_reset
+D2K_DATAPATH_DIR := $(D2K)/datapath_check
+
+.PHONY: d2k-datapath-check
+d2k-datapath-check: d2k-src
+	@rm -rf $(D2K_DATAPATH_DIR) && mkdir -p $(D2K_DATAPATH_DIR)
+	@printf '%s\n' $(D2K_SIM_MODELS) $(D2K_RTL_FILES) $(D2K_BENCH_FILES) > $(D2K_DATAPATH_DIR)/2v0.f
+	@for run in $(D2K_DATAPATH_RUNS); do \
+	  $(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,DATAPATH_CHECK) -f $(D2K_DATAPATH_DIR)/2v0.f --top xlt_tb --seed 1 \
+	    +test=$$run > $(D2K_DATAPATH_DIR)/2v0_$$run.log 2>&1 & \
+	done; wait; \
+	failed=""; \
+	for run in $(D2K_DATAPATH_RUNS); do \
+	  if grep -q "BENCH PASS" $(D2K_DATAPATH_DIR)/2v0_$$run.log && ! grep -q "ERROR" $(D2K_DATAPATH_DIR)/2v0_$$run.log; then \
+	    echo "d2k-datapath-check: release 2.0, +test=$$run: pass"; \
+	  else \
+	    echo "d2k-datapath-check: release 2.0, +test=$$run: FAIL"; grep -m5 "ERROR\|BENCH" $(D2K_DATAPATH_DIR)/2v0_$$run.log; \
+	    failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make d2k-datapath-check: failed:$$failed" >&2; exit 1; fi

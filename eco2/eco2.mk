@@ -134,6 +134,7 @@ eco2-signoff: eco2-views compact-views eco2-synth
 	$(ECO2_MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory eco2-soft-resets || failed="$$failed soft-resets"; \
 	$(MAKE) --no-print-directory eco2-gate-check || failed="$$failed gate-check"; \
+	$(MAKE) --no-print-directory eco2-datapath-check || failed="$$failed datapath-check"; \
 	$(MAKE) --no-print-directory eco2-power-windows || failed="$$failed power-windows"; \
 	if [ -n "$$failed" ]; then echo "make eco2-signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco2-signoff: sign-off and every own check passed for release 1.4"
@@ -175,3 +176,39 @@ eco2-gate-check: eco2-src lp-src
 	if [ -n "$$failed" ]; then echo "make eco2-gate-check: failed:$$failed" >&2; exit 1; fi; \
 	echo "make eco2-gate-check: release 1.4 passes every run, and release 1.3 fails each on its gates"
 
+# DATAPATH CHECK
+# The bench's late-clear model and the counts of lookups cancelled in the cycle of a leaf word read the RTL by
+# hierarchical names, which sign-off's builds do not keep, so they are compiled only with DATAPATH_CHECK and run
+# here, four-state. Release 1.4's RTL must pass each run. Release 1.3's RTL, with its ID given, must fail each, which
+# shows that the runs see the faults that release 1.4 mends: the slot lost behind a walk, the drain lost in a held
+# reset, and the datapath events registered as the clear arrives late.
+ECO2_DATAPATH_RUNS := late_clear cut_walk,cut_reset drain_held
+ECO2_DATAPATH_DIR := $(ECO2)/datapath_check
+
+.PHONY: eco2-datapath-check
+eco2-datapath-check: eco2-src lp-src
+	@rm -rf $(ECO2_DATAPATH_DIR) && mkdir -p $(ECO2_DATAPATH_DIR)
+	@printf '%s\n' $(SIM_CELL_MODELS) $(ECO2_RTL_FILES) $(ECO2_BENCH_FILES) > $(ECO2_DATAPATH_DIR)/1v4.f
+	@printf '%s\n' $(SIM_CELL_MODELS) $(LP_RTL_FILES) $(ECO2_BENCH_FILES) > $(ECO2_DATAPATH_DIR)/1v3.f
+	@for run in $(ECO2_DATAPATH_RUNS); do \
+	  $(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,DATAPATH_CHECK) -f $(ECO2_DATAPATH_DIR)/1v4.f --top xlt_tb --seed 1 \
+	    +test=$$run > $(ECO2_DATAPATH_DIR)/1v4_$$run.log 2>&1 & \
+	  $(SIM) $(SIM_NETLIST_FLAGS) $(call SIM_DEFINE,DATAPATH_CHECK) -f $(ECO2_DATAPATH_DIR)/1v3.f --top xlt_tb --seed 1 \
+	    +test=$$run +expect_id=584C5402 > $(ECO2_DATAPATH_DIR)/1v3_$$run.log 2>&1 & \
+	done; wait; \
+	failed=""; \
+	for run in $(ECO2_DATAPATH_RUNS); do \
+	  if grep -q "BENCH PASS" $(ECO2_DATAPATH_DIR)/1v4_$$run.log && ! grep -q "ERROR" $(ECO2_DATAPATH_DIR)/1v4_$$run.log; then \
+	    echo "eco2-datapath-check: release 1.4, +test=$$run: pass"; \
+	  else \
+	    echo "eco2-datapath-check: release 1.4, +test=$$run: FAIL"; grep -m5 "ERROR\|BENCH" $(ECO2_DATAPATH_DIR)/1v4_$$run.log; \
+	    failed="$$failed 1.4/$$run"; \
+	  fi; \
+	  if grep -q "BENCH FAIL" $(ECO2_DATAPATH_DIR)/1v3_$$run.log; then \
+	    echo "eco2-datapath-check: release 1.3, +test=$$run: fails as it must: $$(grep -m1 'ERROR' $(ECO2_DATAPATH_DIR)/1v3_$$run.log | cut -c1-120)"; \
+	  else \
+	    echo "eco2-datapath-check: release 1.3, +test=$$run: the run found nothing"; failed="$$failed 1.3/$$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make eco2-datapath-check: failed:$$failed" >&2; exit 1; fi; \
+	echo "make eco2-datapath-check: release 1.4 passes every run, and release 1.3 fails each"
