@@ -45,8 +45,10 @@ def fail(message):
 
 def read_design(design_path, work):
     design = json.load(open(design_path))
+    # A file names its path from the working folder, as a build's design.json does, or else from the design's
     base = os.path.dirname(os.path.abspath(design_path))
-    files = [path if os.path.isabs(path) else os.path.join(base, path) for path in design["files"]]
+    files = [path if os.path.isabs(path) or os.path.isfile(path) else os.path.join(base, path)
+             for path in design["files"]]
     libs = [os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
     libs += [os.path.join(KIT, "sg13g2_sram", "lib", f"{macro}_typ_1p20V_25C.lib") for macro in design["macros"]]
     for path in files + libs:
