@@ -48,6 +48,12 @@ set logic_gap_min 100.0
 # collars lengthened the lookup's paths instead, to -0.54 ns after the ECO stage (R36).
 set collar_guides {u_link}
 set collar_guide_depth 90.0
+
+# The link's guide shares the rows in front of the link's west end with the ingress guide. Sign-off's placement
+# check takes a guide's region as a fence for its own members, so it faulted the 32 collar cells in those rows;
+# clipped to the east of the ingress guide, the guide left +0.394 ns of setup on a VC context read (R36). The
+# guides steer the placer alone, so the final database drops them.
+set final_drop_guides 1
 set unit_guide_boxes {
   ing_guide {0 1170 300 1505}
   egb_guide {1560 490 1854 1020}
