@@ -344,7 +344,10 @@ read the requirements, the plan's section Release 1.3 outline and the release's 
 
 Release 1.4 was reviewed in the same way before its release run, by a reviewer who had no part in its plan, who
 read the specification, the interface, the plan's section Release 1.4 ECO, the RTL patch and the release's
-settings. These are the E cases.
+settings. These are the E cases. They concern release 1.4 as first built, a metal-only change on release 1.3's
+database (commit b313a37, run R33). Release 1.4 is now laid out again by the flow with the mends, so the cases on
+spares, cuts, masks and the lockstep run were judged on that build, and their make rules run at that commit
+(``eco2/metal_eco.mk``).
 
 .. list-table::
    :header-rows: 1

@@ -808,8 +808,8 @@ With ``test_mode`` at 1 every domain runs on ``core_clk``, which is then the sca
    * - 0 to 7
      - ``ing_data[i]``
      - ``ega_data[i]``
-     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 3 and 5 to 7) or 673 (chain 4). Release 2.0: 673 (chain 1) or 674 (chains 0 and 2 to 7)
+     - release 1.0: 666 flops (chains 0, 1 and 4 to 7) or 667 (chains 2 and 3). Release 1.1: 666 (chains 0, 1 and 5 to 7), 672 (chain 2), 667 (chain 3) and 708 (chain 4). Release 1.2: 672 (chains 0 to 3 and 5 to 7) or 673 (chain 4). Release 1.4: 672 (chains 3, 5 and 7) or 673 (chains 0 to 2, 4 and 6). Release 2.0: 674 (chains 1 to 5 and 7) or 675 (chains 0 and 6)
 
-A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 6 lockup latches, and the MISO register begins chain 3, whose bits come out after 671 cycles (the chains of run R21's layout). Release 2.0's chains are stitched anew on its own floorplan, with 6 lockup latches, and hold every flop of its netlist, release 1.4's idle-window register among them. The MISO register begins chain 1, whose bits come out after 672 cycles (the chains of run R34's layout).
+A bit reaches the scan output as many cycles after it was applied as its chain has flops, since the lockup latches add no cycle. Chain 0 is the exception, because it begins with the falling-edge MISO register of the SPI slave, which takes a bit applied 10 ns after a rising edge at the falling edge of the same cycle. Its bits therefore come out after 665 cycles in releases 1.0 and 1.1. Release 1.1's ECO puts its new registers into chains 2 and 4 beside registers of the same unit, and leaves the order of every release 1.0 register as it was. Release 1.2's chains are stitched anew, with 6 lockup latches, and the MISO register begins chain 3, whose bits come out after 671 cycles (the chains of run R21's layout). Release 1.4's chains are stitched anew on release 1.3's floorplan, with 7 lockup latches, and hold every flop of its netlist but the spares'. The MISO register begins chain 4, whose bits come out after 672 cycles. Release 2.0's chains are stitched anew on its own floorplan, with 8 lockup latches, and hold every flop of its netlist but the spares'. The MISO register begins chain 5, whose bits come out after 673 cycles (the chains of run R36's layouts).
 
 ``test_mode`` and ``scan_en`` must be tied to ground on the line card, since their pads have no pull resistor.

@@ -1669,6 +1669,13 @@ span at most 100 um (``cts_cluster_diameter``), less than a macro row and its ha
 across ``u_vpdir`` put its buffer above the macro and its sinks below, and its wire ran round the row's end and
 broke sign-off's clock slew limit of 150 ps.
 
+With the mends' netlist the link table's capture registers went to the queue manager's logic south of the VP
+directory, away from the link's pins on its north edge, and its read path took five buffers round both macros
+(+0.35 ns of setup). The link's collar is therefore held in a guide 90 um deep in front of its pin edge
+(``collar_guides``). That guide shares rows with the ingress guide, and sign-off's placement check reads a
+guide's region as a fence for its own members, so the final database drops the guides, which steer the placer
+alone (``final_drop_guides``).
+
 Mends in releases 1.4 and 2.0
 -----------------------------
 

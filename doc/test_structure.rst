@@ -68,7 +68,7 @@ The simulation changes the scan inputs 10 ns after the falling edge of the scan 
 Release 1.4
 -----------
 
-Release 1.4 is laid out by the same flow, with chains of its own: eight chains of 672 to 673 flops with 11 lockup
+Release 1.4 is laid out by the same flow, with chains of its own: eight chains of 672 to 673 flops with 7 lockup
 latches, which hold all 5,381 of its flops but the spares', the gate window register ``dp_gate_window_q`` and the mends'
 registers ``release_late_q``, ``drain_pending`` and ``drain_sent`` among them. The test patterns must be generated
 from release 1.4's netlist.
@@ -83,8 +83,8 @@ flush a macro, and marches the four 1024-word macros (``u_vcdir``, ``u_vcctx0``,
 (``ADDR_BITS``). ``make bist-netlist`` takes the march length from the macros of the netlist, and
 ``make d2k-bist-fault`` runs the bench's planted stuck-at and coupling faults in one macro of each kind on the RTL.
 
-The eight chains are stitched anew on release 2.0's floorplan: 673 to 674 flops (0.15%), every flop of the netlist
-with release 1.4's idle-window register, and 6 lockup latches. The falling-edge MISO register begins chain 1
-(the chains of run R34's layout). ``make scan-shift`` and ``make scan-shift-broken`` run on its final netlist as on
+The eight chains are stitched anew on release 2.0's floorplan: 674 to 675 flops (0.15%), all 5,394 flops of the
+netlist but the spares', release 1.4's idle-window register and the mends' registers among them, and 8 lockup
+latches. The falling-edge MISO register begins chain 5 (the chains of run R36's layout). ``make scan-shift`` and ``make scan-shift-broken`` run on its final netlist as on
 every release.
 

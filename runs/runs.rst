@@ -397,3 +397,45 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 689,877 um2 (1.3, 1.4), 692,607 um2 (2.0)
      - r34_release_2v0.rst
 
+   * - R36 2.0
+     - 7743762
+     - release 2.0 with the first mends on its floorplan, routed; sign-off's slack and electrical checks
+     - +0.352, on the link table's read into its collar
+     - 0
+     - +0.117
+     - not read
+     -
+     -
+     - r36_mends.rst
+   * - R36 2.0, guides
+     - 94de875
+     - with all nine collars guided (+0.281), then the link table's alone
+     - +0.518
+     - 0
+     - +0.138
+     - not read
+     -
+     -
+     - r36_mends.rst
+   * - R36 1.4
+     - 94de875
+     - release 1.4 laid out again with release 1.3's settings (+0.496 on ``spi_miso`` in shift), then with the SPI
+       mux's test input 0.6 ns early
+     - +0.707
+     - 0
+     - +0.142
+     - not read
+     -
+     -
+     - r36_mends.rst
+   * - R36 masks in test mode
+     - 514aff7
+     - both releases with the masks lifted in test mode; release 1.4 at +0.078 ns of hold on ``ega_data[5]``, then
+       balanced to 0.2 ns
+     - +0.566 (1.4), +0.528 (2.0)
+     - 0
+     - +0.137 (1.4), +0.133 (2.0)
+     - not read
+     -
+     -
+     - r36_mends.rst

@@ -26,20 +26,20 @@ xlt_chip_2k,bench_idle_from_ns,2.11827e+06
 xlt_chip_2k,bench_idle_to_ns,2.21827e+06
 xlt_chip_2k,bench_traffic_from_ns,106742
 xlt_chip_2k,bench_traffic_to_ns,232742
-xlt_chip_2k,cell_area_um2,692607
+xlt_chip_2k,cell_area_um2,704297
 xlt_chip_2k,core_area_um2,3.44232e+06
-xlt_chip_2k,design_power_mw,16.9495
+xlt_chip_2k,design_power_mw,17.4121
 xlt_chip_2k,die_area_um2,6.6874e+06
-xlt_chip_2k,excepted_endpoints,23520
+xlt_chip_2k,excepted_endpoints,23556
 xlt_chip_2k,exceptions,26
-xlt_chip_2k,hold_slack_ns,0.137551
+xlt_chip_2k,hold_slack_ns,0.133447
 xlt_chip_2k,max_delays_ns,61.433
 xlt_chip_2k,period_ns,8.573
-xlt_chip_2k,power_mw,73.1386
-xlt_chip_2k,setup_slack_ns,0.53568
-xlt_chip_2k,synth_cells,32441
-xlt_chip_2k,timed_endpoints,58395
-xlt_chip_2k,wire_length_um,2.85452e+06
+xlt_chip_2k,power_mw,73.5927
+xlt_chip_2k,setup_slack_ns,0.528491
+xlt_chip_2k,synth_cells,32503
+xlt_chip_2k,timed_endpoints,58429
+xlt_chip_2k,wire_length_um,2.8722e+06
 xlt_chip_compact,bench_bist_from_ns,26752
 xlt_chip_compact,bench_bist_to_ns,422352
 xlt_chip_compact,bench_cycles_per_cell,79.5
@@ -87,20 +87,20 @@ xlt_chip_eco2,bench_idle_from_ns,1.59149e+06
 xlt_chip_eco2,bench_idle_to_ns,1.69149e+06
 xlt_chip_eco2,bench_traffic_from_ns,106742
 xlt_chip_eco2,bench_traffic_to_ns,232742
-xlt_chip_eco2,cell_area_um2,689877
+xlt_chip_eco2,cell_area_um2,689258
 xlt_chip_eco2,core_area_um2,2.46524e+06
-xlt_chip_eco2,design_power_mw,17.0495
+xlt_chip_eco2,design_power_mw,16.6875
 xlt_chip_eco2,die_area_um2,5.2992e+06
-xlt_chip_eco2,excepted_endpoints,23464
+xlt_chip_eco2,excepted_endpoints,23488
 xlt_chip_eco2,exceptions,26
-xlt_chip_eco2,hold_slack_ns,0.108552
+xlt_chip_eco2,hold_slack_ns,0.137127
 xlt_chip_eco2,max_delays_ns,61.433
 xlt_chip_eco2,period_ns,8.573
-xlt_chip_eco2,power_mw,73.2403
-xlt_chip_eco2,setup_slack_ns,0.607109
-xlt_chip_eco2,synth_cells,32248
-xlt_chip_eco2,timed_endpoints,58233
-xlt_chip_eco2,wire_length_um,2.96956e+06
+xlt_chip_eco2,power_mw,72.8809
+xlt_chip_eco2,setup_slack_ns,0.565596
+xlt_chip_eco2,synth_cells,32246
+xlt_chip_eco2,timed_endpoints,58259
+xlt_chip_eco2,wire_length_um,2.97953e+06
 xlt_chip_lp,bench_bist_from_ns,26752
 xlt_chip_lp,bench_bist_to_ns,422352
 xlt_chip_lp,bench_cycles_per_cell,79.5

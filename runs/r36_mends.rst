@@ -1,0 +1,174 @@
+R36 onward: the mends of releases 1.4 and 2.0
+=============================================
+
+Releases 1.4 and 2.0 take three RTL mends and a stricter clock-tree check (the plan's section Mends in releases
+1.4 and 2.0). Release 1.4 is laid out again by the flow at release 1.3's outline, and release 2.0 again on its own
+floorplan. These records cover the faults and their tests, the two layouts and their closure, and the release run.
+
+R36: faults, tests and layouts in the working build
+---------------------------------------------------
+
+R36 is the series of scratch builds from commit 1b6f9c3 to commit ce07eac, with the flow at 4 threads and the
+router at 8, in one build folder.
+
+Faults
+~~~~~~
+
+- A cell cut short while its lookup waited behind a walk kept its cell-buffer slot for good. The queue manager
+  takes one lookup release a cycle, and the slot select followed the leaf word, so a cancel in the cycle of a leaf
+  word released the walk's slot, or nothing when that leaf was the last. The replicator now holds such a release
+  for one cycle (``release_late_q``).
+- A ``DRAIN`` written while ``DP_RUN`` was 0 never completed, since ``drain_req`` was a pulse and the queue manager
+  was held in reset. The csr now keeps the request pending until ``DRAIN_DONE`` and sends it once the datapath
+  runs, again after each datapath reset.
+- The soft resets' asynchronous clear reached registers outside them on untimed paths. The datapath's events,
+  ``dp_ready``, ``drain_done``, the nine collars' requests and the egress FIFOs' write-side flags are now masked
+  with their reset's ``CTRL`` bit. ``checks/check_soft_resets.py`` fails on release 1.4's first RTL at 103
+  registers and macro inputs and passes on the mended RTL of both releases:
+
+::
+
+    check_soft_resets: DP_RUN: 954 registers cleared, 193 kept
+      FAIL h_gnt takes ctx_is_vc, deq_req_a, deq_req_b, dp_ready and 67 more
+      FAIL spi_rdata takes dp_ready
+      FAIL u_csr.count_event_q takes ...
+    check_soft_resets: EGA_RST: 30 registers cleared, 1117 kept
+      FAIL ega_wr_data takes u_ega_fifo.full_mark, u_ega_fifo.rd_count_q
+    check_soft_resets: FAIL 103 registers or SRAM pins outside a soft reset take a value from registers that it clears
+
+- The own clock-tree check skipped the typical corner. It now reads the slew at every clock-tree pin there too.
+  On release 1.3's final layout it passes func at the typical corner (worst 0.11 ns at the clock pads against
+  0.5 ns) and fails on 6 ``core_clk`` pins with a constraint copy whose limit is 0.2 ns.
+
+Tests
+~~~~~
+
+The bench's new cases, written from the interface, ran on release 1.4's and release 2.0's RTL before and after
+the mends (seed 1, in the simulator, four-state; seeds 2 to 5 gave the same first failing lines, and Verilator
+under sign-off's bench check the same). ``late_clear`` and the cancel counts of ``cut_walk`` are compiled with
+``DATAPATH_CHECK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.4 before the mends: first failing line
+     - after
+   * - ``cut_walk``
+     - ``556172.0 ns ERROR cut behind a walk, sequence 0, 5 bytes to VPI 1: FREE_SLOTS: register 0x18 reads
+       0x00000091, expected 0x00000092``
+     - pass, 12 sequences, 6 cancels in the cycle of a leaf word
+   * - ``cut_reset``
+     - ``755086.6 ns ERROR cut by ING_RST 1017.1 ns after the HEC byte, sequence 2: FREE_SLOTS ... 0x00000091``
+     - pass, 8 sequences, 3 cancels in the cycle of a leaf word
+   * - ``drain_held``
+     - ``292992.0 ns ERROR drain written in a held datapath reset: STATUS.DRAIN_DONE is 0 after 105300 ns of
+       polling from DP_READY``, then the same for the drain that a reset interrupts
+     - pass
+   * - ``late_clear``
+     - ``237727.7 ns ERROR late clear, trial 1: drain_done_prev took the datapath's drain_done at the late
+       edge``, then ``count_event_q 0x40 after the late edge`` and ``CNT_ABORT steps from 1 to 2``
+     - pass, 25 trials, a datapath event at the late edge in 6, an SRAM request in 6
+
+Release 2.0's RTL failed at the same lines before its mends. ``make eco2-datapath-check`` repeats the three runs
+on release 1.3's RTL, which must fail each.
+
+The first version of the masks took ``DP_RUN`` alone, and the bench's run ``reset_alone,test_mode`` then hung in
+both releases: in test mode ``DP_RUN`` = 0 holds no domain, and the masks stopped the running datapath. The masks
+now take ``DP_RUN`` or ``test_mode`` (``dp_run`` in ``xlt_core``) and the egress FIFOs' the port's reset and not
+``test_mode``. Every run of both lists then passed.
+
+Release 2.0's layout
+~~~~~~~~~~~~~~~~~~~~
+
+The mended netlist on release 2.0's floorplan, with its settings unchanged, came to +0.352 ns of setup at
+sign-off (``--only slack,electrical``), against +0.536 ns before, on one path:
+
+::
+
+    Startpoint: u_core.u_link.u_macro
+    Endpoint: u_core.u_link_collar.rdata[8]$_DFF_PN0_
+      8.6841 ^ u_core.u_link.u_macro/A_DOUT[8]
+      8.8465 ^ max_cap9048/X (sg13g2_buf_8)      at 723, 1576 um
+      9.1258 ^ max_cap9024/X (sg13g2_buf_16)     at 828, 1338 um
+      9.4588 ^ max_cap8995/X (sg13g2_buf_16)     at 386, 1096 um
+     10.1695 ^ u_core.u_link_collar.rdata[8]$_DFF_PN0_/D   at 614, 1089 um
+      0.3518   slack (MET)
+
+The link table's capture registers had gone to the queue manager's logic south of the VP directory, while the
+link's pins face north, so the read wire ran round both macros and the ECO stage's capacitance repair put five
+buffers on it. The next worst path had +0.771 ns. The macros stage can now hold chosen collars in a region in
+front of their macro's pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - collar guides
+     - setup
+     - hold
+   * - first layout
+     - none
+     - +0.352 ns
+     - +0.117 ns
+   * - all nine collars, 90 um deep
+     - every macro
+     - +0.281 ns, on an egress reader's header read into the leaf list's ``A_MEN``
+     - +0.135 ns
+   * - the link table's collar alone, 90 um deep
+     - ``u_link``
+     - +0.518 ns
+     - +0.138 ns
+   * - the same, with the masks lifted in test mode
+     - ``u_link``
+     - +0.528 ns
+     - +0.133 ns
+   * - the same, with the link's guide clipped east of the ingress guide
+     - ``u_link``, east part
+     - +0.394 ns, on ``u_vcctx1``'s read into its collar
+     - +0.133 ns
+
+Sign-off's placement check failed on the layout of +0.528 ns (``DPL-0008 Region placement check failed (32)``):
+the link's guide shares the rows in front of the link's west end with the ingress guide, and the check takes a
+guide's region as a fence for its own members, so the 32 collar cells placed there failed. Clipping the guide
+moved the layout to +0.394 ns. The finish stage now drops the guides from release 2.0's final database
+(``final_drop_guides``), which leaves the layout of +0.528 ns as it was but for the DEF's REGIONS and GROUPS
+sections. That is release 2.0's layout (``collar_guides`` and ``final_drop_guides`` in ``flow/settings_2k.tcl``).
+
+Release 1.4's layout
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup
+     - hold
+   * - release 1.3's settings
+     -
+     - +0.496 ns, on ``spi_miso`` in shift mode
+     - +0.139 ns
+   * - SPI mux test input 0.6 ns ahead of the core tree's mean
+     - ``early_tapped_muxes``
+     - +0.707 ns
+     - +0.142 ns
+   * - the same, with the masks lifted in test mode
+     -
+     - +0.566 ns, on BIST's write into ``u_vcctx1``
+     - +0.078 ns, on ``ega_data[5]`` against its forwarded clock
+   * - egress outputs balanced to 0.2 ns
+     - ``balance_hold_aim``
+     - +0.566 ns
+     - +0.137 ns
+
+``spi_miso`` is launched on the falling scan edge with half of the 40 ns period, and the SPI registers took the
+scan clock 3.80 ns after the edge with the mux's test input 0.5 ns ahead of the core tree's mean. ``ega_data[5]``
+was left at 0.170 ns of hold at the fast corner by the balance stage and came to 0.078 ns at sign-off after the
+ECO stage. Both settings are in ``flow/settings_1v4.tcl``, and the clocks check, port skew included, passed.
+
+Not done in R36
+~~~~~~~~~~~~~~~
+
+The whole sign-off ran only in the release run R37 below. The bound on idle bytes that a discarded copy leaves
+between copies (the interface's section Egress buses) was not derived.
