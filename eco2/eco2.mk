@@ -42,8 +42,12 @@ eco2-latency: eco2-src
 # LAYOUT
 # Every rule of the common flow serves, in release 1.4's build folder, with release 1.3's settings, so the die, core,
 # macros, pins, grid and spares are placed as in release 1.3. Its GDS is filled as release 1.3's.
+# The die side for the seal ring and fill is release 1.3's, which flow/settings_1v4.tcl takes by sourcing its
+# settings, where the Makefile's own reading of the settings files does not see it.
+ECO2_DIE_SIDE := $(shell sed -n 's/^set frozen_die_side \([0-9.]*\).*/\1/p' flow/settings.tcl $(COMPACT_SETTINGS) \
+  $(ECO2_SETTINGS) | tail -1)
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO2) SYNTH_NETLIST=$(ECO2_SYNTH) RTL_FILES="$(ECO2_RTL_FILES)" \
-  FLOW_SETTINGS=$(ECO2_SETTINGS) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+  FLOW_SETTINGS=$(ECO2_SETTINGS) SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) DIE_SIDE=$(ECO2_DIE_SIDE) \
   RESET_XCHECK_DESIGN=$(ECO2_DESIGN) RESET_XCHECK_FILES="$(ECO2_RTL_FILES)" \
   GDS_LEAST_FILL_WIDTH=1.0 GDS_METAL2_FILL_SPACE=0.44 ECO_FROM=balance READ_VIEWS_DIE_ROW="release 1.3 die" \
   READ_VIEWS_SPARES="spare_*" GDS_FEOL_FILL=46,54,4.5,4.1
