@@ -172,3 +172,59 @@ Not done in R36
 
 The whole sign-off ran only in the release run R37 below. The bound on idle bytes that a discarded copy leaves
 between copies (the interface's section Egress buses) was not derived.
+
+R37: the release run
+--------------------
+
+R37 was one ``make signoff`` from a clean clone of commit 8acc69f with an empty build folder, from 08:35 to
+ELAPSED37, at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same
+SHA-256: ``ac8ad2ce``, ``9852b0a6``, ``12c1b58d``, ``a3beb0b2``) and releases 1.4 and 2.0 to those of R36's
+working build (``4480e219``, ``02aa3e49``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off
+     - own checks
+   * - 1.0 ``xlt_chip``
+     - SIGNOFF PASS, 30 checks
+     - every one passed
+   * - 1.1 ``xlt_chip_eco1``
+     - SIGNOFF PASS, 32 checks
+     - every one passed
+   * - 1.2 ``xlt_chip_lp``
+     - SIGNOFF PASS, 31 checks
+     - every one passed
+   * - 1.3 ``xlt_chip_compact``
+     - SIGNOFF PASS, 31 checks
+     - every one passed
+   * - 1.4 ``xlt_chip_eco2``
+     - SIGNOFF PASS, 31 checks
+     - read-views failed; the clock-gate check, the datapath check, the soft-reset check and the power windows
+       passed (idle 12.55 mW against release 1.3's 40.63 mW, BIST 14.50 against 14.51 mW)
+   * - 2.0 ``xlt_chip_2k``
+     - SIGNOFF PASS, 31 checks
+     - D2KOWN
+
+Release 1.4's views read-back failed:
+
+::
+
+    read_views: FAIL GDS top cell (0.0, 0.0, 2471.0, 2471.0) is not the plan's die (0.0, 0.0, 2302.0, 2302.0)
+    read_views: FAIL GDS has 1 seal rings, and needs one with EdgeSeal on the die's outline
+
+The Makefile reads the die side from the settings files named on its command line, and
+``flow/settings_1v4.tcl`` takes release 1.3's by sourcing ``flow/settings_compact.tcl``, so the GDS was sealed
+and filled for release 1.0's die. Sign-off's checks, DRC and LVS included, had passed on it, and on the same GDS
+in R36. Commit 1b33da0 passes release 1.3's die side to release 1.4's makes (R38).
+
+Release 2.0's spare check failed:
+
+::
+
+    check_spares: FAIL spare_06_a21oi_1_0 is 41.3 um from the middle of cluster 6, over 40.0 um
+
+The spare was placed at 709.9, 1629.2 um by the spares' stage and moved 27.8 um east by a later legalization,
+beside the link collar's guide. The spares are not held in place after their stage. Holding them fixed would
+change release 2.0's layout, which was not run again in this session.
