@@ -176,8 +176,8 @@ between copies (the interface's section Egress buses) was not derived.
 R37: the release run
 --------------------
 
-R37 was one ``make signoff`` from a clean clone of commit 8acc69f with an empty build folder, from 08:35 to
-ELAPSED37, at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same
+R37 was one ``make signoff`` from a clean clone of commit 8acc69f with an empty build folder, in 163
+minutes, at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same
 SHA-256: ``ac8ad2ce``, ``9852b0a6``, ``12c1b58d``, ``a3beb0b2``) and releases 1.4 and 2.0 to those of R36's
 working build (``4480e219``, ``02aa3e49``).
 
@@ -205,7 +205,8 @@ working build (``4480e219``, ``02aa3e49``).
        passed (idle 12.55 mW against release 1.3's 40.63 mW, BIST 14.50 against 14.51 mW)
    * - 2.0 ``xlt_chip_2k``
      - SIGNOFF PASS, 31 checks
-     - D2KOWN
+     - spares and spares-broken failed; the latency test, the planted-fault BIST, the datapath check, the
+       soft-reset check and the power windows passed (idle 13.18 mW against the goal of 14.0 mW, BIST 15.12 mW)
 
 Release 1.4's views read-back failed:
 

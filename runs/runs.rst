@@ -439,3 +439,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      -
      -
      - r36_mends.rst
+   * - R37
+     - 8acc69f
+     - release run, one ``make signoff`` from a clean clone in 163 minutes at a peak of 39.4 GB: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32), ``xlt_chip_lp`` (31), ``xlt_chip_compact`` (31), ``xlt_chip_eco2`` (31) and ``xlt_chip_2k`` (31); every own check of releases 1.0 to 1.3 passed; release 1.4's views read-back and release 2.0's spare check failed
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3), +0.566 (1.4), +0.528 (2.0)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3), +0.137 (1.4), +0.133 (2.0)
+     - 0 router violations
+     - 0 on all six (1.0 without the extra rules), LVS clean
+     - 689,258 um2 (1.4), 704,297 um2 (2.0)
+     - r36_mends.rst

@@ -6,7 +6,7 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off; releases 1.4 and 2.0 pass sign-off with an own check open each.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule (R38: R38STATUS). Release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um. Both stand in `signoff/pending`. Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
+**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off; releases 1.4 and 2.0 pass sign-off with an own check open each.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule (R38: R38STATUS). Release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um. Both stand in `signoff/pending`. Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
 
 ## Targets and results
 
@@ -161,10 +161,10 @@ Figures are from the release run R37 (commit 8acc69f), unless the row names anot
 | hold, every mode and corner | slack >= +0.1 ns | +0.133 ns | +0.137 ns | R37 |
 | design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 17.41 mW | 16.69 mW | R37 |
 | functional workload: clock / registers / logic / SRAMs / pads | none | 5.80 / 8.98 / 1.90 / 0.73 / 56.18 mW | 5.20 / 8.93 / 1.88 / 0.68 / 56.19 mW | R37 |
-| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | IDLE2K | 12.55 mW | R37 |
-| idle window: clock / registers / logic / SRAMs / pads | none | IDLESPLIT2K | 4.49 / 8.05 / 0.004 / 0.003 / 19.27 mW | R37 |
-| design power, BIST window | recorded | BIST2K | 14.50 mW | R37 |
-| BIST window: clock / registers / logic / SRAMs / pads | none | BISTSPLIT2K | 5.07 / 8.34 / 0.28 / 0.81 / 19.27 mW | R37 |
+| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 13.18 mW | 12.55 mW | R37 |
+| idle window: clock / registers / logic / SRAMs / pads | none | 5.06 / 8.12 / 0.004 / 0.004 / 19.27 mW | 4.49 / 8.05 / 0.004 / 0.003 / 19.27 mW | R37 |
+| design power, BIST window | recorded | 15.12 mW | 14.50 mW | R37 |
+| BIST window: clock / registers / logic / SRAMs / pads | none | 5.36 / 8.41 / 0.25 / 1.10 / 19.27 mW | 5.07 / 8.34 / 0.28 / 0.81 / 19.27 mW | R37 |
 | static IR drop per core rail | <= 3% | VDD 0.17%, VSS 0.32% | VDD 0.15%, VSS 0.26% | R37 |
 | wire length | none | 2,872,196 um (Metal2 503,395, Metal3 874,617, Metal4 745,114, Metal5 749,070 um), 326,741 vias | 2,979,526 um, 334,116 vias | R37 |
 | sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 3.13, 2.28, 1.17 ns | 2.98, 2.27, 1.13 ns | R37 |
