@@ -229,3 +229,11 @@ Release 2.0's spare check failed:
 The spare was placed at 709.9, 1629.2 um by the spares' stage and moved 27.8 um east by a later legalization,
 beside the link collar's guide. The spares are not held in place after their stage. Holding them fixed would
 change release 2.0's layout, which was not run again in this session.
+
+R38: release 1.4's GDS again
+----------------------------
+
+R38 was ``make eco2-signoff`` at commit 1b33da0 in R37's build folder, in 54 minutes. The GDS was sealed and filled
+again for the 2,302 um die, and the views made again from it; the layout kept R37's DEF. SIGNOFF PASS for
+``xlt_chip_eco2`` (31 checks), and every own check passed (``read-views: every view read back``), with the
+clock-gate check, the datapath check, the soft-reset check and the power windows (idle 12.55 mW, BIST 14.50 mW).

@@ -6,7 +6,7 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off; releases 1.4 and 2.0 pass sign-off with an own check open each.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule (R38: R38STATUS). Release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um. Both stand in `signoff/pending`. Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
+**Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off; release 2.0 passes sign-off with one own check open.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule, and R38, `make eco2-signoff` at commit 1b33da0 on R37's build (54 minutes), gave SIGNOFF PASS for `xlt_chip_eco2` (31 checks) with every own check of release 1.4 passing, the views read-back, clock-gate check, datapath check, soft-reset check and power windows included. Release 1.4 is commit 1b33da0 (runs R37 and R38). Release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um, and stands in `signoff/pending`. Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
 
 ## Targets and results
 
