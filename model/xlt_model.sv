@@ -293,12 +293,12 @@ package xlt_model;
     endfunction
 
     // Counts of a cell of the given length, 53 when whole; optional ones may have been lost.
-    // A cell cut within its first five bytes never enters the core.
+    // A cell cut before its HEC byte never enters the core.
     function void account(xlt_result result, int length, bit optional, int sign = 1);
       bit certain;
       bit aborted;
       bit looked_up;
-      if (length <= 5)
+      if (length <= 4)
         return;
       certain = !optional;
       aborted = length < 53;
