@@ -66,7 +66,7 @@ Stalls
 - Release 1.1 has room for 2 more bytes beyond that rule, so one edge of board delay on ``ing_stall`` or a framer 2 bytes late loses nothing. A byte that still finds no room is dropped with the rest of its cell and sets ``IRQ_STATUS`` bit 6 (ingress overrun), which the host should enable in ``IRQ_ENABLE`` bit 6 and treat as a fault of the framer or the board. Release 1.0 ignores bytes sent after the rule and flags nothing.
 - After raising ``ega_stall`` or ``egb_stall``, the receiver must still take 5 bytes. Once the stall is low at the pin before a rising edge of the forwarded clock, the next byte is launched within 6 edges, counting that edge as the first.
 - A stall may last indefinitely. The cell buffer, common to both ports, then fills, ingress stalls, and the other egress port runs dry too. There is no quota per port.
-- A long leaf list is walked at about 3.7 core cycles a leaf, the rate at which the descriptor pool refills. A list longer than about 20 leaves takes more than a cell time to walk and stalls ingress for the difference.
+- A long leaf list is walked at about 3.7 core cycles a leaf, the rate at which the descriptor pool refills. A list longer than about 23 leaves takes more than a cell time to walk and stalls ingress for the difference.
 
 Test-mode pins
 --------------

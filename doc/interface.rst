@@ -151,7 +151,7 @@ Each egress port sends one byte at each rising edge of its forwarded clock with 
 
 - Byte 0 carries ``soc``. The header carries the new VPI and VCI of the copy (the VCI of the cell for a VP-switched connection), the PT and CLP of the cell, and a new HEC.
 - ``tag`` is the egress tributary of the copy, from its queue.
-- The port sends copies back to back when it has them, but each copy that it discards can leave a few idle bytes between the copies around it. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
+- The port sends copies back to back when it has them, but each copy that it discards takes the port's reader up to 16 core cycles, so a run of discarded copies can leave up to about 11 idle bytes per copy between the copies around it. Gaps inside a cell are allowed by the bus and do not occur at the nominal clock periods.
 - ``stall`` is asynchronous. Once ``stall`` is high at the pin before a rising edge of the forwarded clock, the port presents at most 4 more bytes after that edge. Once it is low again at the pin before a rising edge, the port presents its next byte within 6 edges, counting that edge as the first, and the receiver takes it at the edge that follows. A stall can last indefinitely. The shared cell buffer then fills, and ingress stalls, so the other port runs dry as well.
 
 Connection tables

@@ -377,7 +377,7 @@ SRAM use per cell time, with two leaves:
 Every SRAM is idle for at least 58 cycles of each cell time, far more than the one cycle in 16 that host table access needs.
 
 - The cell writer pops the 52 words of a good cell at one per core cycle, 52 of the 79.5 cycles, so it catches up after a pause.
-- The lookup needs at most 10 cycles for a header (see Lookup latency), and a long walk about 3.7 cycles per leaf, the rate at which the descriptor pool refills (see Datapath, Walk and enqueue). A list of more than about 20 leaves takes longer than a cell time and stalls ingress for the rest.
+- The lookup needs at most 10 cycles for a header (see Lookup latency), and a long walk about 3.7 cycles per leaf, the rate at which the descriptor pool refills (see Datapath, Walk and enqueue). A list of more than about 23 leaves takes longer than a cell time and stalls ingress for the rest.
 - Each egress reader writes the 52 words of a copy into its FIFO at one per core cycle, which leaves 27.5 cycles per copy for the dequeue, the header fetch and any wait for a busy cell-buffer bank.
 
 Lookup latency
@@ -1947,15 +1947,17 @@ Ingress opening
 The cell writer pops every visible word of a cell once it has taken its slot, and it stops only at the start of a new cell, which needs a free slot and an idle lookup. After ``core_open`` falls, at most 14 words can still enter the ingress FIFO (see Ingress stall), fewer than a cell. The rule keeps ``core_open`` high only while the next cell can start, so whatever the framer still sends can always be taken:
 
 - With two slots free, the cell being received has a slot and the next has one. When a cell takes the second to last slot, ``core_open`` falls within four cycles, at the start of that cell, and the framer stops inside it.
-- The lookup takes the next header only when the walk and the pool allow (``lookup_hold``). A walk longer than about 20 leaves, or an empty pool, holds the header, and ``core_open`` falls at the first byte of that cell.
+- The lookup takes the next header only when the walk and the pool allow (``lookup_hold``). A walk longer than about 23 leaves, or an empty pool, holds the header, and ``core_open`` falls at the first byte of that cell.
 - Slot and spare counts alone do not close ingress for the cell being received, since these may only recover when that cell is complete. The framer may stop inside a cell, and the cell then waits for ``core_open`` to rise again. It does so without the waiting cell: its copies are hidden, so the readers send every older copy, which frees slots and returns descriptors, and a walk needs at most the descriptors that older cells and its own completed cell give back.
 
 Egress readers
 ~~~~~~~~~~~~~~
 
-A reader serves its four queues round robin. It dequeues the next descriptor and fetches its header while the current copy is sent. The header read goes to the VP context, a VC context bank or the leaf table, in a cycle that the lookup and the walk leave free, reader A before reader B. A copy starts when its slot is complete and its header is in. A copy of an aborted slot is discarded without a header read, and so is every copy while the port's soft reset is high and for three cycles after it falls, until the FIFO's write side has left reset. A copy cut short by the soft reset is discarded too, and the receiver sees the next ``soc`` early.
+A reader serves its four queues round robin. It dequeues the next descriptor and fetches its header while the current copy is sent. The header read goes to the VP context, a VC context bank or the leaf table, in a cycle that the lookup and the walk leave free, reader A before reader B. A copy starts when its slot is complete and its header is in. A copy of an aborted slot is discarded from the second cycle of its descriptor, since the slot state is registered, once a header read granted for it is in. Every copy is discarded without a header read while the port's soft reset is high and for three cycles after it falls, until the FIFO's write side has left reset. A copy cut short by the soft reset is discarded too, and the receiver sees the next ``soc`` early.
 
 While a copy drains, the reader also reads the first word of the next copy once that copy's slot is complete, so the next copy starts in the cycle after the last byte of the current one. The reader reads the remaining words into a two-word buffer, replaces bytes 0 to 3 with the new header (the cell's own VCI for a VP-switched copy, PT and CLP always from the cell) and writes one byte per cycle while the FIFO is not full. The tag of each byte is the tributary of the queue. The slot reference is released when the seventh word has been read, and ``ev_copy`` is counted when the 52nd byte enters the FIFO.
+
+With the link table and the header port free, a run of discarded copies takes a reader 8 core cycles a copy: it requests the next descriptor 2 cycles after a discard, the descriptor comes 2 cycles after the grant, its header read is granted in the next cycle and the discard comes 3 cycles after that grant (6 cycles a copy when the header read is refused in its first cycle, since the copy is then discarded without it). The dequeue grant waits at most 7 cycles: enqueues never come in consecutive cycles, and between them it can lose at most one cycle each to the link table's idle cycle after 14 busy ones, to the other reader's dequeue (which then leaves the turn to this reader) and to the return of that descriptor. Reader B also holds a discard for one cycle of reader A's. A discarded copy therefore takes at most 15 core cycles of reader A and 16 of reader B, at most about 11 byte times of the egress bus at 77.76 MHz, which bounds the idle bytes per discarded copy between the copies around a run of them (interface, Egress buses).
 
 SRAM access
 ~~~~~~~~~~~

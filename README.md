@@ -190,8 +190,6 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 - Releases 1.0 to 1.3 keep the three faults that releases 1.4 and 2.0 mend: a cell that the framer cuts short while its lookup waits behind a walk keeps its cell-buffer slot until `DP_RUN` = 0 or `rst_n`, a `DRAIN` written while `DP_RUN` is 0, or cut short by a datapath reset, never sets `DRAIN_DONE`, and the soft resets' clear reaches the csr's event register, its drain edge detector, the collars and, under `EGA_RST` and `EGB_RST`, the egress readers on untimed paths (the plan's section Mends in releases 1.4 and 2.0). Their sign-off and figures stand as they were.
 - The soft-reset masks are proved on the RTL by `checks/check_soft_resets.py` and held on the netlists by sign-off's equivalence check; the bench's `late_clear` model holds only the datapath's reset net late, so the egress FIFOs' masks under `EGA_RST` and `EGB_RST` have no bench case, and the events `ev_miss`, `ev_walk_error`, `ev_copy_b` and `ev_cell` never met a late edge in its 25 trials (abort, discard and copy A did).
 - `late_clear` and the cancel counts of `cut_walk` read the RTL by hierarchical names, so they run in `make eco2-datapath-check` and `make d2k-datapath-check` (part of `make signoff` and CI), not in sign-off's bench. The bench has no case for a cut cell that waits for a spare descriptor rather than a walk: it reproduced the lost slot on release 1.4's first RTL in one sequence of two, only when a leaf word met the cancel by chance.
-- The interface gives no bound on the idle bytes that a discarded copy can leave between copies (section Egress buses); none was derived. The plan's section Egress readers says that a copy of an aborted slot is discarded without a header read, while the reader requests the header before it knows that the slot is aborted.
-- The reference model counts no cell of five bytes, which the design aborts and counts; the bench adds those counts itself.
 - Release 2.0's setup slack is +0.528 ns against the goal of +0.5 ns, after the ECO stage's repair to 0.55 ns and the link table's collar guide (run record R36). Its hold is +0.133 ns.
 - Release 2.0's leaf list faces the lookup channel's east bay with its address pins and the eastern two thirds of its pin edge. The western third, which holds `A_DOUT[0]` to about `A_DOUT[21]` with the next pointer, faces a 103.5 um passage over the VP context that opens into the bay and into the main band, not the channel itself (the plan's section Derivative 2k).
 - Release 2.0's bench run `bist_fault`, which plants stuck-at and coupling faults in one macro of each kind, reaches into the kit's SRAM models by their hierarchical names, so it runs on the RTL alone in `make d2k-bist-fault` (part of `make signoff` and CI), not in sign-off's bench. A March element run in the wrong direction is found only by its coupling pass: with fault-free memories no pin shows it, and a mutant draw with another seed left it alive.
