@@ -22,6 +22,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# A release that sets spare_hold keeps its spares where this legalization put them: later legalizations take them
+# as fixed and move only the cells about them.
+if {[info exists spare_hold] && $spare_hold && [info exists spare_cells] && [llength $spare_cells] > 0} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "dplace: $held spare cells held in place"
+}
+
 # Bond pads, corners and pad fillers carry no logic and have no Verilog model,
 # so the netlist for equivalence and simulation leaves them out.
 set passive_cells {}

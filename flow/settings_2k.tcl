@@ -76,6 +76,10 @@ set eco_setup_margin 0.55
 # Release 1.3's 24 clusters and mix, about 1% of the cells, over 1.92 mm2 of rows against release 1.3's 1.31 mm2,
 # so the reach from a row point to the nearest cluster grows from 320 um to 433 um (R34)
 set spare_reach 440.0
+# A later legalization beside the link collar's guide moved a spare 27.8 um from where this stage put it, 41.3 um
+# from its cluster's middle against the spare check's 40 um (R37), so the spares stay where the placement stage
+# legalized them.
+set spare_hold 1
 
 # FLOORPLAN CHECK
 set floorplan_check_targets {target_utilization 56.0 utilization_tolerance 1.0}
