@@ -237,3 +237,49 @@ R38 was ``make eco2-signoff`` at commit 1b33da0 in R37's build folder, in 54 min
 again for the 2,302 um die, and the views made again from it; the layout kept R37's DEF. SIGNOFF PASS for
 ``xlt_chip_eco2`` (31 checks), and every own check passed (``read-views: every view read back``), with the
 clock-gate check, the datapath check, the soft-reset check and the power windows (idle 12.55 mW, BIST 14.50 mW).
+
+R39: release 2.0 with its spares held in place
+----------------------------------------------
+
+Commit 005da22 sets ``spare_hold`` in ``flow/settings_2k.tcl``: the placement stage marks every spare cell fixed
+after its legalization, so that the later legalizations (clock tree, routing, balance, ECO) move only the cells
+about them. Release 2.0 was laid out again by ``make d2k-views`` at that commit (4 threads, the router at 8) in the
+development build, which started from a copy of R37's release 2.0 folder; the settings changed, so every stage
+from the floorplan on ran again. The final DEF's SHA-256 is ``8c2dff0e...8107d394``. The floorplan is R37's (56.0%
+at the floorplan, the flow's spare reach 356 um).
+
+R39 is the whole sign-off run of that layout with ``--record`` (``signoff run signoff/xlt_chip_2k.toml --record``,
+6 cores, 46 minutes), and the own checks, latency test, planted-fault BIST, power windows, soft-reset check and
+datapath checks of release 2.0, with release 1.4's datapath check, beside it. The own checks read sign-off's IR
+currents for the EM check, so they were run again once the sign-off run had ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R39
+     - R37
+   * - sign-off
+     - SIGNOFF PASS, 30 checks (``record`` written, not compared)
+     - SIGNOFF PASS, 31 checks
+   * - spare check
+     - pass: every cell within 25.3 um of its cluster's middle (limit 40 um), reach 379 um of 440
+     - fail: one cell 41.3 um from its cluster's middle
+   * - setup, hold
+     - +0.762 ns (scan capture, slow: ``CTRL.ING_RST`` to the recovery check of ``u_ing_rst``), +0.137 ns
+     - +0.528 ns, +0.133 ns
+   * - design power: workload, idle window, BIST window
+     - 17.39, 13.15, 15.08 mW
+     - 17.41, 13.18, 15.12 mW
+   * - cell area, wire length
+     - 701,329 um2, 2,873,469 um
+     - 704,297 um2, 2,872,196 um
+   * - static IR drop, VDD and VSS
+     - 0.21%, 0.37%
+     - 0.17%, 0.32%
+   * - own checks
+     - every one passed, the clock trees at the slow, typical and fast corners included
+     - spares and spares-broken failed
+
+Every stage after the spares' placement ran on a different placement, the clock tree included; the cause of
+the setup gain of 0.23 ns was not traced. The worst setup path in the functional mode is +0.816 ns.

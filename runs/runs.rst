@@ -449,3 +449,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 on all six (1.0 without the extra rules), LVS clean
      - 689,258 um2 (1.4), 704,297 um2 (2.0)
      - r36_mends.rst
+   * - R39
+     - 005da22
+     - release 2.0 laid out again with its spares held in place; whole sign-off run with ``--record``: SIGNOFF PASS for ``xlt_chip_2k`` (30 checks), every own check passed, the spare check included (25.3 um against 40 um), with the latency test, planted-fault BIST, power windows (idle 13.15 mW), soft-reset and datapath checks
+     - +0.762
+     - 0
+     - +0.137
+     - 0 router violations
+     - 0 with the extra rules and density, LVS clean
+     - 701,329 um2
+     - r36_mends.rst

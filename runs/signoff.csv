@@ -26,20 +26,20 @@ xlt_chip_2k,bench_idle_from_ns,2.11827e+06
 xlt_chip_2k,bench_idle_to_ns,2.21827e+06
 xlt_chip_2k,bench_traffic_from_ns,106742
 xlt_chip_2k,bench_traffic_to_ns,232742
-xlt_chip_2k,cell_area_um2,704297
+xlt_chip_2k,cell_area_um2,701329
 xlt_chip_2k,core_area_um2,3.44232e+06
-xlt_chip_2k,design_power_mw,17.4121
+xlt_chip_2k,design_power_mw,17.3899
 xlt_chip_2k,die_area_um2,6.6874e+06
 xlt_chip_2k,excepted_endpoints,23556
 xlt_chip_2k,exceptions,26
-xlt_chip_2k,hold_slack_ns,0.133447
+xlt_chip_2k,hold_slack_ns,0.136585
 xlt_chip_2k,max_delays_ns,61.433
 xlt_chip_2k,period_ns,8.573
-xlt_chip_2k,power_mw,73.5927
-xlt_chip_2k,setup_slack_ns,0.528491
+xlt_chip_2k,power_mw,73.5731
+xlt_chip_2k,setup_slack_ns,0.76227
 xlt_chip_2k,synth_cells,32503
 xlt_chip_2k,timed_endpoints,58429
-xlt_chip_2k,wire_length_um,2.8722e+06
+xlt_chip_2k,wire_length_um,2.87347e+06
 xlt_chip_compact,bench_bist_from_ns,26752
 xlt_chip_compact,bench_bist_to_ns,422352
 xlt_chip_compact,bench_cycles_per_cell,79.5

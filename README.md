@@ -6,7 +6,7 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: releases 1.0, 1.1, 1.2, 1.3 and 1.4 signed off; release 2.0 passes sign-off with one own check open.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule, and R38, `make eco2-signoff` at commit 1b33da0 on R37's build (54 minutes), gave SIGNOFF PASS for `xlt_chip_eco2` (31 checks) with every own check of release 1.4 passing, the views read-back, clock-gate check, datapath check, soft-reset check and power windows included. Release 1.4 is commit 1b33da0 (runs R37 and R38). Release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um, and stands in `signoff/pending`. Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
+**Status: all six releases signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule, and R38, `make eco2-signoff` at commit 1b33da0 on R37's build (54 minutes), gave SIGNOFF PASS for `xlt_chip_eco2` (31 checks) with every own check of release 1.4 passing, the views read-back, clock-gate check, datapath check, soft-reset check and power windows included. Release 1.4 is commit 1b33da0 (runs R37 and R38). In R37 release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um, since a later legalization moved it; commit 005da22 holds release 2.0's spares where the placement stage legalized them and lays release 2.0 out again, and R39, its whole sign-off run with `--record` and every own check on that layout at commit 005da22 (development build), gave SIGNOFF PASS for `xlt_chip_2k` (30 checks) with every own check passing, the spare check included (farthest cell 25.3 um from its cluster's middle). Release 2.0 is commit 005da22 (run R39). Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
 
 ## Targets and results
 
@@ -145,9 +145,9 @@ Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R2
 
 ### Release 2.0
 
-![final layout of xlt_chip_2k, release 2.0, from R37's build](doc/xlt_chip_2k.png)
+![final layout of xlt_chip_2k, release 2.0, from R39's build](doc/xlt_chip_2k.png)
 
-Figures are from the release run R37 (commit 8acc69f), unless the row names another run, and release 1.4's from R37 too. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
+Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with `--record` and every own check, on the layout laid out again with its spares held in place), unless the row names another run, and release 1.4's from R37. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
 
 | target | limit | release 2.0 | release 1.4 | run |
 |---|---|---|---|---|
@@ -156,32 +156,32 @@ Figures are from the release run R37 (commit 8acc69f), unless the row names anot
 | core area and aspect | within 1:1.15 | 3,442,323 um2 (1,854.7 x 1,856.0 um), 1:1.001 | 2,465,243 um2, 1:1.002 | R37 |
 | starting utilization | 56% within one point | 56.0% at the floorplan | 63.9% | R37, floorplan check |
 | macro area | none | 1,418,005 um2 (three 512x64, two 1024x64, two 512x32, two 1024x32) | 1,069,392 um2 | plan |
-| size | about 31,000 cells (ceiling 62,000) | 31,231 logic cells without buffers and ties, 32,503 cells by sign-off's count; final cell area 704,297 um2 with the spares | 31,030; 32,246; 689,258 um2 | R37 |
-| setup, every mode and corner | slack >= +0.5 ns | +0.528 ns | +0.566 ns | R37 |
-| hold, every mode and corner | slack >= +0.1 ns | +0.133 ns | +0.137 ns | R37 |
-| design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 17.41 mW | 16.69 mW | R37 |
-| functional workload: clock / registers / logic / SRAMs / pads | none | 5.80 / 8.98 / 1.90 / 0.73 / 56.18 mW | 5.20 / 8.93 / 1.88 / 0.68 / 56.19 mW | R37 |
-| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 13.18 mW | 12.55 mW | R37 |
-| idle window: clock / registers / logic / SRAMs / pads | none | 5.06 / 8.12 / 0.004 / 0.004 / 19.27 mW | 4.49 / 8.05 / 0.004 / 0.003 / 19.27 mW | R37 |
-| design power, BIST window | recorded | 15.12 mW | 14.50 mW | R37 |
-| BIST window: clock / registers / logic / SRAMs / pads | none | 5.36 / 8.41 / 0.25 / 1.10 / 19.27 mW | 5.07 / 8.34 / 0.28 / 0.81 / 19.27 mW | R37 |
-| static IR drop per core rail | <= 3% | VDD 0.17%, VSS 0.32% | VDD 0.15%, VSS 0.26% | R37 |
-| wire length | none | 2,872,196 um (Metal2 503,395, Metal3 874,617, Metal4 745,114, Metal5 749,070 um), 326,741 vias | 2,979,526 um, 334,116 vias | R37 |
-| sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 3.13, 2.28, 1.17 ns | 2.98, 2.27, 1.13 ns | R37 |
-| SRAM clock lead over the registers at their pins, and clock-path slew at three corners | the plan's windows; 0.5 ns (constraints) | pass | pass | R37, `checks/check_clock_tree.tcl` |
+| size | about 31,000 cells (ceiling 62,000) | 31,231 logic cells without buffers and ties, 32,503 cells by sign-off's count; final cell area 701,329 um2 with the spares | 31,030; 32,246; 689,258 um2 | R39, R37 |
+| setup, every mode and corner | slack >= +0.5 ns | +0.762 ns | +0.566 ns | R39, R37 |
+| hold, every mode and corner | slack >= +0.1 ns | +0.137 ns | +0.137 ns | R39, R37 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 18.0 mW | 17.39 mW | 16.69 mW | R39, R37 |
+| functional workload: clock / registers / logic / SRAMs / pads | none | 5.78 / 8.97 / 1.91 / 0.73 / 56.18 mW | 5.20 / 8.93 / 1.88 / 0.68 / 56.19 mW | R39, R37 |
+| design power, idle window (BIST, then `DP_RUN` at 0 for 100 us) | at most 14.0 mW | 13.15 mW | 12.55 mW | R39, R37 |
+| idle window: clock / registers / logic / SRAMs / pads | none | 5.03 / 8.11 / 0.004 / 0.004 / 19.27 mW | 4.49 / 8.05 / 0.004 / 0.003 / 19.27 mW | R39, R37 |
+| design power, BIST window | recorded | 15.08 mW | 14.50 mW | R39, R37 |
+| BIST window: clock / registers / logic / SRAMs / pads | none | 5.34 / 8.40 / 0.24 / 1.10 / 19.27 mW | 5.07 / 8.34 / 0.28 / 0.81 / 19.27 mW | R39, R37 |
+| static IR drop per core rail | <= 3% | VDD 0.21%, VSS 0.37% | VDD 0.15%, VSS 0.26% | R39, R37 |
+| wire length | none | 2,873,469 um (Metal2 497,284, Metal3 860,006, Metal4 755,850, Metal5 760,330 um), 324,732 vias | 2,979,526 um, 334,116 vias | R39, R37 |
+| sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 2.88, 2.17, 1.13 ns | 2.98, 2.27, 1.13 ns | R39, R37 |
+| SRAM clock lead over the registers at their pins, and clock-path slew at three corners | the plan's windows; 0.5 ns (constraints) | pass | pass | R39, R37, `checks/check_clock_tree.tcl` |
 | header to first descriptor, lowest and highest addresses | <= 12 core cycles | 2, 4, 6, 8 at both | 2, 4, 6, 8 | `make d2k-latency` |
-| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R37 |
-| memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R37, `make d2k-own-checks` |
+| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R39, R37 |
+| memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R39, R37, `make d2k-own-checks` |
 | BIST on the RTL with planted faults in each macro kind | each fails its macro alone, `irq` at 66,616 | pass (stuck-at 1, stuck-at 0 and coupling, three passes); release 1.4's RTL fails on the count | | `make d2k-bist-fault` |
 | the three mends: cut cells behind a walk, drains in a held reset, soft resets' masks | pass, as release 1.4 | pass (`cut_walk`, `drain_held`, `late_clear`, soft-reset check) | pass | bench, `make d2k-datapath-check`, `make d2k-soft-resets` |
 | `ID` | 0x584C5412 | 0x584C5412 | 0x584C5404 | bench `+test=spi`, `reset_alone` |
-| frozen against release 1.4: ports and pin order | unchanged | unchanged | | R37 |
-| scan chains | 8, within 10%, every flop | 8 of 674 to 675 flops (0.15%), 5,394 flops, 8 lockup latches | 8 of 672 to 673, 5,381 flops, 7 lockup latches | R37 |
-| spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), every row point within 356 um of a cluster | 336, within 256 um | R37, `make check-spares` |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R37 |
-| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R37, `make d2k-own-checks` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | R37 |
-| coverage | 90% lines and branches | 99.31% lines, 98.32% branches | 99.31%, 98.31% | R37 |
+| frozen against release 1.4: ports and pin order | unchanged | unchanged | | R39 |
+| scan chains | 8, within 10%, every flop | 8 of 674 to 675 flops (0.15%), 5,394 flops, 8 lockup latches | 8 of 672 to 673, 5,381 flops, 7 lockup latches | R39, R37 |
+| spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), held where the placement stage legalized them, every cell within 25.3 um of its cluster's middle (limit 40 um), every row point within 356 um of a cluster | 336, within 256 um | R39, R37, `make check-spares` |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R39, R37 |
+| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R39, R37, `make d2k-own-checks` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | R39, R37 |
+| coverage | 90% lines and branches | 99.31% lines, 98.32% branches | 99.31%, 98.31% | R39, R37 |
 
 The `rtl` check proves every compare point of the final netlist against the RTL but a few SRAM address inputs behind the popcount adders, which rest on 20,000 random cycles: 69 of 18,012 in release 1.0, 68 of 18,153 in release 1.1 and 75 of 18,153 in release 1.2 (R21).
 
@@ -190,7 +190,6 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 - Releases 1.0 to 1.3 keep the three faults that releases 1.4 and 2.0 mend: a cell that the framer cuts short while its lookup waits behind a walk keeps its cell-buffer slot until `DP_RUN` = 0 or `rst_n`, a `DRAIN` written while `DP_RUN` is 0, or cut short by a datapath reset, never sets `DRAIN_DONE`, and the soft resets' clear reaches the csr's event register, its drain edge detector, the collars and, under `EGA_RST` and `EGB_RST`, the egress readers on untimed paths (the plan's section Mends in releases 1.4 and 2.0). Their sign-off and figures stand as they were.
 - The soft-reset masks are proved on the RTL by `checks/check_soft_resets.py` and held on the netlists by sign-off's equivalence check; the bench's `late_clear` model holds only the datapath's reset net late, so the egress FIFOs' masks under `EGA_RST` and `EGB_RST` have no bench case, and the events `ev_miss`, `ev_walk_error`, `ev_copy_b` and `ev_cell` never met a late edge in its 25 trials (abort, discard and copy A did).
 - `late_clear` and the cancel counts of `cut_walk` read the RTL by hierarchical names, so they run in `make eco2-datapath-check` and `make d2k-datapath-check` (part of `make signoff` and CI), not in sign-off's bench. The bench has no case for a cut cell that waits for a spare descriptor rather than a walk: it reproduced the lost slot on release 1.4's first RTL in one sequence of two, only when a leaf word met the cancel by chance.
-- Release 2.0's setup slack is +0.528 ns against the goal of +0.5 ns, after the ECO stage's repair to 0.55 ns and the link table's collar guide (run record R36). Its hold is +0.133 ns.
 - Release 2.0's leaf list faces the lookup channel's east bay with its address pins and the eastern two thirds of its pin edge. The western third, which holds `A_DOUT[0]` to about `A_DOUT[21]` with the next pointer, faces a 103.5 um passage over the VP context that opens into the bay and into the main band, not the channel itself (the plan's section Derivative 2k).
 - Release 2.0's bench run `bist_fault`, which plants stuck-at and coupling faults in one macro of each kind, reaches into the kit's SRAM models by their hierarchical names, so it runs on the RTL alone in `make d2k-bist-fault` (part of `make signoff` and CI), not in sign-off's bench. A March element run in the wrong direction is found only by its coupling pass: with fault-free memories no pin shows it, and a mutant draw with another seed left it alive.
 - Release 2.0's bench has 12 runs of about 1 to 18 s, 31.5 to 45 s in all against sign-off's advice of 40 s (R36); `mix` loads 2,903 table words and takes 13 to 18 s with the machine loaded. It does not cover the table address's increment with ignored bits set, nor VC directory sizes between 1,025 and 2,047 groups.
