@@ -283,3 +283,29 @@ currents for the EM check, so they were run again once the sign-off run had ende
 
 Every stage after the spares' placement ran on a different placement, the clock tree included; the cause of
 the setup gain of 0.23 ns was not traced. The worst setup path in the functional mode is +0.816 ns.
+
+R40: release run
+----------------
+
+R40 was one ``make signoff`` (``/usr/bin/time -v``) from a clean clone of commit 449a984 with an empty build
+folder, in 148 minutes of wall clock; the largest single process held 7.9 GB, and the machine's memory was sampled
+at 36 GB in use 25 minutes in, not traced further. The clone lay outside the project's working folder, where
+sign-off finds no locked limits and reports its lock check as not applicable; each of the six configurations'
+lock checks was then run on its own (``signoff run ... --only lock``) in the working tree at the same commit, and
+all six passed.
+
+::
+
+    SIGNOFF PASS xlt_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_eco1: 31 passed; not applicable: lock, levels, faults
+    SIGNOFF PASS xlt_chip_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS xlt_chip_2k: 30 passed; not applicable: lock, rebuilt, levels, faults
+    make signoff: sign-off and every own check passed for releases 1.0, 1.1, 1.2, 1.3, 1.4 and 2.0
+
+The final DEFs of releases 1.0 to 1.4 have R37's SHA-256 (``ac8ad2ce``, ``9852b0a6``, ``12c1b58d``, ``a3beb0b2``,
+``4480e219``) and release 2.0's has R39's (``8c2dff0e``). The record check compared release 2.0's figures with
+R39's rows and passed. Release 1.4's power windows: idle 12.549 mW against release 1.3's 40.628 mW (30.9%), BIST
+14.497 against 14.512 mW; release 2.0's: idle 13.147 mW (goal 14.0 mW), BIST 15.076 mW. Release 2.0's spare check:
+reach 379 um of 440, and both planted faults found.

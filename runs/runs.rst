@@ -459,3 +459,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 with the extra rules and density, LVS clean
      - 701,329 um2
      - r36_mends.rst
+   * - R40
+     - 449a984
+     - release run, one ``make signoff`` from a clean clone in 148 minutes: SIGNOFF PASS for ``xlt_chip`` (29 checks), ``xlt_chip_eco1`` (31), ``xlt_chip_lp`` (30), ``xlt_chip_compact`` (30), ``xlt_chip_eco2`` (30) and ``xlt_chip_2k`` (30), the lock check not applicable in the clone's folder and passed apart on the working tree; every own check of the six releases passed; the DEFs of R37 (1.0 to 1.4) and R39 (2.0)
+     - +0.700 (1.0), +0.693 (1.1), +0.671 (1.2), +0.607 (1.3), +0.566 (1.4), +0.762 (2.0)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3), +0.137 (1.4), +0.137 (2.0)
+     - 0 router violations
+     - 0 on all six (1.0 without the extra rules), LVS clean
+     - 689,258 um2 (1.4), 701,329 um2 (2.0)
+     - r36_mends.rst

@@ -6,7 +6,7 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: all six releases signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21) and release 1.3 is commit 8065196 (run R26). The release run R37 (in `runs/`) was one `make signoff` from a clean clone of commit 8acc69f with an empty build folder, in 163 minutes at a peak of 39.4 GB of memory. It rebuilt releases 1.0 to 1.3 to the final DEFs of R33 (the same SHA-256) and gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4 with its mends, new layout) and `xlt_chip_2k` (31, release 2.0 with its mends, new layout); every own check of releases 1.0 to 1.3 passed. Release 1.4's views read-back failed on its GDS, which was sealed and filled for release 1.0's die; commit 1b33da0 mends the make rule, and R38, `make eco2-signoff` at commit 1b33da0 on R37's build (54 minutes), gave SIGNOFF PASS for `xlt_chip_eco2` (31 checks) with every own check of release 1.4 passing, the views read-back, clock-gate check, datapath check, soft-reset check and power windows included. Release 1.4 is commit 1b33da0 (runs R37 and R38). In R37 release 2.0's spare check failed on one spare 41.3 um from its cluster's middle, against 40.0 um, since a later legalization moved it; commit 005da22 holds release 2.0's spares where the placement stage legalized them and lays release 2.0 out again, and R39, its whole sign-off run with `--record` and every own check on that layout at commit 005da22 (development build), gave SIGNOFF PASS for `xlt_chip_2k` (30 checks) with every own check passing, the spare check included (farthest cell 25.3 um from its cluster's middle). Release 2.0 is commit 005da22 (run R39). Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
+**Status: all six releases signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26), release 1.4 is commit 1b33da0 (runs R37 and R38) and release 2.0 is commit 449a984 (runs R39 and R40). The release run R40 (in `runs/`) was one `make signoff` from a clean clone of commit 449a984 with an empty build folder, in 148 minutes. It gave SIGNOFF PASS for `xlt_chip` (29 checks), `xlt_chip_eco1` (31), `xlt_chip_lp` (30), `xlt_chip_compact` (30), `xlt_chip_eco2` (30, release 1.4) and `xlt_chip_2k` (30, release 2.0), and every own check of the six releases passed, with release 1.4's clock-gate check, datapath check, soft-reset check and power windows and release 2.0's latency test, planted-fault BIST, datapath check, soft-reset check and power windows. The clone lay outside the project's working folder, where sign-off's lock check finds no locked limits and is not applicable, so each configuration's lock check was run apart on the working tree at the same commit and passed. R40 rebuilt releases 1.0 to 1.4 to the final DEFs of R37 and release 2.0 to R39's (the same SHA-256). Release 2.0 is laid out with its spares held where the placement stage legalized them (commit 005da22), which closed R37's failed spare check (a spare moved 41.3 um from its cluster's middle, against 40.0 um); R39 was its whole sign-off run with `--record` and every own check on the development build. Release 1.4's views read-back failed in R37 on a GDS sealed for release 1.0's die; commit 1b33da0 mends the make rule (R38). Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
 
 ## Targets and results
 
@@ -147,7 +147,7 @@ Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R2
 
 ![final layout of xlt_chip_2k, release 2.0, from R39's build](doc/xlt_chip_2k.png)
 
-Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with `--record` and every own check, on the layout laid out again with its spares held in place), unless the row names another run, and release 1.4's from R37. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
+Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with `--record` and every own check, on the layout laid out again with its spares held in place), unless the row names another run, and release 1.4's from R37; the release run R40 rebuilt both to the same DEFs and gave the same figures. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
 
 | target | limit | release 2.0 | release 1.4 | run |
 |---|---|---|---|---|
