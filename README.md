@@ -245,7 +245,7 @@ The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, OpenSTA, KLayout,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock and design checks of the six releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's and release 2.0's bench, the flow of releases 1.0, 1.2, 1.3, 1.4 and 2.0 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL, of release 1.2's netlist with release 1.1's RTL and of the placed netlists of releases 1.4 and 2.0 with their RTL, the early sign-off of the placed designs of releases 1.0, 1.3, 1.4 and 2.0, the spares' check with its planted faults, the latency test on releases 1.0, 1.2, 1.4 and 2.0, the four-state reset check, release 1.4's clock-gate check, the datapath checks and the soft-reset checks of releases 1.4 and 2.0, and release 2.0's planted-fault BIST, in about 20 to 30 minutes (29 minutes for a clean clone of commit ce07eac beside two sign-off runs, R36). It leaves the layouts after placement, the GDS, the views, the whole sign-off runs and the power windows to `make signoff` |
+| `make ci` | the test command: sign-off's lock and design checks of the six releases and its bench, mutant and coverage checks of the three sets of sources (release 1.3 has release 1.2's), release 1.4's and release 2.0's bench, the flow of releases 1.0, 1.2, 1.3, 1.4 and 2.0 through placement with their checks, equivalence of release 1.0's placed netlist with its RTL, of release 1.2's netlist with release 1.1's RTL and of the placed netlists of releases 1.4 and 2.0 with their RTL, the early sign-off of the placed designs of releases 1.0, 1.3, 1.4 and 2.0, the spares' check with its planted faults, the latency test on releases 1.0, 1.2, 1.4 and 2.0, the four-state reset check, release 1.4's clock-gate check, the datapath checks and the soft-reset checks of releases 1.4 and 2.0, and release 2.0's planted-fault BIST, in about 20 to 30 minutes (20 minutes for a clean clone of commit 01a6135 with the machine otherwise idle). It leaves the layouts after placement, the GDS, the views, the whole sign-off runs and the power windows to `make signoff` |
 | `make place` | synthesis, floorplan with pad ring, scan swap, macros, power grid, global placement, scan stitch, detailed placement |
 | `make gds` | clock trees, routing, ECO, fill, seal ring and the GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC of each mode) in `build/views/` |
