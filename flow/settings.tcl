@@ -168,6 +168,11 @@ set eco_give_back_band 0.05       ;# while their hold stays this much over the m
 set balance_hold_aim 0.15         ;# egress outputs' routed hold at the fast corner, where a release balances them
 set balance_hold_band 0.1         ;# and how far above that aim an output gives up delay cells
 set eco_signoff_timing {}         ;# capacitance factor of each corner, to time routed wires as sign-off does (empty: off)
+# The ECO stage gives a clock pin a repeater where its slow-corner slew, on the wires extracted as sign-off extracts
+# them (flow/clock_slew.tcl), lies over this target, 0.05 ns under the constraints' clock-path limit of 0.5 ns
+set eco_clock_slew_target 0.45
+set eco_clock_slew_factor 1.12    ;# sign-off's capacitance factor at the slow corner
+set eco_clock_repeater sg13g2_buf_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # RELEASE SETTINGS
