@@ -403,7 +403,10 @@ signoff-release: gds views
 	if [ -n "$$failed" ]; then echo "make signoff-release: failed:$$failed" >&2; exit 1; fi; \
 	echo "make signoff-release: sign-off and every own check passed for release 1.0"
 
-# The own checks of a final layout: $(FINAL), $(VIEWS) and the chain report name it.
+# The own checks of a final layout: $(FINAL), $(VIEWS) and the chain report name it. The clock-tree check times
+# the wires with the parasitics of the sign-off run in $(SIGNOFF_OUT), at each of its corners, and the
+# electromigration check reads that run's IR drop.
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 .PHONY: own-checks
 own-checks:
 	@failed=""; \
@@ -420,9 +423,10 @@ own-checks:
 	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc THREADS=$(THREADS) $(PNR) -exit checks/check_reset_reach.tcl \
 	    || failed="$$failed reset-reach/$$mode"; \
 	done; \
-	for mode in $(OWN_CHECK_MODES); do for corner in slow typ fast; do \
-	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
-	    THREADS=$(THREADS) $(PNR) -exit checks/check_clock_tree.tcl || failed="$$failed clock-tree/$$mode/$$corner"; \
+	for mode in $(OWN_CHECK_MODES); do for corner in $(SIGNOFF_CORNERS); do \
+	  DEF=$(FINAL)/$(TOP).def SDC=constraints/$$mode.sdc CORNER=$${corner%%:*} \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$${corner#*:}.spef THREADS=$(THREADS) $(PNR) -exit checks/check_clock_tree.tcl \
+	    || failed="$$failed clock-tree/$$mode/$${corner%%:*}"; \
 	done; done; \
 	DEF=$(FINAL)/$(TOP).def IR_DIR=$(SIGNOFF_OUT)/ir THREADS=$(THREADS) $(PNR) -exit checks/check_em.tcl \
 	  || failed="$$failed em"; \
