@@ -169,10 +169,12 @@ $(FINAL)/$(TOP).odb: $(FINAL)/$(TOP).sha
 
 $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(FINAL)/$(TOP).odb ;
 
-# A release whose GDS meets the kit's extra rules sets the least fill width, and may set the space between its
-# Metal2 fill squares (lp/lp.mk)
-GDS_LEAST_FILL_WIDTH ?=
-GDS_METAL2_FILL_SPACE ?=
+# Every release's GDS meets the kit's extra rules, which ask for fill of 1 um and more (MxFil.a1). Release 1.0
+# also sets the space between its Metal2 fill squares as releases 1.2 to 2.0 do, since its Metal2 windows over the
+# logic keep the least margin over the 25% of MFil.h without the 0.6 um squares. Another release sets its own
+# (lp/lp.mk).
+GDS_LEAST_FILL_WIDTH ?= 1.0
+GDS_METAL2_FILL_SPACE ?= 0.44
 GDS_FEOL_FILL ?=
 
 $(FINAL)/gds.sha: $(FINAL)/$(TOP).def flow/gds_merge.py flow/gds_fill.py flow/gds_check.py flow/settings.tcl content-changed

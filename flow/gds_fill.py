@@ -9,11 +9,12 @@ import klayout.db as db
 # and GatPoly fill, so that the two never come near each other.
 # Metal1 to Metal5 are filled here too. The kit's metal fill keeps 1.5 to 2 um
 # between its squares and leaves the routed core under 25% in 800 um windows.
-# An optional third argument sets the least fill width: release 1.1 passes 1.0 um, the extra rules' MxFil.a1,
-# which drops the 0.6 um Metal2 squares of release 1.0.
-# An optional fourth sets the space between Metal2 squares: release 1.2 passes 0.44 um, just over M2Fil.b, since its
-# logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of 0.6 um. The squares then keep
-# 0.43 um from the layer's own shapes all the same (M2Fil.c).
+# An optional third argument sets the least fill width: every release passes 1.0 um, the extra rules' MxFil.a1,
+# so the 0.6 um Metal2 squares below are drawn in none.
+# An optional fourth sets the space between Metal2 squares: releases 1.0 and 1.2 to 2.0 pass 0.44 um, just over
+# M2Fil.b, since release 1.2's logic leaves a Metal2 window under 25% with the squares 0.6 um apart and none of
+# 0.6 um, and release 1.0's keeps little above it. The squares then keep 0.43 um from the layer's own shapes all
+# the same (M2Fil.c).
 # An optional fifth gives the Activ and GatPoly stripe widths and square sizes (ACTIV,GATPOLY,ACTIV_SQUARE,
 # GATPOLY_SQUARE): release 1.3's denser core leaves less free area, and its GatPoly came out at 13.55% of the die
 # against the 15% of GFil.g with release 1.2's stripes, so it takes wider GatPoly stripes and larger Activ squares.
@@ -92,8 +93,9 @@ for name, layer, zones in (("activ", ACTIV_FILL, activ_zones), ("gatpoly", GATPO
 # the layer's own shapes, outside the SRAMs and the pad ring. Metal2 and Metal5
 # are also filled over the SRAMs and the ring's filler cells, since
 # they stay under 25% in the windows over the SRAMs and under 35% on the die.
-# Metal2 also gets 0.6 um squares and keeps only 0.43 um from its wires, whose
-# narrow gaps in the logic leave a window at 24% otherwise. The other layers
+# Metal2 keeps only 0.43 um from its wires, whose narrow gaps in the logic leave
+# a window at 24% otherwise; its 0.6 um squares serve only a least fill width
+# under 1 um. The other layers
 # keep the SRAMs free, as they would near the 60% limit. TRANS is kept 1.1 um
 # away.
 # Over the whole die the free area is one polygon with millions of holes, on

@@ -98,9 +98,9 @@ reason = "lockup latches where a scan chain changes clock domain"
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
-# The extra rules run on one core and take over an hour on this die; they are left out as at a release
+# The kit's extra rules run on one core and take about an hour on this die
 [decks]
-extra_rules = false
+extra_rules = true
 
 # CROSSINGS
 [[crossing]]
