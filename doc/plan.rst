@@ -327,6 +327,8 @@ With s the time by which the edge reaches the SRAM clock pin before the flops, a
 
 The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. The tree achieves 0.87 to 1.46 ns at the slow corner and 0.39 to 0.62 ns at the fast corner over the nine macros (run record R09). The taps sit a few buffer levels above the flops, so the lead is larger than the aim, and it costs the address setup, which is still met with 0.70 ns to spare.
 
+A tap hangs beside the tree cell that drives its net, so that the wire to its macro loads the tap and not the tree. In releases 1.0 and 1.1 the taps of the two cell-buffer banks drive about 1.8 mm of wire each, which left 0.5217 ns of slew at ``u_cbuf1``'s ``A_CLK`` and ``A_BIST_CLK`` and 0.4998 ns at ``u_cbuf0``'s at the slow corner, on the wires as sign-off extracts them, against the constraints' clock-path limit of 0.5 ns. The router's own extraction, with 2 ohm cuts and one capacitance for both corners, read 0.41 ns there. The flow's ECO stage therefore times the clock pins on the wires extracted as sign-off extracts them (``flow/clock_slew.tcl``) and gives each net with a pin over 0.45 ns a repeater halfway between its driver and those pins. In release 1.0 the two taps get one each, the worst clock pin reads 0.404 ns, and the two banks' clocks arrive 0.19 and 0.30 ns later, which leaves their lead at 0.98 to 1.25 ns at the slow corner (run record R41). The clock pins of releases 1.2 to 2.0 read 0.33 to 0.41 ns there, so their ECO stages add none and their layouts are unchanged.
+
 Throughput
 ----------
 
@@ -784,7 +786,7 @@ Release 1.1 is made as a functional ECO on release 1.0's final database, as a bl
 2. ``flow/eco_diff.py`` takes the input cones of those registers and of the new registers from the new netlist. A gate whose structure the old netlist also has, and which the final layout still holds, serves as it is. The plan is applied to release 1.0's synthesized netlist too, and the patched netlist must be proved equivalent to the patched RTL before the layout is touched.
 3. On the final database, fill is taken out and the new cells are added and connected. The old cones are not removed by name, since the flow sized, cloned and buffered their gates: whatever logic is left without a load is swept. A new register takes its reset and scan enable from a sibling register of the same module and follows it in its scan chain. It joins the sibling's clock leaf while that has fewer than 8 sinks, and otherwise gets a new leaf cell like the sibling's, on a net of the same tree level.
 4. Every cell of release 1.0 is locked and kept from resizing. The new cells are spread among them by incremental global placement and legalized. Only the touched nets may be buffered for fanout and slew. The touched nets lose their wires and are routed again incrementally.
-5. The flow's ECO stage repairs timing on the extracted wires, and fill, seal ring, GDS and views follow as for release 1.0. The GDS's own fill drops the 0.6 um Metal2 squares of release 1.0, since the kit's extra rules ask for fill 1 um wide (M2Fil.a1).
+5. The flow's ECO stage repairs timing on the extracted wires and checks the clock pins' slew (see SRAM clock skew), and fill, seal ring, GDS and views follow as for release 1.0. The GDS's own fill is 1 um wide and more, as the kit's extra rules ask (M2Fil.a1).
 
 The ECO's size from the plan, written before the layout work, and the goals of ``signoff/xlt_chip_eco1.toml`` that follow from it:
 
@@ -1356,7 +1358,7 @@ GatPoly squares in alternating stripes over the free area outside the cells. Rel
 free area than release 1.2's, and with release 1.2's stripes its GatPoly came to 13.55% (release run R25). Release
 1.3 therefore takes 46 um Activ stripes of 4.5 um squares and 54 um GatPoly stripes of 4.1 um squares
 (``GDS_FEOL_FILL``), which gave Activ 35.94% and GatPoly 15.30% in release run R26. Releases 1.0 to 1.2 keep their
-fill. The GatPoly margin is 0.3 points: a later change that takes free area from the fill needs the density deck
+Activ and GatPoly fill. The GatPoly margin is 0.3 points: a later change that takes free area from the fill needs the density deck
 again.
 
 Release 1.4
