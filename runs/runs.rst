@@ -469,3 +469,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 on all six (1.0 without the extra rules), LVS clean
      - 689,258 um2 (1.4), 701,329 um2 (2.0)
      - r36_mends.rst
+   * - R41
+     - fad865c
+     - releases 1.0 and 1.1 laid out again in the development build with the ECO stage's clock repeaters (two on release 1.0's cell-buffer taps) and release 1.0's fill of 1 um and more; whole sign-off runs: SIGNOFF PASS for ``xlt_chip`` (30 checks, drc with the extra rules) and ``xlt_chip_eco1`` (32), every own check passed, the clock-tree check on sign-off's parasitics (worst clock pin 0.404 and 0.405 ns at the slow corner, against 0.5217 and 0.5282 ns before)
+     - +0.700 (1.0), +0.680 (1.1)
+     - 0
+     - +0.121 (1.0, 1.1)
+     - 0 router violations
+     - 0 with the extra rules and density on both, LVS clean
+     - 658,295 um2 (1.0), 664,664 um2 (1.1)
+     - r41_clock_slew_and_fill.rst
