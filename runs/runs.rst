@@ -479,3 +479,13 @@ One row per run that decided something. Slack is sign-off's where sign-off ran, 
      - 0 with the extra rules and density on both, LVS clean
      - 658,295 um2 (1.0), 664,664 um2 (1.1)
      - r41_clock_slew_and_fill.rst
+   * - R42
+     - 8e1a091
+     - release run, one ``make signoff`` from a clean clone in 140 minutes: SIGNOFF PASS for ``xlt_chip`` (30 checks), ``xlt_chip_eco1`` (32), ``xlt_chip_lp`` (31), ``xlt_chip_compact`` (31), ``xlt_chip_eco2`` (31) and ``xlt_chip_2k`` (31), the lock check run and passed in each; every own check of the six releases passed, the clock-tree check on sign-off's parasitics at three corners (worst clock pin 0.340 to 0.445 ns at the slow corner); the DEFs of R41 (1.0, 1.1), R37 (1.2 to 1.4) and R39 (2.0)
+     - +0.700 (1.0), +0.680 (1.1), +0.671 (1.2), +0.607 (1.3), +0.566 (1.4), +0.762 (2.0)
+     - 0
+     - +0.121 (1.0, 1.1), +0.137 (1.2), +0.109 (1.3), +0.137 (1.4), +0.137 (2.0)
+     - 0 router violations
+     - 0 with the extra rules and density on all six, LVS clean
+     - 658,295 um2 (1.0), 664,664 um2 (1.1)
+     - r42_release_run.rst
