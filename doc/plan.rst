@@ -325,9 +325,9 @@ With s the time by which the edge reaches the SRAM clock pin before the flops, a
 - The same register's hold loses it. At the fast corner ``A_DOUT`` takes at least 2.30 x 0.95 = 2.19 ns, so s may reach 2.19 + 0.09 - 0.05 = 2.23 ns there, about 4 ns at the slow corner.
 - Address setup loses it too. The capture register, the popcount and add and the collar mux must reach ``A_ADDR`` in one cycle, which leaves 8.573 - s - 0.26 - 0.36 - 0.19 + 0.71 = 8.47 - s for the logic before derating, 7.77 ns at s = 0.7 ns. The control pins have 1 ns less because of their positive setup.
 
-The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. The tree achieves 0.87 to 1.46 ns at the slow corner and 0.39 to 0.62 ns at the fast corner over the nine macros (run record R09). The taps sit a few buffer levels above the flops, so the lead is larger than the aim, and it costs the address setup, which is still met with 0.70 ns to spare.
+The window at the slow corner is therefore 0.65 ns to about 4 ns. We aim at 0.7 ns, near its lower end, because that much comes free when the SRAM clock pins are taken off the core tree a few buffer levels above the flops. A larger skew would have to be bought with delay on the register side of the tree. At 0.7 ns a datapath input pin keeps about 0.05 ns of hold slack before repair, which adds delay cells where needed and keeps a margin of 0.1 ns on the SRAM pins. ``A_BM`` and ``A_BIST_BM`` are tied high and take no part. On release 1.0's layout, timed on sign-off's parasitics, the lead is 0.906 to 1.525 ns at the slow corner and 0.376 to 0.612 ns at the fast corner over the nine macros (run record R42). The taps sit a few buffer levels above the flops, so the lead is larger than the aim, and it costs the address setup, which is still met with 0.70 ns to spare.
 
-A tap hangs beside the tree cell that drives its net, so that the wire to its macro loads the tap and not the tree. In releases 1.0 and 1.1 the taps of the two cell-buffer banks drive about 1.8 mm of wire each, which left 0.5217 ns of slew at ``u_cbuf1``'s ``A_CLK`` and ``A_BIST_CLK`` and 0.4998 ns at ``u_cbuf0``'s at the slow corner, on the wires as sign-off extracts them, against the constraints' clock-path limit of 0.5 ns. The router's own extraction, with 2 ohm cuts and one capacitance for both corners, read 0.41 ns there. The flow's ECO stage therefore times the clock pins on the wires extracted as sign-off extracts them (``flow/clock_slew.tcl``) and gives each net with a pin over 0.45 ns a repeater halfway between its driver and those pins. In release 1.0 the two taps get one each, the worst clock pin reads 0.404 ns, and the two banks' clocks arrive 0.19 and 0.30 ns later, which leaves their lead at 0.98 to 1.25 ns at the slow corner (run record R41). The clock pins of releases 1.2 to 2.0 read 0.33 to 0.41 ns there, so their ECO stages add none and their layouts are unchanged.
+A tap hangs beside the tree cell that drives its net, so that the wire to its macro loads the tap and not the tree. In releases 1.0 and 1.1 the taps of the two cell-buffer banks drive about 1.8 mm of wire each. Driven from one end, such a wire gives about 0.52 ns of slew at the macro's clock pins at the slow corner on the wires as sign-off extracts them, over the constraints' clock-path limit of 0.5 ns, while the router's own extraction, with 2 ohm cuts and one capacitance for every corner, reads about 0.41 ns. The flow's ECO stage therefore times the clock pins on the wires extracted as sign-off extracts them (``flow/clock_slew.tcl``) and gives each net with a pin over 0.45 ns a repeater halfway between its driver and those pins. In release 1.0 the two taps get one each, and the worst clock pin reads 0.404 ns at the slow corner. The clock pins of releases 1.2 to 2.0 read 0.340 to 0.445 ns there, and their ECO stages add no repeater (run record R42).
 
 Throughput
 ----------
@@ -1499,7 +1499,7 @@ The 1024-word macros are slower to read. At the slow corner (0.19 ns clock slew,
 hold figures are those of the section SRAM clock skew. The capture register's setup slack there becomes
 8.573 + s - 7.41 x 1.05 - 0.35 - 0.26 = 0.18 + s, so 0.88 ns at the aim of s = 0.7 ns, against 1.84 ns for a
 512-word macro. The own goal of +0.5 ns therefore needs the capture registers at the pin edge and the skew of at
-least 0.32 ns that the tree gives every macro (0.87 to 1.46 ns in release 1.0). The lower end of the skew window,
+least 0.32 ns that the tree gives every macro (0.906 to 1.525 ns at the slow corner in release 1.0). The lower end of the skew window,
 set by input hold, stays at 0.65 ns. BIST takes 5,120 cycles on each 512-word macro and 10,240 on each 1024-word one,
 with 4 of selection and flush each, 66,596 in all, and ``irq`` rises exactly 66,616 core cycles after the edge at
 which the start clears ``DP_RUN`` (46,136 in release 1.4). The model and the bench take the new layouts, and the

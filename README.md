@@ -6,97 +6,100 @@ There are six releases. Release 1.0 is the design as first signed off. Release 1
 
 ![final layout of xlt_chip, release 1.3](doc/xlt_chip_compact.png)
 
-**Status: all six releases signed off.** Release 1.0 is commit 9945a39 (run R10), release 1.1 is commit 68cedc0 (run R14), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26), release 1.4 is commit 1b33da0 (runs R37 and R38) and release 2.0 is commit 449a984 (runs R39 and R40). The release run R40 (in `runs/`) was one `make signoff` from a clean clone of commit 449a984 with an empty build folder, in 148 minutes. It gave SIGNOFF PASS for `xlt_chip` (29 checks), `xlt_chip_eco1` (31), `xlt_chip_lp` (30), `xlt_chip_compact` (30), `xlt_chip_eco2` (30, release 1.4) and `xlt_chip_2k` (30, release 2.0), and every own check of the six releases passed, with release 1.4's clock-gate check, datapath check, soft-reset check and power windows and release 2.0's latency test, planted-fault BIST, datapath check, soft-reset check and power windows. The clone lay outside the project's working folder, where sign-off's lock check finds no locked limits and is not applicable, so each configuration's lock check was run apart on the working tree at the same commit and passed. R40 rebuilt releases 1.0 to 1.4 to the final DEFs of R37 and release 2.0 to R39's (the same SHA-256). Release 2.0 is laid out with its spares held where the placement stage legalized them (commit 005da22), which closed R37's failed spare check (a spare moved 41.3 um from its cluster's middle, against 40.0 um); R39 was its whole sign-off run with `--record` and every own check on the development build. Release 1.4's views read-back failed in R37 on a GDS sealed for release 1.0's die; commit 1b33da0 mends the make rule (R38). Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
+**Status: all six releases signed off.** Releases 1.0 and 1.1 are commit 8e1a091 (runs R41 and R42), release 1.2 is commit 400530c (run R21), release 1.3 is commit 8065196 (run R26), release 1.4 is commit 1b33da0 (runs R37 and R38) and release 2.0 is commit 449a984 (runs R39 and R40). The release run R42 (in `runs/`) was one `make signoff` from a clean clone of commit 8e1a091 with an empty build folder, in 140 minutes. It gave SIGNOFF PASS for `xlt_chip` (30 checks), `xlt_chip_eco1` (32), `xlt_chip_lp` (31), `xlt_chip_compact` (31), `xlt_chip_eco2` (31, release 1.4) and `xlt_chip_2k` (31, release 2.0), and every own check of the six releases passed, the clock-tree check on each sign-off run's parasitics at three corners, with release 1.4's clock-gate check, datapath check, soft-reset check and power windows and release 2.0's latency test, planted-fault BIST, datapath check, soft-reset check and power windows. Sign-off's lock check ran in each of the six and passed. R42 rebuilt releases 1.0 and 1.1 to the final DEFs of R41, releases 1.2 to 1.4 to R37's and release 2.0 to R39's (the same SHA-256). Release 1.4 as first built, a metal-only ECO on release 1.3 with `ID` 0x584C5403, is commit b313a37 (run R33); its ECO rules are `eco2/metal_eco.mk`, outside the build, and run at that commit.
 
 ## Targets and results
 
 ### Release 1.0
 
-Figures are from the release run R10 (commit 9945a39), unless the row names another run. R09 (commit 9072e31) built the same layout and gives the same figures.
+Figures are from the release run R42 (commit 8e1a091), unless the row names another run; R41 laid out the same DEF and gave the same figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.700 ns | R10 |
-| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns | R10 |
-| ingress input budget (6.4 ns max, 1.0 ns min to `ing_clk`) | met | setup +2.892 ns (slow), hold +1.089 ns (fast) | R09 (`make port-timing`) |
-| egress output budget (5.8 ns setup, 1.0 ns hold to the forwarded clock) | met | setup +1.099 ns (slow), hold +0.136 ns (fast) | R09 (`make port-timing`) |
-| SPI input and output budget (40 ns) | met | `spi_mosi`/`spi_cs_n` +3.904 ns, `spi_miso` +1.515 ns (slow) | R09 (`make port-timing`) |
-| clock skew at port registers | sign-off's limits | met in every mode and corner | R10 |
-| clock slew at every tree pin | 0.5 ns (constraints) | 0.412 ns at the slow corner | R10, `checks/check_clock_tree.tcl` |
-| core cycles per accepted cell | <= 80 | 79.5 | R10 |
-| core cycles per copy | <= 40 | 39.75 | R10 |
+| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.700 ns | R42 |
+| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns | R42 |
+| ingress input budget (6.4 ns max, 1.0 ns min to `ing_clk`) | met | setup +2.892 ns (slow), hold +1.088 ns (fast) | R42's build, `flow/port_timing.tcl` as `make port-timing` runs it |
+| egress output budget (5.8 ns setup, 1.0 ns hold to the forwarded clock) | met | setup +1.099 ns (slow), hold +0.136 ns (fast) | R42's build, `flow/port_timing.tcl` |
+| SPI input and output budget (40 ns) | met | `spi_cs_n` +3.904 ns, `spi_mosi` +6.818 ns, `spi_miso` +1.524 ns (slow) | R42's build, `flow/port_timing.tcl` |
+| clock skew at port registers | sign-off's limits | met in every mode and corner | R42 |
+| clock-path slew at every clock pin, on sign-off's parasitics | 0.5 ns (constraints) | 0.404 ns at the slow corner, at the input of `u_cbuf1`'s tap repeater, in every mode | R42, `checks/check_clock_tree.tcl` |
+| SRAM clock lead over the registers at their pins, on sign-off's parasitics | the plan's windows, 0.65 to 4.0 ns (slow) and 0.24 to 2.23 ns (fast) | 0.906 to 1.525 ns (slow), 0.376 to 0.612 ns (fast) | R42, `checks/check_clock_tree.tcl` |
+| core cycles per accepted cell | <= 80 | 79.5 | R42 |
+| core cycles per copy | <= 40 | 39.75 | R42 |
 | header to first descriptor | <= 12 core cycles | 2, 4, 6, 8 (VP inline, VP list, VC inline, VC list) | latency test in CI |
-| size | about 31,000 cells (ceiling 62,000) | 31,748 cells without buffers and ties; 33,112 synthesized | R10 |
-| die and core area (frozen outline) | 6,106,000 and 2,824,000 um2 at most | 6,105,841 and 2,823,698 um2 (die 2471 um square, core 1690 x 1671 um) | R10 |
-| starting utilization | 56% | 56.0% at the floorplan | R10 |
-| core aspect | within 1:1.15 | 1:1.012 | R10 |
-| scan chains | 8, within 10% | 8 of 666 to 667 flops (0.15%), 5 lockup latches | R10 |
-| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.2 mW | R10 |
-| power, functional workload / BIST window | none | 96.2 mW / 59.7 mW | R10 / R09 layout |
-| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R10, `make bist-netlist` |
-| scan shift through all eight chains | pass | pass on the final netlist; a broken chain fails | R10, `make scan-shift` |
-| DRC with density, LVS | clean, no waiver | clean, clean | R10 |
-| electromigration, TopMetal2 spacing, signal layers | clean | clean | R10, own checks |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R10 |
-| coverage | 90% lines and branches | 99.4% lines, 98.5% branches | R10 |
+| size | about 31,000 cells (ceiling 62,000) | 31,748 cells without buffers and ties; 33,112 synthesized | R42 |
+| die and core area (frozen outline) | 6,106,000 and 2,824,000 um2 at most | 6,105,841 and 2,823,718 um2 (die 2471 um square, core 1690.08 x 1670.76 um) | R42 |
+| starting utilization | 56% | 56.0% at the floorplan | R42 |
+| core aspect | within 1:1.15 | 1:1.012 | R42 |
+| scan chains | 8, within 10% | 8 of 666 to 667 flops (0.15%), 5 lockup latches | R42 |
+| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.2 mW | R42 |
+| power, functional workload / BIST window | none | 96.2 mW / 59.7 mW | R42 / R09's layout, before the clock repeaters |
+| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R42, `make bist-netlist` |
+| scan shift through all eight chains | pass | pass on the final netlist; a broken chain fails | R42, `make scan-shift` |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (863 rules and density), LVS clean | R42 |
+| electromigration, TopMetal2 spacing, signal layers | clean | clean | R42, own checks |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R42 |
+| coverage | 90% lines and branches | 99.4% lines, 98.5% branches | R42 |
 
 ### Release 1.1
 
-Figures are from the release run R14 (commit 68cedc0), unless the row names another run. Rows that release 1.1 does not change (clock rates, budgets at the other ports, outline, BIST length) are as for release 1.0 and are checked by the same sign-off and own checks.
+Figures are from the release run R42 (commit 8e1a091), unless the row names another run; R41 laid out the same DEF and gave the same figures. Rows that release 1.1 does not change (clock rates, budgets at the other ports, outline, BIST length) are as for release 1.0 and are checked by the same sign-off and own checks.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.693 ns (release 1.0: +0.700) | R14 |
-| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns (release 1.0: +0.121) | R14 |
+| core clock, setup at 1.08 V, 125 C, 5% OCV, every mode | 8.573 ns, slack >= 0 | +0.680 ns (release 1.0: +0.700) | R42 |
+| hold, slow and fast corners, every mode | slack >= 0 | +0.121 ns (release 1.0: +0.121) | R42 |
 | ingress skid margin, words beyond the framer's stated reaction | at least 2 | 2 by the plan's derivation; the bench sends to e6 at five phases with no loss (a scratch run to e7 lost cells) | plan, `+test=stall,stall_limit` |
 | ingress line-rate margin at coincident edges | at least 2 words | 2 by the derivation; the bench holds `core_clk` for 2 ingress periods at line rate at five phases with no stall (a scratch run holding 3 raised it) | plan, `+test=stall,stall_limit` |
 | a word taken is never lost (core clock slower than ingress) | no silent loss | none: every cell delivered within the bus rules, every loss flagged in `IRQ_STATUS` bit 6 or counted as an abort outside them | `+test=slow_core` |
-| ECO size: cells added, removed, resized, moved; nets rerouted | 1,400, 960, 50, 0; 3,200 (from the plan) | 1,335, 889, 0, 0; 2,995 | R14 |
-| frozen against release 1.0: ports, pin shapes, pin order, outline, place of every kept cell | unchanged | unchanged; the 889 removed cells are the only exceptions | R14 |
-| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | R14 |
-| size | about 31,000 cells (ceiling 62,000) | 32,097 cells without buffers and ties; 33,544 synthesized | R14 |
-| scan chains | 8, within 10% | 8 of 666 to 708 flops (6.3%), 5 lockup latches | R14 |
-| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.4 mW (release 1.0: 0.44%, 0.63% at 96.2 mW) | R14 |
-| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R14, `make eco1-own-checks` |
-| scan shift through all eight chains | pass | pass; a broken chain fails | R14 |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (863 rules and density), LVS clean | R14 |
-| electromigration, TopMetal2 spacing, signal layers, reset reach, four-state reset, clock trees, views read-back | clean | clean | R14 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R14 |
-| coverage | 90% lines and branches | 99.4% lines, 98.6% branches | R14 |
+| ECO size: cells added, removed, resized, moved; nets rerouted | 1,400, 960, 50, 0; 3,200 (from the plan) | 1,341, 889, 0, 0; 3,009 | R42 |
+| frozen against release 1.0: ports, pin shapes, pin order, outline, place of every kept cell | unchanged | unchanged; the 889 removed cells are the only exceptions | R42 |
+| core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | R42 |
+| size | about 31,000 cells (ceiling 62,000) | 32,097 cells without buffers and ties; 33,544 synthesized | R42 |
+| scan chains | 8, within 10% | 8 of 666 to 708 flops (6.3%), 5 lockup latches | R42 |
+| static IR drop per core rail | <= 3% | VDD 0.44%, VSS 0.63% at 96.4 mW (release 1.0: 0.44%, 0.63% at 96.2 mW) | R42 |
+| memory BIST on every macro, netlist at 116.64 MHz | pass | all nine pass in 46,139 core cycles; a planted fault fails its macro alone | R42, `make eco1-own-checks` |
+| scan shift through all eight chains | pass | pass; a broken chain fails | R42 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (863 rules and density), LVS clean | R42 |
+| electromigration, TopMetal2 spacing, signal layers, reset reach, four-state reset, clock trees, views read-back | clean | clean | R42 |
+| clock-path slew at every clock pin, on sign-off's parasitics | 0.5 ns (constraints) | 0.405 ns at the slow corner, at the input of `u_cbuf1`'s tap repeater, in every mode | R42, `checks/check_clock_tree.tcl` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | R42 |
+| coverage | 90% lines and branches | 99.4% lines, 98.6% branches | R42 |
 
 ### Release 1.2
 
-Figures are from the release run R21 (commit 400530c), and release 1.1's from R14 and R15 on the same workload, window and typical corner. The BIST window of both was taken by sign-off's power check on the release run's build (R21 and R15). Rows that release 1.2 does not change (clock rates, port budgets, outline, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R21 (commit 400530c), unless the row names another run; the release run R42 rebuilt the same DEF and gave the same figures. Release 1.1's are from R42, on the same workload and typical corner, but for its BIST window, which sign-off's power check took on R15's build, before the clock repeaters (release 1.2's on R21's). Rows that release 1.2 does not change (clock rates, port budgets, outline, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.2 | release 1.1 | run |
 |---|---|---|---|---|
-| design power, `power_mw - pad_power_mw`, functional workload | at most 32.15 mW (20% below release 1.1) | 16.61 mW (59% below) | 40.19 mW | R21, R15 |
-| total power, functional workload | none | 72.82 mW | 96.40 mW | R21, R15 |
-| clock / registers / logic / SRAMs / pads | none | 5.35 / 8.88 / 1.71 / 0.68 / 56.20 mW | 8.59 / 24.72 / 1.70 / 5.18 / 56.20 mW | R21, R15 |
-| internal / switching / leakage | none | 18.95 / 53.86 / 0.012 mW | 38.98 / 57.40 / 0.011 mW | R21, R15 |
+| design power, `power_mw - pad_power_mw`, functional workload | at most 32.15 mW (20% below release 1.1's 40.19 mW in R15) | 16.61 mW (59% below) | 40.22 mW | R21, R42 |
+| total power, functional workload | none | 72.82 mW | 96.42 mW | R21, R42 |
+| clock / registers / logic / SRAMs / pads | none | 5.35 / 8.88 / 1.71 / 0.68 / 56.20 mW | 8.61 / 24.72 / 1.70 / 5.18 / 56.20 mW | R21, R42 |
+| internal / switching / leakage | none | 18.95 / 53.86 / 0.012 mW | 39.00 / 57.41 / 0.011 mW | R21, R42 |
 | total and design power, BIST window | none | 33.59 / 14.31 mW (design 65% below) | 59.92 / 40.63 mW | R21, R15 |
-| setup, every mode and corner | slack >= +0.5 ns (own goal) | +0.671 ns | +0.693 ns | R21 |
-| hold, every mode and corner | slack >= +0.1 ns (own goal) | +0.137 ns | +0.121 ns | R21 |
-| static IR drop per core rail | <= 3% | VDD 0.22%, VSS 0.31% | VDD 0.44%, VSS 0.63% | R21 |
-| core clock tree at the slow corner: skew between its flops, buffers and inverters, gates | none | 0.233 ns, 1,091, 44 | 0.945 ns, 909, 1 | R21, own clock-tree check, `runs/clock_tree_count.tcl` |
+| setup, every mode and corner | slack >= +0.5 ns (own goal) | +0.671 ns | +0.680 ns | R21, R42 |
+| hold, every mode and corner | slack >= +0.1 ns (own goal) | +0.137 ns | +0.121 ns | R21, R42 |
+| static IR drop per core rail | <= 3% | VDD 0.22%, VSS 0.31% | VDD 0.44%, VSS 0.63% | R21, R42 |
+| core clock tree at the slow corner, on sign-off's parasitics: skew between its flops, buffers and inverters, gates | none | 0.250 ns, 1,091, 44 | 1.000 ns, 911, 1 | R42, own clock-tree check, `runs/clock_tree_count.tcl` |
 | frozen against release 1.1: ports, pin shapes, pin order, outline | unchanged | unchanged | | R21 |
 | function against release 1.1 | equal at every pin | the netlist is proved equal to release 1.1's RTL with the collars' idle enables, the gates taken as enables, and the changed collar equal to release 1.1's wherever the macro takes the enables | | `make lp-equivalence` |
 | core cycles per accepted cell / per copy; header latency | <= 80 / <= 40; <= 12 | 79.5 / 39.75; 2, 4, 6, 8 | the same | R21, `make lp-latency` |
-| size | about 31,000 cells (ceiling 62,000) | 31,006 cells without buffers and ties; 32,235 synthesized; cell area 695,135 um2 | 32,097; 33,544; 664,571 um2 | R21 |
-| scan chains | 8, within 10% | 8 of 672 to 673 flops (0.15%), 6 lockup latches | 8 of 666 to 708 flops (6.3%) | R21 |
-| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, 863 extra rules and density); LVS clean | clean, clean | R21 |
-| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset with the gates' latches, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R21, `make lp-own-checks` |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | R21 |
-| coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.4%, 98.6% | R21 |
+| size | about 31,000 cells (ceiling 62,000) | 31,006 cells without buffers and ties; 32,235 synthesized; cell area 695,135 um2 | 32,097; 33,544; 664,664 um2 | R21, R42 |
+| scan chains | 8, within 10% | 8 of 672 to 673 flops (0.15%), 6 lockup latches | 8 of 666 to 708 flops (6.3%) | R21, R42 |
+| DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, 863 extra rules and density); LVS clean | clean, clean | R21, R42 |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset with the gates' latches, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R42, `make lp-own-checks` |
+| clock-path slew at every clock pin; SRAM clock lead over the registers at their pins; on sign-off's parasitics | 0.5 ns (constraints); the plan's windows | 0.445 ns (slow, at `u_pad_ing_clk/p2c`); 0.979 to 1.320 ns (slow), 0.395 to 0.578 ns (fast) | 0.405 ns; 0.906 to 1.527 ns, 0.377 to 0.612 ns | R42, `checks/check_clock_tree.tcl` |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 28 of 30, 20 of 20 | R21, R42 |
+| coverage | 90% lines and branches | 99.5% lines, 98.5% branches | 99.4%, 98.6% | R21, R42 |
 
 ### Release 1.3
 
-Figures are from the release run R26 (commit 8065196), and release 1.2's from R21. R24 and R25 built the same layout (the same DEF SHA-256) and gave the same figures; R25's GDS had the narrower fill. Rows that release 1.3 does not change (function, clock rates, port budgets, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R26 (commit 8065196), and release 1.2's from R21. R24, R25 and the release run R42 built the same layout (the same DEF SHA-256) and gave the same figures; R25's GDS had the narrower fill. Rows that release 1.3 does not change (function, clock rates, port budgets, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
 | die area | at most 5,300,000 um2 (13% below 6,106,000) | 5,299,204 um2, 2,302 um square | 6,105,841 um2 | R26 |
-| core area and aspect | within 1:1.15 | 2,465,243 um2 (1,571.5 x 1,568.7 um), 1:1.002 | 2,823,698 um2, 1:1.012 | R26 |
+| core area and aspect | within 1:1.15 | 2,465,243 um2 (1,571.5 x 1,568.7 um), 1:1.002 | 2,823,718 um2, 1:1.012 | R26, R42 |
 | starting utilization | 63.9% (56% is the outline of releases 1.0 to 1.2, which the die goal cannot meet) | 63.9% at the floorplan | 55.8% | R24, floorplan check |
 | final utilization, standard-cell density | none | 71.4%, 52.5% | 62.5%, 41.6% | R26 |
 | design power, `power_mw - pad_power_mw`, functional workload | at most 17.1 mW | 17.04 mW | 16.61 mW | R26 |
@@ -110,13 +113,14 @@ Figures are from the release run R26 (commit 8065196), and release 1.2's from R2
 | size | about 31,000 cells | release 1.2's netlist; cell area 689,877 um2 with the spares | 695,135 um2 | R26 |
 | scan chains | 8, within 10% | 8 of 672 to 673 flops, stitched anew, with 24 spare flops off them | 8 of 672 to 673 flops | R26 |
 | DRC with density and the kit's extra rules, LVS | clean, no waiver | clean (GatPoly 15.30% and Activ 35.94% of the die), clean; R25, with the narrower fill, failed GFil.g at 13.55% | clean, clean | R26 |
-| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass | pass | R26, `make compact-own-checks` |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees, EM, TopMetal2 spacing, signal layers, views read-back, spares | pass | pass | pass | R42, `make compact-own-checks` |
+| clock-path slew at every clock pin; SRAM clock lead over the registers at their pins; on sign-off's parasitics | 0.5 ns (constraints); the plan's windows | 0.418 ns (slow); 0.826 to 1.475 ns (slow), 0.345 to 0.567 ns (fast) | 0.445 ns; 0.979 to 1.320 ns, 0.395 to 0.578 ns | R42, `checks/check_clock_tree.tcl` |
 
 ### Release 1.4
 
 ![final layout of xlt_chip_eco2, release 1.4, from R37's build](doc/xlt_chip_eco2.png)
 
-Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R26, or from R37's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench. Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
+Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R26 (the release run R42 rebuilt both to the same DEFs and gave the same figures), or from R37's build where the row says so: release 1.3's idle and BIST windows are taken by `make eco2-power-windows` in the same run with release 1.4's bench. Rows that release 1.4 does not change (clock rates, port budgets, outline, pins, throughput and latency, BIST length) are checked by the same sign-off and own checks.
 
 | target | limit | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
@@ -139,7 +143,8 @@ Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R2
 | spare cells | release 1.3's 336, tied, off the chains | 336 in 24 clusters, every row point within 256 um of a cluster | 336 | R37, `make check-spares` |
 | scan chains | 8, within 10%, every flop | 8 of 672 to 673 flops (0.15%), 5,381 flops, 7 lockup latches | 8 of 672 to 673 | R37 |
 | DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R37 |
-| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees at three corners, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R37, `make eco2-own-checks` |
+| memory BIST at 116.64 MHz, scan shift, reset reach, four-state reset, clock trees at three corners, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R42, `make eco2-own-checks` |
+| clock-path slew at every clock pin; SRAM clock lead over the registers at their pins; on sign-off's parasitics | 0.5 ns (constraints); the plan's windows | 0.340 ns (slow); 1.041 to 1.542 ns (slow), 0.394 to 0.599 ns (fast) | 0.418 ns; 0.826 to 1.475 ns, 0.345 to 0.567 ns | R42, `checks/check_clock_tree.tcl` |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 19 of 20 | R37, R21 |
 | coverage | 90% lines and branches | 99.31% lines, 98.31% branches | 99.5%, 98.5% | R37, R21 |
 
@@ -147,7 +152,7 @@ Figures are from the release run R37 (commit 8acc69f), and release 1.3's from R2
 
 ![final layout of xlt_chip_2k, release 2.0, from R39's build](doc/xlt_chip_2k.png)
 
-Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with `--record` and every own check, on the layout laid out again with its spares held in place), unless the row names another run, and release 1.4's from R37; the release run R40 rebuilt both to the same DEFs and gave the same figures. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
+Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with `--record` and every own check, on the layout laid out again with its spares held in place), unless the row names another run, and release 1.4's from R37; the release run R42 rebuilt both to the same DEFs and gave the same figures. Release 2.0's windows are taken by `make d2k-power-windows` with its own bench run `bist,idle`. Rows that release 2.0 does not change (clock rates, port budgets, pins and pin order, throughput, reset behaviour) are checked by the same sign-off and own checks.
 
 | target | limit | release 2.0 | release 1.4 | run |
 |---|---|---|---|---|
@@ -168,7 +173,7 @@ Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with 
 | static IR drop per core rail | <= 3% | VDD 0.21%, VSS 0.37% | VDD 0.15%, VSS 0.26% | R39, R37 |
 | wire length | none | 2,873,469 um (Metal2 497,284, Metal3 860,006, Metal4 755,850, Metal5 760,330 um), 324,732 vias | 2,979,526 um, 334,116 vias | R39, R37 |
 | sign-off's clock latency, clock skew (the SRAM taps' lead and the early port registers included), port skew | none | 2.88, 2.17, 1.13 ns | 2.98, 2.27, 1.13 ns | R39, R37 |
-| SRAM clock lead over the registers at their pins, and clock-path slew at three corners | the plan's windows; 0.5 ns (constraints) | pass | pass | R39, R37, `checks/check_clock_tree.tcl` |
+| SRAM clock lead over the registers at their pins, and clock-path slew at three corners, on sign-off's parasitics | the plan's windows; 0.5 ns (constraints) | 0.918 to 1.323 ns (slow), 0.355 to 0.561 ns (fast); 0.405 ns (slow) | 1.041 to 1.542 ns, 0.394 to 0.599 ns; 0.340 ns | R42, `checks/check_clock_tree.tcl` |
 | header to first descriptor, lowest and highest addresses | <= 12 core cycles | 2, 4, 6, 8 at both | 2, 4, 6, 8 | `make d2k-latency` |
 | core cycles per accepted cell / per copy | <= 80 / <= 40 | 79.5 / 39.75 | 79.5 / 39.75 | R39, R37 |
 | memory BIST, netlist at 116.64 MHz | pass, exact length | all nine pass in 66,619 core cycles from the write; a planted fault fails its macro alone | 46,139 | R39, R37, `make d2k-own-checks` |
@@ -179,7 +184,7 @@ Release 2.0's figures are from R39 (commit 005da22: its whole sign-off run with 
 | scan chains | 8, within 10%, every flop | 8 of 674 to 675 flops (0.15%), 5,394 flops, 8 lockup latches | 8 of 672 to 673, 5,381 flops, 7 lockup latches | R39, R37 |
 | spare cells | release 1.3's mix, spread, tied, off the chains | 336 in 24 clusters (1.03%), held where the placement stage legalized them, every cell within 25.3 um of its cluster's middle (limit 40 um), every row point within 356 um of a cluster | 336, within 256 um | R39, R37, `make check-spares` |
 | DRC with density and the kit's extra rules, LVS | clean, no waiver | clean with no waiver (main deck, extra rules and density), LVS clean | clean, clean | R39, R37 |
-| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R39, R37, `make d2k-own-checks` |
+| reset reach, four-state reset, scan shift, clock trees, EM, TopMetal2 spacing, signal layers, views read-back | pass | pass | pass | R42, `make d2k-own-checks` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 27 of 30, 18 of 20 | R39, R37 |
 | coverage | 90% lines and branches | 99.31% lines, 98.32% branches | 99.31%, 98.31% | R39, R37 |
 
@@ -212,10 +217,10 @@ The `rtl` check proves every compare point of the final netlist against the RTL 
 - Release 1.2's setup slack is +0.671 ns against +1.020 ns in its earlier layout of R18, on the same `ing_stall` output: the ingress tree's registers arrive about 0.3 ns later in R21's layout, and the early tap of the `ing_stall` register with them.
 - Release 1.2 leaves the ingress domain, the egress FIFOs' storage, the drain registers and the egress readers' copy fields ungated, about 3 mW of release 1.1's power, to keep the ingress tree and the core tree's insertion near release 1.1's (the plan's section Release 1.2 power).
 - Release 1.2's proof against release 1.1 takes an edge that ends a register's clear as still inside the clear (an option of the equivalence job, `EQ_RACE_HOLD` in `tools/tools.mk`), which sign-off's recovery and removal checks make true. Without that the checker reports only this race, since the gates are open in reset.
-- Release 1.1 gives up 7 ps of setup slack on the `ing_stall` output, its worst path in both releases: the ECO's clock leaves load the ingress tree above the register's tap, and the output net was routed again (run record R13).
+- Release 1.1 gives up 20 ps of setup slack on the `ing_stall` output, its worst path in both releases (+0.680 against +0.700 ns, R42). On the layout before the clock repeaters the loss was 7 ps, from the ECO's clock leaves loading the ingress tree above the register's tap and the output net routed again (run record R13); the present 20 ps was not traced further.
 - Release 1.1: an overrun within about 5 core cycles before `CTRL.ING_RST` or `DP_RUN` is written may go unflagged (its cell is cleared by that reset), and no bench run covers that window. The margin tests of `stall_limit` hold `core_clk` for a while, which the interface does not describe, to use up the line-rate margin.
 - The Liberty model of the chip covers the functional mode only, and is up to 0.04 ns more pessimistic than the netlist at the egress hold.
-- Release 1.0's GDS breaks the kit's extra rule M2Fil.a1 with its 0.6 um Metal2 fill squares (run R11); its sign-off leaves the extra rules out, as the sign-off command does for a release of this size. Release 1.1's GDS is filled without them and runs the whole deck.
+- The views' SPEF (`make views`) is the router's own extraction, with 2 ohm cuts and one capacitance for every corner, and reads less than sign-off's extraction at the slow corner: on release 1.0 the worst core clock pin's slew is 0.269 ns on it against 0.404 ns on sign-off's (R42's build, `checks/check_clock_tree.tcl` in `func`). The clock-tree check and the ECO stage's clock-pin check time the wires as sign-off extracts them; an integrator who times the views' SPEF alone sees the optimistic figures.
 
 Mended in release 1.1: release 1.0's ingress stall has no word to spare where ingress and core clock edges coincide (the plan's Ingress stall section derives it), and a core clock slower than the ingress clock, which the specification does not allow, would lose words without a trace there, because its `ing_port` does not see the FIFO's `wr_full`. Both stand for release 1.0, which is unchanged.
 
